@@ -1,0 +1,242 @@
+.. ============================================================
+.. interface.rst  Elmvale-DPD ports, ring packets and registers
+.. ============================================================
+
+==============================
+Elmvale-DPD interface
+==============================
+
+1 Ports
+=======
+
+Every data port is registered inside the block with no logic between the pin
+and the register. The ports are listed below by interface.
+
+=====================  ===  =====  =====  ========  ==============================================
+Port                   Dir  Width  Edge   Clock     Function
+=====================  ===  =====  =====  ========  ==============================================
+``clk``                in   1      east             Main clock, the DAC clock divided by eight
+``rst_n``              in   1      north            Main reset, active low
+``modem_start``        in   1      west   clk       Frame start strobe
+``modem_valid``        in   1      west   clk       Coded-bit word valid
+``modem_ready``        out  1      west   clk       Coded-bit word ready
+``modem_data``         in   16     west   clk       Coded PHR/PSDU bits, bit 0 first
+``modem_busy``         out  1      west   clk       Frame in progress, or main reset
+``modem_error``        out  1      west   clk       Last frame cut off by underrun or reset
+``sec_valid``          in   1      west   clk       STS word valid
+``sec_ready``          out  1      west   clk       STS word ready
+``sec_data``           in   4      west   clk       STS bits, bit 0 first
+``dac_i``, ``dac_q``   out  96     east   clk       Eight 12-bit samples, earliest in bits 11:0
+``obs_i``, ``obs_q``   in   96     east   clk       Eight 12-bit feedback samples, same order
+``ring_clk``           in   1      north            Ring clock
+``ring_rst_n``         in   1      north            Ring reset, active low
+``ring_in_valid``      in   1      north  ring_clk  Ring byte valid from the previous node
+``ring_in_data``       in   8      north  ring_clk  Ring byte from the previous node
+``ring_out_valid``     out  1      north  ring_clk  Ring byte valid to the next node
+``ring_out_data``      out  8      north  ring_clk  Ring byte to the next node
+``test_mode``          in   1      north            Test mode, low in function
+``scan_en``            in   1      north            Scan shift enable, low in function
+``scan_in``            in   16     north            Scan chain inputs
+``scan_out``           out  16     north            Scan chain outputs
+=====================  ===  =====  =====  ========  ==============================================
+
+Samples are Q1.11 two's complement. ``dac_i[12j+11:12j]`` and
+``dac_q[12j+11:12j]`` carry sample ``8t+j`` of cycle ``t``, and ``obs_i`` and
+``obs_q`` follow the same order.
+
+A modem or STS word is transferred at a clk edge at which both valid and ready
+are high. The sources must hold a word and its valid until it is taken, and
+withdraw it when ``modem_busy`` falls. The frame timing, the underrun rule and
+the meaning of ``modem_busy`` and ``modem_error`` are given in the block
+specification, section 3.5.
+
+2 Ring packets
+==============
+
+2.1 Format
+----------
+
+The register ring carries packets of eight bytes, one byte per ``ring_clk``
+cycle with ``ring_in_valid`` high. The first valid byte after a cycle without
+valid starts a packet, and each further run of eight valid bytes starts
+another, so packets may follow back to back. A packet cut short is forwarded
+as it came and never performed.
+
+======  ====================================================================
+Byte    Content
+======  ====================================================================
+0       Node address. This block answers the address ``RING_NODE`` (a
+        parameter of the top, 0x10 by default).
+1       Command and status, below
+2       Register address, bits 7:0
+3       Register address, bits 15:8
+4 to 7  Data, bits 7:0 first. Write data from the host, read data in the
+        answer.
+======  ====================================================================
+
+The command and status byte is laid out as below.
+
+======  ===========  ========================================================
+Bits    Field        Meaning
+======  ===========  ========================================================
+1:0     op           1 write, 2 read. 0 and 3 are no operation.
+2       answered     Set by the node that answers. An answered packet is
+                     only forwarded.
+3       reserved     Forwarded unchanged
+7:4     status       0 done, 1 busy, 2 refused, 3 failed
+======  ===========  ========================================================
+
+2.2 Forwarding and answers
+--------------------------
+
+The node forwards every byte, valid included, exactly 16 ``ring_clk`` cycles
+after it arrives. A packet that is addressed to this node, has op 1 or 2 and is
+not yet answered is answered in place. Byte 1 leaves with ``answered`` set and
+the status, and bytes 4 to 7 leave with the read data of a read, or unchanged
+for a write. All other packets leave unchanged.
+
+The node holds one access in flight. The status is decided as follows.
+
+=========  ===================================================================
+Status     Case
+=========  ===================================================================
+refused    The main domain was in reset when the packet's last byte arrived.
+           Nothing is performed.
+busy       The previous access had not finished its handshake. Nothing is
+           performed.
+failed     A main reset was seen between the request and the status byte, or
+           the access had not completed by then. Nothing is performed, or what
+           was performed has been cleared by that reset.
+done       The access was performed exactly once.
+=========  ===================================================================
+
+With ``clk`` running, an access completes in at most four ring cycles after
+the packet's last byte, so the answer is always ready when byte 1 leaves.
+
+2.3 Host rules
+--------------
+
+A host resends a packet that comes back busy, refused or failed. Packets to
+this node that start at least 24 ring cycles apart never come back busy. After
+a refused answer the host waits at least 1 us before the retry. A packet that
+does not come back at all was lost in a ring reset, and the host resends it.
+Registers must be set up again after a main reset, because the reset returns
+them to their reset values.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at 16-bit word addresses. Reads of unused bits and
+unused addresses return 0, and writes to them are ignored. RW registers are
+read back as written in their defined fields. A write to a command register
+acts at once and reads back as 0.
+
+3.1 Register map
+----------------
+
+The map is listed below. Reset values are for the defined fields.
+
+==========  ==================  ====  ===========  =========================================
+Address     Name                Type  Reset        Fields
+==========  ==================  ====  ===========  =========================================
+0x0000      ``ID``              RO    0x44500001   [31:16] 0x4450, [11:8] TAPS, [7:0] 0x01
+                                      | TAPS<<8
+0x0010      ``PRE_LEN``         RW    0x040        [11:0] preamble symbols
+0x0011      ``PRE_CODE_POS``    RW    0            [30:0] code chips equal to +1
+0x0012      ``PRE_CODE_NEG``    RW    0            [30:0] code chips equal to -1
+0x0013      ``SFD_CFG``         RW    0            [15:0] eight 2-bit SFD symbols, first in 1:0
+0x0014      ``DATA_LEN``        RW    0            [11:0] modem words in the data part
+0x0015      ``SCRAMBLER_SEED``  RW    0x0001       [14:0] LFSR seed
+0x0016      ``STS_CFG``         RW    0            [7:0] length in 128-cycle units,
+                                                   [8] position, 0 after SFD, 1 after data
+0x0020+i    ``TAPi``            RW    0            [9:0] shaper tap i, i from 0 to 15
+0x0030      ``CAPTURE``         CMD                [1:0] trigger, 0 frame, 1 SFD, 2 data, 3 STS,
+                                                   [31:16] offset in cycles
+0x0031      ``UPDATE_CFG``      RW    0            [3:0] k, [15:8] d, [19:16] set
+0x0032      ``UPDATE_SCALE``    RW    0x00000400   [11:0] c I, [27:16] c Q, Q2.10
+0x0033      ``COMMAND``         CMD                [3:0] 1 pass, 2 commit, 3 load, 4 save,
+                                                   [11:8] set for load and save
+0x0034      ``STATUS``          RO,   see 3.2      see 3.2
+                                W1C
+0x0035      ``PASS_CYCLES``     RO    0            [31:0] clk cycles of the last pass
+0x0038      ``CAP_ADDR``        RW    0            [11:0] sample index, [12] bank, 0 output, 1 feedback
+0x0039      ``CAP_DATA``        RO    0            [23:0] captured sample, I in [11:0]
+0x003A      ``STORE_ADDR``      RW    0            [8:0] store word
+0x003B      ``STORE_DATA_LO``   RO    0            [31:0] store word bits 31:0
+0x003C      ``STORE_DATA_HI``   RO    0            [31:0] store word bits 63:32
+0x1000+a    ``W``               RW    identity     [23:0] working entry, I in [11:0], a = 16m + b
+0x2000+a    ``G``               RO    identity     [23:0] active entry, I in [11:0], a = 16m + b
+==========  ==================  ====  ===========  =========================================
+
+Fields of ``UPDATE_SCALE`` and of table entries are two's complement. In the
+tables, ``a`` runs from 0 to ``16*TAPS - 1``, and addresses beyond are unused.
+``d`` above 255 is not possible, since the field has 8 bits.
+
+A read of ``CAP_DATA`` reads the capture SRAM at ``CAP_ADDR``. A read of
+``STORE_DATA_LO`` reads the store SRAM at ``STORE_ADDR`` and keeps the upper
+half for a following read of ``STORE_DATA_HI``.
+
+3.2 Status
+----------
+
+``STATUS`` holds the states and sticky flags below. A sticky flag is cleared by
+writing 1 to it.
+
+====  ====================  ======  ===========================================
+Bit   Name                  Kind    Meaning
+====  ====================  ======  ===========================================
+0     ``frame_active``      state   ``modem_busy``
+1     ``capture_armed``     state   Capture armed, waiting for its trigger
+2     ``capture_writing``   state   Capture writing its rows
+3     ``capture_valid``     state   A completed capture is in the banks
+4     ``pass_running``      state   Pass in progress, up to its commit
+5     ``transfer_running``  state   Load, save or commit in progress
+6     ``commit_waiting``    state   Commit waiting for the pipeline to empty
+8     ``refused``           sticky  A command, write or read was refused
+9     ``modem_underrun``    sticky  A frame was cut off for a missing modem word
+10    ``sts_underrun``      sticky  A frame was cut off for a missing STS word
+11    ``pass_done``         sticky  A pass ended with its commit
+====  ====================  ======  ===========================================
+
+``capture_valid`` is cleared by reset and when a capture is armed, and set when
+one completes.
+
+4 Collisions
+============
+
+Requests that can meet on one resource have the outcomes below. Every
+refused request does nothing and sets ``STATUS.refused``.
+
+=====================================  =========================================
+Case                                   Outcome
+=====================================  =========================================
+Pass start while ``W`` is held         Refused
+Pass start while a capture is armed    Refused
+or writing, or none is valid
+Commit, load or save while ``W`` is    Refused. ``W`` is held from acceptance
+held (pass, load, save, commit)        to the end of the operation.
+Ring write to ``W`` while held         Refused
+Ring read of ``W`` or ``G``            Always performed, returns the current value
+Capture arm during a pass, or while    Refused
+another capture is armed or writing
+``CAP_DATA`` read during a pass or     Refused, returns 0
+while a capture is armed or writing
+``STORE_DATA_LO`` read while ``W``     Refused, returns 0
+is held
+Commit against frame start             A commit made at the edge that accepts a
+                                       start, or before, applies to the whole
+                                       frame. A commit waiting when a start is
+                                       accepted waits for the end of that frame.
+Store load against commit              Serialized by the holding rule. The second
+                                       request is refused.
+Frame start during a pass              Allowed. The pass never touches the active
+                                       tables before its commit.
+Register write during a frame          Performed. Frame configuration is copied at
+                                       the start and used to the end. A tap change
+                                       acts at once.
+Main reset against an access in        Reported failed, never performed later.
+flight
+Ring reset against an access in        The packet is lost. The access is performed
+flight                                 once, exactly as requested, if the main
+                                       domain had seen the request, otherwise not.
+=====================================  =========================================

@@ -1,0 +1,469 @@
+.. ============================================================
+.. specification.rst  Elmvale-DPD block specification
+.. ============================================================
+
+=====================================
+Elmvale-DPD block specification
+=====================================
+
+1 Design
+========
+
+Elmvale-DPD is the transmit front end of a UWB HRP secure-ranging transceiver.
+It maps coded PHR/PSDU bits from the modem and STS bits from the security block
+into ternary chips, shapes four chips per cycle into eight real samples per
+cycle, predistorts every sample with a LUT memory polynomial, and drives eight
+complex 12-bit samples per cycle to the DAC interface. Between frames it fits
+new gain tables from captured output and observation-receiver feedback.
+
+The block is one flat level, ``elmvale_dpd``, in IHP SG13G2 with the kit's
+standard cells and seven single-port SRAMs ``RM_IHPSG13_1P_512x64_c2_bm_bist``.
+It runs at 124.8 MHz (8.0128 ns) at the slow corner (1.08 V, 125 C).
+The sizing parameter is ``TAPS``, the number of memory taps per lane, accepted
+from 2 to 5. Its value is set once from the first synthesis, to the value whose
+placed cell count comes nearest 110,000.
+
+Every port and register is specified in the Elmvale-DPD interface
+specification. This document gives the function, the timing of the data path,
+the update algorithm, the resets, the floorplan and the clocking.
+
+2 Units
+=======
+
+The block contains the units in the table below. Each is one module in one
+file. Kit cells appear only inside the three wrappers.
+
+=====================  ========  ==============================================================
+Module                 Clock     Function
+=====================  ========  ==============================================================
+``elmvale_dpd``        both      Top level, instances and port wiring only
+``dpd_ring_node``      ring_clk  Ring packet decode, forwarding, register-access handshake
+``dpd_regs``           clk       Control and status registers, command decode, refusal rules
+``dpd_chip_mapper``    clk       Frame sequencer, four ternary chips per cycle
+``dpd_pulse_shaper``   clk       Polyphase interpolate-by-two FIR, eight samples per cycle
+``dpd_gain_table``     clk       Active gain tables in flops, eight row-read ports
+``dpd_lane`` (x8)      clk       Bin, operand isolation, products, sum, round, saturate
+``dpd_capture``        clk       Output and feedback capture banks, write pipelines
+``dpd_update``         clk       Working table, alignment, error, LMS update, transfers
+``dpd_coef_store``     clk       Coefficient-set SRAM and set addressing
+``dpd_sram_512x64``    clk       SRAM wrapper, BIST pins tied off, A_DLY high, mask full
+``dpd_clock_gate``     any       Clock-gate wrapper around ``sg13g2_slgcp_1``
+``dpd_sync``           any       Two-flop synchronizer
+``dpd_reset_sync``     any       Reset synchronizer with test bypass
+=====================  ========  ==============================================================
+
+3 Frame format
+==============
+
+3.1 Chips
+---------
+
+A chip is -1, 0 or +1. The mapper emits four chips per clk cycle. Chip
+``4t + i`` of the frame is chip ``i`` of cycle ``t``, and chip 0 is the
+earliest. Before and after a frame every chip is 0.
+
+A frame is sent in the order below. The STS sits after the SFD or after the
+data, as ``STS_CFG.position`` selects, and is left out when ``STS_CFG.length``
+is 0. Any part with a length of 0 is left out.
+
+=========  ===================================  ============================
+Part       Length in cycles                     Source
+=========  ===================================  ============================
+Preamble   ``31 * PRE_LEN``                     preamble code registers
+SFD        ``31 * 8``                           ``SFD_CFG``
+STS        ``128 * STS_CFG.length``             security block, 4 bits a cycle
+Data       ``256 * DATA_LEN``                   modem, 16 bits a word
+=========  ===================================  ============================
+
+3.2 Preamble and SFD
+--------------------
+
+The preamble code has 31 ternary chips. Code chip ``i`` is +1 where bit ``i``
+of ``PRE_CODE_POS`` is set, else -1 where bit ``i`` of ``PRE_CODE_NEG`` is
+set, else 0. A preamble symbol lasts 31 cycles. In its cycle ``i`` the four
+chips are (code chip ``i``, 0, 0, 0), which is a spreading factor of 4.
+
+The SFD is 8 symbols of the same shape. SFD symbol ``k`` is the preamble
+symbol multiplied by the value coded in bits ``2k+1:2k`` of ``SFD_CFG``
+(``01`` is +1, ``11`` is -1, ``00`` and ``10`` are 0).
+
+3.3 Data
+--------
+
+Each modem word carries eight symbols, taken from bit 0 upwards. Symbol ``j``
+of a word uses the two coded bits ``g0 = bit 2j`` (burst half) and
+``g1 = bit 2j+1`` (polarity). A data symbol lasts 32 cycles, in two halves of
+16 cycles, and holds one burst of 16 non-zero chips (4 cycles) in the half
+that ``g0`` selects, at the hop position ``h`` (0 to 3) that the scrambler
+gives. The burst occupies cycles ``16*g0 + 4*h`` to ``16*g0 + 4*h + 3`` of the
+symbol. All other chips of the symbol are 0.
+
+The scrambler is a 15-bit Fibonacci LFSR with the polynomial
+``x^15 + x^14 + 1``. It is loaded from ``SCRAMBLER_SEED`` at the start of the
+data part. One step computes ``o = s[14] xor s[13]``, shifts ``s`` left by
+one and puts ``o`` into ``s[0]``, and ``o`` is the step's output. Each data
+symbol takes 18 steps at its start. Outputs ``o0`` and ``o1`` give
+``h = 2*o1 + o0``, and outputs ``o2`` to ``o17`` give the scrambling bits
+``r0`` to ``r15`` of the burst chips in time order. Burst chip ``q`` is +1
+when ``g1 xor r_q`` is 0 and -1 otherwise. A seed of 0 keeps every ``r`` and
+``h`` at 0.
+
+3.4 STS
+-------
+
+Every STS cycle takes one 4-bit STS word from the security block. Chip ``i``
+of the cycle is +1 when bit ``i`` of the word is 0 and -1 when it is 1, so
+every STS chip is non-zero. The STS is the block's full-load workload.
+
+3.5 Start, end and underrun
+---------------------------
+
+A frame starts on a ``modem_start`` strobe sampled high by its input register
+at clk edge ``S`` while ``modem_busy`` is low. ``modem_busy`` rises at edge
+``S+1``. The mapper's chip register holds the first chip of the frame from
+edge ``S+2``, so the time from the strobe to the first chip is fixed. A strobe
+while ``modem_busy`` is high is ignored. The frame configuration registers are
+copied at edge ``S+1`` and a frame uses those copies to its end.
+
+The mapper holds two modem words and four STS words. It requests words with
+``modem_ready`` and ``sec_ready`` from ``S+1`` on, whenever it has room and
+the frame still needs that many words, so a source may fill both buffers
+during the preamble. A word is needed in the cycle in which its first chip
+enters the chip register. If it has not arrived, the frame is cut off: from
+that cycle every chip is 0, both buffers are emptied, ``modem_error`` rises,
+and ``modem_busy`` falls one cycle later. The underrun also sets
+``STATUS.modem_underrun`` or ``STATUS.sts_underrun``.
+
+``modem_busy`` falls at the edge after the one at which the last chip of the
+frame enters the chip register. ``modem_ready`` and ``sec_ready`` are low
+whenever ``modem_busy`` is low, and words are accepted only while
+``modem_busy`` is high. Both sources must withdraw a word that is still
+pending when ``modem_busy`` falls, so that no word of an aborted frame is sent
+in the next one. The security block therefore receives ``modem_busy`` as well
+(integration notes). The mapper empties both buffers at every start.
+
+``modem_error`` is high from the start of a reset, from an underrun, and
+until the next start is accepted, at which it falls at ``S+1``. A frame cut
+off by a main reset therefore reads as failed at the modem.
+
+4 Data path
+===========
+
+4.1 Pulse shaper
+----------------
+
+The shaper interpolates the chips by two with the sixteen taps ``h[0..15]``
+(registers ``TAP0`` to ``TAP15``, 10-bit two's complement, one LSB is
+``2^-11``). With ``c[k]`` the chips, the outputs are
+
+* ``x[2k]   = sat12( sum over i = 0..7 of h[2i]   * c[k-i] )``
+* ``x[2k+1] = sat12( sum over i = 0..7 of h[2i+1] * c[k-i] )``
+
+in units of ``2^-11``, so ``x`` is Q1.11. ``sat12`` saturates to -2048 and
+2047. No rounding is needed. Sample ``8t + j`` of the frame is computed from
+the chips of cycle ``t`` and the seven chips before them, and lane ``j`` takes
+it. A tap change takes effect at once and should be made between frames.
+
+4.2 Bin
+-------
+
+The bin of a real sample ``x`` (an integer from -2048 to 2047) is
+``min(15, (x*x) >> 18)``. The bin of a complex sample is
+``min(15, (xi*xi + xq*xq) >> 18)``. Both equal ``min(15, floor(16*|v|^2))``
+for the Q1.11 value ``v``.
+
+4.3 Predistorter
+----------------
+
+The active tables ``G_m[b]`` (tap ``m`` from 0 to ``TAPS-1``, bin ``b`` from
+0 to 15) are complex Q2.10, 12 bits for I and 12 for Q. Lane ``j`` at cycle
+``t`` computes sample ``n = 8t + j`` as
+
+* ``acc = sum over m of x[n-m] * G_m[ bin(x[n-m]) ]``, exact, for I and Q
+* ``z[n] = sat12( (acc + 512) >> 10 )``, for I and Q
+
+where ``>>`` is an arithmetic shift, so ``z`` is rounded half up and is Q1.11.
+Samples before the frame are 0. ``dac_i[12j+11:12j]`` and ``dac_q[12j+11:12j]``
+carry ``z[8t+j]``.
+
+After reset every ``G_0[b]`` is 1.0 (``0x400`` in I, 0 in Q) and every other
+entry is 0, so the block passes the shaper's samples unchanged.
+
+4.4 Pipeline and latency
+------------------------
+
+The pipeline below is counted from the edge ``C`` at which the chip register
+first holds a chip. No stage stalls, and no FIFO sits between the chip
+register and the DAC ports.
+
+=====  ==========  =========================================================
+Edge   Unit        Register loaded
+=====  ==========  =========================================================
+C      mapper      chip register, four ternary chips
+C+1    shaper      signed tap terms
+C+2    shaper      sample register, eight Q1.11 samples
+C+3    lane        bin, zero flag, sample delay line
+C+4    gain table  row read by bin for each of the eight samples
+C+5    lane        gain and sample transport to the lanes, operands held on zero
+C+6    lane        partial products
+C+7    lane        product register
+C+8    lane        sum, round, saturate, DAC output register
+=====  ==========  =========================================================
+
+The symbol-to-DAC latency is 8 cycles for every symbol of every frame, below
+the limit of 13. The first sample of a frame reaches the DAC ports at edge
+``S+10``. Clock gates and operand isolation never change an output sample or
+its timing.
+
+4.5 Clock gating and isolation
+------------------------------
+
+Clock gates are instantiated in the RTL (``dpd_clock_gate``). Every register
+passes at most one gate, and enables of different grains are combined in
+logic ahead of the gate. The grains are listed below.
+
+=========================  ===================================================
+Group                      Enable
+=========================  ===================================================
+mapper and shaper          frame active, or the shaper still holds a non-zero chip
+lane stages, by tap        stage input or stage content non-zero
+row-read registers         enables of the lanes that they feed
+gain table                 commit (one group a tap)
+working table              one group an entry (update, ring write, transfers)
+capture banks              capture armed, writing or read
+update engine              pass or transfer in progress
+registers                  write strobe of the register
+=========================  ===================================================
+
+A stage whose input and content are both zero keeps its clock off, which
+cannot change its value. A multiplier whose sample is zero keeps its operand
+registers and its product is masked to zero, so the sum is unchanged. At
+least 90% of the flops sit behind a gate.
+
+5 Capture
+=========
+
+The capture records 512 consecutive cycles, or 4,096 samples, of the DAC
+output ``z`` and of the observation feedback ``f``. Row ``r`` holds the DAC
+word presented from edge ``K + r`` and the ``obs_i`` and ``obs_q`` word sampled
+at edge ``K + r``, where ``K`` is the capture's start edge.
+
+A write to ``CAPTURE`` arms a capture with a trigger and an offset. The
+trigger is the first chip of the frame, of the SFD, of the data or of the STS
+entering the chip register at edge ``C_t`` of the next frame that has that
+part. The capture then starts at ``K = C_t + 8 + CAPTURE.offset``, which
+places row 0 on the DAC word computed from the trigger chip when the offset
+is 0. A capture that runs past the end of a frame records zeros.
+
+Each bank is three SRAMs at one address per row. Sample ``i`` of a row sits
+in bits ``24i+23:24i`` of the 192-bit row, with I in the low 12 bits, and
+SRAM ``k`` of the bank holds bits ``64k+63:64k``. The output bank holds
+``z`` and the feedback bank holds ``f``.
+
+6 Update engine
+===============
+
+6.1 Pass
+--------
+
+A pass fits the postdistorter, held in the working table ``W``, to the last
+completed capture by indirect learning. The inputs are the captured ``z`` and
+``f`` (4,096 samples each), the complex Q2.10 scale ``c`` (``UPDATE_SCALE``),
+the sample delay ``d`` from 0 to 255 and the step exponent ``k`` from 0 to 15
+(``UPDATE_CFG``). Every operation is exact unless a rounding or saturation is
+written.
+
+1. Start. ``W`` is loaded from the active tables in one cycle.
+2. Alignment and scale. For ``j`` from ``-d`` to ``4095-d``,
+   ``pi = ci*fi[j+d] - cq*fq[j+d]``, ``pq = ci*fq[j+d] + cq*fi[j+d]`` and
+   ``y[j] = sat12((p + 512) >> 10)`` for I and Q.
+3. Error. For ``n`` from ``n0 = max(0, TAPS-1-d)`` to ``4095-d`` in order,
+   ``acc = sum over m of y[n-m] * W_m[bin(y[n-m])]`` as a complex product
+   (``ai = yi*wi - yq*wq``, ``aq = yi*wq + yq*wi``),
+   ``zh = sat12((acc + 512) >> 10)`` and ``e = sat12(z[n] - zh)``.
+4. Update. For each tap ``m`` of sample ``n``, with ``u = y[n-m]`` and
+   ``b = bin(u)``, ``gi = ei*ui + eq*uq``, ``gq = eq*ui - ei*uq``
+   (``e`` times the conjugate of ``u``),
+   ``inc = (g + 2^(11+k)) >> (12+k)`` and
+   ``W_m[b] = sat12(W_m[b] + inc)`` for I and Q.
+
+The error of sample ``n`` uses ``W`` after every update of the samples
+before it, which makes the pass a true LMS pass. Within one sample the taps
+update different tables, so their order does not matter. The read, add,
+saturate and write-back of an entry complete in one cycle.
+
+The engine reads both banks one row at a time, computes ``y`` ahead of the
+error, and does not start the error of sample ``n+1`` until every update of
+sample ``n`` is written. It spends ``P = 2*TAPS + 8`` cycles on each sample,
+so a pass of ``N = 4096 - d - n0`` samples lasts about ``P * N`` cycles,
+0.53 ms at TAPS = 4 and d = 0. ``PASS_CYCLES`` reports the exact count.
+
+6.2 Save and commit
+-------------------
+
+When the last sample is done, the engine writes ``W`` into the store set that
+``UPDATE_CFG.set`` selects and then commits it. A commit is a one-cycle copy
+of ``W`` into the active tables. It waits until the transmit pipeline is
+empty, which is the case from 10 cycles after ``modem_busy`` falls until the
+next start is accepted. A commit made at the edge that accepts a start
+applies to the whole frame, since the frame's first row read comes later.
+Frames may run during a pass, because a pass never touches the active tables
+before its commit.
+
+6.3 Store
+---------
+
+The store keeps 16 coefficient sets in one SRAM. Set ``s`` occupies words
+``32s`` to ``32s+31``. Its entries are numbered ``e = 16m + b`` and form a bit
+stream with entry ``e`` in bits ``24e+23:24e`` (I in the low 12 bits). Word
+``32s + w`` holds stream bits ``64w+63:64w``. A set takes ``6*TAPS`` words, and
+the rest of its region is not written.
+
+6.4 Ownership and refusal
+-------------------------
+
+``W`` is held from the acceptance of a pass, load, save or commit until that
+operation ends. The capture banks are held by a pass, and by an armed or
+writing capture. A request that meets a held resource is refused: it does
+nothing and sets ``STATUS.refused``. The rules are listed in the interface
+specification (section on collisions). They keep a frame from seeing a mixed
+table, a pass from meeting a capture write on a single-port bank, and a
+waiting commit from publishing a half-trained table.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below. No clock is generated inside the block, and gated
+clocks belong to their source.
+
+============  ======================  ===========  ============================
+Clock port    Mode func               Mode shift   Domain
+============  ======================  ===========  ============================
+``clk``       124.8 MHz (8.0128 ns)   25 MHz       everything but the ring node
+``ring_clk``  19.2 MHz (52.083 ns)    25 MHz       ring node
+============  ======================  ===========  ============================
+
+``ring_clk`` is asynchronous to ``clk``. Insertion delay of ``clk`` is at most
+2.7 ns and skew at most 0.6 ns at the slow corner.
+
+7.2 Register-access crossing
+----------------------------
+
+A register access crosses from the ring node to ``dpd_regs`` by a four-phase
+handshake. The ring node loads the held command, address and write data, then
+raises ``request``. ``dpd_regs`` sees ``request`` through a two-flop
+synchronizer, performs the access once, loads the held read data and raises
+``acknowledge``. The ring node sees ``acknowledge`` through its own
+synchronizer, takes the read data and drops ``request``, and ``dpd_regs``
+drops ``acknowledge`` in turn. The ring node issues a request only while its
+synchronized ``acknowledge`` is low.
+
+The held command, address, write data and read data have no reset. They
+change only while no access is in flight, so a reset of either domain can
+never present a partly cleared access to the other. A ring reset drops
+``request``, after which ``dpd_regs`` drops ``acknowledge``. A main reset
+clears ``acknowledge`` and the main side of the handshake. The ring node also
+samples ``rst_n`` through a two-flop synchronizer as a main-reset indicator.
+
+7.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low and independent. Each enters a
+reset synchronizer clocked by its own domain, so both the assertion and the
+release of the internal reset are synchronous. The internal reset asserts at
+the second edge after the pin falls and releases at the second edge after it
+rises. The main domain therefore keeps its SRAM inputs, clock-gate enables
+and address counters consistent at every edge, and a reset cannot write a
+stored word with a partly cleared address. In test mode the pins drive the
+internal resets directly.
+
+Each reset must be held low for at least 320 ns with both clocks running. That
+covers three cycles of the other clock, the two synchronizers and the
+withdrawal of a request described below.
+
+============  ===============================================================
+Reset         Effect
+============  ===============================================================
+``rst_n``     Main domain to its reset state. Active tables to identity,
+              registers to their reset values, ``modem_ready`` and
+              ``sec_ready`` low, ``modem_busy`` and ``modem_error`` high.
+              SRAM contents are kept, but a capture or set write in progress
+              is cut off and leaves that region undefined. The ring node
+              answers accesses with status refused, and an access in flight
+              is reported failed.
+``ring_rst_n``  Ring node to its reset state. ``ring_out_valid`` low, packets
+              in the node lost. An access already seen by the main domain
+              completes there exactly as requested. Otherwise it is not
+              performed.
+============  ===============================================================
+
+``modem_busy`` falls at the first edge after the main reset releases, and a
+start is accepted from the cycle after. A register access is accepted in the
+first ring cycle after either reset releases.
+
+An access in flight when the main reset asserts is reported failed, never
+performed later. The ring node reports failed whenever the indicator shows a
+main reset between issuing the request and sending the status byte, and then
+drops ``request``. The indicator needs at most three ring cycles and the drop
+one more, 4 x 52.1 ns, so the request is gone before the main domain leaves
+a reset of 320 ns.
+
+7.4 Modes
+---------
+
+In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift`` both are
+high, every clock gate passes its clock (the gate's test enable is
+``scan_en``), the reset synchronizers are bypassed by the reset pins, and 16
+scan chains shift at 25 MHz. Each chain holds one clock domain, and the ring
+node has a chain of its own. The chains are stitched in the layout, and the
+scan ports are declared in the RTL with the outputs tied low.
+
+8 Floorplan
+===========
+
+The die is a 1.4:1 rectangle. Utilization is standard-cell area plus SRAM
+area over the core, measured on the routed design without fill, and must be
+62%. The outline is derived from the synthesized area in the flow's floorplan
+script and in the run records.
+
+The output-capture SRAMs form a row along the north edge and the feedback
+SRAMs a row along the south edge, both flush with the east end, with their
+pins facing the core. The coefficient SRAM lies unturned against the west
+edge, just north of the south row, with its pins facing the core. Between the
+rows the logic runs west to east: ring node and registers in the north-west
+corner, mapper and shaper at the west, then the update engine, then the gain
+table at the die centre, then the eight lanes as east-west strips whose output
+registers line the east edge beside their DAC pins. The 384 converter bits
+enter on the east edge between the two rows. The modem and security ports are
+on the west edge, and the ring, reset and test ports on the north edge, west of
+the SRAM row.
+
+The power grid uses Metal1 rails, Metal5 straps across the SRAM supply pins,
+and TopMetal1 straps that carry the block's supply pins. TopMetal2 belongs to
+the chip and carries nothing of the block. The block is fed where the chip's
+TopMetal2 straps cross its TopMetal1 straps, and static IR drop stays within
+3% per rail.
+
+The clock enters on the east edge at mid height. A trunk on upper metal takes
+it to the die centre, and a balanced tree with one clock-gate level fans out
+from there. Each SRAM's clock pin and its read registers share one gate and
+one leaf branch.
+
+9 Power
+=======
+
+Three workloads are defined on the routed netlist, for standard-cell power.
+
+=========  ====================================================  ===========
+Workload   Activity                                              Limit
+=========  ====================================================  ===========
+Idle       clock running, no frame, no capture, no pass          15% of full
+Data       PHR/PSDU part of a frame, capture off                 45% of full
+Full load  STS part of a frame, both capture banks writing       reference
+=========  ====================================================  ===========
+
+The testbench's full-load run holds all three windows and prints their start
+and end times as figures.
