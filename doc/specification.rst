@@ -330,6 +330,24 @@ specification (section on collisions). They keep a frame from seeing a mixed
 table, a pass from meeting a capture write on a single-port bank, and a
 waiting commit from publishing a half-trained table.
 
+6.5 SRAM access timing
+----------------------
+
+Every SRAM input pin is driven by a register without reset, so it changes
+only at clock edges. Read data is registered at the edge after the SRAM's read
+edge, by registers on the same clock gate and leaf branch as the SRAM's clock
+pin. The slow-corner clock-to-output of 6.4 to 6.7 ns leaves about 0.6 ns
+after derate, setup and uncertainty, so the local skew between an SRAM and its
+read registers must stay at or below 0.2 ns.
+
+If the read slack at placement were below 0.3 ns, reads would become
+two-cycle. Holding the address and enable for two cycles is not enough,
+because the SRAM starts another read at the second edge and its output changes
+again one cycle before the capture. A two-cycle read must therefore also stop
+the shared clock gate for the cycle between launch and capture, and the
+testbench assertion that backs the multicycle path must check that no SRAM
+clock edge falls between them. The present design reads in one cycle.
+
 7 Clocks, resets and modes
 ==========================
 
