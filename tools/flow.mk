@@ -1,0 +1,12 @@
+# ============================================================
+# flow.mk  Tool commands for the implementation flow
+# ============================================================
+
+# gatesyn synthesizes, and laypnr runs the OpenROAD flow's steps in
+# place of openroad. The main Makefile names neither and uses these.
+
+SYNTHESIS       = gatesyn tools/synth.tcl
+SYNTHESIS_STAMP = gatesyn --version
+PNR_EXE        := $(shell command -v laypnr)
+PNR_STAMP       = laypnr -version
+PNR             = $(PNR_EXE) -exit -no_init -threads $(THREADS)
