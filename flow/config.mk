@@ -1,0 +1,55 @@
+# ============================================================
+# config.mk  OpenROAD flow settings for elmvale_dpd
+# ============================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = elmvale_dpd
+export DESIGN_NICKNAME = elmvale_dpd
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------
+# Libraries and constraints
+# ------------------------------------------------------------
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+export SDC_FILE = $(PROJECT)/constraints/elmvale_dpd_func.sdc
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+# PLAN_DIR holds what flow/floorplan.py derived from the synthesized area.
+-include $(PLAN_DIR)/floorplan.mk
+export DIE_AREA
+export CORE_AREA
+export FLOORPLAN_PLAN = $(PLAN_DIR)/floorplan.tcl
+
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# The SRAMs' halos are hard blockages from macros.tcl, deep on the pin
+# edge only; the macro placer adds none of its own.
+export MACRO_PLACE_HALO    = 0 0
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+# ============================================================
+# floorplan.py  Outline and macro plan from the synthesized area
+# ============================================================
+"""Sizes the die of elmvale_dpd from its synthesized netlist and lays out the
+SRAM rows, halos and pin bands that the floorplan hooks apply.
+
+The die is a 1.4:1 rectangle whose core holds the standard cells and the
+seven SRAMs at 62% utilization once the design is routed. Routing adds cells
+that synthesis does not know of, so the synthesized area is first grown by
+the scan swap (counted flop by flop) and by the clock tree, repair and hold
+buffers (a fixed share, see GROWTH).
+"""
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+# ------------------------------------------------------------
+# Targets and kit figures
+# ------------------------------------------------------------
+
+UTILIZATION  = 0.62      # cells and SRAMs over core, routed, without fill
+ASPECT       = 1.4       # die width over height
+GROWTH       = 1.18      # tree, repair and hold buffers on IHP add 15 to 20%
+MARGIN_X     = 9.60      # die edge to core, 20 sites
+MARGIN_Y     = 11.34     # die edge to core, 3 rows
+SITE_WIDTH   = 0.48
+ROW_HEIGHT   = 3.78
+GRID         = 0.005
+
+SRAM_MASTER  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SRAM_COUNT   = 7
+
+# Halo on the pin edge of an SRAM: the notes found 40 um enough for rows
+# of SRAMs along the core's edges. The other edges face the die edge or a
+# neighbour without pins and keep only SIDE_HALO.
+PIN_HALO     = 40.0
+SIDE_HALO    = 10.0
+ROW_GAP      = 20.0      # between SRAMs of one row
+
+# The feedback row's westmost SRAM faces the coefficient SRAM across a
+# channel that carries all of its pins, so it gets both pin halos.
+COEF_CHANNEL = 2 * PIN_HALO
+
+# The ring, reset and test ports (55 pins) need this much of the north
+# edge west of the output row. A smaller design gets a wider core and a
+# utilization below the target, which the run record then shows.
+NORTH_BAND   = 160.0
+
+SCAN_TWIN = {
+    "sg13g2_dfrbp_1":  "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2":  "sg13g2_sdfrbp_2",
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+}
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 3)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 3)
+
+
+# ------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------
+
+def liberty_areas(path):
+    areas = {}
+    cell = None
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r'\s*area\s*:\s*([\d.]+)', line)
+        if found and cell and cell not in areas:
+            areas[cell] = float(found.group(1))
+    return areas
+
+
+def lef_size(path, master):
+    text = Path(path).read_text()
+    block = text[text.index(f"MACRO {master}"):]
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block).groups()
+    return float(width), float(height)
+
+
+def netlist_cells(path):
+    counts = {}
+    instance = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S")
+    with open(path) as netlist:
+        for line in netlist:
+            found = instance.match(line)
+            if found:
+                counts[found.group(1)] = counts.get(found.group(1), 0) + 1
+    return counts
+
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+
+def outline(cell_area, sram_area, least_width):
+    core_area = (cell_area + sram_area) / UTILIZATION
+
+    # Core w x h with (w + 2 mx) = ASPECT (h + 2 my).
+    a = ASPECT
+    b = ASPECT * 2 * MARGIN_Y - 2 * MARGIN_X
+    height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
+    width = core_area / height
+    if width < least_width:
+        width = least_width
+        height = (width + 2 * MARGIN_X) / ASPECT - 2 * MARGIN_Y
+
+    # Rows fix the core height. The die then takes the exact aspect, and
+    # the core is the widest whole number of sites that keeps the margin,
+    # starting on a site so that cell pins meet the Metal2 tracks.
+    core_height = snap_up(height, ROW_HEIGHT)
+    die_height = round(core_height + 2 * MARGIN_Y, 3)
+    die_width = snap(ASPECT * die_height, 2 * GRID)
+    core_width = math.floor((die_width - 2 * MARGIN_X) / SITE_WIDTH + 1e-9) * SITE_WIDTH
+    core_x = snap_up((die_width - core_width) / 2, SITE_WIDTH)
+    if core_x + core_width > die_width - MARGIN_X + 1e-9:
+        core_width -= SITE_WIDTH
+    core = [core_x, MARGIN_Y, round(core_x + core_width, 3), round(MARGIN_Y + core_height, 3)]
+    return [0.0, 0.0, die_width, die_height], core
+
+
+def on_rows(y, core):
+    return round(core[1] + round((y - core[1]) / ROW_HEIGHT) * ROW_HEIGHT, 3)
+
+
+def plan(cell_area, sram_size):
+    sram_width, sram_height = sram_size
+    row_width = 3 * sram_width + 2 * ROW_GAP
+    die, core = outline(cell_area, SRAM_COUNT * sram_width * sram_height, row_width + NORTH_BAND)
+    lx, ly, ux, uy = core
+
+    # Output capture along the north edge, feedback capture along the south
+    # edge, both flush east and listed west to east. North pins face south
+    # (R0), south pins face north (MX).
+    north, south = [], []
+    for slot in range(3):
+        x = snap(ux - (3 - slot) * sram_width - (2 - slot) * ROW_GAP, GRID)
+        north.append([x, round(uy - sram_height, 3), "R0"])
+        south.append([x, ly, "MX"])
+
+    # Coefficient store against the west edge above the feedback row,
+    # unturned, pins up towards the logic.
+    coef = [lx, on_rows(ly + sram_height + COEF_CHANNEL, core), "MX"]
+
+    # Pin bands. Converter bits sit between the rows' halos, the modem and
+    # security ports on the west edge above the store's halo, and ring,
+    # reset and test ports on the north edge west of the output row.
+    east = [round(ly + sram_height + PIN_HALO, 3), round(uy - sram_height - PIN_HALO, 3)]
+    west = [round(coef[1] + sram_height + PIN_HALO, 3), round(uy - SIDE_HALO, 3)]
+    north_band = [round(lx + SIDE_HALO, 3), round(north[0][0] - SIDE_HALO, 3)]
+
+    return {
+        "die": die,
+        "core": core,
+        "sram": {"master": SRAM_MASTER, "width": sram_width, "height": sram_height},
+        "pin_halo": PIN_HALO,
+        "side_halo": SIDE_HALO,
+        "north_row": north,
+        "south_row": south,
+        "coef": coef,
+        "east_pins": east,
+        "west_pins": west,
+        "north_pins": north_band,
+        "clock_pin": round(die[3] / 2, 3),
+    }
+
+
+# ------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------
+
+def write_tcl(path, floorplan, source):
+    def tcl(value):
+        if isinstance(value, list):
+            return "{" + " ".join(tcl(item) for item in value) + "}"
+        return str(value)
+
+    lines = [f"# Written by flow/floorplan.py from {source}", ""]
+    for key in ("die", "core", "pin_halo", "side_halo", "north_row", "south_row", "coef",
+                "east_pins", "west_pins", "north_pins", "clock_pin"):
+        lines.append(f"set ::floorplan({key}) {tcl(floorplan[key])}")
+    lines.append(f"set ::floorplan(sram_master) {floorplan['sram']['master']}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_make(path, floorplan):
+    die = " ".join(str(value) for value in floorplan["die"])
+    core = " ".join(str(value) for value in floorplan["core"])
+    Path(path).write_text(f"DIE_AREA  = {die}\nCORE_AREA = {core}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--out", required=True, help="folder for floorplan.tcl, .mk and .json")
+    args = parser.parse_args()
+
+    areas = liberty_areas(args.liberty)
+    counts = netlist_cells(args.netlist)
+    sram_size = lef_size(args.sram_lef, SRAM_MASTER)
+
+    srams = counts.pop(SRAM_MASTER, 0)
+    if srams != SRAM_COUNT:
+        raise SystemExit(f"floorplan: the netlist holds {srams} SRAMs, not {SRAM_COUNT}")
+    missing = sorted(cell for cell in counts if cell not in areas)
+    if missing:
+        raise SystemExit(f"floorplan: no Liberty area for {', '.join(missing)}")
+
+    synth_area = sum(areas[cell] * count for cell, count in counts.items())
+    scan_area = sum((areas[SCAN_TWIN[cell]] - areas[cell]) * count
+                    for cell, count in counts.items() if cell in SCAN_TWIN)
+    cell_area = (synth_area + scan_area) * GROWTH
+
+    floorplan = plan(cell_area, sram_size)
+    die, core = floorplan["die"], floorplan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    sram_area = SRAM_COUNT * sram_size[0] * sram_size[1]
+    floorplan["derivation"] = {
+        "cells": sum(counts.values()),
+        "synthesized_area_um2": round(synth_area, 1),
+        "scan_swap_area_um2": round(scan_area, 1),
+        "growth": GROWTH,
+        "planned_cell_area_um2": round(cell_area, 1),
+        "sram_area_um2": round(sram_area, 1),
+        "utilization": UTILIZATION,
+        "core_area_um2": round(core_area, 1),
+        "planned_utilization": round((cell_area + sram_area) / core_area, 4),
+        "die_aspect": round(die[2] / die[3], 4),
+    }
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_tcl(out / "floorplan.tcl", floorplan, args.netlist)
+    write_make(out / "floorplan.mk", floorplan)
+    (out / "floorplan.json").write_text(json.dumps(floorplan, indent=2) + "\n")
+    for key, value in floorplan["derivation"].items():
+        print(f"{key:24s} {value}")
+    print(f"{'die_um':24s} {die[2]} x {die[3]}")
+
+
+if __name__ == "__main__":
+    main()
