@@ -1,0 +1,151 @@
+# ============================================================
+# Makefile  elmvale_dpd implementation flow
+# ============================================================
+
+DESIGN   := elmvale_dpd
+TAPS     ?= 4
+THREADS  ?= 8
+RTL_LIST ?= rtl/files.f
+BUILD    ?= build/$(DESIGN)
+
+include tools/flow.mk
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME names no OpenROAD flow)
+endif
+
+VARIANT  := taps$(TAPS)
+WORK     := $(abspath $(BUILD))
+STAMPS   := $(WORK)/stamps/$(VARIANT)
+SYNTH    := $(WORK)/synth/$(VARIANT)
+PLAN     := $(WORK)/plan/$(VARIANT)
+RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+KIT      := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM     := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+RTL_FILES   := $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC    := constraints/elmvale_dpd_func.sdc
+SHIFT_SDC   := constraints/elmvale_dpd_shift.sdc
+SIGNOFF     := signoff/elmvale_dpd.toml
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+       PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
+
+.PHONY: all synth floorplan place early check-floorplan timing ci clean FORCE
+all: place
+
+# ------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------
+
+# A stage is redone when the hash of its inputs changes. The key file is
+# rewritten only then, so its date moves with its content alone.
+define key
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Placed timing at both corners, summary and worst paths in REPORTS.
+define timing
+	PLATFORM_DIR=$(KIT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) TIMING_STAGE=$(1) \
+	TIMING_SDC=$(FUNC_SDC) $(PNR) flow/report_timing.tcl > $(LOGS)/$(1)_timing.log 2>&1
+	@head -5 $(REPORTS)/$(1)_timing.txt
+endef
+
+SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
+                    flow/scan_swap.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
+PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl
+EARLY_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF) signoff/elmvale_dpd.limits.toml $(wildcard design.json)
+
+$(STAMPS)/synth.key: FORCE
+	$(call key, sha256sum $(SYNTH_INPUTS); echo TAPS=$(TAPS); $(SYNTHESIS_STAMP))
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call key, sha256sum $(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v; $(PNR_STAMP))
+
+$(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
+	$(call key, cat $(STAMPS)/floorplan.key; sha256sum $(PLACE_INPUTS))
+
+$(STAMPS)/early.key: $(STAMPS)/place.done FORCE
+	$(call key, cat $(STAMPS)/place.key; sha256sum $(EARLY_INPUTS))
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_LIST)"; exit 1; }
+	@mkdir -p $(SYNTH) $(RESULTS)
+	DESIGN_NAME=$(DESIGN) TAPS=$(TAPS) NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
+	SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(SYNTH) \
+	SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	$(SYNTHESIS) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	@cat $(SYNTH)/synth_counts.txt
+	@touch $@
+
+# ------------------------------------------------------------
+# Floorplan: outline, SRAMs, ports, scan swap, grid
+# ------------------------------------------------------------
+
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
+	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --sram-lef $(KIT)/lef/$(SRAM).lef --out $(PLAN)
+	$(FLOW) do-floorplan
+	DEF_FROM=$(RESULTS)/2_floorplan.odb DEF_TO=$(RESULTS)/2_floorplan.def $(PNR) flow/write_def.tcl
+	@touch $@
+
+# ------------------------------------------------------------
+# Placement: global, scan stitch, repair, detailed
+# ------------------------------------------------------------
+
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(FLOW) do-place
+	DEF_FROM=$(RESULTS)/3_place.odb DEF_TO=$(RESULTS)/3_place.def $(PNR) flow/write_def.tcl
+	$(call timing,3_place)
+	@touch $@
+
+timing: $(STAMPS)/place.done
+	$(call timing,3_place)
+
+# ------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------
+
+early: $(STAMPS)/early.done
+
+$(STAMPS)/early.done: $(STAMPS)/early.key
+	signoff run $(SIGNOFF) -D results=$(RESULTS) --early $(RESULTS)/3_place.def
+	@touch $@
+
+check-floorplan: $(STAMPS)/place.done
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
+	    --chains $(REPORTS)/scan_chains.txt
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN)
+
+FORCE:
