@@ -265,3 +265,6 @@ foreach member $level {
 lassign [lindex $level 0] iterm x y
 add_buffer $tree_buffer "scan_en_port_buffer" $scan_enable $root $x $y
 utl::info FLW 925 "scan_en tree of [expr {$depth + 1}] levels."
+
+# The buffers above came after the grid.
+global_connect
