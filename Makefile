@@ -133,7 +133,7 @@ $(STAMPS)/early.done: $(STAMPS)/early.key
 
 check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
-	    --chains $(REPORTS)/scan_chains.txt
+	    --timing $(REPORTS)/3_place_timing.txt
 
 # ------------------------------------------------------------
 # Continuous integration
