@@ -292,9 +292,13 @@ def check_scan(design, plan):
         domains = {clock.get(inst) for inst in order}
         if len(domains) != 1:
             faults.append(f"chain {chain} mixes the clocks {sorted(map(str, domains))}")
-        ring = all(inst.startswith("u_ring_node.") for inst in order)
+        ring = domains == {"ring_clk"}
         if (chain == RING_CHAIN) != ring:
-            faults.append(f"chain {chain} {'does not hold' if chain == RING_CHAIN else 'holds'} the ring node")
+            faults.append(f"chain {chain} {'does not hold' if chain == RING_CHAIN else 'holds'} the ring clock")
+        if chain == RING_CHAIN:
+            node = {inst for inst in flops if inst.startswith("u_ring_node.")}
+            if not node or not node <= set(order):
+                faults.append(f"chain {chain} misses {len(node - set(order))} flops of the ring node")
         last = order[-1]
         source = source_of(pin_net, driver, (last, "D"))
         if source and ((source[0] == "PIN" and source[1] in SYNC_RESETS)
@@ -361,7 +365,9 @@ def damaged(design, plan):
 
     broken = copy.deepcopy(design)
     inst = next(inst for inst, c in broken["components"].items() if c["master"].startswith("sg13g2_"))
-    broken["nets"]["VDD"] = [end for end in broken["nets"]["VDD"] if end[0] != inst]
+    broken["nets"]["VDD"] = [end for end in broken["nets"]["VDD"] if end[0] not in (inst, "*")]
+    broken["nets"]["VDD"] += [(other, "VDD") for other, c in broken["components"].items()
+                              if other != inst and c["master"].startswith("sg13g2_")]
     cases.append(("supply", broken))
 
     broken = copy.deepcopy(design)
