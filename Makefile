@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place early check-floorplan timing ci clean FORCE
+.PHONY: all synth floorplan place early check-floorplan timing images ci clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -134,6 +134,15 @@ $(STAMPS)/early.done: $(STAMPS)/early.key
 check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
 	    --timing $(REPORTS)/3_place_timing.txt
+
+# Pictures of the floorplan and the placement, drawn from their DEF.
+images: $(STAMPS)/place.done
+	@mkdir -p $(REPORTS)/images
+	for stage in 2_floorplan 3_place; do \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(RESULTS)/$$stage.def \
+	    PICTURE_PNG=$(REPORTS)/images/$$stage.png PICTURE_RESOLUTION=2.0 \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
+	done
 
 # ------------------------------------------------------------
 # Continuous integration
