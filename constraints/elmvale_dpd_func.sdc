@@ -109,12 +109,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ------------------------------------------------------------
 
 # clk and ring_clk are asynchronous. Request and acknowledge cross by
-# two-flop synchronizers, and the command, address, write data and
-# read data are held while they are read on the other side. Bound each
-# crossing to one clk period so that held data always lands before the
-# synchronized handshake that qualifies it, and drop hold, which has no
-# meaning between unrelated clocks.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# two-flop synchronizers. The command, address, write data and read data
+# are held from at least one cycle of their own clock before the request
+# or acknowledge rises until the access ends, and the other side reads
+# them only after two edges of its synchronizer. Two clk periods bound
+# these paths well inside that window, and hold between unrelated clocks
+# is dropped.
+set_max_delay 16.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -98,9 +98,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ------------------------------------------------------------
 
 # The two clocks stay unrelated in shift. The handshake and its held
-# data keep the functional bound, and hold between the clocks is
-# dropped as in function.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# data keep the functional bound of two clk periods, and hold between
+# the clocks is dropped as in function.
+set_max_delay 16.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
