@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
 }
 
 # A first stage is a flop whose D comes from an asynchronous reset pin or
-# from a flop of the other clock.
+# from a flop of the other clock, and whose Q feeds one flop and nothing
+# else. Held data that crosses the same way feeds logic and is no stage.
 set second_of [dict create]
 dict for {inst name} $clock {
     lassign [source_of [[$inst findITerm D] getNet]] kind from
@@ -94,15 +95,19 @@ dict for {inst name} $clock {
                         || ($kind eq "inst" && [dict exists $clock $from] && [dict get $clock $from] ne $name)}]
     if {!$crossing} continue
     set next {}
+    set other 0
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $clock [$iterm getInst]]} {
+        if {[$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D" && [dict exists $clock [$iterm getInst]]} {
             lappend next [$iterm getInst]
+        } elseif {$pin ne "SCD"} {
+            incr other
         }
     }
-    if {[llength $next] != 1} {
-        utl::error FLW 921 "Synchronizer stage [$inst getName] feeds [llength $next] flops, not one."
+    if {[llength $next] == 1 && !$other} {
+        dict set second_of $inst [lindex $next 0]
     }
-    dict set second_of $inst [lindex $next 0]
 }
 utl::info FLW 922 "[dict size $second_of] synchronizer first stages found."
 
