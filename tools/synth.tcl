@@ -30,6 +30,10 @@ flow_source $platform/setRC.tcl
 # pairs register by register with the RTL in the sign-off checks.
 set_register_policy keep
 set_keep_registers
+
+# Logic is optimized across module borders but keeps its module's path
+# in its name, which placement guidance and timing reports go by.
+set_keep_hierarchy -all -across
 set_design_rules -same_polarity -keep_macros
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
@@ -53,7 +57,7 @@ synthesize -effort medium
 report_results                > $reports/synth_results.txt
 report_cell_usage -flat       > $reports/synth_cells.txt
 report_checks -path_count 20  > $reports/synth_paths.txt
-write_netlist $::env(SYNTH_NETLIST)
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
 
 # ------------------------------------------------------------
 # Cell counts
