@@ -40,6 +40,7 @@ SRAM_COUNT   = 7
 PIN_HALO     = 40.0
 SIDE_HALO    = 10.0
 ROW_GAP      = 20.0      # between SRAMs of one row
+CLOCK_GAP    = 10.0      # between the clock pin and the converter bands
 
 # The feedback row's westmost SRAM faces the coefficient SRAM across a
 # channel that carries all of its pins, so it gets both pin halos.
@@ -162,6 +163,19 @@ def plan(cell_area, sram_size):
     west = [round(coef[1] + sram_height + PIN_HALO, 3), round(uy - SIDE_HALO, 3)]
     north_band = [round(lx + SIDE_HALO, 3), round(north[0][0] - SIDE_HALO, 3)]
 
+    # Lane j owns a band of the east edge, lane 0 at the north, with the
+    # clock pin between lanes 3 and 4. Its converter registers stay in
+    # that band, from the die centre eastwards at most.
+    clock_y = round(die[3] / 2, 3)
+    upper = [clock_y + CLOCK_GAP, east[1]]
+    lower = [east[0], clock_y - CLOCK_GAP]
+    lanes = []
+    for lane in range(8):
+        low, high = upper if lane < 4 else lower
+        step = (high - low) / 4
+        top = high - (lane % 4) * step
+        lanes.append([round((lx + ux) / 2, 3), round(top - step, 3), ux, round(top, 3)])
+
     return {
         "die": die,
         "core": core,
@@ -174,7 +188,9 @@ def plan(cell_area, sram_size):
         "east_pins": east,
         "west_pins": west,
         "north_pins": north_band,
-        "clock_pin": round(die[3] / 2, 3),
+        "clock_pin": clock_y,
+        "clock_gap": CLOCK_GAP,
+        "lane_regions": lanes,
     }
 
 
@@ -190,7 +206,7 @@ def write_tcl(path, floorplan, source):
 
     lines = [f"# Written by flow/floorplan.py from {source}", ""]
     for key in ("die", "core", "pin_halo", "side_halo", "north_row", "south_row", "coef",
-                "east_pins", "west_pins", "north_pins", "clock_pin"):
+                "east_pins", "west_pins", "north_pins", "clock_pin", "clock_gap", "lane_regions"):
         lines.append(f"set ::floorplan({key}) {tcl(floorplan[key])}")
     lines.append(f"set ::floorplan(sram_master) {floorplan['sram']['master']}")
     Path(path).write_text("\n".join(lines) + "\n")

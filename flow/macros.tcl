@@ -18,7 +18,7 @@ set feedback_banks {}
 set store_banks    {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::floorplan(sram_master)} continue
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     set index 0
     regexp {\[(\d+)\]} $name -> index
     if {[string match "*u_out_bank*" $name]} {

@@ -54,7 +54,7 @@ set clock_y $::floorplan(clock_pin)
 place_pin -pin_name clk -layer Metal3 -location [list $die_ux $clock_y] -force_to_die_boundary
 
 lassign $::floorplan(east_pins) east_lo east_hi
-set clock_gap 10.0
+set clock_gap $::floorplan(clock_gap)
 set upper {}
 set lower {}
 for {set lane 0} {$lane < 8} {incr lane} {
