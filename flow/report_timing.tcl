@@ -29,8 +29,24 @@ puts $out [format "%-16s %.3f" setup_tns [total_negative_slack -max]]
 puts $out [format "%-16s %.3f" hold_wns  [worst_slack -min]]
 puts $out [format "%-16s %.3f" hold_tns  [total_negative_slack -min]]
 puts $out ""
+# Worst setup slack by the module of the endpoint, then the worst
+# endpoints themselves.
+set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+set worst {}
+foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set module [lindex [split [string map {\\ {} / .} $endpoint] .] 0]
+    if {![dict exists $worst $module]} {
+        dict set worst $module [list [get_property $path slack] $endpoint]
+    }
+}
+puts $out [format "%-9s %-20s %s" slack module endpoint]
+foreach {module entry} [lsort -stride 2 -index {1 0} -real $worst] {
+    puts $out [format "%-9.3f %-20s %s" [lindex $entry 0] $module [lindex $entry 1]]
+}
+puts $out ""
 puts $out [format "%-9s %-60s %s" slack startpoint endpoint]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [lrange $paths 0 59] {
     puts $out [format "%-9.3f %-60s %s" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
