@@ -171,7 +171,7 @@ module dpd_update #(
       if (commit) begin
         pass_flag <= 1'b0;
       end
-      case (state)
+      unique case (state)
         STATE_IDLE: begin
           cycle    <= '0;
           word     <= '0;
@@ -224,9 +224,6 @@ module dpd_update #(
           if (commit_now) begin
             state <= STATE_IDLE;
           end
-        end
-        default: begin
-          state <= STATE_IDLE;
         end
       endcase
     end
