@@ -38,3 +38,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync_main.stage1", "u_ring_node.u_main_reset_sync.stage1"]
+modes  = ["func"]
+reason = "the main reset enters its two-flop reset synchronizer, and the ring node samples it through its own synchronizer as a main-reset indicator"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset_sync_ring.stage1"]
+modes  = ["func"]
+reason = "the ring reset enters its two-flop reset synchronizer in the ring clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.access_request", "u_regs.access_acknowledge"]
+reason = "the four-phase handshake crosses each way through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+reason = "command, address and write data are held from before the request until the access ends, and read after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.access_read_data"]
+to     = ["u_ring_node.read_data"]
+reason = "read data is held from before the acknowledge until the request drops, and taken after the synchronized acknowledge"
