@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place early check-floorplan timing images ci clean FORCE
+.PHONY: all synth floorplan place early check-floorplan timing images sources ci clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -143,6 +143,11 @@ images: $(STAMPS)/place.done
 	    PICTURE_PNG=$(REPORTS)/images/$$stage.png PICTURE_RESOLUTION=2.0 \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
 	done
+
+# Feed points of the chip's supply straps, for the committed copy under
+# signoff/ that the drop analysis reads.
+sources: $(STAMPS)/place.done
+	python3 flow/power_sources.py --def $(RESULTS)/3_place.def --out $(RESULTS)/elmvale_dpd.sources.toml
 
 # ------------------------------------------------------------
 # Continuous integration
