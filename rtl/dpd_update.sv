@@ -481,8 +481,7 @@ module dpd_update #(
   logic [TAP_BITS-1:0] operand_tap;
   logic [23:0]         operand_history;
   logic [23:0]         operand_a;
-  logic [23:0]         operand_b;
-  logic                operand_conjugate;
+  logic [24:0]         operand_b;
   logic                operand_accumulate;
 
   assign operand_tap = cycle < 5'(TAPS) ? TAP_BITS'(cycle) : TAP_BITS'(cycle - 5'(CYCLE_UPDATE_FIRST));
@@ -496,24 +495,31 @@ module dpd_update #(
     end
   end
 
+  // The second operand carries Q in 13 bits, so that its conjugate
+  // holds -(-2048).
+  function automatic logic [24:0] plain(input logic [23:0] value);
+    return {value[23], value[23:12], value[11:0]};
+  endfunction
+
+  function automatic logic [24:0] conjugate(input logic [23:0] value);
+    return {-{value[23], value[23:12]}, value[11:0]};
+  endfunction
+
   always_ff @(posedge engine_clk) begin
-    operand_conjugate  <= 1'b0;
     operand_accumulate <= 1'b0;
     if (cycle < 5'(TAPS)) begin
       operand_a          <= operand_history;
-      operand_b          <= table_entry;
+      operand_b          <= plain(table_entry);
       operand_accumulate <= cycle != 5'd0;
     end else if (cycle == 5'(CYCLE_SQUARE)) begin
-      operand_a         <= next_y;
-      operand_b         <= next_y;
-      operand_conjugate <= 1'b1;
+      operand_a <= next_y;
+      operand_b <= conjugate(next_y);
     end else if (cycle == 5'(CYCLE_SCALE)) begin
       operand_a <= pass_scale;
-      operand_b <= obs_sample;
+      operand_b <= plain(obs_sample);
     end else begin
-      operand_a         <= error;
-      operand_b         <= operand_history;
-      operand_conjugate <= 1'b1;
+      operand_a <= error;
+      operand_b <= conjugate(operand_history);
     end
   end
 
@@ -524,25 +530,23 @@ module dpd_update #(
   logic signed [11:0] a_i;
   logic signed [11:0] a_q;
   logic signed [11:0] b_i;
-  logic signed [11:0] b_q;
+  logic signed [12:0] b_q;
   logic signed [23:0] product_ii;
-  logic signed [23:0] product_qq;
-  logic signed [23:0] product_iq;
+  logic signed [24:0] product_qq;
+  logic signed [24:0] product_iq;
   logic signed [23:0] product_qi;
-  logic               product_conjugate;
   logic               product_accumulate;
 
   assign a_i = operand_a[11:0];
   assign a_q = operand_a[23:12];
   assign b_i = operand_b[11:0];
-  assign b_q = operand_b[23:12];
+  assign b_q = operand_b[24:12];
 
   always_ff @(posedge engine_clk) begin
     product_ii         <= a_i * b_i;
     product_qq         <= a_q * b_q;
     product_iq         <= a_i * b_q;
     product_qi         <= a_q * b_i;
-    product_conjugate  <= operand_conjugate;
     product_accumulate <= operand_accumulate;
   end
 
@@ -550,22 +554,18 @@ module dpd_update #(
   // Sums
   // ------------------------------------------------------------
 
-  // a * b, or a * conj(b), added to the running sum of the error taps
+  // Complex product, added to the running sum of the error taps
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
-  logic signed [26:0] term_i;
-  logic signed [26:0] term_q;
   logic signed [26:0] base_i;
   logic signed [26:0] base_q;
 
-  assign term_i = product_conjugate ? 27'(product_ii) + 27'(product_qq) : 27'(product_ii) - 27'(product_qq);
-  assign term_q = product_conjugate ? 27'(product_qi) - 27'(product_iq) : 27'(product_qi) + 27'(product_iq);
   assign base_i = product_accumulate ? sum_i : 27'sd0;
   assign base_q = product_accumulate ? sum_q : 27'sd0;
 
   always_ff @(posedge engine_clk) begin
-    sum_i <= base_i + term_i;
-    sum_q <= base_q + term_q;
+    sum_i <= base_i + 27'(product_ii) - 27'(product_qq);
+    sum_q <= base_q + 27'(product_iq) + 27'(product_qi);
   end
 
   // ------------------------------------------------------------
