@@ -59,7 +59,7 @@ endef
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl
+PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl
 EARLY_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF) signoff/elmvale_dpd.limits.toml $(wildcard design.json)
 
 $(STAMPS)/synth.key: FORCE

@@ -42,9 +42,15 @@ SIDE_HALO    = 10.0
 ROW_GAP      = 20.0      # between SRAMs of one row
 CLOCK_GAP    = 10.0      # between the clock pin and the converter bands
 
+# Depth of the band beyond the pin halo that holds an SRAM's read
+# registers, and the width of its windows along the pins.
+READ_BAND    = 30.0
+READ_WINDOW  = 49.0
+
 # The feedback row's westmost SRAM faces the coefficient SRAM across a
-# channel that carries all of its pins, so it gets both pin halos.
-COEF_CHANNEL = 2 * PIN_HALO
+# channel that holds its pin halo, its read registers and the store's
+# side halo.
+COEF_CHANNEL = PIN_HALO + READ_BAND + SIDE_HALO
 
 # The ring, reset and test ports (55 pins) need this much of the north
 # edge west of the output row. A smaller design gets a wider core and a
@@ -182,6 +188,8 @@ def plan(cell_area, sram_size):
         "sram": {"master": SRAM_MASTER, "width": sram_width, "height": sram_height},
         "pin_halo": PIN_HALO,
         "side_halo": SIDE_HALO,
+        "read_band": READ_BAND,
+        "read_window": READ_WINDOW,
         "north_row": north,
         "south_row": south,
         "coef": coef,
@@ -205,7 +213,8 @@ def write_tcl(path, floorplan, source):
         return str(value)
 
     lines = [f"# Written by flow/floorplan.py from {source}", ""]
-    for key in ("die", "core", "pin_halo", "side_halo", "north_row", "south_row", "coef",
+    for key in ("die", "core", "pin_halo", "side_halo", "read_band", "read_window",
+                "north_row", "south_row", "coef",
                 "east_pins", "west_pins", "north_pins", "clock_pin", "clock_gap", "lane_regions"):
         lines.append(f"set ::floorplan({key}) {tcl(floorplan[key])}")
     lines.append(f"set ::floorplan(sram_master) {floorplan['sram']['master']}")

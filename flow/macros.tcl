@@ -5,7 +5,6 @@
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------
 # SRAMs by master and role
@@ -47,20 +46,87 @@ proc place_sram {inst slot} {
     lassign $::floorplan(core) core_lx core_ly core_ux core_uy
     set pin_halo  $::floorplan(pin_halo)
     set side_halo $::floorplan(side_halo)
+    set far_halo  $side_halo
+    lassign [box_of $inst] lx ly ux uy
+    if {$orient eq "R0"} {
+        set halo [list [expr {$lx - $side_halo}] [expr {$ly - $pin_halo}] [expr {$ux + $side_halo}] [expr {$uy + $far_halo}]]
+        set band [list $lx [expr {$ly - $pin_halo - $::floorplan(read_band)}] $ux [expr {$ly - $pin_halo}]]
+    } else {
+        set halo [list [expr {$lx - $side_halo}] [expr {$ly - $far_halo}] [expr {$ux + $side_halo}] [expr {$uy + $pin_halo}]]
+        set band [list $lx [expr {$uy + $pin_halo}] $ux [expr {$uy + $pin_halo + $::floorplan(read_band)}]]
+    }
+    create_blockage -region [clip $halo]
+    hold_read_registers $inst [clip $band]
+    puts [format "SRAM %-40s %-3s at %9.2f %9.2f" [$inst getName] $orient $x $y]
+}
+
+proc box_of {inst} {
     set bbox [$inst getBBox]
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-    set lx [expr {[$bbox xMin] / double($dbu) - $side_halo}]
-    set ux [expr {[$bbox xMax] / double($dbu) + $side_halo}]
-    if {$orient eq "R0"} {
-        set ly [expr {[$bbox yMin] / double($dbu) - $pin_halo}]
-        set uy [expr {[$bbox yMax] / double($dbu) + $side_halo}]
-    } else {
-        set ly [expr {[$bbox yMin] / double($dbu) - $side_halo}]
-        set uy [expr {[$bbox yMax] / double($dbu) + $pin_halo}]
+    lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] { expr {$value / double($dbu)} }
+}
+
+proc clip {box} {
+    lassign $::floorplan(core) core_lx core_ly core_ux core_uy
+    lassign $box lx ly ux uy
+    list [expr {max($lx, $core_lx)}] [expr {max($ly, $core_ly)}] [expr {min($ux, $core_ux)}] [expr {min($uy, $core_uy)}]
+}
+
+# The registers that take an SRAM's read data, straight from A_DOUT or
+# through one gate, stay beyond the halo right across from their pins:
+# the clock-to-output leaves about 0.6 ns at the slow corner, and a band
+# along the whole SRAM let one register stray 370 um from its pin (-0.52
+# ns). The band is cut into windows that do not overlap, and each
+# register goes to the window over its pin. They also share the SRAM's
+# clock gate and leaf.
+proc hold_read_registers {inst box} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set width $::floorplan(read_window)
+    lassign $box band_lx band_ly band_ux band_uy
+
+    set windows {}
+    foreach iterm [$inst getITerms] {
+        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin_x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+        set window [expr {int(($pin_x - $band_lx) / $width)}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal] || [$load getInst] eq $inst} continue
+            set cell [$load getInst]
+            if {[[$load getMTerm] getName] in {D SCD}} {
+                dict lappend windows $window $cell
+                continue
+            }
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach next [[$output getNet] getITerms] {
+                    if {[[$next getMTerm] getName] eq "D"} { dict lappend windows $window [$next getInst] }
+                }
+            }
+        }
     }
-    create_blockage -region [list [expr {max($lx, $core_lx)}] [expr {max($ly, $core_ly)}] \
-                                  [expr {min($ux, $core_ux)}] [expr {min($uy, $core_uy)}]]
-    puts [format "SRAM %-40s %-3s at %9.2f %9.2f" [$inst getName] $orient $x $y]
+    if {![dict size $windows]} {
+        utl::error FLW 904 "No read registers of [$inst getName]."
+    }
+
+    set held 0
+    dict for {window registers} $windows {
+        set lx [expr {$band_lx + $window * $width}]
+        set ux [expr {min($band_ux, $lx + $width)}]
+        set name "read_[llength [$block getRegions]]"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($band_ly * $dbu)}] \
+            [expr {round($ux * $dbu)}] [expr {round($band_uy * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        foreach register [lsort -unique $registers] {
+            if {[$register getGroup] eq "NULL"} {
+                $group addInst $register
+                incr held
+            }
+        }
+    }
+    utl::info FLW 905 "$held read registers of [$inst getName] held across from their pins."
 }
 
 foreach bank [lsort -integer -index 0 $output_banks] slot $::floorplan(north_row) {
