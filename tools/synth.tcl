@@ -45,6 +45,10 @@ set sources [split [string trim $::env(SYNTH_RTL_FILES)]]
 read_rtl -top $::env(DESIGN_NAME) -parameter TAPS=$::env(TAPS) {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Layout loses time that the estimate does not see: a late derate 5%
+# above the layout's gives synthesis that room, for about 1% of area.
+set_timing_derate -late 1.10 -cell_delay
+
 # An always-enabled gate would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
