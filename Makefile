@@ -133,7 +133,7 @@ $(STAMPS)/early.done: $(STAMPS)/early.key
 
 check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
-	    --timing $(REPORTS)/3_place_timing.txt
+	    --timing $(REPORTS)/3_place_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
 
 # Pictures of the floorplan and the placement, drawn from their DEF.
 images: $(STAMPS)/place.done

@@ -76,20 +76,21 @@ proc clip {box} {
 # through one gate, stay beyond the halo right across from their pins:
 # the clock-to-output leaves about 0.6 ns at the slow corner, and a band
 # along the whole SRAM let one register stray 370 um from its pin (-0.52
-# ns). The band is cut into windows that do not overlap, and each
+# ns). The band is cut into equal windows that do not overlap, and each
 # register goes to the window over its pin. They also share the SRAM's
 # clock gate and leaf.
 proc hold_read_registers {inst box} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set width $::floorplan(read_window)
     lassign $box band_lx band_ly band_ux band_uy
+    set count [expr {max(1, int(($band_ux - $band_lx) / $::floorplan(read_window)))}]
+    set width [expr {($band_ux - $band_lx) / $count}]
 
     set windows {}
     foreach iterm [$inst getITerms] {
         if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set pin_x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
-        set window [expr {int(($pin_x - $band_lx) / $width)}]
+        set window [expr {min($count - 1, max(0, int(($pin_x - $band_lx) / $width)))}]
         foreach load [[$iterm getNet] getITerms] {
             if {[$load isOutputSignal] || [$load getInst] eq $inst} continue
             set cell [$load getInst]
@@ -112,7 +113,7 @@ proc hold_read_registers {inst box} {
     set held 0
     dict for {window registers} $windows {
         set lx [expr {$band_lx + $window * $width}]
-        set ux [expr {min($band_ux, $lx + $width)}]
+        set ux [expr {$lx + $width}]
         set name "read_[llength [$block getRegions]]"
         set region [odb::dbRegion_create $block $name]
         $region setRegionType INCLUSIVE

@@ -40,7 +40,8 @@ def name(text):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;\n(.*?)^END \1", text, re.S | re.M):
+    for match in re.finditer(r"^(COMPONENTS|PINS|SPECIALNETS|NETS|REGIONS|GROUPS) \d+ ;\n(.*?)^END \1",
+                             text, re.S | re.M):
         found[match.group(1)] = match.group(2)
     return found
 
@@ -74,13 +75,25 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         pins[pin] = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
 
+    regions = {}
+    for entry in statements(parts.get("REGIONS", "")):
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        regions[name(entry.split()[1])] = [[int(value) / scale for value in box] for box in boxes]
+    groups = {}
+    for entry in statements(parts.get("GROUPS", "")):
+        fields = entry.split("+")[0].split()
+        region = re.search(r"\+ REGION (\S+)", entry)
+        for member in fields[2:]:
+            groups[name(member)] = name(region.group(1)) if region else name(fields[1])
+
     nets = {}
     for section in ("NETS", "SPECIALNETS"):
         for entry in statements(parts.get(section, "")):
             net = name(entry.split()[1])
             ends = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
             nets[net] = [(name(inst), name(pin)) for inst, pin in ends]
-    return {"scale": scale, "die": die, "components": components, "pins": pins, "nets": nets}
+    return {"scale": scale, "die": die, "components": components, "pins": pins, "nets": nets,
+            "regions": regions, "groups": groups}
 
 
 def connections(design):
@@ -151,6 +164,25 @@ def check_macros(design, plan):
             if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
                 faults.append(f"{inst} overlaps {other}")
         boxes.append((inst, box))
+    return faults
+
+
+def check_regions(design, plan, widths):
+    faults = []
+    outside = []
+    for inst, region in design["groups"].items():
+        component = design["components"].get(inst)
+        if component is None or component["x"] is None:
+            continue
+        width = widths.get(component["master"], 0.0)
+        x, y = component["x"], component["y"]
+        if not any(lx - 1e-6 <= x and x + width <= ux + 1e-6 and ly - 1e-6 <= y < uy
+                   for lx, ly, ux, uy in design["regions"].get(region, [])):
+            outside.append(inst)
+    if outside:
+        faults.append(f"{len(outside)} cells leave their region, such as {outside[0]}")
+    if not design["groups"]:
+        faults.append("no placement region holds any cell")
     return faults
 
 
@@ -371,11 +403,25 @@ def damaged(design, plan):
     cases.append(("supply", broken))
 
     broken = copy.deepcopy(design)
+    member = next(iter(broken["groups"]), None)
+    if member:
+        broken["components"][member]["x"] = design["die"][0]
+    cases.append(("regions", broken))
+
+    broken = copy.deepcopy(design)
     cut = next(net for net, ends in broken["nets"].items() if any(pin == "SCD" for _, pin in ends)
                and not net.startswith("scan_chain_"))
     broken["nets"][cut] = [end for end in broken["nets"][cut] if end[1] != "SCD"]
     cases.append(("scan", broken))
     return cases
+
+
+def cell_widths(path):
+    widths = {}
+    if path:
+        for cell, width in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY", Path(path).read_text(), re.S):
+            widths[cell] = float(width)
+    return widths
 
 
 def main():
@@ -384,15 +430,18 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--timing", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--cells-lef", help="cell LEF, for the widths in the region check")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     plan = json.loads(Path(args.plan).read_text())
+    widths = cell_widths(args.cells_lef)
     checks = {
         "outline": lambda d: check_outline(d, plan),
         "macros": lambda d: check_macros(d, plan),
         "pins": lambda d: check_pins(d, plan),
         "supply": lambda d: check_supply(d, plan),
+        "regions": lambda d: check_regions(d, plan, widths),
         "scan": lambda d: check_scan(d, plan),
     }
 
