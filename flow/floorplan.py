@@ -162,10 +162,12 @@ def plan(cell_area, sram_size):
     # unturned, pins up towards the logic.
     coef = [lx, on_rows(ly + sram_height + COEF_CHANNEL, core), "MX"]
 
-    # Pin bands. Converter bits sit between the rows' halos, the modem and
+    # Pin bands. Converter bits sit between the rows' halos and read bands,
+    # which their registers' strips must not overlap, the modem and
     # security ports on the west edge above the store's halo, and ring,
     # reset and test ports on the north edge west of the output row.
-    east = [round(ly + sram_height + PIN_HALO, 3), round(uy - sram_height - PIN_HALO, 3)]
+    east = [round(ly + sram_height + PIN_HALO + READ_BAND, 3),
+            round(uy - sram_height - PIN_HALO - READ_BAND, 3)]
     west = [round(coef[1] + sram_height + PIN_HALO, 3), round(uy - SIDE_HALO, 3)]
     north_band = [round(lx + SIDE_HALO, 3), round(north[0][0] - SIDE_HALO, 3)]
 

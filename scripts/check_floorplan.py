@@ -181,6 +181,12 @@ def check_regions(design, plan, widths):
             outside.append(inst)
     if outside:
         faults.append(f"{len(outside)} cells leave their region, such as {outside[0]}")
+    boxes = [(region, box) for region, found in design["regions"].items() for box in found]
+    for at, (region, box) in enumerate(boxes):
+        for other, other_box in boxes[at + 1:]:
+            if region != other and box[0] < other_box[2] and other_box[0] < box[2] \
+                    and box[1] < other_box[3] and other_box[1] < box[3]:
+                faults.append(f"regions {region} and {other} overlap")
     if not design["groups"]:
         faults.append("no placement region holds any cell")
     return faults
