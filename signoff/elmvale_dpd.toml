@@ -2,7 +2,7 @@
 # elmvale_dpd.toml  Sign-off configuration of the implementation
 # ============================================================
 
-include = ["signoff/elmvale_dpd.limits.toml"]
+include = ["signoff/elmvale_dpd.limits.toml", "signoff/elmvale_dpd.sources.toml"]
 design  = "$design"
 
 [vars]
@@ -16,6 +16,12 @@ gds   = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The drop analysis feeds the grid where the chip's TopMetal2 straps cross
+# the block's TopMetal1 straps; the placement writes those points.
+[[rebuilt]]
+committed = "signoff/elmvale_dpd.sources.toml"
+built     = "$results/elmvale_dpd.sources.toml"
 
 # ------------------------------------------------------------
 # Modes
