@@ -34,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place early check-floorplan timing images sources ci clean FORCE
+.PHONY: all synth floorplan place early check-floorplan timing images ci clean FORCE
 all: place
 
 # ------------------------------------------------------------
@@ -59,7 +59,8 @@ endef
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl
+PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl \
+                    flow/power_sources.py
 EARLY_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF) signoff/elmvale_dpd.limits.toml $(wildcard design.json)
 
 $(STAMPS)/synth.key: FORCE
@@ -115,6 +116,7 @@ place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(FLOW) do-place
 	DEF_FROM=$(RESULTS)/3_place.odb DEF_TO=$(RESULTS)/3_place.def $(PNR) flow/write_def.tcl
+	python3 flow/power_sources.py --def $(RESULTS)/3_place.def --out $(RESULTS)/elmvale_dpd.sources.toml
 	$(call timing,3_place)
 	@touch $@
 
@@ -143,11 +145,6 @@ images: $(STAMPS)/place.done
 	    PICTURE_PNG=$(REPORTS)/images/$$stage.png PICTURE_RESOLUTION=2.0 \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
 	done
-
-# Feed points of the chip's supply straps, for the committed copy under
-# signoff/ that the drop analysis reads.
-sources: $(STAMPS)/place.done
-	python3 flow/power_sources.py --def $(RESULTS)/3_place.def --out $(RESULTS)/elmvale_dpd.sources.toml
 
 # ------------------------------------------------------------
 # Continuous integration
