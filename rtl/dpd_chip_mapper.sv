@@ -47,7 +47,7 @@ module dpd_chip_mapper (
   localparam logic [1:0] CHIP_NEGATIVE = 2'b11;
 
   // ------------------------------------------------------------
-  // Start and drain, clocked always
+  // Start and drain, ungated
   // ------------------------------------------------------------
 
   logic       start_strobe;
@@ -57,8 +57,9 @@ module dpd_chip_mapper (
 
   assign accept = start_strobe & ~modem_busy;
 
-  // Drain counts the cycles since modem_busy fell. The shaper holds
-  // a non-zero sample for four of them, the lanes for ten.
+  // Drain counts the cycles since modem_busy fell. The shaper may
+  // hold a non-zero sample for four of them, and the pipeline counts
+  // as empty after ten.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_strobe   <= 1'b0;
