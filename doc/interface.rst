@@ -107,11 +107,14 @@ busy       The previous access had not finished its handshake. Nothing is
 failed     A main reset was seen between the request and the status byte, or
            the access had not completed by then. Nothing is performed, or what
            was performed has been cleared by that reset.
-done       The access was performed exactly once.
+done       The access was performed exactly once. A request that the
+           register rules refuse counts as performed, and its refusal
+           shows in ``STATUS.refused``.
 =========  ===================================================================
 
 With ``clk`` running, an access completes in at most four ring cycles after
-the packet's last byte, so the answer is always ready when byte 1 leaves.
+the packet's last byte, so the answer is always ready when byte 1 leaves. An
+answer other than done leaves bytes 4 to 7 unchanged.
 
 2.3 Host rules
 --------------
@@ -187,10 +190,11 @@ Bit   Name                  Kind    Meaning
 ====  ====================  ======  ===========================================
 0     ``frame_active``      state   ``modem_busy``
 1     ``capture_armed``     state   Capture armed, waiting for its trigger
-2     ``capture_writing``   state   Capture writing its rows
+2     ``capture_writing``   state   From the trigger to the last row written
 3     ``capture_valid``     state   A completed capture is in the banks
 4     ``pass_running``      state   Pass in progress, up to its commit
-5     ``transfer_running``  state   Load, save or commit in progress
+5     ``transfer_running``  state   Load, save or commit in progress, a pass's
+                                    own save and commit included
 6     ``commit_waiting``    state   Commit waiting for the pipeline to empty
 8     ``refused``           sticky  A command, write or read was refused
 9     ``modem_underrun``    sticky  A frame was cut off for a missing modem word
@@ -221,8 +225,9 @@ Capture arm during a pass, or while    Refused
 another capture is armed or writing
 ``CAP_DATA`` read during a pass or     Refused, returns 0
 while a capture is armed or writing
-``STORE_DATA_LO`` read while ``W``     Refused, returns 0
-is held
+``STORE_DATA_LO`` read while ``W``     Refused, returns 0. ``STORE_DATA_HI``
+is held                                returns the half kept by the last
+                                       performed ``STORE_DATA_LO`` read.
 Commit against frame start             A commit made at the edge that accepts a
                                        start, or before, applies to the whole
                                        frame. A commit waiting when a start is

@@ -129,10 +129,12 @@ The mapper holds two modem words and four STS words. It requests words with
 ``modem_ready`` and ``sec_ready`` from ``S+1`` on, whenever it has room and
 the frame still needs that many words, so a source may fill both buffers
 during the preamble. A word is needed in the cycle in which its first chip
-enters the chip register. If it has not arrived, the frame is cut off: from
+enters the chip register, and a word transferred at the edge just before
+that one is still in time. If it has not arrived, the frame is cut off: from
 that cycle every chip is 0, both buffers are emptied, ``modem_error`` rises,
 and ``modem_busy`` falls one cycle later. The underrun also sets
-``STATUS.modem_underrun`` or ``STATUS.sts_underrun``.
+``STATUS.modem_underrun`` or ``STATUS.sts_underrun``. A part whose first chip
+is cut off raises no capture trigger.
 
 ``modem_busy`` falls at the edge after the one at which the last chip of the
 frame enters the chip register. ``modem_ready`` and ``sec_ready`` are low
@@ -250,8 +252,8 @@ at edge ``K + r``, where ``K`` is the capture's start edge.
 
 A write to ``CAPTURE`` arms a capture with a trigger and an offset. The
 trigger is the first chip of the frame, of the SFD, of the data or of the STS
-entering the chip register at edge ``C_t`` of the next frame that has that
-part. The capture then starts at ``K = C_t + 8 + CAPTURE.offset``, which
+entering the chip register at edge ``C_t``, at the first such part after the
+arming. That part may belong to the frame in progress. The capture then starts at ``K = C_t + 8 + CAPTURE.offset``, which
 places row 0 on the DAC word computed from the trigger chip when the offset
 is 0. A capture that runs past the end of a frame records zeros.
 
@@ -292,11 +294,20 @@ before it, which makes the pass a true LMS pass. Within one sample the taps
 update different tables, so their order does not matter. The read, add,
 saturate and write-back of an entry complete in one cycle.
 
-The engine reads both banks one row at a time, computes ``y`` ahead of the
-error, and does not start the error of sample ``n+1`` until every update of
-sample ``n`` is written. It spends ``P = 2*TAPS + 8`` cycles on each sample,
-so a pass of ``N = 4096 - d - n0`` samples lasts about ``P * N`` cycles,
-0.53 ms at TAPS = 4 and d = 0. ``PASS_CYCLES`` reports the exact count.
+The engine reads both banks one row at a time, computes ``y`` two samples
+ahead of the error on one shared complex multiplier, and does not start the
+error of sample ``n+1`` until every update of sample ``n`` is written. Each
+sample takes ``P = 2*TAPS + 8`` cycles. Before the first sample, ``TAPS + 2``
+steps of the same length fill the history of ``y``. With
+``N = 4096 - d - n0`` samples, a pass lasts
+
+``PASS_CYCLES = (N + TAPS + 2) * (2*TAPS + 8) + 6*TAPS + 2 + Wc``
+
+cycles, counted while ``STATUS.pass_running`` is high, where ``6*TAPS + 2``
+covers the save and ``Wc`` is the number of cycles that the commit waits for
+the pipeline to empty. At TAPS = 4 and d = 0 that is 65,610 cycles
+(0.53 ms) with no wait. The pass copies ``k``, ``d``, ``c`` and the set at
+its start, so register writes during a pass apply to the next one.
 
 6.2 Save and commit
 -------------------
@@ -333,8 +344,9 @@ waiting commit from publishing a half-trained table.
 6.5 SRAM access timing
 ----------------------
 
-Every SRAM input pin is driven by a register without reset, so it changes
-only at clock edges. Read data is registered at the edge after the SRAM's read
+Every SRAM input pin is driven by registers without reset, directly or
+through one gate of them (the read enable), so it changes only at clock
+edges. Read data is registered at the edge after the SRAM's read
 edge, by registers on the same clock gate and leaf branch as the SRAM's clock
 pin. The slow-corner clock-to-output of 6.4 to 6.7 ns leaves about 0.6 ns
 after derate, setup and uncertainty, so the local skew between an SRAM and its
