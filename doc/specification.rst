@@ -414,21 +414,21 @@ Each reset must be held low for at least 320 ns with both clocks running. That
 covers three cycles of the other clock, the two synchronizers and the
 withdrawal of a request described below.
 
-============  ===============================================================
-Reset         Effect
-============  ===============================================================
-``rst_n``     Main domain to its reset state. Active tables to identity,
-              registers to their reset values, ``modem_ready`` and
-              ``sec_ready`` low, ``modem_busy`` and ``modem_error`` high.
-              SRAM contents are kept, but a capture or set write in progress
-              is cut off and leaves that region undefined. The ring node
-              answers accesses with status refused, and an access in flight
-              is reported failed.
+==============  ===============================================================
+Reset           Effect
+==============  ===============================================================
+``rst_n``       Main domain to its reset state. Active tables to identity,
+                registers to their reset values, ``modem_ready`` and
+                ``sec_ready`` low, ``modem_busy`` and ``modem_error`` high.
+                SRAM contents are kept, but a capture or set write in progress
+                is cut off and leaves that region undefined. The ring node
+                answers accesses with status refused, and an access in flight
+                is reported failed.
 ``ring_rst_n``  Ring node to its reset state. ``ring_out_valid`` low, packets
-              in the node lost. An access already seen by the main domain
-              completes there exactly as requested. Otherwise it is not
-              performed.
-============  ===============================================================
+                in the node lost. An access already seen by the main domain
+                completes there exactly as requested. Otherwise it is not
+                performed.
+==============  ===============================================================
 
 ``modem_busy`` falls at the first edge after the main reset releases, and a
 start is accepted from the cycle after. A register access is accepted in the
