@@ -4,3 +4,13 @@ partial-lane-strips,place,-3.152,-382.348,-0.659,-,-,-,-
 partial-converter-bands,place,-1.782,-74.713,-0.646,-,-,2731361,106731
 partial-taps3,place,-1.760,-60.414,-0.618,-,-,2402634,85720
 partial-taps4,place,-1.051,-73.941,-0.649,-,-,2832920,116431
+first-taps4,place,-0.440,-0.440,-0.621,-,-,-,108915
+first-taps5,place,-0.080,-0.095,-0.620,-,-,-,132530
+read-band,place,-1.990,-14.691,-0.643,-,-,-,108735
+place-repair,place,-0.521,-1.441,-0.669,-,-,-,107354
+read-windows,place,0.031,0.000,-0.607,-,-,-,107175
+equal-windows,place,-0.021,-0.029,-0.624,-,-,-,107532
+synth-derate,place,0.025,0.000,-0.604,-,-,-,106693
+read-repeaters-taps3,place,0.536,0.000,-0.586,-,-,2436247,84676
+read-repeaters-taps4,place,0.532,0.000,-0.566,-,-,2781308,106766
+read-repeaters-taps5,place,0.530,0.000,-0.602,-,-,3160213,131277
