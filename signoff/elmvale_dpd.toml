@@ -40,7 +40,7 @@ sdc  = ["constraints/elmvale_dpd_shift.sdc"]
 # ------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first placement"
