@@ -2,7 +2,7 @@
 # picture.tcl  A layout stage as a picture
 # ============================================================
 
-# laypnr draws no pictures, so openroad reads the stage's DEF.
+# The layout tool draws no pictures, so openroad reads the stage's DEF.
 set kit $::env(PLATFORM_DIR)
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
