@@ -1,0 +1,1701 @@
+// ============================================================
+// elmvale_dpd_tb.sv  Self-checking top-level bench of elmvale_dpd
+// ============================================================
+`timescale 1ns/1ps
+
+module elmvale_dpd_tb;
+
+  // ------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------
+
+  // The ring clock starts at an odd phase so that its edges drift
+  // across those of clk instead of repeating a short pattern.
+  localparam real RING_PERIOD_NS = 52.083;
+  localparam real RING_PHASE_NS  = 3.7171;
+  localparam int  NODE           = 8'h10;
+  localparam int  RING_DELAY     = 16;
+  localparam int  PACKET_SPACING = 24;
+  localparam int  NONE           = 32'hFFFFFFFF;
+  localparam int  MAX_CYCLES     = 4096;
+
+  localparam int  DONE    = 0;
+  localparam int  BUSY    = 1;
+  localparam int  REFUSED = 2;
+  localparam int  FAILED  = 3;
+  localparam int  LOST    = 15;
+
+  localparam logic [15:0] REG_ID            = 16'h0000;
+  localparam logic [15:0] REG_PRE_LEN       = 16'h0010;
+  localparam logic [15:0] REG_SEED          = 16'h0015;
+  localparam logic [15:0] REG_TAP0          = 16'h0020;
+  localparam logic [15:0] REG_CAPTURE       = 16'h0030;
+  localparam logic [15:0] REG_UPDATE_CFG    = 16'h0031;
+  localparam logic [15:0] REG_UPDATE_SCALE  = 16'h0032;
+  localparam logic [15:0] REG_COMMAND       = 16'h0033;
+  localparam logic [15:0] REG_STATUS        = 16'h0034;
+  localparam logic [15:0] REG_PASS_CYCLES   = 16'h0035;
+  localparam logic [15:0] REG_CAP_ADDR      = 16'h0038;
+  localparam logic [15:0] REG_CAP_DATA      = 16'h0039;
+  localparam logic [15:0] REG_STORE_ADDR    = 16'h003A;
+  localparam logic [15:0] REG_STORE_DATA_LO = 16'h003B;
+  localparam logic [15:0] REG_STORE_DATA_HI = 16'h003C;
+  localparam logic [15:0] REG_W             = 16'h1000;
+  localparam logic [15:0] REG_G             = 16'h2000;
+
+  localparam int COMMAND_PASS   = 1;
+  localparam int COMMAND_COMMIT = 2;
+  localparam int COMMAND_LOAD   = 3;
+  localparam int COMMAND_SAVE   = 4;
+
+  localparam int ST_CAPTURE_ARMED    = 1;
+  localparam int ST_CAPTURE_VALID    = 3;
+  localparam int ST_PASS_RUNNING     = 4;
+  localparam int ST_TRANSFER_RUNNING = 5;
+  localparam int ST_COMMIT_WAITING   = 6;
+  localparam int ST_REFUSED          = 8;
+  localparam int ST_MODEM_UNDERRUN   = 9;
+  localparam int ST_STS_UNDERRUN     = 10;
+  localparam int ST_PASS_DONE        = 11;
+
+  localparam logic [31:0] IDENTITY_ENTRY = 32'h0000_0400;
+
+  // ------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------
+
+  logic        clk           = 1'b0;
+  logic        ring_clk      = 1'b0;
+  logic        rst_n         = 1'b1;
+  logic        ring_rst_n    = 1'b1;
+  logic        modem_start   = 1'b0;
+  logic        modem_valid   = 1'b0;
+  logic [15:0] modem_data    = '0;
+  logic        modem_ready;
+  logic        modem_busy;
+  logic        modem_error;
+  logic        sec_valid     = 1'b0;
+  logic [3:0]  sec_data      = '0;
+  logic        sec_ready;
+  logic [95:0] dac_i;
+  logic [95:0] dac_q;
+  logic [95:0] obs_i         = '0;
+  logic [95:0] obs_q         = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data  = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [15:0] scan_in       = '0;
+  logic [15:0] scan_out;
+
+  elmvale_dpd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .modem_start    (modem_start),
+    .modem_valid    (modem_valid),
+    .modem_ready    (modem_ready),
+    .modem_data     (modem_data),
+    .modem_busy     (modem_busy),
+    .modem_error    (modem_error),
+    .sec_valid      (sec_valid),
+    .sec_ready      (sec_ready),
+    .sec_data       (sec_data),
+    .dac_i          (dac_i),
+    .dac_q          (dac_q),
+    .obs_i          (obs_i),
+    .obs_q          (obs_q),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Clocks and cycle counts
+  // ------------------------------------------------------------
+
+  real    period_ns      = 8.0128;
+  longint cycle          = 0;
+  longint ring_cycle     = 0;
+  real    clk_edge_ns    = 0.0;
+  real    ring_edge_ns   = 0.0;
+  real    ring_period    = RING_PERIOD_NS;
+  real    clk_period     = 8.0128;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0128;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > 0) clk_period = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_cycle > 0) ring_period = $realtime - ring_edge_ns;
+    ring_edge_ns = $realtime;
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // ------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------
+
+  string run           = "workload";
+  string case_dir      = "";
+  int    errors        = 0;
+  int    ring_accesses = 0;
+  int    taps          = 4;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %s: cycle %0d ring %0d at %0.3f ns: %s", run, cycle, ring_cycle, $realtime, message);
+  endtask
+
+  function automatic string case_file(input string name);
+    return $sformatf("%s/%s", case_dir, name);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Reset pins
+  // ------------------------------------------------------------
+
+  // Internal reset assertion and release edges, for the monitors.
+  longint main_fall_cycle     = 0;
+  longint main_assert_edge    = 2;
+  longint main_release_edge   = 64'h7FFF_FFFF_FFFF;
+  longint ring_assert_edge    = 2;
+  longint ring_release_edge   = 64'h7FFF_FFFF_FFFF;
+  bit     main_checks_on      = 1'b0;
+  bit     ring_checks_on      = 1'b0;
+  bit     error_expected      = 1'b1;
+
+  function automatic real edge_distance(input real t, input real last_edge, input real period);
+    real phase;
+    phase = t - last_edge;
+    while (phase >= period) phase -= period;
+    while (phase < 0.0) phase += period;
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  // True when time t is well clear of the edges of both clocks.
+  function automatic bit clear_time(input real t);
+    return edge_distance(t, clk_edge_ns, clk_period) > 0.4
+        && edge_distance(t, ring_edge_ns, ring_period) > 0.4;
+  endfunction
+
+  task automatic set_main_reset(input logic level);
+    rst_n = level;
+    if (!level) begin
+      error_expected    = 1'b1;
+      main_fall_cycle   = cycle;
+      main_assert_edge  = cycle + 2;
+      main_release_edge = 64'h7FFF_FFFF_FFFF;
+      abort_frame();
+    end else begin
+      main_release_edge = cycle + 2;
+    end
+  endtask
+
+  task automatic set_ring_reset(input logic level);
+    ring_rst_n = level;
+    if (!level) begin
+      ring_assert_edge  = ring_cycle + 2;
+      ring_release_edge = 64'h7FFF_FFFF_FFFF;
+    end else begin
+      ring_release_edge = ring_cycle + 2;
+    end
+  endtask
+
+  // Waits for a moment at which a pulse of this length starts and ends
+  // clear of both clocks, so that each synchronizer edge is predictable.
+  task automatic wait_clear_pulse(input real length_ns);
+    #(0.9);
+    while (!clear_time($realtime) || !clear_time($realtime + length_ns)) #(0.9);
+  endtask
+
+  task automatic main_reset_pulse(input real length_ns);
+    wait_clear_pulse(length_ns);
+    set_main_reset(1'b0);
+    #(length_ns);
+    set_main_reset(1'b1);
+  endtask
+
+  task automatic ring_reset_pulse(input real length_ns);
+    wait_clear_pulse(length_ns);
+    set_ring_reset(1'b0);
+    #(length_ns);
+    set_ring_reset(1'b1);
+  endtask
+
+  task automatic both_reset_pulse(input real length_ns);
+    wait_clear_pulse(length_ns);
+    set_main_reset(1'b0);
+    set_ring_reset(1'b0);
+    #(length_ns);
+    set_main_reset(1'b1);
+    set_ring_reset(1'b1);
+  endtask
+
+  // Index of the last ring edge before time t.
+  function automatic longint ring_edge_before(input real t);
+    return ring_cycle + longint'($floor((t - ring_edge_ns) / ring_period));
+  endfunction
+
+  // A main reset pulse with a packet whose last byte arrives in the
+  // first ring cycle after the node's reset indicator has caught up.
+  task automatic main_reset_then_access(input real length_ns, input logic [7:0] op,
+                                        input logic [15:0] address, input logic [31:0] data,
+                                        output int status, output logic [31:0] rdata);
+    longint first;
+    int     id;
+    wait_clear_pulse(length_ns);
+    set_main_reset(1'b0);
+    first = ring_edge_before($realtime + length_ns) + 3 - 7;
+    if (first < ring_cycle + 2) fail("main reset too short for a packet timed to its release");
+    ring_schedule(NODE, op, address, data, first, 8, id);
+    #(length_ns);
+    set_main_reset(1'b1);
+    ring_collect(id, first, op, data, status, rdata);
+  endtask
+
+  // First edge at which a start strobe is accepted after the main reset.
+  function automatic longint first_start_edge();
+    return main_release_edge + 2;
+  endfunction
+
+  task automatic wait_main_ready();
+    while (cycle < main_release_edge + 16) @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------
+  // Frame expectations
+  // ------------------------------------------------------------
+
+  localparam int INFO_CYCLES      = 0;
+  localparam int INFO_BUSY_FALL   = 1;
+  localparam int INFO_ERROR_RISE  = 2;
+  localparam int INFO_DAC_WORDS   = 3;
+  localparam int INFO_OBS_WORDS   = 4;
+  localparam int INFO_MODEM_GIVEN = 5;
+  localparam int INFO_STS_GIVEN   = 6;
+  localparam int INFO_SYMBOLS     = 7;
+  localparam int INFO_SFD         = 8;
+  localparam int INFO_DATA        = 9;
+  localparam int INFO_STS         = 10;
+  localparam int INFO_CAPTURE     = 11;
+  localparam int INFO_MODEM_WORDS = 12;
+  localparam int INFO_STS_WORDS   = 13;
+  localparam int INFO_DAC_FIRST   = 14;
+
+  logic [31:0]  info         [0:15];
+  logic [191:0] expected_a   [0:MAX_CYCLES-1];
+  logic [191:0] expected_b   [0:MAX_CYCLES-1];
+  logic [191:0] observation  [0:MAX_CYCLES-1];
+  logic [191:0] seen         [0:MAX_CYCLES-1];
+  logic [15:0]  modem_words  [0:MAX_CYCLES-1];
+  logic [3:0]   sts_words    [0:MAX_CYCLES-1];
+  logic [31:0]  symbols      [0:MAX_CYCLES-1];
+
+  bit     frame_on        = 1'b0;
+  bit     frame_alternate = 1'b0;
+  longint frame_start     = 0;
+  real    frame_start_ns  = 0.0;
+  int     mismatches_a    = 0;
+  int     mismatches_b    = 0;
+  int     control_errors  = 0;
+  int     lane_matches    = 0;
+  int     active_cycles   = 0;
+  bit     obs_on          = 1'b0;
+
+  task automatic load_frame(input int index, input string dac_name = "");
+    string prefix;
+    prefix = $sformatf("frame%0d_", index);
+    for (int i = 0; i < 16; i++) info[i] = '0;
+    for (int i = 0; i < MAX_CYCLES; i++) begin
+      expected_a[i]  = '0;
+      expected_b[i]  = '0;
+      observation[i] = '0;
+      modem_words[i] = '0;
+      sts_words[i]   = '0;
+      symbols[i]     = '0;
+    end
+    $readmemh(case_file({prefix, "info.hex"}), info);
+    if (dac_name == "") $readmemh(case_file({prefix, "dac.hex"}), expected_a);
+    if (info[INFO_OBS_WORDS] != 0) $readmemh(case_file({prefix, "obs.hex"}), observation);
+    $readmemh(case_file({prefix, "modem.hex"}), modem_words);
+    $readmemh(case_file({prefix, "sts.hex"}), sts_words);
+    if (info[INFO_SYMBOLS] != 0) $readmemh(case_file({prefix, "symbols.hex"}), symbols);
+    frame_alternate = 1'b0;
+  endtask
+
+  // Two whole-frame outcomes, for a commit that meets a frame start.
+  task automatic load_alternatives(input int index, input string name_a, input string name_b);
+    load_frame(index, "alternatives");
+    $readmemh(case_file($sformatf("frame%0d_dac_%s.hex", index, name_a)), expected_a);
+    $readmemh(case_file($sformatf("frame%0d_dac_%s.hex", index, name_b)), expected_b);
+    frame_alternate = 1'b1;
+  endtask
+
+  function automatic logic [191:0] expected_word(input bit second);
+    longint index;
+    index = cycle - frame_start - 10;
+    if (!frame_on) return '0;
+    return expected_at(index, second);
+  endfunction
+
+  // The DAC files leave out leading and trailing zero words.
+  function automatic logic [191:0] expected_at(input longint index, input bit second);
+    index -= info[INFO_DAC_FIRST];
+    if (index < 0 || index >= info[INFO_DAC_WORDS]) return '0;
+    return second ? expected_b[index] : expected_a[index];
+  endfunction
+
+  // ------------------------------------------------------------
+  // DAC and control monitor
+  // ------------------------------------------------------------
+
+  bit dac_checks_on = 1'b0;
+  int idle_errors   = 0;
+
+  always @(negedge clk) begin
+    logic [191:0] word;
+    logic [191:0] want;
+    longint       offset;
+    bit           in_reset;
+    bit           busy_want;
+    bit           error_want;
+
+    word     = {dac_q, dac_i};
+    offset   = cycle - frame_start;
+    in_reset = cycle > main_assert_edge && cycle <= main_release_edge;
+
+    if (frame_on && offset >= 0 && offset < MAX_CYCLES) seen[offset] = word;
+
+    if (dac_checks_on && !frame_on && (cycle < main_fall_cycle || cycle >= main_release_edge + 12)) begin
+      if (word !== '0) begin
+        idle_errors++;
+        if (idle_errors <= 3) fail($sformatf("DAC %h with no frame", word));
+      end
+    end
+
+    if (dac_checks_on && frame_on && (cycle < main_fall_cycle || cycle >= main_release_edge + 12)) begin
+      want = expected_word(1'b0);
+      if (word !== want) begin
+        mismatches_a++;
+        if (!frame_alternate && mismatches_a <= 5)
+          fail($sformatf("DAC word %0d of the frame: dac_q,dac_i %h, expected %h",
+                         offset - 10, word, want));
+      end
+      if (frame_alternate && word !== expected_word(1'b1)) mismatches_b++;
+      if (want != '0) begin
+        active_cycles++;
+        for (int j = 0; j < 8; j++)
+          if (word[12 * j +: 12] === want[12 * j +: 12] && word[96 + 12 * j +: 12] === want[96 + 12 * j +: 12])
+            lane_matches++;
+      end
+    end
+
+    if (main_checks_on) begin
+      if (in_reset) begin
+        if (modem_busy !== 1'b1 || modem_error !== 1'b1)
+          fail($sformatf("modem_busy %b modem_error %b during main reset", modem_busy, modem_error));
+      end else if (cycle == main_release_edge + 1) begin
+        if (modem_busy !== 1'b0) fail("modem_busy not low at the first edge after the main reset");
+      end
+      if (cycle > main_assert_edge && (modem_ready === 1'b1 || sec_ready === 1'b1) && modem_busy !== 1'b1)
+        fail("modem_ready or sec_ready high while modem_busy is low");
+      if (!frame_on && !in_reset && cycle > main_release_edge) begin
+        if (modem_busy !== 1'b0) begin
+          control_errors++;
+          if (control_errors <= 3) fail("modem_busy high with no frame");
+        end
+        if (modem_error !== error_expected) begin
+          control_errors++;
+          if (control_errors <= 3) fail($sformatf("modem_error %b between frames, expected %b", modem_error, error_expected));
+        end
+      end
+    end
+
+    if (frame_on && offset >= 1 && offset <= info[INFO_BUSY_FALL] + 4 && !in_reset) begin
+      busy_want  = offset < info[INFO_BUSY_FALL];
+      error_want = info[INFO_ERROR_RISE] != NONE && offset >= info[INFO_ERROR_RISE];
+      if (modem_busy !== busy_want) begin
+        control_errors++;
+        if (control_errors <= 3)
+          fail($sformatf("modem_busy %b at start edge +%0d, expected %b", modem_busy, offset, busy_want));
+      end
+      if (modem_error !== error_want) begin
+        control_errors++;
+        if (control_errors <= 3)
+          fail($sformatf("modem_error %b at start edge +%0d, expected %b", modem_error, offset, error_want));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Modem, security-block and feedback sources
+  // ------------------------------------------------------------
+
+  bit modem_source_on   = 1'b0;
+  bit sec_source_on     = 1'b0;
+  bit modem_seen_busy   = 1'b0;
+  bit sec_seen_busy     = 1'b0;
+  bit modem_taken       = 1'b0;
+  bit sec_taken         = 1'b0;
+  int modem_index       = 0;
+  int sts_index         = 0;
+  int modem_given       = 0;
+  int sts_given         = 0;
+  int modem_withdrawn   = 0;
+  int sts_withdrawn     = 0;
+
+  always @(negedge clk) begin
+    longint edge_index;
+
+    if (modem_taken) modem_index++;
+    if (sec_taken) sts_index++;
+    if (modem_busy === 1'b1) modem_seen_busy = modem_source_on;
+    if (modem_busy === 1'b1) sec_seen_busy = sec_source_on;
+
+    // Both sources drop a pending word when modem_busy falls.
+    if (modem_source_on && modem_seen_busy && modem_busy !== 1'b1) begin
+      if (modem_valid) modem_withdrawn++;
+      modem_source_on = 1'b0;
+    end
+    if (sec_source_on && sec_seen_busy && modem_busy !== 1'b1) begin
+      if (sec_valid) sts_withdrawn++;
+      sec_source_on = 1'b0;
+    end
+
+    modem_valid = modem_source_on && modem_seen_busy && modem_index < modem_given;
+    modem_data  = modem_valid ? modem_words[modem_index] : 16'h0;
+    sec_valid   = sec_source_on && sec_seen_busy && sts_index < sts_given;
+    sec_data    = sec_valid ? sts_words[sts_index] : 4'h0;
+    modem_taken = modem_valid && modem_ready === 1'b1;
+    sec_taken   = sec_valid && sec_ready === 1'b1;
+
+    edge_index = cycle + 1 - frame_start;
+    if (obs_on && edge_index >= 0 && edge_index < info[INFO_OBS_WORDS]) begin
+      {obs_q, obs_i} = observation[edge_index];
+    end else begin
+      obs_q = '0;
+      obs_i = '0;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Frame control
+  // ------------------------------------------------------------
+
+  // Drives the strobe so that it is sampled at the next edge S.
+  task automatic start_frame();
+    @(negedge clk);
+    frame_start     = cycle + 1;
+    frame_start_ns  = clk_edge_ns + clk_period;
+    mismatches_a    = 0;
+    mismatches_b    = 0;
+    control_errors  = 0;
+    lane_matches    = 0;
+    active_cycles   = 0;
+    modem_index     = 0;
+    sts_index       = 0;
+    modem_given     = info[INFO_MODEM_GIVEN];
+    sts_given       = info[INFO_STS_GIVEN];
+    modem_seen_busy = 1'b0;
+    sec_seen_busy   = 1'b0;
+    modem_taken     = 1'b0;
+    sec_taken       = 1'b0;
+    modem_withdrawn = 0;
+    sts_withdrawn   = 0;
+    modem_source_on = 1'b1;
+    sec_source_on   = 1'b1;
+    for (int i = 0; i < MAX_CYCLES; i++) seen[i] = '0;
+    frame_on        = 1'b1;
+    obs_on          = 1'b1;
+    modem_start     = 1'b1;
+    @(negedge clk);
+    modem_start     = 1'b0;
+  endtask
+
+  task automatic abort_frame();
+    frame_on        = 1'b0;
+    obs_on          = 1'b0;
+  endtask
+
+  function automatic longint frame_end_edge();
+    return frame_start + info[INFO_BUSY_FALL] + 12;
+  endfunction
+
+  // Waits for the end of the frame and judges it; returns which
+  // expectation matched (0 first, 1 second, -1 neither).
+  task automatic finish_frame(input string what, output int outcome);
+    while (cycle < frame_end_edge()) @(negedge clk);
+    @(negedge clk);
+    frame_on       = 1'b0;
+    obs_on         = 1'b0;
+    error_expected = info[INFO_ERROR_RISE] != NONE;
+    outcome  = -1;
+    if (mismatches_a == 0) outcome = 0;
+    else if (frame_alternate && mismatches_b == 0) outcome = 1;
+    if (frame_alternate && outcome < 0)
+      fail($sformatf("%s: DAC matches neither table (%0d and %0d words differ)", what, mismatches_a, mismatches_b));
+    else if (outcome < 0)
+      fail($sformatf("%s: %0d DAC words differ from the model", what, mismatches_a));
+    if (control_errors != 0)
+      fail($sformatf("%s: %0d busy or error cycles differ", what, control_errors));
+  endtask
+
+  task automatic run_frame(input int index, input string what);
+    int outcome;
+    load_frame(index);
+    start_frame();
+    finish_frame(what, outcome);
+  endtask
+
+  // ------------------------------------------------------------
+  // Ring host
+  // ------------------------------------------------------------
+
+  // Slots by ring edge: what the host drives for that edge, and what
+  // the node must forward RING_DELAY edges later.
+  logic       slot_valid  [0:255];
+  logic [7:0] slot_data   [0:255];
+  int         slot_packet [0:255];
+  int         slot_byte   [0:255];
+  logic       slot_answer [0:255];
+
+  logic [7:0]  packet_command [0:63];
+  logic [31:0] packet_rdata   [0:63];
+  int          packet_bytes   [0:63];
+  bit          packet_lost    [0:63];
+  int          packet_count   = 0;
+  longint      last_packet    = -100;
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      slot_valid[i]  = 1'b0;
+      slot_data[i]   = '0;
+      slot_packet[i] = -1;
+      slot_byte[i]   = 0;
+      slot_answer[i] = 1'b0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    int slot;
+    slot          = int'((ring_cycle + 1) & 255);
+    ring_in_valid = slot_valid[slot];
+    ring_in_data  = slot_valid[slot] ? slot_data[slot] : 8'h00;
+  end
+
+  int ring_errors = 0;
+
+  always @(negedge ring_clk) begin
+    longint source_edge;
+    int     slot;
+    int     id;
+    bit     lost_zone;
+    bit     grey;
+
+    source_edge = ring_cycle - (RING_DELAY - 1);
+    slot        = int'(source_edge & 255);
+    id          = slot_packet[slot] & 63;
+    grey        = ring_cycle >= ring_assert_edge && ring_cycle <= ring_assert_edge + 1;
+    lost_zone   = ring_cycle >= ring_assert_edge && source_edge <= ring_release_edge;
+
+    if (ring_checks_on && source_edge >= 0) begin
+      if (lost_zone && !(grey && ring_out_valid === 1'b1)) begin
+        if (ring_out_valid !== 1'b0 && !grey) begin
+          ring_errors++;
+          if (ring_errors <= 5) fail("ring_out_valid high for a byte lost in a ring reset");
+        end
+        if (slot_valid[slot] && slot_packet[slot] >= 0) packet_lost[id] = 1'b1;
+      end else if (ring_out_valid !== slot_valid[slot]) begin
+        ring_errors++;
+        if (ring_errors <= 5)
+          fail($sformatf("ring_out_valid %b, expected %b for the byte sent %0d ring cycles before",
+                         ring_out_valid, slot_valid[slot], RING_DELAY));
+        if (slot_valid[slot] && slot_packet[slot] >= 0) packet_lost[id] = 1'b1;
+      end else if (slot_valid[slot]) begin
+        if (slot_answer[slot] && (slot_byte[slot] == 1 || slot_byte[slot] >= 4)) begin
+          if (slot_byte[slot] == 1) packet_command[id] = ring_out_data;
+          else packet_rdata[id][8 * (slot_byte[slot] - 4) +: 8] = ring_out_data;
+          packet_bytes[id]++;
+        end else if (ring_out_data !== slot_data[slot]) begin
+          ring_errors++;
+          if (ring_errors <= 5)
+            fail($sformatf("ring byte %0d of packet %0d forwarded as %h, sent %h",
+                           slot_byte[slot], slot_packet[slot], ring_out_data, slot_data[slot]));
+        end
+      end
+    end
+
+    slot_valid[slot]  = 1'b0;
+    slot_packet[slot] = -1;
+    slot_answer[slot] = 1'b0;
+  end
+
+  // Schedules a packet from ring edge first_edge on; length below 8
+  // sends a packet cut short.
+  task automatic ring_schedule(input logic [7:0] node, input logic [7:0] command,
+                               input logic [15:0] address, input logic [31:0] data,
+                               input longint first_edge, input int length, output int id);
+    logic [7:0] bytes [0:7];
+    bit         answer;
+    bytes[0] = node;
+    bytes[1] = command;
+    bytes[2] = address[7:0];
+    bytes[3] = address[15:8];
+    bytes[4] = data[7:0];
+    bytes[5] = data[15:8];
+    bytes[6] = data[23:16];
+    bytes[7] = data[31:24];
+    answer = node == NODE && (command[1:0] == 2'd1 || command[1:0] == 2'd2)
+             && !command[2] && length == 8;
+    id = packet_count;
+    packet_count++;
+    packet_command[id & 63] = '0;
+    packet_rdata[id & 63]   = '0;
+    packet_bytes[id & 63]   = 0;
+    packet_lost[id & 63]    = 1'b0;
+    for (int b = 0; b < length; b++) begin
+      slot_valid[(first_edge + b) & 255]  = 1'b1;
+      slot_data[(first_edge + b) & 255]   = bytes[b];
+      slot_packet[(first_edge + b) & 255] = id;
+      slot_byte[(first_edge + b) & 255]   = b;
+      slot_answer[(first_edge + b) & 255] = answer;
+    end
+    if (first_edge > last_packet) last_packet = first_edge;
+  endtask
+
+  function automatic longint next_packet_edge();
+    longint first;
+    first = ring_cycle + 2;
+    if (first < last_packet + PACKET_SPACING) first = last_packet + PACKET_SPACING;
+    return first;
+  endfunction
+
+  // Waits for the answer of a packet that started at first_edge.
+  task automatic ring_collect(input int id, input longint first_edge, input logic [7:0] command,
+                              input logic [31:0] data, output int status, output logic [31:0] rdata);
+    logic [7:0] answer;
+    while (ring_cycle < first_edge + 7 + RING_DELAY - 1) @(negedge ring_clk);
+    #(1.0);
+    answer = packet_command[id & 63];
+    rdata  = packet_rdata[id & 63];
+    ring_accesses++;
+    if (packet_lost[id & 63] || packet_bytes[id & 63] != 5) begin
+      status = LOST;
+      return;
+    end
+    status = answer[7:4];
+    if (!answer[2]) fail($sformatf("packet %0d came back unanswered (byte 1 %h)", id, answer));
+    if (answer[1:0] != command[1:0] || answer[3] != command[3])
+      fail($sformatf("packet %0d answered with op or reserved bit changed (%h, sent %h)", id, answer, command));
+    if (status > FAILED) fail($sformatf("packet %0d answered with undefined status %0d", id, status));
+    if (command[1:0] == 2'd1 && status == DONE && rdata != data)
+      fail($sformatf("write packet %0d came back with data %h, sent %h", id, rdata, data));
+  endtask
+
+  task automatic ring_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                             output int status, output logic [31:0] rdata);
+    longint     first;
+    int         id;
+    logic [7:0] command;
+    command = {6'b0, op};
+    first   = next_packet_edge();
+    ring_schedule(NODE, command, address, data, first, 8, id);
+    ring_collect(id, first, command, data, status, rdata);
+  endtask
+
+  // Resends on busy, refused, failed or lost, and waits 1 us after a
+  // refused answer.
+  task automatic reg_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    int status;
+    for (int tries = 0; tries < 8; tries++) begin
+      ring_access(op, address, data, status, rdata);
+      if (status == DONE) return;
+      if (status == REFUSED) #(1000.0);
+    end
+    fail($sformatf("access op %0d to %h not done after 8 tries (last status %0d)", op, address, status));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(2'd1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(2'd2, address, 32'h0, data);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, want));
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, data, want, mask));
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input real limit_us, input string what);
+    logic [31:0] data;
+    real         give_up;
+    give_up = $realtime + limit_us * 1000.0;
+    reg_read(REG_STATUS, data);
+    while (data[bit_index] !== value && $realtime < give_up) begin
+      #(1000.0);
+      reg_read(REG_STATUS, data);
+    end
+    if (data[bit_index] !== value)
+      fail($sformatf("%s: STATUS bit %0d not %b after %0.1f us (STATUS %h)", what, bit_index, value, limit_us, data));
+  endtask
+
+  // A refused request must leave STATUS.refused set; it is then cleared.
+  task automatic expect_refused(input string what);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (!data[ST_REFUSED]) fail($sformatf("%s: not refused (STATUS %h)", what, data));
+    reg_write(REG_STATUS, 32'h1 << ST_REFUSED);
+  endtask
+
+  task automatic expect_not_refused(input string what);
+    expect_status(32'h1 << ST_REFUSED, 32'h0, what);
+  endtask
+
+  task automatic command(input int code, input int target);
+    reg_write(REG_COMMAND, code | (target << 8));
+  endtask
+
+  // ------------------------------------------------------------
+  // Register scripts, tables, store and capture
+  // ------------------------------------------------------------
+
+  task automatic apply_registers(input string name);
+    logic [47:0] script [0:255];
+    for (int i = 0; i < 256; i++) script[i] = '1;
+    $readmemh(case_file(name), script);
+    for (int i = 0; i < 256 && script[i][47:32] != 16'hFFFF; i++)
+      reg_write(script[i][47:32], script[i][31:0]);
+  endtask
+
+  task automatic check_table(input logic [15:0] base, input string name, input string what);
+    logic [23:0] table_words [0:79];
+    logic [31:0] data;
+    int          wrong;
+    wrong = 0;
+    $readmemh(case_file(name), table_words);
+    for (int a = 0; a < 16 * taps; a++) begin
+      reg_read(base + 16'(a), data);
+      if (data !== {8'h0, table_words[a]}) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: entry %0d (tap %0d bin %0d) reads %h, model %h",
+                         what, a, a / 16, a % 16, data, table_words[a]));
+      end
+    end
+    if (wrong > 4) fail($sformatf("%s: %0d entries differ from the model", what, wrong));
+  endtask
+
+  task automatic read_store_word(input int address, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_STORE_ADDR, address);
+    reg_read(REG_STORE_DATA_LO, low);
+    reg_read(REG_STORE_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic check_store(input int store_set, input string name, input int line, input string what);
+    logic [63:0] store_words [0:511];
+    logic [63:0] word;
+    int          wrong;
+    wrong = 0;
+    $readmemh(case_file(name), store_words);
+    for (int w = 0; w < 6 * taps; w++) begin
+      read_store_word(32 * store_set + w, word);
+      if (word !== store_words[line + w]) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: store word %0d of set %0d reads %h, model %h",
+                         what, w, store_set, word, store_words[line + w]));
+      end
+    end
+  endtask
+
+  task automatic check_capture(input string name, input int count, input string what);
+    logic [43:0] picks [0:31];
+    logic [31:0] data;
+    $readmemh(case_file(name), picks);
+    for (int i = 0; i < count; i++) begin
+      reg_write(REG_CAP_ADDR, {19'h0, picks[i][40], picks[i][35:24]});
+      reg_read(REG_CAP_DATA, data);
+      if (data !== {8'h0, picks[i][23:0]})
+        fail($sformatf("%s: %s sample %0d reads %h, model %h", what,
+                       picks[i][40] ? "feedback" : "output", picks[i][35:24], data, picks[i][23:0]));
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Update pass
+  // ------------------------------------------------------------
+
+  function automatic int pass_samples(input int delay);
+    int n0;
+    n0 = taps - 1 - delay;
+    if (n0 < 0) n0 = 0;
+    return 4096 - delay - n0;
+  endfunction
+
+  task automatic wait_pass(input int delay, input string what);
+    longint      started;
+    longint      nominal;
+    logic [31:0] cycles;
+    nominal = (2 * taps + 8) * pass_samples(delay);
+    started = cycle;
+    while (cycle < started + nominal - 400) @(negedge clk);
+    wait_status(ST_PASS_DONE, 1'b1, real'(nominal) * clk_period / 1000.0 * 0.2 + 20.0, what);
+    expect_status((32'h1 << ST_PASS_RUNNING) | (32'h1 << ST_TRANSFER_RUNNING), 32'h0, what);
+    reg_read(REG_PASS_CYCLES, cycles);
+    if (cycles < nominal || cycles > nominal + nominal / 50 + 200)
+      fail($sformatf("%s: PASS_CYCLES %0d, expected about %0d", what, cycles, nominal));
+    $display("NOTE %s: pass of %0d samples took %0d cycles", what, pass_samples(delay), cycles);
+    reg_write(REG_STATUS, 32'h1 << ST_PASS_DONE);
+  endtask
+
+  task automatic run_pass(input int delay, input string what);
+    command(COMMAND_PASS, 0);
+    expect_status(32'h1 << ST_PASS_RUNNING, 32'h1 << ST_PASS_RUNNING, {what, " started"});
+    wait_pass(delay, what);
+  endtask
+
+  task automatic capture_frame(input int index, input logic [31:0] capture, input string what);
+    reg_write(REG_CAPTURE, capture);
+    run_frame(index, what);
+    wait_status(ST_CAPTURE_VALID, 1'b1, 10.0, {what, " capture"});
+    expect_status(32'h1E, 32'h1 << ST_CAPTURE_VALID, {what, " capture"});
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: workload
+  // ------------------------------------------------------------
+
+  task automatic print_window(input string name, input real from_ns, input real to_ns);
+    $display("FIGURE %s_start_ns %0.1f", name, from_ns);
+    $display("FIGURE %s_end_ns %0.1f", name, to_ns);
+  endtask
+
+  function automatic real edge_time(input longint offset);
+    return frame_start_ns + real'(offset) * clk_period;
+  endfunction
+
+  task automatic measure_latency(output int latency, output int spread);
+    int lowest;
+    int highest;
+    int found;
+    int first;
+    int length;
+    bit nonzero;
+    bit match;
+    lowest  = 1000;
+    highest = -1;
+    for (int s = 0; s < info[INFO_SYMBOLS]; s++) begin
+      first  = symbols[s][31:16];
+      length = symbols[s][15:0];
+      nonzero = 1'b0;
+      for (int t = first; t < first + length; t++) if (expected_at(t, 1'b0) != '0) nonzero = 1'b1;
+      if (!nonzero) continue;
+      found = -1;
+      for (int lag = 0; lag <= 24 && found < 0; lag++) begin
+        match = 1'b1;
+        for (int t = first; t < first + length && match; t++)
+          if (seen[t + 2 + lag] !== expected_at(t, 1'b0)) match = 1'b0;
+        if (match) found = lag;
+      end
+      if (found < 0) begin
+        fail($sformatf("symbol %0d (cycle %0d) found at no latency up to 24 cycles", s, first));
+      end else begin
+        if (found < lowest) lowest = found;
+        if (found > highest) highest = found;
+      end
+    end
+    latency = highest;
+    spread  = highest - lowest;
+  endtask
+
+  task automatic run_workload();
+    real idle_from;
+    real idle_to;
+    int  outcome;
+    int  latency;
+    int  spread;
+
+    apply_registers("setup.hex");
+    load_frame(0);
+
+    #(1000.0);
+    idle_from = $realtime;
+    #(2000.0);
+    idle_to = $realtime;
+
+    reg_write(REG_CAPTURE, 3);
+    start_frame();
+    finish_frame("workload frame", outcome);
+
+    print_window("idle", idle_from, idle_to);
+    print_window("data", edge_time(2 + info[INFO_DATA] + 10), edge_time(2 + info[INFO_DATA] + 256 * info[INFO_MODEM_WORDS] - 2));
+    print_window("full", edge_time(2 + info[INFO_STS] + 10), edge_time(2 + info[INFO_STS] + 8 + 510));
+
+    measure_latency(latency, spread);
+    $display("FIGURE samples_per_cycle %0.3f", active_cycles == 0 ? 0.0 : real'(lane_matches) / real'(active_cycles));
+    $display("FIGURE symbol_latency_cycles %0d", latency);
+    $display("FIGURE symbol_latency_spread_cycles %0d", spread);
+    if (latency != 8 || spread != 0)
+      fail($sformatf("symbol latency %0d with spread %0d, the specification gives 8 and 0", latency, spread));
+
+    expect_status(32'hFFF, 32'h1 << ST_CAPTURE_VALID, "after the workload frame");
+    check_capture("capture0.hex", 12, "workload capture");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: pass
+  // ------------------------------------------------------------
+
+  task automatic run_pass_test();
+    apply_registers("setup.hex");
+    for (int index = 0; index < 2; index++) begin
+      capture_frame(index, 32'h0004_0003, $sformatf("pass frame %0d", index));
+      check_capture($sformatf("capture%0d.hex", index), 6, $sformatf("capture %0d", index));
+      run_pass(3, $sformatf("pass %0d", index + 1));
+      check_table(REG_W, $sformatf("table%0d.hex", index + 1), $sformatf("W after pass %0d", index + 1));
+      check_table(REG_G, $sformatf("table%0d.hex", index + 1), $sformatf("G after pass %0d", index + 1));
+    end
+    check_store(2, "store2.hex", 0, "set saved by pass 2");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: delay
+  // ------------------------------------------------------------
+
+  task automatic run_delay();
+    apply_registers("setup.hex");
+    capture_frame(0, 32'h0004_0003, "delay frame 0");
+    run_pass(0, "pass at d = 0");
+    check_table(REG_W, "table1.hex", "W after the pass at d = 0");
+    check_table(REG_G, "table1.hex", "G after the pass at d = 0");
+
+    apply_registers("regs1.hex");
+    capture_frame(1, 32'h0004_0003, "delay frame 1");
+    run_pass(255, "pass at d = 255");
+    check_table(REG_W, "table2.hex", "W after the pass at d = 255");
+    check_table(REG_G, "table2.hex", "G after the pass at d = 255");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: collisions
+  // ------------------------------------------------------------
+
+  // Issues a request that must be refused, and checks that it was.
+  task automatic refused_write(input logic [15:0] address, input logic [31:0] data, input string what);
+    reg_write(address, data);
+    expect_refused(what);
+  endtask
+
+  task automatic refused_read(input logic [15:0] address, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== 32'h0) fail($sformatf("%s: refused read returned %h, not 0", what, data));
+    expect_refused(what);
+  endtask
+
+  task automatic run_collisions();
+    logic [31:0] sweep [0:2];
+    logic [23:0] trained [0:79];
+    logic [31:0] data;
+    int          outcome;
+    int          counts [0:1];
+    longint      first;
+    int          id;
+    int          status;
+    real         delta;
+    real         strobe_ns;
+    real         last_byte_ns;
+
+    apply_registers("setup.hex");
+
+    // no capture yet
+    command(COMMAND_PASS, 0);
+    expect_refused("pass with no valid capture");
+
+    // armed capture
+    reg_write(REG_CAPTURE, 3);
+    refused_write(REG_CAPTURE, 3, "capture arm while armed");
+    command(COMMAND_PASS, 0);
+    expect_refused("pass while a capture is armed");
+    refused_read(REG_CAP_DATA, "CAP_DATA while a capture is armed");
+
+    // writing capture
+    load_frame(0);
+    start_frame();
+    while (cycle < frame_start + 10 + info[INFO_STS]) @(negedge clk);
+    command(COMMAND_PASS, 0);
+    reg_write(REG_CAPTURE, 3);
+    reg_read(REG_CAP_DATA, data);
+    if (data !== 32'h0) fail($sformatf("CAP_DATA while writing returned %h", data));
+    finish_frame("frame with the capture", outcome);
+    expect_status(32'h1 << ST_REFUSED, 32'h1 << ST_REFUSED, "pass, arm and read while the capture writes");
+    reg_write(REG_STATUS, 32'h1 << ST_REFUSED);
+    expect_status(32'h11E, 32'h1 << ST_CAPTURE_VALID, "capture after refused requests");
+
+    // pass holds W and the banks
+    reg_write(REG_W + 5, 32'h0012_3456);
+    expect_read(REG_W + 5, 32'h0012_3456, "W write while free");
+    command(COMMAND_PASS, 0);
+    expect_status((32'h1 << ST_PASS_RUNNING) | (32'h1 << ST_REFUSED), 32'h1 << ST_PASS_RUNNING, "pass accepted");
+    refused_write(REG_W + 7, 32'h0055_0AA0, "W write during a pass");
+    command(COMMAND_COMMIT, 0);
+    expect_refused("commit during a pass");
+    command(COMMAND_LOAD, 1);
+    expect_refused("load during a pass");
+    command(COMMAND_SAVE, 1);
+    expect_refused("save during a pass");
+    refused_write(REG_CAPTURE, 3, "capture arm during a pass");
+    command(COMMAND_PASS, 0);
+    expect_refused("pass start during a pass");
+    refused_read(REG_CAP_DATA, "CAP_DATA during a pass");
+    refused_read(REG_STORE_DATA_LO, "STORE_DATA_LO during a pass");
+    reg_read(REG_W + 7, data);
+    expect_read(REG_G + 0, IDENTITY_ENTRY, "G during a pass");
+    expect_read(REG_G + 16, 32'h0, "G during a pass");
+    expect_not_refused("W and G reads during a pass");
+
+    // a frame may run during the pass
+    run_frame(1, "frame during the pass");
+    wait_pass(3, "pass with collisions");
+    check_table(REG_W, "table1.hex", "W after the pass with refused requests");
+    check_table(REG_G, "table1.hex", "G after the pass with refused requests");
+
+    // commit waiting for the end of a frame
+    $readmemh(case_file("sweep.hex"), sweep);
+    $readmemh(case_file("table1.hex"), trained);
+    reg_write(REG_W + 16'(sweep[0]), sweep[2]);
+    apply_registers("regs2.hex");
+    load_frame(2);
+    start_frame();
+    while (cycle < frame_start + 4) @(negedge clk);
+    command(COMMAND_COMMIT, 0);
+    expect_status((32'h1 << ST_COMMIT_WAITING) | (32'h1 << ST_REFUSED), 32'h1 << ST_COMMIT_WAITING,
+                  "commit during a frame waits");
+    refused_write(REG_W + 3, 32'h0000_0777, "W write while a commit waits");
+    command(COMMAND_LOAD, 2);
+    expect_refused("load while a commit waits");
+    command(COMMAND_SAVE, 2);
+    expect_refused("save while a commit waits");
+    command(COMMAND_COMMIT, 0);
+    expect_refused("second commit while one waits");
+    refused_read(REG_STORE_DATA_LO, "STORE_DATA_LO while a commit waits");
+    expect_read(REG_G + 16'(sweep[0]), {8'h0, trained[sweep[0]]}, "G before the waiting commit");
+    finish_frame("frame against a waiting commit", outcome);
+    wait_status(ST_COMMIT_WAITING, 1'b0, 5.0, "commit after the frame");
+    expect_read(REG_G + 16'(sweep[0]), sweep[2], "G after the waiting commit");
+
+    // commit against frame start, swept across the start edge
+    apply_registers("regs1.hex");
+    load_alternatives(3, "x", "y");
+    counts[0] = 0;
+    counts[1] = 0;
+    for (int step = 0; step < 24; step++) begin
+      logic [31:0] value;
+      value = step % 2 == 0 ? sweep[1] : sweep[2];
+      reg_write(REG_W + 16'(sweep[0]), value);
+      first = next_packet_edge();
+      ring_schedule(NODE, 8'h01, REG_COMMAND, COMMAND_COMMIT, first, 8, id);
+      while (ring_cycle < first + 2) @(negedge ring_clk);
+      last_byte_ns = ring_edge_ns + 5.0 * ring_period;
+      delta = -150.0 + 25.0 * real'(step);
+      #(last_byte_ns + delta - clk_period - $realtime);
+      fork
+        start_frame();
+        ring_collect(id, first, 8'h01, COMMAND_COMMIT, status, data);
+      join
+      strobe_ns = frame_start_ns;
+      if (status != DONE) fail($sformatf("commit packet of sweep step %0d status %0d", step, status));
+      finish_frame($sformatf("commit sweep step %0d", step), outcome);
+      if (outcome >= 0) begin
+        // outcome 0 is the x table and 1 the y table
+        bit new_table;
+        new_table = (outcome == 0) == (step % 2 == 0);
+        counts[new_table]++;
+        if (strobe_ns < last_byte_ns && new_table)
+          fail($sformatf("sweep step %0d: start before the commit arrived used the new table", step));
+        if (strobe_ns > last_byte_ns + 5.0 * ring_period && !new_table)
+          fail($sformatf("sweep step %0d: start after the commit used the old table", step));
+      end
+      wait_status(ST_COMMIT_WAITING, 1'b0, 5.0, "commit after a sweep frame");
+      expect_status((32'h1 << ST_TRANSFER_RUNNING) | (32'h1 << ST_REFUSED), 32'h0, "sweep step");
+    end
+    $display("NOTE commit sweep: %0d frames with the old table, %0d with the new", counts[0], counts[1]);
+    if (counts[0] == 0 || counts[1] == 0) fail("commit sweep did not cross the start edge");
+    check_table(REG_W, "table_final.hex", "W after the collisions");
+    check_table(REG_G, "table_final.hex", "G after the collisions");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: main reset
+  // ------------------------------------------------------------
+
+  task automatic check_reset_values(input string what);
+    expect_read(REG_PRE_LEN, 32'h40, what);
+    expect_read(REG_SEED, 32'h1, what);
+    expect_read(REG_UPDATE_SCALE, 32'h400, what);
+    expect_read(REG_TAP0, 32'h0, what);
+    expect_read(REG_PASS_CYCLES, 32'h0, what);
+    expect_read(REG_W + 3, IDENTITY_ENTRY, what);
+    expect_read(REG_W + 16 * taps - 1, 32'h0, what);
+    expect_read(REG_G + 9, IDENTITY_ENTRY, what);
+    expect_read(REG_G + 17, 32'h0, what);
+  endtask
+
+  // Packets back to back, one every eight ring cycles.
+  logic [15:0] train_address [0:15];
+  logic [31:0] train_data    [0:15];
+  int          train_status  [0:15];
+  longint      train_first   [0:15];
+
+  task automatic ring_train(input int count, input longint first);
+    int          ids [0:15];
+    logic [31:0] ignored;
+    for (int i = 0; i < count; i++) begin
+      train_first[i] = first + 8 * i;
+      ring_schedule(NODE, 8'h01, train_address[i], train_data[i], train_first[i], 8, ids[i]);
+    end
+    for (int i = 0; i < count; i++)
+      ring_collect(ids[i], train_first[i], 8'h01, train_data[i], train_status[i], ignored);
+  endtask
+
+  task automatic run_reset_main();
+    logic [47:0] fill [0:127];
+    logic [31:0] data;
+    longint      first;
+    longint      strobe_edge;
+    int          id;
+    int          status;
+    int          outcome;
+
+    // reset in mid-frame, then a start and an access at the first chance
+    apply_registers("setup.hex");
+    load_frame(0);
+    start_frame();
+    while (cycle < frame_start + 600) @(negedge clk);
+    fork
+      main_reset_then_access(400.0, 8'h01, REG_PRE_LEN, 32'h0000_0123, status, data);
+      begin
+        wait (rst_n === 1'b0);
+        load_frame(1);
+        wait (rst_n === 1'b1);
+        strobe_edge = first_start_edge();
+        while (cycle < strobe_edge - 2) @(negedge clk);
+        start_frame();
+        if (frame_start != strobe_edge) fail("missed the first start edge after the reset");
+        finish_frame("frame at the first start after the reset", outcome);
+      end
+    join
+    if (status != DONE) fail($sformatf("first access after the main reset: status %0d", status));
+    expect_read(REG_PRE_LEN, 32'h123, "write at the first access after the reset");
+    expect_status(32'hFFF, 32'h0, "STATUS after the frame following a reset");
+    apply_registers("setup.hex");
+    run_frame(2, "clean frame after the reset");
+
+    // reset in mid-pass
+    apply_registers("regs1.hex");
+    capture_frame(3, 32'h0, "frame for the cut pass");
+    command(COMMAND_PASS, 0);
+    #(20000.0);
+    expect_status(32'h1 << ST_PASS_RUNNING, 32'h1 << ST_PASS_RUNNING, "pass before the reset");
+    main_reset_pulse(400.0);
+    wait_main_ready();
+    expect_status(32'hFFF, 32'h0, "STATUS after a reset in mid-pass");
+    check_reset_values("registers after a reset in mid-pass");
+
+    // reset in mid-access, write and read
+    for (int kind = 0; kind < 2; kind++) begin
+      logic [7:0] op;
+      op    = kind == 0 ? 8'h01 : 8'h02;
+      first = next_packet_edge();
+      ring_schedule(NODE, op, REG_W + 9, 32'h00AB_CDEF, first, 8, id);
+      while (ring_cycle < first + 8) @(negedge ring_clk);
+      fork
+        main_reset_pulse(400.0);
+        ring_collect(id, first, op, 32'h00AB_CDEF, status, data);
+      join
+      if (status != FAILED) fail($sformatf("access cut by a main reset: status %0d, expected failed", status));
+      wait_main_ready();
+      expect_read(REG_W + 9, IDENTITY_ENTRY, "W entry after an access cut by a reset");
+    end
+
+    // back-to-back writes during a reset, and across its release
+    for (int i = 0; i < 6; i++) begin
+      train_address[i] = REG_TAP0 + 16'(i);
+      train_data[i]    = 32'h100 + i;
+    end
+    wait_clear_pulse(0.0);
+    set_main_reset(1'b0);
+    #(400.0);
+    ring_train(6, next_packet_edge());
+    for (int i = 0; i < 6; i++)
+      if (train_status[i] != REFUSED)
+        fail($sformatf("write %0d of a train during a reset: status %0d, expected refused", i, train_status[i]));
+    wait_clear_pulse(0.0);
+    set_main_reset(1'b1);
+    wait_main_ready();
+    for (int i = 0; i < 6; i++) expect_read(REG_TAP0 + 16'(i), 32'h0, "tap after refused writes");
+
+    // The release falls after the last byte of the third packet.
+    for (int i = 0; i < 6; i++) train_data[i] = 32'h200 + i;
+    wait_clear_pulse(0.0);
+    set_main_reset(1'b0);
+    #(400.0);
+    first = next_packet_edge();
+    fork
+      ring_train(6, first);
+      begin
+        while (ring_cycle < first + 8 * 2 + 7) @(negedge ring_clk);
+        wait_clear_pulse(0.0);
+        set_main_reset(1'b1);
+      end
+    join
+    wait_main_ready();
+    if (train_status[3] != DONE) fail($sformatf("first write after the release: status %0d", train_status[3]));
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] want;
+      want = train_status[i] == DONE ? train_data[i] : 32'h0;
+      if (i < 3 && train_status[i] != REFUSED)
+        fail($sformatf("write %0d of a train before the release: status %0d", i, train_status[i]));
+      if (train_status[i] == LOST) fail($sformatf("write %0d of a train was lost", i));
+      expect_read(REG_TAP0 + 16'(i), want, $sformatf("tap %0d after a train with status %0d", i, train_status[i]));
+    end
+
+    // reset during a store save: the other sets keep their words
+    $readmemh(case_file("fill.hex"), fill);
+    for (int i = 0; i < 64; i++) begin
+      reg_write(REG_W + 16'(fill[i][39:24]), fill[i][23:0]);
+      if (i % 4 == 3) command(COMMAND_SAVE, fill[i][47:40]);
+    end
+    reg_write(REG_W + 1, 32'h0077_7777);
+    first = next_packet_edge();
+    ring_schedule(NODE, 8'h01, REG_COMMAND, COMMAND_SAVE | (9 << 8), first, 8, id);
+    while (ring_cycle < first + 7) @(negedge ring_clk);
+    #(3.0 * ring_period);
+    fork
+      main_reset_pulse(400.0);
+      ring_collect(id, first, 8'h01, COMMAND_SAVE | (9 << 8), status, data);
+    join
+    wait_main_ready();
+    for (int s = 0; s < 16; s++)
+      if (s != 9) check_store(s, "store_all.hex", 6 * taps * s, $sformatf("set %0d after a reset during a save", s));
+    report_cut_save();
+  endtask
+
+  // Tells how far the cut save went, from the old and new words of its set.
+  task automatic report_cut_save();
+    logic [63:0] old_words [0:511];
+    logic [63:0] new_words [0:23];
+    logic [63:0] word;
+    int          counts [0:2];
+    $readmemh(case_file("store_all.hex"), old_words);
+    $readmemh(case_file("store_cut.hex"), new_words);
+    counts = '{0, 0, 0};
+    for (int w = 0; w < 6 * taps; w++) begin
+      read_store_word(32 * 9 + w, word);
+      if (word === new_words[w]) counts[1]++;
+      else if (word === old_words[6 * taps * 9 + w]) counts[0]++;
+      else counts[2]++;
+    end
+    $display("NOTE save cut by a reset: %0d words new, %0d old, %0d other", counts[1], counts[0], counts[2]);
+    if (counts[0] == 6 * taps || counts[1] == 6 * taps) fail("the reset did not fall during the save");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: ring reset
+  // ------------------------------------------------------------
+
+  task automatic run_reset_ring();
+    logic [31:0] data;
+    logic [31:0] previous;
+    longint      first;
+    int          id;
+    int          status;
+    int          performed;
+    int          written;
+    longint      read_first;
+    int          read_id;
+
+    // packets that are only forwarded
+    begin
+      int ids [0:5];
+      longint firsts [0:5];
+      firsts[0] = next_packet_edge();
+      ring_schedule(8'h11, 8'h01, REG_W + 3, 32'h00AA_AAAA, firsts[0], 8, ids[0]);
+      firsts[1] = firsts[0] + 10;
+      ring_schedule(NODE, 8'h05, REG_W + 3, 32'h00BB_BBBB, firsts[1], 8, ids[1]);
+      firsts[2] = firsts[1] + 10;
+      ring_schedule(NODE, 8'h00, REG_W + 3, 32'h00CC_CCCC, firsts[2], 8, ids[2]);
+      firsts[3] = firsts[2] + 10;
+      ring_schedule(NODE, 8'hF3, REG_W + 3, 32'h00DD_DDDD, firsts[3], 8, ids[3]);
+      firsts[4] = firsts[3] + 10;
+      ring_schedule(NODE, 8'h09, REG_W + 3, 32'h00EE_EEEE, firsts[4], 5, ids[4]);
+      while (ring_cycle < firsts[4] + 30) @(negedge ring_clk);
+      last_packet = firsts[4] + 8;
+      expect_read(REG_W + 3, IDENTITY_ENTRY, "W entry after packets that must only be forwarded");
+    end
+
+    // ring reset swept across a write, then a read at the first chance
+    previous = IDENTITY_ENTRY;
+    for (int offset = -3; offset <= 12; offset++) begin
+      logic [31:0] value;
+      value = 32'h0030_0000 + offset + 3;
+      first = next_packet_edge();
+      ring_schedule(NODE, 8'h01, REG_W + 7, value, first, 8, id);
+      while (ring_cycle < first + 7 + offset - 1) @(negedge ring_clk);
+      set_ring_reset(1'b0);
+      #(7.0 * ring_period);
+      @(negedge ring_clk);
+      set_ring_reset(1'b1);
+      read_first = ring_release_edge + 1;
+      ring_schedule(NODE, 8'h02, REG_W + 7, 32'h0, read_first, 8, read_id);
+      ring_collect(id, first, 8'h01, value, status, data);
+      written = status;
+      ring_collect(read_id, read_first, 8'h02, 32'h0, status, data);
+      if (status != DONE) fail($sformatf("read at the first cycle after a ring reset: status %0d", status));
+      if (written == DONE && data !== value) fail($sformatf("write answered done at offset %0d was not performed", offset));
+      if (data !== value && data !== previous)
+        fail($sformatf("ring reset at offset %0d: W reads %h, neither the write %h nor the old %h",
+                       offset, data, value, previous));
+      if (offset <= -1 && data === value) fail($sformatf("write cut short at offset %0d was performed", offset));
+      if (offset >= 4 && data !== value) fail($sformatf("write complete before the ring reset at offset %0d was lost", offset));
+      performed = data === value;
+      $display("NOTE ring reset at offset %0d: write %0s", offset, performed ? "performed" : "not performed");
+      previous = data;
+    end
+
+    // ring reset swept across a capture arm, which must act at most once
+    for (int offset = -3; offset <= 12; offset++) begin
+      first = next_packet_edge();
+      ring_schedule(NODE, 8'h01, REG_CAPTURE, 32'h3, first, 8, id);
+      while (ring_cycle < first + 7 + offset - 1) @(negedge ring_clk);
+      set_ring_reset(1'b0);
+      #(7.0 * ring_period);
+      @(negedge ring_clk);
+      set_ring_reset(1'b1);
+      read_first = ring_release_edge + 1;
+      ring_schedule(NODE, 8'h02, REG_STATUS, 32'h0, read_first, 8, read_id);
+      ring_collect(id, first, 8'h01, 32'h3, status, data);
+      written = status;
+      ring_collect(read_id, read_first, 8'h02, 32'h0, status, data);
+      if (status != DONE) fail($sformatf("STATUS read at the first cycle after a ring reset: status %0d", status));
+      if (written == DONE && !data[ST_CAPTURE_ARMED])
+        fail($sformatf("arm answered done at offset %0d was not performed", offset));
+      if (data[ST_REFUSED]) fail($sformatf("capture arm at ring reset offset %0d acted twice", offset));
+      if (offset <= -1 && data[ST_CAPTURE_ARMED]) fail($sformatf("arm cut short at offset %0d was performed", offset));
+      if (offset >= 4 && !data[ST_CAPTURE_ARMED]) fail($sformatf("arm before the ring reset at offset %0d was lost", offset));
+      main_reset_pulse(400.0);
+      wait_main_ready();
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: both resets
+  // ------------------------------------------------------------
+
+  task automatic run_reset_both();
+    logic [31:0] data;
+    longint      first;
+    int          id;
+    int          status;
+
+    check_reset_values("registers after both resets from a random start");
+    expect_status(32'hFFF, 32'h0, "STATUS after both resets from a random start");
+
+    // each reset alone and both together, at the minimum length
+    reg_write(REG_W + 4, 32'h0012_0034);
+    main_reset_then_access(320.0, 8'h02, REG_W + 4, 32'h0, status, data);
+    if (status != DONE || data !== IDENTITY_ENTRY)
+      fail($sformatf("first read after a 320 ns main reset: status %0d data %h", status, data));
+
+    reg_write(REG_W + 4, 32'h0012_0034);
+    ring_reset_pulse(320.0);
+    first = ring_release_edge + 1;
+    ring_schedule(NODE, 8'h02, REG_W + 4, 32'h0, first, 8, id);
+    ring_collect(id, first, 8'h02, 32'h0, status, data);
+    if (status != DONE || data !== 32'h0012_0034)
+      fail($sformatf("first read after a 320 ns ring reset: status %0d data %h", status, data));
+
+    both_reset_pulse(320.0);
+    first = ring_release_edge + 1;
+    ring_schedule(NODE, 8'h02, REG_W + 4, 32'h0, first, 8, id);
+    ring_collect(id, first, 8'h02, 32'h0, status, data);
+    if (status != DONE || data !== IDENTITY_ENTRY)
+      fail($sformatf("first read after both 320 ns resets: status %0d data %h", status, data));
+    wait_main_ready();
+    check_reset_values("registers after both 320 ns resets");
+
+    // both resets swept across a write, one ring cycle a step
+    for (int offset = -3; offset <= 12; offset++) begin
+      logic [31:0] value;
+      value = 32'h0044_0000 + offset + 3;
+      first = next_packet_edge();
+      ring_schedule(NODE, 8'h01, REG_W + 6, value, first, 8, id);
+      while (ring_cycle < first + 6 + offset) @(negedge ring_clk);
+      both_reset_pulse(320.0);
+      ring_collect(id, first, 8'h01, value, status, data);
+      if (status == BUSY) fail($sformatf("write with both resets at offset %0d came back busy", offset));
+      wait_main_ready();
+      while (ring_cycle < ring_release_edge) @(negedge ring_clk);
+      expect_read(REG_W + 6, IDENTITY_ENTRY, $sformatf("W entry after both resets at offset %0d", offset));
+    end
+
+    // main reset swept across a write, two clk cycles a step
+    for (int step = 0; step < 32; step++) begin
+      logic [31:0] value;
+      real         delay_ns;
+      value = 32'h0055_0000 + step;
+      first = next_packet_edge();
+      ring_schedule(NODE, 8'h01, REG_W + 8, value, first, 8, id);
+      while (ring_cycle < first + 5) @(negedge ring_clk);
+      delay_ns = 2.0 * clk_period * real'(step);
+      #(delay_ns);
+      fork
+        main_reset_pulse(320.0);
+        ring_collect(id, first, 8'h01, value, status, data);
+      join
+      if (status == BUSY || status == LOST)
+        fail($sformatf("write with a main reset %0.1f ns after its sixth byte: status %0d", delay_ns, status));
+      wait_main_ready();
+      expect_read(REG_W + 8, IDENTITY_ENTRY, $sformatf("W entry after a main reset in step %0d", step));
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: underrun
+  // ------------------------------------------------------------
+
+  task automatic run_underrun();
+    int outcome;
+    apply_registers("setup.hex");
+
+    apply_registers("regs0.hex");
+    run_frame(0, "modem underrun");
+    if (modem_error !== 1'b1) fail("modem_error low after a modem underrun");
+    if (sts_withdrawn == 0) fail("no STS word was pending at the modem underrun");
+    expect_status(32'h7FF, 32'h1 << ST_MODEM_UNDERRUN, "after a modem underrun");
+
+    apply_registers("regs1.hex");
+    run_frame(1, "STS underrun");
+    if (modem_error !== 1'b1) fail("modem_error low after an STS underrun");
+    expect_status(32'h7FF, (32'h1 << ST_MODEM_UNDERRUN) | (32'h1 << ST_STS_UNDERRUN), "after an STS underrun");
+    if (modem_withdrawn == 0) fail("no modem word was pending at the STS underrun");
+    reg_write(REG_STATUS, (32'h1 << ST_MODEM_UNDERRUN) | (32'h1 << ST_STS_UNDERRUN));
+    expect_status(32'h7FF, 32'h0, "underrun flags cleared");
+
+    // clean frame, with a strobe during it that must be ignored
+    apply_registers("regs2.hex");
+    load_frame(2);
+    start_frame();
+    while (cycle < frame_start + 300) @(negedge clk);
+    modem_start = 1'b1;
+    @(negedge clk);
+    modem_start = 1'b0;
+    finish_frame("clean frame after underruns", outcome);
+    expect_status(32'h7FF, 32'h0, "after a clean frame");
+
+    apply_registers("regs3.hex");
+    run_frame(3, "modem underrun at the first word");
+    expect_status(32'h7FF, 32'h1 << ST_MODEM_UNDERRUN, "after an underrun at the first word");
+    reg_write(REG_STATUS, 32'h1 << ST_MODEM_UNDERRUN);
+
+    apply_registers("regs4.hex");
+    run_frame(4, "clean frame after an underrun at the first word");
+    expect_status(32'h7FF, 32'h0, "after the last clean frame");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: saturation
+  // ------------------------------------------------------------
+
+  task automatic run_saturation();
+    apply_registers("setup.hex");
+    run_frame(0, "shaper saturation");
+    apply_registers("gains.hex");
+    command(COMMAND_COMMIT, 0);
+    wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of extreme gains");
+    capture_frame(1, 32'h3, "lane saturation");
+    run_pass(0, "saturating pass");
+    check_table(REG_W, "table1.hex", "W after a saturating pass");
+    check_table(REG_G, "table1.hex", "G after a saturating pass");
+  endtask
+
+  // ------------------------------------------------------------
+  // Run: store
+  // ------------------------------------------------------------
+
+  task automatic run_store();
+    logic [63:0] untouched [0:1];
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [23:0] second [0:79];
+
+    apply_registers("setup.hex");
+    read_store_word(32 * 5 + 6 * taps, untouched[0]);
+    read_store_word(32 * 5 + 31, untouched[1]);
+    apply_registers("table_a.hex");
+    command(COMMAND_SAVE, 5);
+    expect_not_refused("save of set 5");
+    check_store(5, "store5.hex", 0, "set 5");
+    read_store_word(32 * 5 + 6 * taps, word);
+    if (word !== untouched[0]) fail("save wrote beyond the 6*TAPS words of its set");
+    read_store_word(32 * 5 + 31, word);
+    if (word !== untouched[1]) fail("save wrote the last word of its region");
+
+    apply_registers("table_b.hex");
+    command(COMMAND_SAVE, 6);
+    check_store(6, "store6.hex", 0, "set 6");
+
+    command(COMMAND_LOAD, 5);
+    check_table(REG_W, "table5.hex", "W after loading set 5");
+    command(COMMAND_COMMIT, 0);
+    check_table(REG_G, "table5.hex", "G after committing set 5");
+    run_frame(0, "frame with the committed set");
+
+    command(COMMAND_LOAD, 6);
+    command(COMMAND_COMMIT, 0);
+    check_table(REG_G, "table6.hex", "G after committing set 6");
+
+    // the high half follows the last low read
+    reg_write(REG_STORE_ADDR, 32 * 6 + 2);
+    reg_read(REG_STORE_DATA_LO, data);
+    reg_write(REG_STORE_ADDR, 32 * 5 + 3);
+    reg_read(REG_STORE_DATA_HI, data);
+    begin
+      logic [63:0] set6 [0:23];
+      $readmemh(case_file("store6.hex"), set6);
+      if (data !== set6[2][63:32]) fail($sformatf("STORE_DATA_HI %h does not follow the last low read", data));
+      reg_read(REG_STORE_DATA_HI, data);
+      if (data !== set6[2][63:32]) fail("a second STORE_DATA_HI read changed");
+    end
+    expect_not_refused("store reads");
+  endtask
+
+  // ------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------
+
+  task automatic check_id();
+    logic [31:0] id_value;
+    logic [31:0] case_taps [0:0];
+    $readmemh("tests/cases/params.hex", case_taps);
+    reg_read(REG_ID, id_value);
+    taps = id_value[11:8];
+    if (id_value !== (32'h4450_0001 | (taps << 8)))
+      fail($sformatf("ID reads %h", id_value));
+    if (taps != case_taps[0]) begin
+      $display("ERROR the design has TAPS = %0d but tests/cases were made for TAPS = %0d;", taps, case_taps[0]);
+      $display("ERROR regenerate them with model/make_cases.py for this value");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic real watchdog_us(input string name);
+    case (name)
+      "workload":   return 200.0;
+      "pass":       return 3000.0;
+      "delay":      return 3000.0;
+      "collisions": return 4000.0;
+      "reset_main": return 5000.0;
+      "saturation": return 2500.0;
+      "store":      return 2000.0;
+      default:      return 1500.0;
+    endcase
+  endfunction
+
+  initial begin
+    real initial_reset_ns;
+    if (!$value$plusargs("test=%s", run)) run = "workload";
+    case_dir = {"tests/cases/", run};
+    initial_reset_ns = run == "reset_both" ? 320.0 : 400.0;
+
+    fork
+      begin
+        #(watchdog_us(run) * 1000.0);
+        $display("ERROR %s: watchdog after %0.1f us", run, watchdog_us(run));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // The pins start high so that both internal resets see a falling
+    // edge, which a two-state start would not give them. Every check
+    // waits for the resets to act.
+    #(160.0);
+    wait_clear_pulse(initial_reset_ns);
+    set_main_reset(1'b0);
+    set_ring_reset(1'b0);
+    #(initial_reset_ns);
+    set_main_reset(1'b1);
+    set_ring_reset(1'b1);
+    main_checks_on   = 1'b1;
+    ring_checks_on   = 1'b1;
+    dac_checks_on    = 1'b1;
+    while (ring_cycle <= ring_release_edge) @(negedge ring_clk);
+    wait_main_ready();
+    check_id();
+
+    case (run)
+      "workload":   run_workload();
+      "pass":       run_pass_test();
+      "delay":      run_delay();
+      "collisions": run_collisions();
+      "reset_main": run_reset_main();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "underrun":   run_underrun();
+      "saturation": run_saturation();
+      "store":      run_store();
+      default:      fail({"unknown run ", run});
+    endcase
+
+    #(200.0);
+    $display("NOTE %s: %0d ring accesses, %0d clk cycles, %0.1f us", run, ring_accesses, cycle, $realtime / 1000.0);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
