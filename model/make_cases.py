@@ -341,6 +341,11 @@ def case_reset_main(root, rng):
     folder.words("fill.hex", fill, 12)
     folder.store("store_all.hex", expected)
 
+    # the save that a reset cuts, old and new words of its set
+    block.write(m.REG_W + 1, 0x777777)
+    block.save(9)
+    folder.store("store_cut.hex", block.store_set(9))
+
 
 def case_underrun(root, rng):
     folder = CaseFolder(root, "underrun")
@@ -394,6 +399,7 @@ def case_saturation(root, rng):
     sts = sts_pattern()
     result = block.frame([], sts, amplifier)
     folder.frame(0, result, [], sts)
+    assert 2047 in result.samples and -2048 in result.samples
 
     extremes = [0x7FF, -0x800, 0x001, -0x001, 0x400, 0x000]
     table = []
@@ -406,10 +412,13 @@ def case_saturation(root, rng):
     sts = sts_pattern()
     result = block.frame([], sts, amplifier)
     folder.frame(1, result, [], sts)
+    z = m.predistort(result.samples, result.table)
+    lane_limits = sum(1 for sample in z for value in sample if value in (2047, -2048))
+    assert 0 < lane_limits < len(z), lane_limits
     stats = block.run_pass()
     assert stats["saturated_updates"] > 0, stats
     folder.table("table1.hex", block.working)
-    return {"saturated_updates": stats["saturated_updates"]}
+    return {"saturated_updates": stats["saturated_updates"], "lane_limits": lane_limits}
 
 
 def case_store(root, rng):
