@@ -232,10 +232,12 @@ def case_delay(root, rng):
     setup += [(m.REG_UPDATE_CFG, update_cfg(2, 0, 1)), (m.REG_UPDATE_SCALE, scale_word(m.ONE, 0))]
     folder.registers("setup.hex", configure(block, setup))
 
+    # the two captures start on the SFD and on the data part
+    triggers = (capture_word(m.TRIGGER_SFD, 40), capture_word(m.TRIGGER_DATA, 0))
     for index, delay in enumerate((0, 255)):
         if index:
             folder.registers("regs1.hex", configure(block, [(m.REG_UPDATE_CFG, update_cfg(2, delay, 3))]))
-        block.write(m.REG_CAPTURE, capture_word(m.TRIGGER_STS, 4))
+        block.write(m.REG_CAPTURE, triggers[index])
         result, modem, sts = run_frame(block, rng, m.AmplifierModel.compressive(delay=delay))
         folder.frame(index, result, modem, sts)
         block.run_pass()
@@ -384,7 +386,7 @@ def case_saturation(root, rng):
     extreme_taps[5] = -1
     extreme_taps[10] = 0
     config = m.FrameConfig(pre_len=1, pre_code_pos=0x7FFFFFFF, sfd_cfg=SFD_CFG,
-                           data_len=0, scrambler_seed=SEED, sts_length=5)
+                           data_len=0, scrambler_seed=SEED, sts_length=5, sts_after_data=True)
     setup = tap_writes(extreme_taps) + config.register_writes()
     setup += [(m.REG_UPDATE_CFG, update_cfg(0, 0, 7)), (m.REG_UPDATE_SCALE, scale_word(0x7FF, -2048))]
     folder.registers("setup.hex", configure(block, setup))

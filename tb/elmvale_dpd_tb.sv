@@ -123,6 +123,7 @@ module elmvale_dpd_tb;
   // ------------------------------------------------------------
 
   real    period_ns      = 8.0128;
+  bit     clk_paused     = 1'b0;
   longint cycle          = 0;
   longint ring_cycle     = 0;
   real    clk_edge_ns    = 0.0;
@@ -132,7 +133,10 @@ module elmvale_dpd_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0128;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_paused) clk = ~clk;
+    end
   end
 
   initial begin
@@ -141,7 +145,7 @@ module elmvale_dpd_tb;
   end
 
   always @(posedge clk) begin
-    if (cycle > 0) clk_period = $realtime - clk_edge_ns;
+    if (cycle > 0 && $realtime - clk_edge_ns < 2.0 * period_ns) clk_period = $realtime - clk_edge_ns;
     clk_edge_ns = $realtime;
     cycle <= cycle + 1;
   end
@@ -1001,13 +1005,13 @@ module elmvale_dpd_tb;
 
   task automatic run_delay();
     apply_registers("setup.hex");
-    capture_frame(0, 32'h0004_0003, "delay frame 0");
+    capture_frame(0, 32'h0028_0001, "delay frame 0");
     run_pass(0, "pass at d = 0");
     check_table(REG_W, "table1.hex", "W after the pass at d = 0");
     check_table(REG_G, "table1.hex", "G after the pass at d = 0");
 
     apply_registers("regs1.hex");
-    capture_frame(1, 32'h0004_0003, "delay frame 1");
+    capture_frame(1, 32'h0000_0002, "delay frame 1");
     run_pass(255, "pass at d = 255");
     check_table(REG_W, "table2.hex", "W after the pass at d = 255");
     check_table(REG_G, "table2.hex", "G after the pass at d = 255");
@@ -1370,6 +1374,41 @@ module elmvale_dpd_tb;
       last_packet = firsts[4] + 8;
       expect_read(REG_W + 3, IDENTITY_ENTRY, "W entry after packets that must only be forwarded");
     end
+
+    // back-to-back writes, each answered done or busy and resent if busy
+    for (int i = 0; i < 4; i++) begin
+      train_address[i] = REG_TAP0 + 16'(8 + i);
+      train_data[i]    = 32'h150 + i;
+    end
+    ring_train(4, next_packet_edge());
+    for (int i = 0; i < 4; i++) begin
+      if (train_status[i] != DONE && train_status[i] != BUSY)
+        fail($sformatf("write %0d of a back-to-back train: status %0d", i, train_status[i]));
+      expect_read(REG_TAP0 + 16'(8 + i), train_status[i] == DONE ? train_data[i] : 32'h0,
+                  $sformatf("tap %0d after a train with status %0d", 8 + i, train_status[i]));
+      if (train_status[i] == BUSY) begin
+        reg_write(train_address[i], train_data[i]);
+        expect_read(train_address[i], train_data[i], "tap written again after busy");
+      end
+    end
+    $display("NOTE back-to-back writes: statuses %0d %0d %0d %0d",
+             train_status[0], train_status[1], train_status[2], train_status[3]);
+
+    // With clk stopped no access completes: the first packet fails and
+    // the next, back to back, finds the handshake busy.
+    @(negedge clk);
+    clk_paused = 1'b1;
+    train_address[0] = REG_W + 10;
+    train_data[0]    = 32'h0066_0010;
+    train_address[1] = REG_W + 11;
+    train_data[1]    = 32'h0066_0011;
+    ring_train(2, next_packet_edge());
+    clk_paused = 1'b0;
+    if (train_status[0] != FAILED) fail($sformatf("write with clk stopped: status %0d, expected failed", train_status[0]));
+    if (train_status[1] != BUSY) fail($sformatf("write behind it: status %0d, expected busy", train_status[1]));
+    #(2000.0);
+    expect_read(REG_W + 11, IDENTITY_ENTRY, "W entry of a write answered busy");
+    expect_read(REG_W + 10, IDENTITY_ENTRY, "W entry of a write answered failed");
 
     // ring reset swept across a write, then a read at the first chance
     previous = IDENTITY_ENTRY;
