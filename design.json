@@ -74,7 +74,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/elmvale_dpd_func.sdc"
+      "constraints/elmvale_dpd_func.sdc",
+      "constraints/elmvale_dpd_shift.sdc"
     ]
   },
   "goal": {
