@@ -263,18 +263,24 @@ def case_collisions(root, rng):
     folder.table("table1.hex", block.working)
 
     # A long frame whose chips are zero until its data part, so that a
-    # waiting commit has time for the requests that it must refuse.
-    waiting = m.FrameConfig(pre_len=96, sfd_cfg=SFD_CFG, data_len=1, scrambler_seed=SEED)
+    # waiting commit has time for the requests that it must refuse. It
+    # ends on its STS, so that a commit applied before the pipeline is
+    # empty changes its last words.
+    waiting = m.FrameConfig(pre_len=96, sfd_cfg=SFD_CFG, data_len=1, scrambler_seed=SEED,
+                            sts_length=1, sts_after_data=True)
     folder.registers("regs2.hex", configure(block, waiting.register_writes()))
     waiting_words = frame_words(rng, waiting)
     sweep_entry = busiest_bin(block, [(SHORT, ([], [])), (waiting, waiting_words)])
     value_y = m.pack_entry((0x2D0, 0x0A0))
     value_x = m.pack_entry((0x540, 0xF40))
-    block.write(m.REG_W + sweep_entry, value_y)
+    new_gains = [(m.REG_W + b, m.pack_entry((0x3A0 + 9 * b, 0x40 - 5 * b))) for b in range(m.BINS)]
+    new_gains[sweep_entry] = (m.REG_W + sweep_entry, value_y)
+    folder.registers("regs3.hex", configure(block, new_gains))
     result = block.frame(*waiting_words, amplifier)
     folder.frame(2, result, *waiting_words)
     block.commit()
-    assert block.frame(*waiting_words, amplifier).dac != result.dac
+    after = block.frame(*waiting_words, amplifier).dac
+    assert after[-4] != result.dac[-4] and after[-6] != result.dac[-6]
 
     # commit against frame start, with either table whole
     folder.registers("regs1.hex", configure(block, SHORT.register_writes()))

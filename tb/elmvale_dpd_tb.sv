@@ -1104,7 +1104,7 @@ module elmvale_dpd_tb;
     // commit waiting for the end of a frame
     $readmemh(case_file("sweep.hex"), sweep);
     $readmemh(case_file("table1.hex"), trained);
-    reg_write(REG_W + 16'(sweep[0]), sweep[2]);
+    apply_registers("regs3.hex");
     apply_registers("regs2.hex");
     load_frame(2);
     start_frame();
