@@ -367,7 +367,7 @@ def case_underrun(root, rng):
         (m.FrameConfig(data_len=3, sts_length=1, sts_after_data=False, **base), "sts", 60),
         (m.FrameConfig(data_len=2, sts_length=1, sts_after_data=True, **base), None, None),
         (m.FrameConfig(data_len=1, sts_length=1, sts_after_data=False, **base), "modem", 0),
-        (m.FrameConfig(data_len=2, sts_length=1, sts_after_data=True, **base), None, None),
+        (m.FrameConfig(data_len=2, sts_length=1, sts_after_data=True, **dict(base, pre_len=0)), None, None),
     ]
     for index, (config, kind, supplied) in enumerate(frames):
         folder.registers(f"regs{index}.hex", configure(block, config.register_writes()))
