@@ -40,11 +40,11 @@ done < "$report"
 # Simulation
 # ------------------------------------------------------------
 
-# The shell function runs under a time-out of its own shell.
-export -f simulate_four_state
+# The shell function runs in a shell of its own under a time-out.
+export -f simulate_netlist
 start=$(date +%s)
-timeout 1200 bash -c 'simulate_four_state "$@"' _ \
-  "$out" elmvale_dpd_scan_tb -nospecify \
+timeout 1200 bash -c 'simulate_netlist "$@"' _ \
+  "$out" elmvale_dpd_scan_tb \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$netlist" tests/scan/elmvale_dpd_scan_tb.sv "${lengths[@]}" > "$out/sim.log" 2>&1
