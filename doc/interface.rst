@@ -105,8 +105,10 @@ refused    The main domain was in reset when the packet's last byte arrived.
 busy       The previous access had not finished its handshake. Nothing is
            performed.
 failed     A main reset was seen between the request and the status byte, or
-           the access had not completed by then. Nothing is performed, or what
-           was performed has been cleared by that reset.
+           the access had not completed by then (``clk`` stopped). Nothing is
+           performed, or what was performed has been cleared by that
+           reset. The request is withdrawn, so a failed access is never
+           performed later.
 done       The access was performed exactly once. A request that the
            register rules refuse counts as performed, and its refusal
            shows in ``STATUS.refused``.

@@ -431,8 +431,12 @@ Reset           Effect
 ==============  ===============================================================
 
 ``modem_busy`` falls at the first edge after the main reset releases, and a
-start is accepted from the cycle after. A register access is accepted in the
-first ring cycle after either reset releases.
+start is accepted from the cycle after. The DAC ports are 0 from the second
+edge after ``rst_n`` falls until the first frame. After a main reset, a packet
+whose last byte arrives at the third ring edge after ``rst_n`` rises or later
+is performed, since the ring node's indicator needs two ring edges. After a
+ring reset, a packet may start at the third ring edge after ``ring_rst_n``
+rises.
 
 An access in flight when the main reset asserts is reported failed, never
 performed later. The ring node reports failed whenever the indicator shows a
