@@ -1,0 +1,80 @@
+.. ============================================================
+.. integration.rst  Elmvale-DPD integration notes
+.. ============================================================
+
+===============================
+Elmvale-DPD integration notes
+===============================
+
+1 Block
+=======
+
+``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
+views in the table below. ``make views`` builds them from the repository.
+
+=========  ====================================================
+View       Content
+=========  ====================================================
+GDS        Layout with fill, TopMetal2 left empty
+LEF        Abstract with pins on Metal2 to Metal5 and supply
+           straps on TopMetal1
+Liberty    Timing models at the slow and fast corners, one per
+           corner
+Netlist    Final Verilog netlist with scan chains stitched
+SPEF       Extracted parasitics at each corner
+SDC        Mode constraints ``func`` and ``shift``
+=========  ====================================================
+
+The die is a 1.4:1 rectangle of 2646.0 by 1890.0 um at TAPS = 4. Converter
+ports are on the east edge, modem and security ports on the west edge, and
+the ring, reset and test ports on the north edge, west of the output-capture
+SRAM row.
+
+2 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, 3.0 um wide and vertical,
+with VDD and VSS alternating 37.8 um apart. The block draws nothing on
+TopMetal2. The chip's TopMetal2 straps must run east to west across the block
+at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
+half a pitch above, and must be joined to the block's straps at every
+crossing of the same net. The block's static drop was analysed with exactly
+these feed points. The 3% limit per rail applies to the block alone, so the
+chip's own drop down to the feed points must be budgeted separately.
+
+3 Clocks and resets
+===================
+
+``clk`` comes from the DAC clock divided by eight and enters at the middle of
+the east edge. The block's insertion delay is at most 2.7 ns, so that its
+registers stay aligned with the DAC interface and the receive baseband, which
+share the divider. ``ring_clk`` is the register ring's clock and is
+asynchronous to ``clk``.
+
+``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
+Each must be held low for at least 320 ns with both clocks running.
+
+4 Modem and security block
+==========================
+
+``modem_busy`` must also be routed to the security block. When it falls, the
+modem and the security block withdraw any word that was not taken, so that no
+word of an aborted frame reaches the next one. ``modem_busy`` and
+``modem_error`` are high during a main reset, and ``modem_error`` stays high
+until the next start is accepted, so a frame cut off by a reset reads as
+failed.
+
+5 Register ring
+===============
+
+The block is one node of the daisy-chained ring with the node address 0x10.
+Every byte passes it with a delay of 16 ring cycles. A host follows the retry
+rules of the interface specification (section 2.3).
+
+6 Test
+======
+
+In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
+up to 25 MHz. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 14 hold the ``clk`` domain and chain 15 the ring node on
+``ring_clk``.
