@@ -78,3 +78,12 @@ scheme = "qualified"
 from   = ["u_regs.access_read_data"]
 to     = ["u_ring_node.read_data"]
 reason = "read data is held from before the acknowledge until the request drops, and taken after the synchronized acknowledge"
+
+# ------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dpd_reset_sync"
+text   = ["test_mode ?"]
+reason = "the reset bypass is used only in scan test, which the functional bench does not enter; the scan shift simulation runs it"
