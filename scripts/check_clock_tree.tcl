@@ -41,6 +41,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics [file tail $::env(CLOCK_SPEF)]
 } else {
+    # A DEF carries no layer for the clock wires, so the estimate prices
+    # them at the kit's average clock RC. Long trunk and branch nets then
+    # read slower than on the upper layers that they will be routed on:
+    # judge a tree by its SPEF.
     source $kit/setRC.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"
