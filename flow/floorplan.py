@@ -49,8 +49,12 @@ READ_WINDOW  = 49.0
 
 # The feedback row's westmost SRAM faces the coefficient SRAM across a
 # channel that holds its pin halo, its read registers and the store's
-# side halo.
-COEF_CHANNEL = PIN_HALO + READ_BAND + SIDE_HALO
+# side halo. The wires of its pins under the store leave along the
+# channel, and at 80 um global routing overflowed at the store's east
+# end at every layer adjustment down to 0.1, so the channel gets 40 um
+# of routing room on top.
+ROUTE_ROOM   = 40.0
+COEF_CHANNEL = PIN_HALO + READ_BAND + SIDE_HALO + ROUTE_ROOM
 
 # The ring, reset and test ports (55 pins) need this much of the north
 # edge west of the output row. A smaller design gets a wider core and a

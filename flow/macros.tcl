@@ -137,3 +137,23 @@ foreach bank [lsort -integer -index 0 $feedback_banks] slot $::floorplan(south_r
     place_sram [lindex $bank 1] $slot
 }
 place_sram [lindex $store_banks 0 1] $::floorplan(coef)
+
+# The channel between the store and the feedback row is for the feedback
+# SRAM's wires beyond its read band, and logic in the pocket west of that
+# row had its nets wind round the store along the die edge. Soft
+# blockages keep the global placer's logic out of both; repair and clock
+# buffers may still go there.
+set store [lindex $store_banks 0 1]
+lassign [box_of $store] store_lx store_ly store_ux store_uy
+set feedback [lindex [lsort -integer -index 0 $feedback_banks] 0 1]
+set room_ly [expr {[lindex [box_of $feedback] 3] + $::floorplan(pin_halo) + $::floorplan(read_band)}]
+set room_uy [expr {$store_ly - $::floorplan(side_halo)}]
+if {$room_uy > $room_ly} {
+    create_blockage -region [clip [list $store_lx $room_ly $store_ux $room_uy]] -soft
+    utl::info FLW 906 [format "Routing room under the store from y = %.2f to %.2f um." $room_ly $room_uy]
+}
+set pocket_ux [expr {[lindex [box_of $feedback] 0] - $::floorplan(side_halo)}]
+if {$pocket_ux > $store_lx} {
+    create_blockage -region [clip [list $store_lx 0 $pocket_ux $room_uy]] -soft
+    utl::info FLW 907 [format "Pocket west of the feedback row kept free up to x = %.2f um." $pocket_ux]
+}
