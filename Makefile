@@ -22,6 +22,7 @@ PLAN     := $(WORK)/plan/$(VARIANT)
 RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+VIEWS    := $(RESULTS)/views
 KIT      := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM     := RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -34,8 +35,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place early check-floorplan timing images ci clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco final views early check-floorplan timing images ci clean FORCE
+all: final
 
 # ------------------------------------------------------------
 # Stage keys
@@ -49,18 +50,32 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# Placed timing at both corners, summary and worst paths in REPORTS.
+# What the flow's own scripts read, when they run outside its steps.
+HOOK_ENV = PLATFORM_DIR=$(KIT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOW_HOOKS=flow \
+           FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
+
+# Timing of a stage at both corners, summary and worst paths in REPORTS.
 define timing
-	PLATFORM_DIR=$(KIT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) TIMING_STAGE=$(1) \
-	TIMING_SDC=$(FUNC_SDC) $(PNR) flow/report_timing.tcl > $(LOGS)/$(1)_timing.log 2>&1
-	@head -5 $(REPORTS)/$(1)_timing.txt
+	$(HOOK_ENV) TIMING_STAGE=$(1) $(PNR) flow/report_timing.tcl > $(LOGS)/$(1)_timing.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_timing.log; exit 1; }
+	@head -8 $(REPORTS)/$(1)_timing.txt
+endef
+
+# A router's report names one violation a line; an empty one is clean.
+define router_clean
+	@test -f $(1) || { echo "$(1) missing"; exit 1; }
+	@count=$$(grep -c . $(1)); echo "$(notdir $(1)): $$count router violations"; test $$count -eq 0
 endef
 
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl \
-                    flow/power_sources.py
+                    flow/timing_report.tcl flow/modes.tcl flow/power_sources.py
+CTS_INPUTS       := flow/clock_tree.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS     := flow/global_route.tcl
+ECO_INPUTS       := flow/eco.tcl flow/libraries.tcl flow/parasitics.tcl
+VIEWS_INPUTS     := flow/views.tcl flow/libraries.tcl flow/parasitics.tcl
 EARLY_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF) signoff/elmvale_dpd.limits.toml $(wildcard design.json)
 
 $(STAMPS)/synth.key: FORCE
@@ -71,6 +86,18 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
 
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
 	$(call key, cat $(STAMPS)/floorplan.key; sha256sum $(PLACE_INPUTS))
+
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call key, cat $(STAMPS)/place.key; sha256sum $(CTS_INPUTS))
+
+$(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
+	$(call key, cat $(STAMPS)/cts.key; sha256sum $(ROUTE_INPUTS))
+
+$(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
+	$(call key, cat $(STAMPS)/route.key; sha256sum $(ECO_INPUTS))
+
+$(STAMPS)/views.key: $(STAMPS)/final.done FORCE
+	$(call key, cat $(STAMPS)/eco.key; sha256sum $(VIEWS_INPUTS))
 
 $(STAMPS)/early.key: $(STAMPS)/place.done FORCE
 	$(call key, cat $(STAMPS)/place.key; sha256sum $(EARLY_INPUTS))
@@ -122,6 +149,75 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 
 timing: $(STAMPS)/place.done
 	$(call timing,3_place)
+
+# ------------------------------------------------------------
+# Clock tree: trunk, tree, repair of both modes
+# ------------------------------------------------------------
+
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(FLOW) do-cts
+	DEF_FROM=$(RESULTS)/4_cts.odb DEF_TO=$(RESULTS)/4_cts.def $(PNR) flow/write_def.tcl
+	$(call timing,4_cts)
+	@touch $@
+
+# ------------------------------------------------------------
+# Routing: global, antennas, detailed, fill cells
+# ------------------------------------------------------------
+
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(FLOW) do-5_1_grt
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call router_clean,$(REPORTS)/5_route_drc.rpt)
+	@touch $@
+
+# ------------------------------------------------------------
+# ECO: last repairs on the routed design, then the final views
+# ------------------------------------------------------------
+
+# The ECO reads 5_route and writes 6_1_fill, which the final report
+# takes; with nothing left to repair it passes the design on unchanged.
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key
+	rm -f $(REPORTS)/6_eco_drc.rpt
+	$(HOOK_ENV) $(PNR) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
+	@cat $(REPORTS)/6_eco.txt
+	@if [ -f $(REPORTS)/6_eco_drc.rpt ]; then count=$$(grep -c . $(REPORTS)/6_eco_drc.rpt); \
+	    echo "6_eco_drc.rpt: $$count router violations"; test $$count -eq 0; fi
+	@touch $@
+
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done
+	$(FLOW) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(FLOW) do-gds
+	$(call timing,6_final)
+	@touch $@
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# Liberty, LEF and SPEF each corner in a session of its own, beside
+# copies of the final GDS, netlist and constraints.
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/views.key
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    $(HOOK_ENV) VIEWS_DIR=$(VIEWS) TIMING_CORNERS=$$corner $(PNR) flow/views.tcl \
+	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v   $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	@ls $(VIEWS)
+	@touch $@
 
 # ------------------------------------------------------------
 # Checks on the placed design

@@ -19,9 +19,16 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export CORNERS              = slow fast
 
 export SDC_FILE = $(PROJECT)/constraints/elmvale_dpd_func.sdc
+
+# The flow drops SDC_FILE after placement; the hooks read both modes
+# under names of their own.
+export FUNC_SDC_FILE  = $(PROJECT)/constraints/elmvale_dpd_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT)/constraints/elmvale_dpd_shift.sdc
+export FLOW_HOOKS     = $(FLOW_DIR)
 
 # ------------------------------------------------------------
 # Floorplan
@@ -54,3 +61,23 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+# clock_tree.tcl lays the trunk and gives the builder its options and
+# roots; cts_repair.tcl repairs both modes once the tree stands.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Plain fill only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,46 @@
+# ============================================================
+# views.tcl  Timing model, abstract and SPEF of one corner
+# ============================================================
+
+# One corner a session: with several loaded, the fast model takes the
+# slow corner's clock-to-output and hides hold misses at the top.
+set results $::env(RESULTS_DIR)
+set views   $::env(VIEWS_DIR)
+set corner  $::env(TIMING_CORNERS)
+set design  elmvale_dpd
+
+source $::env(FLOW_HOOKS)/libraries.tcl
+source $::env(FLOW_HOOKS)/parasitics.tcl
+read_db $results/6_final.odb
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+# The model counts the port's driving cell into every arc, so the
+# functional constraints are read without their set_driving_cell lines.
+# They are read as before the tree, with port delays on the clock itself,
+# so that the model's ports count from the clock port.
+set in [open $::env(FUNC_SDC_FILE)]
+set lines [split [read $in] "\n"]
+close $in
+set out [open $views/${design}_views.sdc w]
+foreach line $lines {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $out $line
+    }
+}
+close $out
+read_sdc $views/${design}_views.sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# ------------------------------------------------------------
+# Views
+# ------------------------------------------------------------
+
+read_routed_parasitics $views/$design
+write_timing_model -corner $corner $views/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
