@@ -10,3 +10,7 @@ SYNTHESIS_STAMP = gatesyn --version
 PNR_EXE        := $(shell command -v laypnr)
 PNR_STAMP       = laypnr -version
 PNR             = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# eqcheck proves a netlist of the flow equal to the RTL, guided by the
+# inner stages that synthesis writes.
+EQUIVALENCE     = tools/equivalence.sh

@@ -56,7 +56,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # Synthesis
 # ------------------------------------------------------------
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as
+# it is.
+synthesize -effort medium -stages $reports/stages
 
 report_results                > $reports/synth_results.txt
 report_cell_usage -flat       > $reports/synth_cells.txt
