@@ -432,8 +432,10 @@ def pass_samples(delay, taps=TAPS):
     return 4096 - delay - max(0, taps - 1 - delay)
 
 
-def pass_cycles_nominal(delay, taps=TAPS):
-    return (2 * taps + 8) * pass_samples(delay, taps)
+def pass_cycles(delay, taps=TAPS, commit_wait=0):
+    """STATUS.pass_running cycles: samples and warm-up steps, save, commit wait."""
+    step = 2 * taps + 8
+    return (pass_samples(delay, taps) + taps + 2) * step + 6 * taps + 2 + commit_wait
 
 
 # ------------------------------------------------------------

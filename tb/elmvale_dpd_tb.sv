@@ -747,8 +747,11 @@ module elmvale_dpd_tb;
     reg_access(2'd1, address, data, ignored);
   endtask
 
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-    reg_access(2'd2, address, 32'h0, data);
+  // The data bytes of a read packet are replaced by the answer and
+  // must act on nothing, so reads carry ones there unless told.
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
+                          input logic [31:0] fill = 32'hFFFF_FFFF);
+    reg_access(2'd2, address, fill, data);
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [31:0] want, input string what);
@@ -787,6 +790,27 @@ module elmvale_dpd_tb;
 
   task automatic expect_not_refused(input string what);
     expect_status(32'h1 << ST_REFUSED, 32'h0, what);
+  endtask
+
+  // Reads of STATUS leave its sticky flags alone, and a write of ones
+  // clears just the flags that it names, here one at a time.
+  task automatic check_sticky(input logic [31:0] flags, input string what);
+    logic [31:0] data;
+    logic [31:0] left;
+    left = flags;
+    for (int i = 0; i < 2; i++) begin
+      reg_read(REG_STATUS, data, 32'hFFFF_FFFF);
+      if ((data & 32'hF00) !== flags)
+        fail($sformatf("%s: sticky flags %h after %0d reads, expected %h", what, data & 32'hF00, i, flags));
+    end
+    for (int flag = 8; flag < 12; flag++) begin
+      if (!flags[flag]) continue;
+      reg_write(REG_STATUS, 32'h1 << flag);
+      left[flag] = 1'b0;
+      reg_read(REG_STATUS, data, 32'hFFFF_FFFF);
+      if ((data & 32'hF00) !== left)
+        fail($sformatf("%s: sticky flags %h after clearing bit %0d, expected %h", what, data & 32'hF00, flag, left));
+    end
   endtask
 
   task automatic command(input int code, input int target);
@@ -873,20 +897,26 @@ module elmvale_dpd_tb;
     return 4096 - delay - n0;
   endfunction
 
+  // Samples and warm-up steps, then the save. No pass of the bench
+  // ends while a frame runs, so its commit never waits.
+  function automatic longint pass_cycles(input int delay);
+    return longint'(pass_samples(delay) + taps + 2) * (2 * taps + 8) + 6 * taps + 2;
+  endfunction
+
   task automatic wait_pass(input int delay, input string what);
     longint      started;
-    longint      nominal;
+    longint      exact;
     logic [31:0] cycles;
-    nominal = (2 * taps + 8) * pass_samples(delay);
+    exact   = pass_cycles(delay);
     started = cycle;
-    while (cycle < started + nominal - 400) @(negedge clk);
-    wait_status(ST_PASS_DONE, 1'b1, real'(nominal) * clk_period / 1000.0 * 0.2 + 20.0, what);
+    while (cycle < started + exact - 400) @(negedge clk);
+    wait_status(ST_PASS_DONE, 1'b1, real'(exact) * clk_period / 1000.0 * 0.2 + 20.0, what);
     expect_status((32'h1 << ST_PASS_RUNNING) | (32'h1 << ST_TRANSFER_RUNNING), 32'h0, what);
     reg_read(REG_PASS_CYCLES, cycles);
-    if (cycles < nominal || cycles > nominal + nominal / 50 + 200)
-      fail($sformatf("%s: PASS_CYCLES %0d, expected about %0d", what, cycles, nominal));
+    if (cycles != exact)
+      fail($sformatf("%s: PASS_CYCLES %0d, the specification gives %0d", what, cycles, exact));
     $display("NOTE %s: pass of %0d samples took %0d cycles", what, pass_samples(delay), cycles);
-    reg_write(REG_STATUS, 32'h1 << ST_PASS_DONE);
+    check_sticky(32'h1 << ST_PASS_DONE, what);
   endtask
 
   task automatic run_pass(input int delay, input string what);
@@ -1555,7 +1585,11 @@ module elmvale_dpd_tb;
     if (modem_error !== 1'b1) fail("modem_error low after an STS underrun");
     expect_status(32'h7FF, (32'h1 << ST_MODEM_UNDERRUN) | (32'h1 << ST_STS_UNDERRUN), "after an STS underrun");
     if (modem_withdrawn == 0) fail("no modem word was pending at the STS underrun");
-    reg_write(REG_STATUS, (32'h1 << ST_MODEM_UNDERRUN) | (32'h1 << ST_STS_UNDERRUN));
+
+    // a pass with no valid capture adds the refused flag
+    command(COMMAND_PASS, 0);
+    check_sticky((32'h1 << ST_REFUSED) | (32'h1 << ST_MODEM_UNDERRUN) | (32'h1 << ST_STS_UNDERRUN),
+                 "underrun and refused flags");
     expect_status(32'h7FF, 32'h0, "underrun flags cleared");
 
     // clean frame, with a strobe during it that must be ignored
