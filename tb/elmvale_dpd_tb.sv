@@ -375,14 +375,16 @@ module elmvale_dpd_tb;
   // DAC and control monitor
   // ------------------------------------------------------------
 
-  bit dac_checks_on = 1'b0;
-  int idle_errors   = 0;
+  bit dac_checks_on      = 1'b0;
+  int idle_errors        = 0;
+  int reset_ready_errors = 0;
 
   always @(negedge clk) begin
     logic [191:0] word;
     logic [191:0] want;
     longint       offset;
     bit           in_reset;
+    bit           dac_defined;
     bit           busy_want;
     bit           error_want;
 
@@ -390,16 +392,21 @@ module elmvale_dpd_tb;
     offset   = cycle - frame_start;
     in_reset = cycle > main_assert_edge && cycle <= main_release_edge;
 
+    // The internal reset clears the outputs right after the second
+    // edge after the pin falls, so the DAC ports and both ready
+    // outputs are judged from that edge on.
+    dac_defined = cycle < main_fall_cycle || cycle >= main_assert_edge;
+
     if (frame_on && offset >= 0 && offset < MAX_CYCLES) seen[offset] = word;
 
-    if (dac_checks_on && !frame_on && (cycle < main_fall_cycle || cycle >= main_release_edge + 12)) begin
+    if (dac_checks_on && !frame_on && dac_defined) begin
       if (word !== '0) begin
         idle_errors++;
         if (idle_errors <= 3) fail($sformatf("DAC %h with no frame", word));
       end
     end
 
-    if (dac_checks_on && frame_on && (cycle < main_fall_cycle || cycle >= main_release_edge + 12)) begin
+    if (dac_checks_on && frame_on && dac_defined) begin
       want = expected_word(1'b0);
       if (word !== want) begin
         mismatches_a++;
@@ -417,6 +424,13 @@ module elmvale_dpd_tb;
     end
 
     if (main_checks_on) begin
+      if (cycle >= main_assert_edge && cycle <= main_release_edge) begin
+        if (modem_ready !== 1'b0 || sec_ready !== 1'b0) begin
+          reset_ready_errors++;
+          if (reset_ready_errors <= 3)
+            fail($sformatf("modem_ready %b sec_ready %b during main reset", modem_ready, sec_ready));
+        end
+      end
       if (in_reset) begin
         if (modem_busy !== 1'b1 || modem_error !== 1'b1)
           fail($sformatf("modem_busy %b modem_error %b during main reset", modem_busy, modem_error));
@@ -1234,9 +1248,28 @@ module elmvale_dpd_tb;
     logic [31:0] data;
     longint      first;
     longint      strobe_edge;
+    longint      ready_cycle;
     int          id;
     int          status;
     int          outcome;
+
+    // Sources that hold back their words leave both ready outputs
+    // requesting, which the reset must drop from its second edge on.
+    // The mapper lowers modem_ready for a cycle after each cycle that
+    // brought no word, so the pin falls in a cycle with both high.
+    apply_registers("setup.hex");
+    load_frame(0);
+    start_frame();
+    modem_given = 0;
+    sts_given   = 0;
+    while (cycle < frame_start + 100) @(negedge clk);
+    while ((modem_ready !== 1'b1 || sec_ready !== 1'b1) && cycle < frame_start + 104) @(negedge clk);
+    if (modem_ready !== 1'b1 || sec_ready !== 1'b1)
+      fail($sformatf("modem_ready %b sec_ready %b in a preamble with no word given", modem_ready, sec_ready));
+    ready_cycle = cycle;
+    main_reset_pulse(400.0);
+    if (main_fall_cycle != ready_cycle) fail("the reset pin did not fall in the cycle with both ready outputs high");
+    wait_main_ready();
 
     // reset in mid-frame, then a start and an access at the first chance
     apply_registers("setup.hex");
@@ -1729,18 +1762,19 @@ module elmvale_dpd_tb;
     join_none
 
     // The pins start high so that both internal resets see a falling
-    // edge, which a two-state start would not give them. Every check
-    // waits for the resets to act.
+    // edge, which a two-state start would not give them. The main
+    // checks start with the fall, since each one waits for the
+    // internal reset to act, and the ring checks after the release.
     #(160.0);
     wait_clear_pulse(initial_reset_ns);
     set_main_reset(1'b0);
     set_ring_reset(1'b0);
+    main_checks_on   = 1'b1;
+    dac_checks_on    = 1'b1;
     #(initial_reset_ns);
     set_main_reset(1'b1);
     set_ring_reset(1'b1);
-    main_checks_on   = 1'b1;
     ring_checks_on   = 1'b1;
-    dac_checks_on    = 1'b1;
     while (ring_cycle <= ring_release_edge) @(negedge ring_clk);
     wait_main_ready();
     check_id();
