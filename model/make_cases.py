@@ -463,6 +463,14 @@ def case_store(root, rng):
     folder.table("table6.hex", block.working)
 
 
+def case_reset_ring(root, rng):
+    folder = CaseFolder(root, "reset_ring")
+    fields = sorted(m.FIELD_MASKS.items())
+    folder.lines("registers.hex", [f"{address:04x}_{mask:08x}" for address, mask in fields] + ["ffff_ffffffff"])
+    values = [rng.randrange(1 << 32) for _ in fields]
+    folder.words("patterns.hex", values, 8)
+
+
 # ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
@@ -476,6 +484,7 @@ RUNS = {
     "underrun": case_underrun,
     "saturation": case_saturation,
     "store": case_store,
+    "reset_ring": case_reset_ring,
 }
 
 

@@ -1408,6 +1408,74 @@ module elmvale_dpd_tb;
   // Run: ring reset
   // ------------------------------------------------------------
 
+  // Every read carries the complement of the register in its data
+  // bytes, after a write of another register, and must write nothing.
+  task automatic check_register_reads();
+    logic [47:0] fields   [0:63];
+    logic [31:0] patterns [0:63];
+    logic [31:0] values   [0:63];
+    logic [31:0] data;
+    logic [63:0] store_old;
+    logic [63:0] store_new;
+    logic [15:0] address;
+    logic [31:0] mask;
+    int          count;
+
+    for (int i = 0; i < 64; i++) fields[i] = '1;
+    $readmemh(case_file("registers.hex"), fields);
+    $readmemh(case_file("patterns.hex"), patterns);
+    count = 0;
+    while (count < 64 && fields[count][47:32] != 16'hFFFF) count++;
+
+    // RW registers, each bit both ways
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < count; i++) begin
+        values[i] = round == 0 ? patterns[i] : ~patterns[i];
+        reg_write(fields[i][47:32], values[i]);
+      end
+      for (int i = 0; i < count; i++) begin
+        address = fields[i][47:32];
+        mask    = fields[i][31:0];
+        reg_write(fields[(i + 1) % count][47:32], values[(i + 1) % count]);
+        for (int k = 0; k < 2; k++) begin
+          reg_read(address, data, ~values[i]);
+          if (data !== (values[i] & mask))
+            fail($sformatf("register %h reads %h at read %0d, written %h under mask %h",
+                           address, data, k, values[i], mask));
+        end
+      end
+    end
+
+    // working-table entries
+    for (int i = 0; i < 3; i++) begin
+      address = REG_W + 16'(i == 0 ? 0 : i == 1 ? 17 : 16 * taps - 1);
+      reg_write(address, patterns[i] & 32'hFF_FFFF);
+      for (int k = 0; k < 2; k++) begin
+        reg_read(address, data, ~patterns[i]);
+        if (data !== (patterns[i] & 32'hFF_FFFF))
+          fail($sformatf("W entry %h reads %h at read %0d, written %h", address, data, k, patterns[i] & 32'hFF_FFFF));
+      end
+    end
+
+    // command registers, read with a command in their data bytes
+    reg_read(REG_CAPTURE, data, 32'h0000_0003);
+    if (data !== 32'h0) fail($sformatf("CAPTURE reads %h, not 0", data));
+    reg_read(REG_COMMAND, data, COMMAND_PASS);
+    if (data !== 32'h0) fail($sformatf("COMMAND reads %h, not 0", data));
+    reg_read(REG_COMMAND, data, COMMAND_COMMIT);
+    expect_read(REG_G + 0, IDENTITY_ENTRY, "G entry after a read of COMMAND holding a commit");
+    reg_read(REG_COMMAND, data, COMMAND_LOAD | (5 << 8));
+    expect_read(REG_W + 0, patterns[0] & 32'hFF_FFFF, "W entry after a read of COMMAND holding a load");
+    read_store_word(32 * 5, store_old);
+    reg_read(REG_COMMAND, data, COMMAND_SAVE | (5 << 8));
+    read_store_word(32 * 5, store_new);
+    if (store_new !== store_old) fail("store word changed by a read of COMMAND holding a save");
+    expect_status(32'hFFF, 32'h0, "STATUS after reads of the command registers");
+
+    main_reset_pulse(400.0);
+    wait_main_ready();
+  endtask
+
   task automatic run_reset_ring();
     logic [31:0] data;
     logic [31:0] previous;
@@ -1418,6 +1486,8 @@ module elmvale_dpd_tb;
     int          written;
     longint      read_first;
     int          read_id;
+
+    check_register_reads();
 
     // packets that are only forwarded
     begin
