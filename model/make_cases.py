@@ -471,6 +471,25 @@ def case_reset_ring(root, rng):
     folder.words("patterns.hex", values, 8)
 
 
+def case_reset_both(root, rng):
+    folder = CaseFolder(root, "reset_both")
+    block = m.ElmvaleDpd()
+    folder.registers("setup.hex", configure(block, tap_writes(PULSE) + STANDARD.register_writes()))
+
+    # gains on every tap, so that each lane stage carries the frame
+    table = []
+    for tap in range(m.TAPS):
+        for b in range(m.BINS):
+            if tap == 0:
+                table.append((m.ONE - 17 * b, 9 * b - 40))
+            else:
+                table.append((rng.randrange(-120, 120), rng.randrange(-120, 120)))
+    folder.registers("gains.hex", configure(block, table_writes(table)))
+    block.commit()
+    result, modem, sts = run_frame(block, rng, m.AmplifierModel.compressive(delay=3))
+    folder.frame(0, result, modem, sts)
+
+
 # ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
@@ -485,6 +504,7 @@ RUNS = {
     "saturation": case_saturation,
     "store": case_store,
     "reset_ring": case_reset_ring,
+    "reset_both": case_reset_both,
 }
 
 

@@ -1610,6 +1610,15 @@ module elmvale_dpd_tb;
     check_reset_values("registers after both resets from a random start");
     expect_status(32'hFFF, 32'h0, "STATUS after both resets from a random start");
 
+    // the first frame after a reset from a random start
+    apply_registers("setup.hex");
+    apply_registers("gains.hex");
+    command(COMMAND_COMMIT, 0);
+    wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of the gains");
+    run_frame(0, "first frame from a random start");
+    main_reset_pulse(400.0);
+    wait_main_ready();
+
     // each reset alone and both together, at the minimum length
     reg_write(REG_W + 4, 32'h0012_0034);
     main_reset_then_access(320.0, 8'h02, REG_W + 4, 32'h0, status, data);
