@@ -3,6 +3,7 @@
 # ============================================================
 
 import argparse
+import itertools
 import math
 import random
 import shutil
@@ -385,6 +386,140 @@ def case_underrun(root, rng):
         folder.frame(index, result, modem, sts, modem_supplied, sts_supplied)
 
 
+# Even and odd shaper taps whose sums over eight chips of +1 or -1 hit
+# every odd bin edge, the first set all but 1983 and the second 1983
+# and 1145. A frame with the first set on the even taps and one with
+# the sets swapped put each odd edge into every lane.
+EDGE_TAPS_FIRST = [490, -440, -364, 89, 83, -482, 277, 354]
+EDGE_TAPS_SECOND = [-409, -459, -484, 333, -395, 107, 181, 171]
+ODD_BIN_EDGES = [725, 887, 1145, 1255, 1355, 1449, 1699, 1847, 1983]
+
+
+def chip_sums(taps):
+    return {sum(sign * tap for sign, tap in zip(signs, taps))
+            for signs in itertools.product((1, -1), repeat=len(taps))}
+
+
+def de_bruijn_chips(order):
+    """Every run of order chips of +1 or -1 once, as a cyclic sequence."""
+    bits = [0] * (2 * order)
+    sequence = []
+
+    def extend(t, p):
+        if t > order:
+            if order % p == 0:
+                sequence.extend(bits[1:p + 1])
+        else:
+            bits[t] = bits[t - p]
+            extend(t + 1, p)
+            for value in range(bits[t - p] + 1, 2):
+                bits[t] = value
+                extend(t + 1, t)
+
+    extend(1, 1)
+    return [1 - 2 * bit for bit in sequence]
+
+
+def edge_sts_words(rng, count):
+    """STS words holding every eight-chip window in each of the four
+    chip phases, so that each lane sees every sum of its taps."""
+    window = de_bruijn_chips(8)
+    chips = []
+    for _ in range(5):
+        chips += window + [1]
+    while len(chips) < 4 * count:
+        chips.append(rng.choice((1, -1)))
+    chips = chips[:4 * count]
+    return [sum((1 << i) for i in range(4) if chips[4 * t + i] < 0) for t in range(count)]
+
+
+def predistort_bins(samples, table, bin_of, taps=m.TAPS):
+    """The predistorter with the bin of sample n given by bin_of(n, x)."""
+    out = []
+    for n in range(len(samples)):
+        acc_i = 0
+        acc_q = 0
+        for tap in range(taps):
+            x = samples[n - tap] if n - tap >= 0 else 0
+            gain = table[16 * tap + bin_of(n - tap, x)]
+            acc_i += x * gain[0]
+            acc_q += x * gain[1]
+        out.append((m.sat12((acc_i + 512) >> 10), m.sat12((acc_q + 512) >> 10)))
+    return out
+
+
+def sfd_frames(folder, block, amplifier, first_index):
+    """Four frames that place every 2-bit SFD code at every position."""
+    for rotation in range(4):
+        sfd_cfg = sum(((k + rotation) % 4) << (2 * k) for k in range(8))
+        config = m.FrameConfig(pre_len=1, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                               sfd_cfg=sfd_cfg, data_len=0, scrambler_seed=SEED, sts_length=0)
+        index = first_index + rotation
+        folder.registers(f"regs{index}.hex", configure(block, tap_writes(PULSE) + config.register_writes()))
+        result = block.frame([], [], amplifier)
+        folder.frame(index, result, [], [])
+
+    # A bit of SFD_CFG held at either value changes one of the frames.
+    for bit in range(16):
+        for held in (0, 1):
+            changed = False
+            for rotation in range(4):
+                sfd_cfg = sum(((k + rotation) % 4) << (2 * k) for k in range(8))
+                forced = sfd_cfg | (1 << bit) if held else sfd_cfg & ~(1 << bit)
+                if forced == sfd_cfg:
+                    continue
+                config = m.FrameConfig(pre_len=1, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                                       sfd_cfg=sfd_cfg, data_len=0, scrambler_seed=SEED, sts_length=0)
+                chips = m.frame_chips(config, [], [])
+                config.sfd_cfg = forced
+                changed |= chips != m.frame_chips(config, [], [])
+            assert changed, (bit, held)
+
+
+def edge_frames(folder, block, rng, amplifier, first_index):
+    """Two frames whose negative samples sit at every odd bin edge in
+    every lane, under tables whose neighbouring bins differ."""
+    for taps in (EDGE_TAPS_FIRST, EDGE_TAPS_SECOND):
+        assert all(-512 <= tap <= 511 for tap in taps)
+    covered = chip_sums(EDGE_TAPS_FIRST) | chip_sums(EDGE_TAPS_SECOND)
+    assert all(edge in covered for edge in ODD_BIN_EDGES)
+
+    table = []
+    for tap in range(m.TAPS):
+        for b in range(m.BINS):
+            if tap == 0:
+                table.append((0x380 - 23 * b, 13 * b - 100))
+            else:
+                table.append((37 * b - 280 + 60 * tap, 190 - 21 * b - 40 * tap))
+    folder.registers("gains2.hex", configure(block, table_writes(table)))
+    block.commit()
+
+    config = m.FrameConfig(pre_len=0, sfd_cfg=0, data_len=0, scrambler_seed=SEED, sts_length=3)
+    for number, (even, odd) in enumerate(((EDGE_TAPS_FIRST, EDGE_TAPS_SECOND),
+                                          (EDGE_TAPS_SECOND, EDGE_TAPS_FIRST))):
+        shaper = [tap for pair in zip(even, odd) for tap in pair]
+        index = first_index + number
+        folder.registers(f"regs{index}.hex", configure(block, tap_writes(shaper) + config.register_writes()))
+        sts = edge_sts_words(rng, config.sts_words())
+        result = block.frame([], sts, amplifier)
+        folder.frame(index, result, [], sts)
+
+        # The frame sees a bin one too low at each such sample.
+        for lane in range(m.LANES):
+            for edge in ODD_BIN_EDGES:
+                if edge not in chip_sums(even if lane % 2 == 0 else odd):
+                    continue
+                hits = [n for n, x in enumerate(result.samples) if n % 8 == lane and x == -edge]
+                assert hits, (index, lane, edge)
+
+                def low_bin(n, x, lane=lane, edge=edge):
+                    bin_value = m.bin_real(x)
+                    return bin_value - 1 if n % 8 == lane and x == -edge else bin_value
+
+                assert predistort_bins(result.samples, result.table, low_bin) != \
+                    m.predistort(result.samples, result.table), (index, lane, edge)
+
+
 def case_saturation(root, rng):
     folder = CaseFolder(root, "saturation")
     block = m.ElmvaleDpd()
@@ -426,6 +561,9 @@ def case_saturation(root, rng):
     stats = block.run_pass()
     assert stats["saturated_updates"] > 0, stats
     folder.table("table1.hex", block.working)
+
+    sfd_frames(folder, block, amplifier, 2)
+    edge_frames(folder, block, rng, amplifier, 6)
     return {"saturated_updates": stats["saturated_updates"], "lane_limits": lane_limits}
 
 

@@ -1739,6 +1739,21 @@ module elmvale_dpd_tb;
     run_pass(0, "saturating pass");
     check_table(REG_W, "table1.hex", "W after a saturating pass");
     check_table(REG_G, "table1.hex", "G after a saturating pass");
+
+    // every SFD code at every position
+    for (int index = 2; index < 6; index++) begin
+      apply_registers($sformatf("regs%0d.hex", index));
+      run_frame(index, $sformatf("SFD codes, frame %0d", index));
+    end
+
+    // negative samples at the odd bin edges in every lane
+    apply_registers("gains2.hex");
+    command(COMMAND_COMMIT, 0);
+    wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of the bin-edge gains");
+    for (int index = 6; index < 8; index++) begin
+      apply_registers($sformatf("regs%0d.hex", index));
+      run_frame(index, $sformatf("bin edges, frame %0d", index));
+    end
   endtask
 
   // ------------------------------------------------------------
