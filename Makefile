@@ -35,7 +35,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place cts route eco final views early check-floorplan timing images ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final views eqcheck early check-floorplan check-slack timing \
+        images ci clean FORCE
 all: final
 
 # ------------------------------------------------------------
@@ -229,6 +230,15 @@ $(STAMPS)/early.done: $(STAMPS)/early.key
 	signoff run $(SIGNOFF) -D results=$(RESULTS) --early $(RESULTS)/3_place.def
 	@touch $@
 
+# Negative slack of the final design fails unless signoff/pending holds
+# a row for it.
+check-slack: $(STAMPS)/final.done
+	python3 flow/check_slack.py --timing $(REPORTS)/6_final_timing.txt --pending signoff/pending
+
+# The final netlist against the RTL, with the scan enable held low.
+eqcheck: $(STAMPS)/final.done
+	$(EQUIVALENCE) $(WORK)/eqcheck/$(VARIANT) $(RESULTS)/6_final.v $(SYNTH)/stages $(TAPS) $(RTL_LIST) $(KIT)
+
 check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
 	    --timing $(REPORTS)/3_place_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
@@ -248,11 +258,13 @@ images: $(STAMPS)/place.done
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-slack
+	$(MAKE) eqcheck
 
 clean:
-	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN)
+	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/eqcheck/$(VARIANT)
 
 FORCE:

@@ -11,6 +11,25 @@ read_modes
 estimate_parasitics -placement
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Every input but the clocks enters through a buffer of its own, which
+# sign-off asks for. ring_rst_n never had one, and the placement's repair
+# took out that of scan_in[15]; these are kept from later repairs.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
+    set loads [[$bterm getNet] getITerms]
+    set master [[[[lindex $loads 0] getInst] getMaster] getName]
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" $master]} continue
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] \
+                    -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    utl::info FLW 953 "[$bterm getName] gets a port buffer."
+}
+
+# ------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------
 
