@@ -52,7 +52,9 @@ read_routed_parasitics $results/5_route
 set before [eco_figures]
 utl::info FLW 960 "Routed: [dict map {key value} $before { format %.3f $value }]"
 
-set hold_target 0.02
+# Sign-off read hold about 15 ps below these figures; 0.05 ns leaves
+# room for that.
+set hold_target 0.05
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_target
                   || [dict get $before shift_hold] < $hold_target
                   || [dict get $before limits] > 0 || [dict get $before antennas] > 0}]
@@ -78,7 +80,7 @@ if {$needed} {
     if {[dict get $before setup] < 0} {
         repair_timing -setup -setup_margin 0.02
     }
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_target
     detailed_placement
 
     # The wires of every net on a new, moved or resized cell are taken

@@ -89,11 +89,13 @@ foreach inst [$block getInsts] {
 # from a flop of the other clock, and whose Q feeds one flop and nothing
 # else. Held data that crosses the same way feeds logic and is no stage.
 set second_of [dict create]
+set crossing_flops [dict create]
 dict for {inst name} $clock {
     lassign [source_of [[$inst findITerm D] getNet]] kind from
     set crossing [expr {($kind eq "port" && $from in {rst_n ring_rst_n})
                         || ($kind eq "inst" && [dict exists $clock $from] && [dict get $clock $from] ne $name)}]
     if {!$crossing} continue
+    dict set crossing_flops $inst 1
     set next {}
     set other 0
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -131,14 +133,16 @@ proc pair_synchronizers {order second_of} {
 set clk_order  [pair_synchronizers $clk_order $second_of]
 set ring_order [pair_synchronizers $ring_order $second_of]
 
-# A cut never falls between the two stages of a synchronizer.
+# A cut never falls between the two stages of a synchronizer, nor right
+# after any flop that takes its data from the other clock or a reset pin:
+# the sign-off checks count such a flop as a first stage too.
 set chains {}
 set length [expr {int(ceil([llength $clk_order] / double($clk_chains)))}]
 set cursor 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set stop [expr {min([llength $clk_order], $cursor + $length)}]
     if {$chain == $clk_chains - 1} { set stop [llength $clk_order] }
-    if {$stop < [llength $clk_order] && [dict exists $second_of [lindex $clk_order [expr {$stop - 1}]]]} {
+    while {$stop < [llength $clk_order] && [dict exists $crossing_flops [lindex $clk_order [expr {$stop - 1}]]]} {
         incr stop
     }
     lappend chains [lrange $clk_order $cursor [expr {$stop - 1}]]
