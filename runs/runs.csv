@@ -14,3 +14,16 @@ synth-derate,place,0.025,0.000,-0.604,-,-,-,106693
 read-repeaters-taps3,place,0.536,0.000,-0.586,-,-,2436247,84676
 read-repeaters-taps4,place,0.532,0.000,-0.566,-,-,2781308,106766
 read-repeaters-taps5,place,0.530,0.000,-0.602,-,-,3160213,131277
+cts-clock-nets,cts,0.562,0.000,0.072,-,-,-,111483
+grt-0.65,grt,-,-,-,2125,-,-,-
+grt-0.3,grt,-,-,-,302,-,-,-
+grt-0.1,grt,-,-,-,109,-,-,-
+store-channel,grt,-,-,-,8942,-,-,-
+store-room,grt,-,-,-,2795,-,-,-
+store-pocket,grt,-,-,-,2,-,-,-
+route-first,route,0.454,0.000,-0.011,-,0,-,-
+route-first,eco,0.453,0.000,0.080,-,0,-,-
+route-port-buffers,final,0.306,0.000,0.084,-,0,-,111561
+scan-cut,cts,0.427,0.000,0.100,-,-,-,110043
+scan-cut,route,0.399,0.000,0.031,11,0,-,111919
+scan-cut,final,0.399,0.000,0.047,-,0,2939065,111919
