@@ -119,6 +119,10 @@ def table_writes(table):
     return [(m.REG_W + a, m.pack_entry(entry)) for a, entry in enumerate(table)]
 
 
+def reset_values(folder):
+    folder.registers("reset.hex", sorted(m.RESET_VALUES.items()))
+
+
 def configure(block, writes):
     for address, data in writes:
         block.write(address, data)
@@ -354,6 +358,7 @@ def case_reset_main(root, rng):
     block.write(m.REG_W + 1, 0x777777)
     block.save(9)
     folder.store("store_cut.hex", block.store_set(9))
+    reset_values(folder)
 
 
 def case_underrun(root, rng):
@@ -626,6 +631,7 @@ def case_reset_both(root, rng):
     block.commit()
     result, modem, sts = run_frame(block, rng, m.AmplifierModel.compressive(delay=3))
     folder.frame(0, result, modem, sts)
+    reset_values(folder)
 
 
 # ------------------------------------------------------------

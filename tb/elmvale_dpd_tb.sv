@@ -1215,11 +1215,11 @@ module elmvale_dpd_tb;
   // ------------------------------------------------------------
 
   task automatic check_reset_values(input string what);
-    expect_read(REG_PRE_LEN, 32'h40, what);
-    expect_read(REG_SEED, 32'h1, what);
-    expect_read(REG_UPDATE_SCALE, 32'h400, what);
-    expect_read(REG_TAP0, 32'h0, what);
-    expect_read(REG_PASS_CYCLES, 32'h0, what);
+    logic [47:0] values [0:63];
+    for (int i = 0; i < 64; i++) values[i] = '1;
+    $readmemh(case_file("reset.hex"), values);
+    for (int i = 0; i < 64 && values[i][47:32] != 16'hFFFF; i++)
+      expect_read(values[i][47:32], values[i][31:0], what);
     expect_read(REG_W + 3, IDENTITY_ENTRY, what);
     expect_read(REG_W + 16 * taps - 1, 32'h0, what);
     expect_read(REG_G + 9, IDENTITY_ENTRY, what);
