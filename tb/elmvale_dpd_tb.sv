@@ -1031,11 +1031,22 @@ module elmvale_dpd_tb;
   // Run: pass
   // ------------------------------------------------------------
 
+  // A pass loads W from the active tables, so W entries written
+  // before it must not reach its result.
+  task automatic unsettle_working_table();
+    logic [31:0] data;
+    for (int a = 0; a < 16 * taps; a++) begin
+      reg_read(REG_G + 16'(a), data);
+      reg_write(REG_W + 16'(a), ~data & 32'hFF_FFFF);
+    end
+  endtask
+
   task automatic run_pass_test();
     apply_registers("setup.hex");
     for (int index = 0; index < 2; index++) begin
       capture_frame(index, 32'h0004_0003, $sformatf("pass frame %0d", index));
       check_capture($sformatf("capture%0d.hex", index), 6, $sformatf("capture %0d", index));
+      unsettle_working_table();
       run_pass(3, $sformatf("pass %0d", index + 1));
       check_table(REG_W, $sformatf("table%0d.hex", index + 1), $sformatf("W after pass %0d", index + 1));
       check_table(REG_G, $sformatf("table%0d.hex", index + 1), $sformatf("G after pass %0d", index + 1));
