@@ -525,6 +525,25 @@ def edge_frames(folder, block, rng, amplifier, first_index):
                     m.predistort(result.samples, result.table), (index, lane, edge)
 
 
+def lane_frames(folder, block, amplifier, first_index):
+    """Preamble and SFD frames in which only lanes j and j+4 carry
+    samples, so that a lane's own tap is its only non-zero product."""
+    config = m.FrameConfig(pre_len=2, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                           sfd_cfg=SFD_CFG, data_len=0, scrambler_seed=SEED, sts_length=0)
+    for lane in range(4):
+        shaper = [0] * 16
+        shaper[lane] = 300
+        shaper[lane + 4] = -220
+        shaper[lane + 8] = 150
+        shaper[lane + 12] = 90
+        index = first_index + lane
+        folder.registers(f"regs{index}.hex", configure(block, tap_writes(shaper) + config.register_writes()))
+        result = block.frame([], [], amplifier)
+        folder.frame(index, result, [], [])
+        for n, x in enumerate(result.samples):
+            assert x == 0 or n % 4 == lane, (index, n, x)
+
+
 def case_saturation(root, rng):
     folder = CaseFolder(root, "saturation")
     block = m.ElmvaleDpd()
@@ -569,6 +588,7 @@ def case_saturation(root, rng):
 
     sfd_frames(folder, block, amplifier, 2)
     edge_frames(folder, block, rng, amplifier, 6)
+    lane_frames(folder, block, amplifier, 8)
     return {"saturated_updates": stats["saturated_updates"], "lane_limits": lane_limits}
 
 

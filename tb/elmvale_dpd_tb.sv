@@ -1765,6 +1765,12 @@ module elmvale_dpd_tb;
       apply_registers($sformatf("regs%0d.hex", index));
       run_frame(index, $sformatf("bin edges, frame %0d", index));
     end
+
+    // samples in two lanes at a time, the others zero
+    for (int index = 8; index < 12; index++) begin
+      apply_registers($sformatf("regs%0d.hex", index));
+      run_frame(index, $sformatf("two lanes, frame %0d", index));
+    end
   endtask
 
   // ------------------------------------------------------------
