@@ -27,3 +27,4 @@ route-port-buffers,final,0.306,0.000,0.084,-,0,-,111561
 scan-cut,cts,0.427,0.000,0.100,-,-,-,110043
 scan-cut,route,0.399,0.000,0.031,11,0,-,111919
 scan-cut,final,0.399,0.000,0.047,-,0,2939065,111919
+signoff-full1,signoff,0.401,0.000,0.081,-,0,1889235,111770
