@@ -135,6 +135,26 @@ Spread (ns)                0.393             0.198
 ``ring_clk`` latency (ns)  0.572 to 0.646    0.240 to 0.277
 =========================  ================  ================
 
+``growth-1.12``: the tree, repair and hold buffers added 12% to the
+cell area, not the 18% that the floorplan had allowed, and the routed
+design filled 60% of the core against the specification's 62%. With the
+outline grown by 12% the die is 2603.66 x 1859.76 um and the routed
+design, without fill, fills 62.1% of it (2,948,479 um2 with the SRAMs).
+It routed with no router violation and 8 gcell edges over their
+adjusted capacity, all with free tracks, and eqcheck proved its netlist
+equal to the RTL.
+
+=========================  ==========  ==========  ==========  =========
+Stage of ``growth-1.12``   Setup (ns)  Hold fast   Hold slow   Cells
+=========================  ==========  ==========  ==========  =========
+Clock tree and repair      +0.403      +0.100      +0.190      109,587
+Routed, before the ECO     +0.187      -0.020      +0.282      113,018
+Final                      +0.187      +0.083      +0.282      113,018
+=========================  ==========  ==========  ==========  =========
+
+``clk`` arrived between 1.763 and 2.201 ns at the slow corner (0.438 ns
+of spread) and between 0.740 and 0.924 ns at the fast one (0.184 ns).
+
 Run times on 8 threads: clock tree 1 min 53 s, global routing 33 s,
 detailed routing 10 s, ECO under a minute, final report and GDS 30 s;
 the whole flow from the RTL about 6 minutes.

@@ -28,3 +28,6 @@ scan-cut,cts,0.427,0.000,0.100,-,-,-,110043
 scan-cut,route,0.399,0.000,0.031,11,0,-,111919
 scan-cut,final,0.399,0.000,0.047,-,0,2939065,111919
 signoff-full1,signoff,0.401,0.000,0.081,-,0,1889235,111770
+growth-1.12,cts,0.403,0.000,0.100,-,-,-,109587
+growth-1.12,route,0.187,0.000,-0.020,8,0,-,113018
+growth-1.12,final,0.187,0.000,0.083,-,0,2948479,113018
