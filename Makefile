@@ -243,6 +243,48 @@ check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
 	    --timing $(REPORTS)/3_place_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
 
+# ------------------------------------------------------------
+# Project checks on the final layout
+# ------------------------------------------------------------
+
+# Each check writes under build/checks/final and fails where its target
+# is missed. The power check simulates three workloads on the routed
+# netlist and takes about ten minutes.
+CHECKS := $(abspath build/checks/final)
+LEFS   := --lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef
+
+.PHONY: checks check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power \
+        check-antenna
+checks: check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power check-antenna
+
+check-outline: $(STAMPS)/final.done
+	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS)
+
+check-tm2: $(STAMPS)/final.done
+	python3 scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds --top $(DESIGN)
+
+check-gating: $(STAMPS)/final.done
+	python3 scripts/check_gating.py $(RESULTS)/6_final.v
+
+check-reset-x:
+	RESET_X_OUT=$(CHECKS)/reset_x scripts/check_reset_x.sh
+
+check-clock-tree: $(STAMPS)/final.done
+	CLOCK_TREE_OUT=$(CHECKS)/clock_tree scripts/check_clock_tree.sh $(RESULTS)/6_final.def \
+	    $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
+
+check-scan: $(STAMPS)/final.done
+	SCAN_OUT=$(CHECKS)/scan scripts/check_scan.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+
+# The kit's antenna deck with a diode counted only from the layer that
+# joins it, over half an hour on four threads.
+check-antenna: $(STAMPS)/final.done
+	ANTENNA_THREADS=4 scripts/check_antenna_strict.sh $(RESULTS)/6_final.gds $(DESIGN) $(CHECKS)/antenna_strict
+
+check-power: $(STAMPS)/final.done
+	python3 scripts/check_power.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	    --spef $(RESULTS)/6_final.spef --out $(CHECKS)/power
+
 # Pictures of the floorplan and the placement, drawn from their DEF.
 images: $(STAMPS)/place.done
 	@mkdir -p $(REPORTS)/images
@@ -256,13 +298,20 @@ images: $(STAMPS)/place.done
 # Continuous integration
 # ------------------------------------------------------------
 
+# The sign-off command judges the layout's legality, connections,
+# constraints and slack in CI, with its own folder; the rows of
+# signoff/pending are the only misses it lets pass.
+LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan
 	$(MAKE) check-slack
 	$(MAKE) eqcheck
+	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/eqcheck/$(VARIANT)

@@ -25,7 +25,8 @@ SPEF       Extracted parasitics at each corner
 SDC        Mode constraints ``func`` and ``shift``
 =========  ====================================================
 
-The die is a 1.4:1 rectangle of 2646.0 by 1890.0 um at TAPS = 4. Converter
+The die is a 1.4:1 rectangle of 2603.66 by 1859.76 um at TAPS = 4, derived
+in section 7. Converter
 ports are on the east edge, modem and security ports on the west edge, and
 the ring, reset and test ports on the north edge, west of the output-capture
 SRAM row.
@@ -78,3 +79,49 @@ In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 up to 25 MHz. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 the ring node on
 ``ring_clk``.
+
+7 Area and outline
+==================
+
+The outline is sized before layout from the synthesized netlist, so that
+the routed standard cells and the seven SRAMs fill 62% of the core, with
+the die at 1.4:1. ``flow/floorplan.py`` makes these steps and writes them
+to the plan it hands to the floorplan.
+
+====  ==========================================  =====================
+Step  Quantity                                    Value
+====  ==========================================  =====================
+1     Synthesized standard-cell area, 98,349      1,487,614 um2
+      cells
+2     Scan swap, each flop's area replaced by     +195,955 um2
+      its scan twin's
+3     Clock tree, repair and hold buffers and     x 1.12, 1,885,598 um2
+      taps, the growth measured on the routed
+      layout
+4     SRAM area, 7 x 784.48 x 191.34 um           1,050,717 um2
+5     Core area, (3 + 4) / 0.62                   4,735,991 um2
+6     Core height from (w + 2 x 9.60) =           1834.78 um, rounded
+      1.4 (h + 2 x 11.34) and w h = core area     up to 486 rows of
+                                                  3.78 um, 1837.08 um
+7     Die height, core height + 2 x 11.34 um      1859.76 um
+8     Die width, 1.4 x die height                 2603.66 um
+9     Core width, whole sites of 0.48 um within   2583.84 um, 5383
+      the die width less 2 x 9.60 um              sites
+10    Core area as built, 2583.84 x 1837.08 um    4,746,721 um2
+====  ==========================================  =====================
+
+The routed layout of run ``signoff-full2`` measures as follows, read from
+its DEF by ``scripts/check_outline.py`` with fill cells left out.
+
+==========================================  ==================
+Quantity                                    Routed
+==========================================  ==================
+Standard cells, taps included               113,011
+Standard-cell area                          1,897,763 um2
+SRAM area                                   1,050,717 um2
+Utilization, cells and SRAMs over core      62.12%
+Die aspect                                  1.4000
+==========================================  ==================
+
+The routed standard-cell area is 0.6% above the planned 1,885,598 um2.
+

@@ -128,7 +128,10 @@ copied at edge ``S+1`` and a frame uses those copies to its end.
 The mapper holds two modem words and four STS words. It requests words with
 ``modem_ready`` and ``sec_ready`` from ``S+1`` on, whenever it has room and
 the frame still needs that many words, so a source may fill both buffers
-during the preamble. A word is needed in the cycle in which its first chip
+during the preamble. Both ready outputs and both valid inputs are
+registered, so a ready raised at one edge can still bring a word two edges
+later, and room is counted with that word in flight. With one free place
+and no word offered, ``modem_ready`` is therefore high every other cycle. A word is needed in the cycle in which its first chip
 enters the chip register, and a word transferred at the edge just before
 that one is still in time. If it has not arrived, the frame is cut off: from
 that cycle every chip is 0, both buffers are emptied, ``modem_error`` rises,
