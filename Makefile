@@ -285,14 +285,16 @@ check-power: $(STAMPS)/final.done
 	python3 scripts/check_power.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
 	    --spef $(RESULTS)/6_final.spef --out $(CHECKS)/power
 
-# Pictures of the floorplan and the placement, drawn from their DEF.
-images: $(STAMPS)/place.done
+# Pictures of the floorplan, the placement and the final layout, drawn
+# from their DEF. The README shows a copy of the last.
+images: $(STAMPS)/final.done
 	@mkdir -p $(REPORTS)/images
-	for stage in 2_floorplan 3_place; do \
+	for stage in 2_floorplan 3_place 6_final; do \
 	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(RESULTS)/$$stage.def \
 	    PICTURE_PNG=$(REPORTS)/images/$$stage.png PICTURE_RESOLUTION=2.0 \
-	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
+	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
 	done
+	cp $(REPORTS)/images/6_final.png doc/images/elmvale_dpd_final.png
 
 # ------------------------------------------------------------
 # Continuous integration
