@@ -1,0 +1,74 @@
+.. ============================================================
+.. rtl-freeze.rst  RTL freeze of the TAPS = 4 block
+.. ============================================================
+
+==========
+RTL freeze
+==========
+
+Declaration
+===========
+
+The RTL is frozen at commit 7b8d6bc, the last commit that changed a file
+under ``rtl/``. The fourteen files of ``rtl/files.f`` at that commit are
+the source of the present layout and of the whole sign-off run
+``signoff-full2``.
+
+From here on, a change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
+State at freeze
+===============
+
+The figures below come from run ``signoff-full2`` on this RTL.
+
+=========================================  ===================================
+Item                                       Result
+=========================================  ===================================
+Bench, ten runs                            All pass, bit-exact with the
+                                           reference model
+Coverage of lines and branches             All 473 counted points reached, 2
+                                           points of the scan reset bypass
+                                           excluded with their reason
+Mutants                                    Pass, three survivors, listed
+                                           below
+Equivalence of final netlist and RTL       Sign-off's rtl check passes with
+                                           the scan enable low, 2,125 of
+                                           42,688 points on random cycles
+=========================================  ===================================
+
+Mutant survivors
+================
+
+Each survivor is listed as a weakness of the bench. By the reasoning in the
+table, none of them changes an output of the block, so no bench run can
+catch it. The reasoning was made from the RTL and is not a proof.
+
+======  =================================  ==================================
+Number  Mutant                             Why no output shows it
+======  =================================  ==================================
+93      ``u_update.fetch_out`` inverted    The read row and output pick then
+        as the condition that loads the    follow ``out_index`` in every idle
+        output read row and pick           cycle and hold it at the fetch.
+                                           ``out_index`` is steady before a
+                                           fetch, so the value used is the
+                                           same
+98      A lane's ``product_held`` stuck    It holds a product clock gate
+        at 1                               open, which costs power only
+107     A lane's ``carry_nonzero`` flag    Its gate is open while it is set,
+        loses its reset                    so the first edge after reset
+                                           clears it, and its sample and gain
+                                           are reset to zero, so the product
+                                           is zero either way
+======  =================================  ==================================
+
+Known and left as they are
+==========================
+
+The mapper's ``start_accepted`` output has no load at the top, where it is
+left open, and a lint pass warns of the open pin. It also feeds the
+mapper's own frame event, so the register stays.
+
+With no word offered, ``modem_ready`` is high every other cycle, because a
+raised ready is counted as a word in flight. The specification states this
+in section 3.5.
