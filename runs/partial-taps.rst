@@ -16,14 +16,14 @@ synthesized at TAPS = 2, 3, 4 and 5, and placed at TAPS = 3 and 4
 Cell counts
 ===========
 
-=====  ============  ==============  =========  ============
+=====  ============  ===============  =========  ============
 TAPS   Synthesized   Without buffers  Registers  Placed cells
-=====  ============  ==============  =========  ============
+=====  ============  ===============  =========  ============
 2      56,434        52,677           7,732      not placed
 3      78,056        72,838           10,275     85,720
 4      107,298       101,093          12,854     116,431
 5      121,413       113,072          15,471     not placed
-=====  ============  ==============  =========  ============
+=====  ============  ===============  =========  ============
 
 Placed cells count every instance of the placed DEF, the seven SRAMs
 included, before the clock tree. TAPS = 4 lies nearest the 110,000 of the
