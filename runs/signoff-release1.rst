@@ -10,10 +10,10 @@ Setup
 =====
 
 The whole sign-off command with ``--release`` and ``-j 8``, on the same
-layout as ``signoff-full2`` (commit 2e86b47), started at commit aca86e6, with
-only documents changed while it ran. With
-``--release`` nothing may be open, and the record check compares this
-run's figures with ``runs/signoff.csv``. It took 27 minutes.
+layout as ``signoff-full2`` (commit 2e86b47), started at commit aca86e6,
+with only documents changed while it ran. With ``--release`` nothing may be
+open, and the record check compares this run's figures with
+``runs/signoff.csv``. It took 27 minutes.
 
 Result
 ======
