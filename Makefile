@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
        PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: all synth floorplan place cts route eco final views eqcheck early check-floorplan check-slack timing \
+.PHONY: all synth floorplan place cts route eco final views equivalence early check-floorplan check-slack timing \
         images ci clean FORCE
 all: final
 
@@ -236,8 +236,8 @@ check-slack: $(STAMPS)/final.done
 	python3 flow/check_slack.py --timing $(REPORTS)/6_final_timing.txt --pending signoff/pending
 
 # The final netlist against the RTL, with the scan enable held low.
-eqcheck: $(STAMPS)/final.done
-	$(EQUIVALENCE) $(WORK)/eqcheck/$(VARIANT) $(RESULTS)/6_final.v $(SYNTH)/stages $(TAPS) $(RTL_LIST) $(KIT)
+equivalence: $(STAMPS)/final.done
+	$(EQUIVALENCE) $(WORK)/equivalence/$(VARIANT) $(RESULTS)/6_final.v $(SYNTH)/stages $(TAPS) $(RTL_LIST) $(KIT)
 
 check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --plan $(PLAN)/floorplan.json \
@@ -312,10 +312,10 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-scan
 	$(MAKE) check-slack
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
 
 clean:
-	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/eqcheck/$(VARIANT)
+	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
 
 FORCE:

@@ -124,7 +124,7 @@ Final                      +0.399      +0.047      +0.265      111,919
 
 Shift hold equals function hold at both corners. The final design has no
 router violation, no antenna violation and no broken limit but the SRAM
-outputs' (sign-off holds those to the constraints), and eqcheck proved
+outputs' (sign-off holds those to the constraints), and the equivalence check proved
 its netlist equal to the RTL in about a minute.
 
 =========================  ================  ================
@@ -141,7 +141,7 @@ design filled 60% of the core against the specification's 62%. With the
 outline grown by 12% the die is 2603.66 x 1859.76 um and the routed
 design, without fill, fills 62.1% of it (2,948,479 um2 with the SRAMs).
 It routed with no router violation and 8 gcell edges over their
-adjusted capacity, all with free tracks, and eqcheck proved its netlist
+adjusted capacity, all with free tracks, and the equivalence check proved its netlist
 equal to the RTL.
 
 =========================  ==========  ==========  ==========  =========
