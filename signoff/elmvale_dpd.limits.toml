@@ -58,6 +58,12 @@ output_ns = [0.0, 3.6]                 # DAC interface
 driver = "sg13g2_buf_4"
 load_ff = 50
 
+# Outline, from the specification's 62% utilization at 1.4:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 4843000                          # 2603.66 x 1859.76 um die of the frozen RTL at TAPS = 4
+
 # Throughput and latency, from the bench's full-load run
 
 [[goal]]
