@@ -17,6 +17,13 @@ gds   = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power and the static drop are taken over the workload run's full-load
+# window (STS with capture on), the worst of its three workloads, rather
+# than over the whole run with its set-up and idle time.
+[power]
+from_ns = "full_start_ns"
+to_ns   = "full_end_ns"
+
 # The drop analysis feeds the grid where the chip's TopMetal2 straps cross
 # the block's TopMetal1 straps; the placement writes those points.
 [[rebuilt]]
