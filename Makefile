@@ -297,6 +297,43 @@ images: $(STAMPS)/final.done
 	cp $(REPORTS)/images/6_final.png doc/images/elmvale_dpd_final.png
 
 # ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+# From a clean checkout this rebuilds every stage to the final GDS, then
+# runs the whole sign-off with --record beside the project's own checks,
+# two at a time, the longest first. Each prints one verdict line and
+# keeps its log under build/checks/final/logs. Only SIGNOFF PASS counts,
+# so an open item fails here though the command itself exits 0 for it.
+SIGNOFF_JOBS   ?= 8
+PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-reset-x \
+                  check-outline check-tm2 check-gating check-floorplan check-slack
+
+.PHONY: signoff signoff-record
+signoff: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
+	status=$$?; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
+	test $$status -eq 0 || { echo "make signoff: FAIL"; exit 1; }; \
+	echo "make signoff: every check passed"
+
+signoff-record: $(STAMPS)/final.done
+	signoff run $(SIGNOFF) --record -j $(SIGNOFF_JOBS)
+	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(DESIGN)/report.json'))['verdict'] != 'PASS')"
+
+# The flow is built before the checks start, so they take its stamps as
+# they are and never race to recompute them.
+BUILT := -o $(STAMPS)/final.done -o $(STAMPS)/place.done
+
+verdict-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(BUILT) $* > $(CHECKS)/logs/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	printf "%-18s %s  %4d s  %s\n" $* $$verdict $$(( $$(date +%s) - start )) $(CHECKS)/logs/$*.log; \
+	test $$verdict = PASS
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 
