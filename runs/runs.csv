@@ -34,3 +34,4 @@ growth-1.12,final,0.187,0.000,0.083,-,0,2948479,113018
 signoff-full2,signoff,0.166,0.000,0.083,-,0,1897763,113011
 ci-fresh,final,0.187,0.000,0.083,-,0,-,113018
 signoff-release1,signoff,0.166,0.000,0.083,-,0,1897763,113011
+power-full,signoff-only,-,-,-,-,-,-,-
