@@ -319,8 +319,12 @@ signoff: $(STAMPS)/final.done
 	test $$status -eq 0 || { echo "make signoff: FAIL"; exit 1; }; \
 	echo "make signoff: every check passed"
 
+# The ten worst setup and hold paths of each mode, read again from the
+# run's own database and parasitics for its record.
 signoff-record: $(STAMPS)/final.done
 	signoff run $(SIGNOFF) --record -j $(SIGNOFF_JOBS)
+	scripts/report_paths.sh build/signoff/$(DESIGN) $(CHECKS)/paths
+	python3 scripts/summarize_paths.py $(CHECKS)/paths > $(CHECKS)/paths/summary.rst
 	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(DESIGN)/report.json'))['verdict'] != 'PASS')"
 
 # The flow is built before the checks start, so they take its stamps as
