@@ -204,21 +204,39 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 # Hand-off views
 # ------------------------------------------------------------
 
-# Liberty, LEF and SPEF each corner in a session of its own, beside
-# copies of the final GDS, netlist and constraints.
+# Liberty, LEF and SPEF each corner in a session of its own, then the
+# mode constraints with their port budgets resolved on the layout, beside
+# copies of the final GDS and netlist.
+.PHONY: check-views check-views-cases
+VIEWS_INPUTS += flow/views_sdc.tcl
+VIEWS_WORK   := $(RESULTS)/views_work
+
 views: $(STAMPS)/views.done
 
 $(STAMPS)/views.done: $(STAMPS)/views.key
-	@mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	for corner in slow fast; do \
-	    $(HOOK_ENV) VIEWS_DIR=$(VIEWS) TIMING_CORNERS=$$corner $(PNR) flow/views.tcl \
+	    $(HOOK_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) TIMING_CORNERS=$$corner $(PNR) flow/views.tcl \
 	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	$(HOOK_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(PNR) flow/views_sdc.tcl \
+	    > $(LOGS)/views_sdc.log 2>&1 || { tail -20 $(LOGS)/views_sdc.log; exit 1; }
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v   $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	rm -rf $(VIEWS_WORK)
 	@ls $(VIEWS)
 	@touch $@
+
+# The views read back as an integrator would, against the layout's own
+# slack. Each case breaks one view, and the check must fail on it.
+check-views: $(STAMPS)/views.done
+	VIEWS_OUT=$(CHECKS)/views scripts/check_views.sh $(VIEWS) $(REPORTS)/views_reference.txt \
+	    $(REPORTS)/6_final_timing.txt
+
+check-views-cases: $(STAMPS)/views.done
+	python3 tests/cases/views/run_cases.py $(VIEWS) $(REPORTS)/views_reference.txt $(REPORTS)/6_final_timing.txt \
+	    $(CHECKS)/views_cases
 
 # ------------------------------------------------------------
 # Checks on the placed design

@@ -6,6 +6,7 @@
 # slow corner's clock-to-output and hides hold misses at the top.
 set results $::env(RESULTS_DIR)
 set views   $::env(VIEWS_DIR)
+set work    $::env(VIEWS_WORK)
 set corner  $::env(TIMING_CORNERS)
 set design  elmvale_dpd
 
@@ -24,14 +25,14 @@ read_db $results/6_final.odb
 set in [open $::env(FUNC_SDC_FILE)]
 set lines [split [read $in] "\n"]
 close $in
-set out [open $views/${design}_views.sdc w]
+set out [open $work/${design}_views.sdc w]
 foreach line $lines {
     if {![string match "set_driving_cell*" [string trim $line]]} {
         puts $out $line
     }
 }
 close $out
-read_sdc $views/${design}_views.sdc
+read_sdc $work/${design}_views.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -39,8 +40,12 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ------------------------------------------------------------
 
-read_routed_parasitics $views/$design
-write_timing_model -corner $corner $views/${design}_$corner.lib
+read_routed_parasitics $work/$design
+file copy -force $work/${design}_$corner.spef $views/${design}_$corner.spef
+
+# Each corner's library gets a name of its own, so that a top can load
+# both models in one session.
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -1,0 +1,543 @@
+#!/usr/bin/env python3
+# ============================================================
+# check_views.py  Hand-off views judged as an integrator reads them
+# ============================================================
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import klayout.db as db
+
+DESIGN = "elmvale_dpd"
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+
+# Worst slack of the views may differ from the layout's by this much (ns).
+TOLERANCE = 0.005
+
+# The flow's final report rounds to 1 ps and comes from the same session
+# as the reference, so the two agree to rounding.
+REPORT_ROUNDING = 0.001
+
+# Edge of each port by the start of its name, from the integration notes
+# (sections 1 and 3). The first match counts.
+SIDES = [
+    (re.compile(r"clk$"), "east"),
+    (re.compile(r"(dac|obs)_"), "east"),
+    (re.compile(r"(modem|sec)_"), "west"),
+    (re.compile(r"ring_"), "north"),
+    (re.compile(r"rst_n$"), "north"),
+    (re.compile(r"(scan_|test_mode$)"), "north"),
+]
+
+SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_LAYERS = {"TopMetal1"}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+EMPTY_LAYER = "TopMetal2"
+
+# GDS layers: the kit's boundary and TopMetal2.
+BOUNDARY = (189, 4)
+TOPMETAL2 = 134
+
+# Figures of the flow's final report: key, mode, corner, check.
+REPORT_FIGURES = [
+    ("setup_wns", "func", "slow", "setup"),
+    ("slow_hold_wns", "func", "slow", "hold"),
+    ("hold_wns", "func", "fast", "hold"),
+    ("shift_slow_hold", "shift", "slow", "hold"),
+    ("shift_hold_wns", "shift", "fast", "hold"),
+]
+
+STEP_TIMEOUT = 900
+
+# The final netlist leaves out the router's antenna diodes, which the
+# SPEF keeps. Those are noted; any other object it lacks is a fault.
+SPEF_UNMATCHED = re.compile(r"Warning \d+: .*\.spef line \d+, (?:instance|net) ([^\s:]+)\S* not found")
+DIODE = re.compile(r"ANTENNA_\d+$")
+
+faults = []
+
+
+def fault(text):
+    faults.append(text)
+    print(f"VIEWS FAIL {text}")
+
+
+def view_files(views):
+    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
+    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+    return [views / name for name in names]
+
+
+def expected_side(name):
+    for pattern, side in SIDES:
+        if pattern.match(name):
+            return side
+    return None
+
+
+def diode(line):
+    match = SPEF_UNMATCHED.search(line)
+    return match is not None and DIODE.match(match.group(1)) is not None
+
+
+def tool_clean(log, label):
+    """A warning or error of the tool is a fault, but for the diodes."""
+    messages = [line for line in log.read_text().splitlines()
+                if re.match(r"\[?(WARNING|ERROR|Warning|Error)\b", line) and not diode(line)]
+    for line in messages[:5]:
+        fault(f"{label}: {line.strip()}")
+    if len(messages) > 5:
+        fault(f"{label}: {len(messages) - 5} more messages, see {log}")
+    return not messages
+
+
+def run_tool(command, environment, log, label):
+    with open(log, "w") as stream:
+        try:
+            status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=STEP_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            fault(f"{label}: no end after {STEP_TIMEOUT} s, see {log}")
+            return False
+    if status != 0:
+        fault(f"{label}: exit {status}, see {log}")
+        return False
+    return True
+
+
+# ------------------------------------------------------------
+# Netlist ports and the test top
+# ------------------------------------------------------------
+
+def netlist_ports(netlist):
+    """Declared ports of the block's module as (direction, msb, lsb, name)."""
+    with open(netlist) as stream:
+        text = stream.read(400_000)
+    start = re.search(rf"^\s*module\s+{DESIGN}\s*\(", text, re.M)
+    if not start:
+        return None
+    ports = []
+    for line in text[start.end():].splitlines():
+        match = re.match(r"\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", line)
+        if match:
+            direction, msb, lsb, name = match.groups()
+            ports.append((direction, None if msb is None else int(msb), None if lsb is None else int(lsb), name))
+        elif ports and line.strip():
+            break
+    return ports
+
+
+def write_top(ports, path):
+    names = [name for _, _, _, name in ports]
+    lines = [f"module views_top ({', '.join(names)});"]
+    for direction, msb, lsb, name in ports:
+        width = "" if msb is None else f" [{msb}:{lsb}]"
+        lines.append(f"  {direction}{width} {name};")
+    connections = ",\n    ".join(f".{name}({name})" for name in names)
+    lines.append(f"  {DESIGN} u_block (\n    {connections});")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def bits(ports):
+    found = {}
+    for direction, msb, lsb, name in ports:
+        if msb is None:
+            found[name] = direction
+        else:
+            for index in range(min(msb, lsb), max(msb, lsb) + 1):
+                found[f"{name}[{index}]"] = direction
+    return found
+
+
+# ------------------------------------------------------------
+# Abstract and models
+# ------------------------------------------------------------
+
+def lef_outline(lef):
+    text = lef.read_text()
+    macro = re.search(rf"^\s*MACRO\s+{DESIGN}\s*$(.*?)^\s*END\s+{DESIGN}\s*$", text, re.M | re.S)
+    if not macro:
+        return None
+    size = re.search(r"^\s*SIZE\s+([-\d.]+)\s+BY\s+([-\d.]+)\s*;", macro.group(1), re.M)
+    origin = re.search(r"^\s*ORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", macro.group(1), re.M)
+    if not size:
+        return None
+    return {
+        "size": (float(size.group(1)), float(size.group(2))),
+        "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
+    }
+
+
+def judge_abstract(report, ports):
+    instance = None
+    pins = {}
+    obstructions = set()
+    libraries = {}
+    for line in report.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "instance" and len(words) == 6:
+            instance = [int(word) for word in words[1:5]]
+            status = words[5]
+        elif words[0] == "pin" and len(words) == 10:
+            pins[words[1]] = {"io": words[2], "use": words[3], "layers": set(words[4].split(",")),
+                              "box": [int(word) for word in words[5:9]], "net": words[9]}
+        elif words[0] == "obstruction" and len(words) == 2:
+            obstructions.add(words[1])
+        elif words[0] == "liberty" and len(words) == 4 and words[2] == "-":
+            fault(f"Liberty library {words[1]}: no cell {DESIGN}")
+        elif words[0] == "liberty" and len(words) == 4:
+            libraries.setdefault(words[1], {})[words[2]] = words[3]
+        else:
+            fault(f"{report}: line not understood: {line}")
+    if instance is None:
+        fault(f"{report}: no placed instance")
+        return {}
+
+    # Both models load side by side only under names of their own.
+    liberty = {corner: libraries.get(f"{DESIGN}_{corner}", {}) for corner in CORNERS}
+    names = sorted(libraries)
+    if names != sorted(f"{DESIGN}_{corner}" for corner in CORNERS):
+        fault(f"Liberty libraries {', '.join(names) or 'none'}, expected "
+              f"{', '.join(f'{DESIGN}_{corner}' for corner in CORNERS)}")
+    if status not in ("FIRM", "PLACED", "LOCKED"):
+        fault(f"test top: block not placed ({status})")
+
+    # Edges and layers
+    left, bottom, right, top = instance
+    sides = {"east": 0, "west": 0, "north": 0}
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        x0, y0, x1, y1 = pin["box"]
+        touched = {side for side, on in (("west", x0 == left), ("east", x1 == right),
+                                         ("south", y0 == bottom), ("north", y1 == top)) if on}
+        expected = expected_side(name)
+        if expected is None:
+            fault(f"LEF pin {name}: no edge is stated for this port")
+        elif touched != {expected}:
+            found = " and ".join(sorted(touched)) if touched else "no edge"
+            fault(f"LEF pin {name}: on {found}, stated {expected}")
+        else:
+            sides[expected] += 1
+        if not pin["layers"] <= SIGNAL_LAYERS:
+            fault(f"LEF pin {name}: on {','.join(sorted(pin['layers']))}, not within Metal2 to Metal5")
+        if pin["net"] == "-":
+            fault(f"test top: pin {name} of the block is not connected")
+
+    # Supplies and TopMetal2
+    for name, use in SUPPLIES.items():
+        if name not in pins:
+            fault(f"LEF: no supply pin {name}")
+        elif pins[name]["use"] != use or pins[name]["layers"] != SUPPLY_LAYERS:
+            fault(f"LEF pin {name}: {pins[name]['use']} on {','.join(sorted(pins[name]['layers']))},"
+                  f" stated {use} on TopMetal1 only")
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES:
+            fault(f"LEF: supply pin {name} is not stated")
+        if EMPTY_LAYER in pin["layers"]:
+            fault(f"LEF pin {name}: shape on {EMPTY_LAYER}")
+    if EMPTY_LAYER in obstructions:
+        fault(f"LEF: obstruction on {EMPTY_LAYER}")
+
+    # Pins of each view
+    lef_signals = {name: pin["io"].lower() for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    lef_supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+    netlist = bits(ports)
+    compare_names("LEF pins", set(lef_signals), "netlist ports", set(netlist))
+    for name in sorted(set(lef_signals) & set(netlist)):
+        if lef_signals[name] != netlist[name]:
+            fault(f"pin {name}: {lef_signals[name]} in the LEF, {netlist[name]} in the netlist")
+    for corner in CORNERS:
+        signals = {name for name, kind in liberty[corner].items() if kind == "signal"}
+        supplies = {name for name, kind in liberty[corner].items() if kind == "supply"}
+        if not liberty[corner]:
+            fault(f"Liberty {corner}: not read")
+            continue
+        compare_names(f"Liberty {corner} pins", signals, "LEF pins", set(lef_signals))
+        compare_names(f"Liberty {corner} supplies", supplies, "LEF supplies", lef_supplies)
+
+    return {"signal pins": len(lef_signals), "east": sides["east"], "west": sides["west"],
+            "north": sides["north"], "supply layers": ",".join(sorted(set().union(
+                *(pins[name]["layers"] for name in lef_supplies)))) if lef_supplies else "-",
+            "obstruction layers": ",".join(sorted(obstructions))}
+
+
+def compare_names(label, names, other_label, other):
+    if names == other:
+        return
+    only = sorted(names - other)
+    missing = sorted(other - names)
+    parts = []
+    if only:
+        parts.append(f"{len(only)} not in {other_label} ({', '.join(only[:4])}{' ...' if len(only) > 4 else ''})")
+    if missing:
+        parts.append(f"{len(missing)} of {other_label} missing ({', '.join(missing[:4])}"
+                     f"{' ...' if len(missing) > 4 else ''})")
+    fault(f"{label}: {'; '.join(parts)}")
+
+
+# ------------------------------------------------------------
+# Constraints and timing
+# ------------------------------------------------------------
+
+def judge_sdc_text(views):
+    """The hand-off constraints must read without the port-budget procedure."""
+    leans = re.compile(r"^\s*source\s|\[\s*source\s|at_mean_arrival|mean_clock_arrival|clock_tree_built")
+    machine_path = re.compile(r"(^|[\s{\"])/(opt|usr|home|work|tmp|root)/")
+    for mode in MODES:
+        path = views / f"{DESIGN}_{mode}.sdc"
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if line.lstrip().startswith("#"):
+                continue
+            if leans.search(line):
+                fault(f"{path.name} line {number}: leans on the port-budget procedure: {line.strip()}")
+            elif machine_path.search(line):
+                fault(f"{path.name} line {number}: names a machine path: {line.strip()}")
+
+
+def read_table(path):
+    figures = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split() != ["mode", "corner", "setup", "hold"]:
+        fault(f"{path}: no header 'mode corner setup hold'")
+        return figures
+    for line in lines[1:]:
+        words = line.split()
+        try:
+            mode, corner, setup, hold = words
+            figures[(mode, corner, "setup")] = float(setup)
+            figures[(mode, corner, "hold")] = float(hold)
+        except ValueError:
+            fault(f"{path}: line not understood: {line}")
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner, "setup") not in figures:
+                fault(f"{path}: no row for {mode} {corner}")
+    return figures
+
+
+def read_final_report(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            figures[words[0]] = words[1]
+    found = {}
+    for key, mode, corner, check in REPORT_FIGURES:
+        try:
+            found[(mode, corner, check)] = float(figures[key])
+        except (KeyError, ValueError):
+            fault(f"{path}: no figure {key}")
+    return found
+
+
+def run_timing(views, out, environment, mode, corner):
+    step = dict(environment, VIEWS_STEP="timing", VIEWS_MODE=mode, VIEWS_CORNER=corner)
+    log = out / f"timing_{mode}_{corner}.log"
+    report = out / f"timing_{mode}_{corner}.txt"
+    report.unlink(missing_ok=True)
+    command = ["sta", "-no_init", "-exit", "-threads", "2", str(Path(__file__).with_name("check_views.tcl"))]
+    ran = run_tool(command, step, log, f"timing {mode} {corner}")
+    tool_clean(log, f"timing {mode} {corner}")
+    if not ran:
+        return None
+    if not report.is_file():
+        fault(f"timing {mode} {corner}: no report, see {log}")
+        return None
+    slack = {}
+    ports = {}
+    for line in report.read_text().splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "slack":
+            slack[words[1]] = float(words[2])
+        elif len(words) == 3 and words[0] == "port":
+            ports[words[1]] = words[2]
+        else:
+            fault(f"{report}: line not understood: {line}")
+    unmatched = {name for name in SPEF_UNMATCHED.findall(log.read_text()) if DIODE.match(name)}
+    return {"slack": slack, "ports": ports, "unmatched": unmatched}
+
+
+def judge_timing(results, reference, final_report, netlist):
+    rows = []
+    for (mode, corner, check), value in sorted(final_report.items()):
+        if (mode, corner, check) in reference and abs(reference[(mode, corner, check)] - value) > REPORT_ROUNDING:
+            fault(f"reference {mode} {corner} {check} {reference[(mode, corner, check)]:.4f} against"
+                  f" {value:.3f} in the final report: the views are not of this layout")
+    for mode in MODES:
+        for corner in CORNERS:
+            result = results.get((mode, corner))
+            if result is None:
+                continue
+            if set(result["ports"]) != set(netlist):
+                compare_names(f"timing {mode} {corner} ports", set(result["ports"]), "netlist ports",
+                              set(netlist))
+            for check in ("setup", "hold"):
+                key = (mode, corner, check)
+                views_slack = result["slack"].get(check)
+                expected = reference.get(key)
+                if views_slack is None or expected is None:
+                    fault(f"timing {mode} {corner} {check}: no figure")
+                    continue
+                delta = views_slack - expected
+                verdict = "ok" if abs(delta) <= TOLERANCE else "MISS"
+                rows.append((mode, corner, check, expected, final_report.get(key), views_slack, delta, verdict))
+                if verdict != "ok":
+                    fault(f"timing {mode} {corner} {check}: views {views_slack:.4f} ns, layout {expected:.4f} ns,"
+                          f" {abs(delta) * 1000:.1f} ps apart (tolerance {TOLERANCE * 1000:.0f} ps)")
+    return rows
+
+
+# ------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------
+
+def judge_gds(gds, outline):
+    layout = db.Layout()
+    layout.read(str(gds))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        fault(f"GDS: top cells {', '.join(tops) or 'none'}, not {DESIGN} alone")
+    cell = layout.cell(DESIGN)
+    if cell is None:
+        return {}
+    unit = layout.dbu
+    width, height = outline["size"]
+    origin_x, origin_y = outline["origin"]
+    expected = (0.0 - origin_x, 0.0 - origin_y, width - origin_x, height - origin_y)
+    boundary = layout.find_layer(*BOUNDARY)
+    boxes = {"cell": cell.bbox()}
+    if boundary is not None and not cell.bbox_per_layer(boundary).empty():
+        boxes["boundary"] = cell.bbox_per_layer(boundary)
+    else:
+        fault(f"GDS: nothing on the boundary layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+    found = {}
+    for label, box in boxes.items():
+        corners = (box.left * unit, box.bottom * unit, box.right * unit, box.top * unit)
+        found[label] = " ".join(f"{value:.3f}" for value in corners)
+        if any(abs(value - want) > unit * 1.0001 for value, want in zip(corners, expected)):
+            fault(f"GDS {label} box {found[label]} um, LEF outline "
+                  f"{' '.join(f'{value:.3f}' for value in expected)} um")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == TOPMETAL2 and not cell.bbox_per_layer(index).empty():
+            fault(f"GDS: shapes on TopMetal2 ({info.layer}/{info.datatype})")
+    return found
+
+
+# ------------------------------------------------------------
+# Main
+# ------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off views back and judge them.")
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--reference", type=Path, required=True, help="layout slack, views_reference.txt")
+    parser.add_argument("--final-timing", type=Path, required=True, help="the flow's 6_final_timing.txt")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--parts", default="abstract sdc timing gds")
+    arguments = parser.parse_args()
+    parts = set(arguments.parts.split())
+    unknown = parts - {"abstract", "sdc", "timing", "gds"}
+    if unknown:
+        print(f"VIEWS FAIL unknown parts {' '.join(sorted(unknown))}")
+        return 2
+
+    views = arguments.views.resolve()
+    out = arguments.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ, VIEWS_DIR=str(views), VIEWS_OUT=str(out))
+
+    missing = [path for path in view_files(views) if not path.is_file() or path.stat().st_size == 0]
+    for path in missing:
+        fault(f"missing or empty view {path}")
+    for path in (arguments.reference, arguments.final_timing):
+        if not path.is_file():
+            fault(f"missing report {path}")
+    if faults:
+        print(f"VIEWS FAIL {len(faults)} faults")
+        return 1
+
+    ports = netlist_ports(views / f"{DESIGN}.v")
+    if not ports:
+        fault(f"{DESIGN}.v: no port declarations of module {DESIGN}")
+        return 1
+    netlist = bits(ports)
+    figures = {}
+
+    if "abstract" in parts:
+        write_top(ports, out / "views_top.v")
+        report = out / "abstract.txt"
+        report.unlink(missing_ok=True)
+        command = ["openroad", "-exit", "-no_init", "-threads", "2", str(Path(__file__).with_name("check_views.tcl"))]
+        log = out / "abstract.log"
+        ran = run_tool(command, dict(environment, VIEWS_STEP="abstract"), log, "abstract")
+        tool_clean(log, "abstract")
+        if ran and report.is_file():
+            figures["abstract"] = judge_abstract(report, ports)
+        elif ran:
+            fault(f"abstract: no report, see {log}")
+
+    if "sdc" in parts:
+        judge_sdc_text(views)
+
+    rows = []
+    unmatched = []
+    if "timing" in parts:
+        reference = read_table(arguments.reference)
+        final_report = read_final_report(arguments.final_timing)
+        scenes = [(mode, corner) for mode in MODES for corner in CORNERS]
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            runs = pool.map(lambda scene: run_timing(views, out, environment, *scene), scenes)
+            results = {scene: result for scene, result in zip(scenes, runs) if result is not None}
+        rows = judge_timing(results, reference, final_report, netlist)
+        for result in results.values():
+            unmatched = sorted(set(unmatched) | result["unmatched"])
+
+    if "gds" in parts:
+        outline = lef_outline(views / f"{DESIGN}.lef")
+        if outline is None:
+            fault(f"{DESIGN}.lef: no SIZE for macro {DESIGN}")
+        else:
+            figures["gds"] = judge_gds(views / f"{DESIGN}.gds", outline)
+            figures["gds"]["LEF outline"] = (f"SIZE {outline['size'][0]} BY {outline['size'][1]},"
+                                             f" ORIGIN {outline['origin'][0]} {outline['origin'][1]}")
+
+    # ------------------------------------------------------------
+    # Summary
+    # ------------------------------------------------------------
+
+    print()
+    for group, values in figures.items():
+        for key, value in values.items():
+            print(f"{group:9s} {key:20s} {value}")
+    if rows:
+        print()
+        print(f"{'mode':6s} {'corner':6s} {'check':6s} {'layout':>9s} {'report':>7s} {'views':>9s} {'ps':>6s}")
+        for mode, corner, check, expected, reported, views_slack, delta, verdict in rows:
+            reported = "-" if reported is None else f"{reported:.3f}"
+            print(f"{mode:6s} {corner:6s} {check:6s} {expected:9.4f} {reported:>7s} {views_slack:9.4f}"
+                  f" {delta * 1000:6.1f} {verdict}")
+    if unmatched:
+        print(f"note: the SPEF names {len(unmatched)} antenna diodes that the netlist lacks: {' '.join(unmatched)}")
+    print()
+    skipped = sorted({"abstract", "sdc", "timing", "gds"} - parts)
+    scope = f" (not run: {', '.join(skipped)})" if skipped else ""
+    if faults:
+        print(f"VIEWS FAIL {len(faults)} faults{scope}")
+        return 1
+    print(f"VIEWS PASS{scope}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
