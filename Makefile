@@ -324,8 +324,8 @@ images: $(STAMPS)/final.done
 # keeps its log under build/checks/final/logs. Only SIGNOFF PASS counts,
 # so an open item fails here though the command itself exits 0 for it.
 SIGNOFF_JOBS   ?= 8
-PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-reset-x \
-                  check-outline check-tm2 check-gating check-floorplan check-slack
+PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
+                  check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack
 
 .PHONY: signoff signoff-record
 signoff: $(STAMPS)/final.done
