@@ -24,7 +24,6 @@ module dpd_chip_mapper (
   output logic        sec_ready,
   output logic [7:0]  chips,
   output logic        chip_active,
-  output logic        start_accepted,
   output logic        pipeline_empty,
   output logic        event_frame,
   output logic        event_sfd,
@@ -52,6 +51,7 @@ module dpd_chip_mapper (
 
   logic       start_strobe;
   logic       accept;
+  logic       start_accepted;
   logic       busy_next;
   logic [3:0] drain;
 

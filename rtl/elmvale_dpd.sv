@@ -249,7 +249,6 @@ module elmvale_dpd #(
     .sec_ready        (sec_ready),
     .chips            (chips),
     .chip_active      (chip_active),
-    .start_accepted   (),
     .pipeline_empty   (pipeline_empty),
     .event_frame      (event_frame),
     .event_sfd        (event_sfd),

@@ -9,10 +9,10 @@ RTL freeze
 Declaration
 ===========
 
-The RTL is frozen at commit 7b8d6bc, the last commit that changed a file
-under ``rtl/``. The fourteen files of ``rtl/files.f`` at that commit are
-the source of the present layout and of the whole sign-off run
-``signoff-full2``.
+The RTL is frozen at commit 7b8d6bc. The fourteen files of
+``rtl/files.f`` at that commit are the source of the layout of the whole
+sign-off run ``signoff-full2``. One change followed, for a lint warning,
+and is described below.
 
 From here on, a change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
@@ -62,12 +62,34 @@ Number  Mutant                             Why no output shows it
                                            is zero either way
 ======  =================================  ==================================
 
+Change after freeze
+===================
+
+Verilator's lint pass (``--lint-only -Wall``) on the frozen RTL gave one
+warning, PINCONNECTEMPTY at the top's mapper instance, because the mapper's
+``start_accepted`` output had no load and was left open. The register also
+feeds the mapper's own frame event, so it stays, now as a signal inside
+the mapper, and the port and the empty connection are gone. The lint pass
+is then clean. This is the only change to ``rtl/`` after the freeze.
+
+The synthesized netlist keeps every register and differs only in the
+numbering of some of the mapper's nets. A trial run of the whole flow on
+eight threads with the change gave the following, against the frozen
+layout.
+
+===================================  ==============  ==============
+Figure, flow's own final report      Frozen RTL      Lint fix
+===================================  ==============  ==============
+Setup slack, slow corner             +0.187 ns       +0.228 ns
+Hold slack                           +0.083 ns       +0.083 ns
+Cells                                113,018         113,003
+Router violations                    0               0
+Die                                  2603.66 x       2603.66 x
+                                     1859.76 um      1859.76 um
+===================================  ==============  ==============
+
 Known and left as they are
 ==========================
-
-The mapper's ``start_accepted`` output has no load at the top, where it is
-left open, and a lint pass warns of the open pin. It also feeds the
-mapper's own frame event, so the register stays.
 
 With no word offered, ``modem_ready`` is high every other cycle, because a
 raised ready is counted as a word in flight. The specification states this
