@@ -303,6 +303,12 @@ check-power: $(STAMPS)/final.done
 	python3 scripts/check_power.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
 	    --spef $(RESULTS)/6_final.spef --out $(CHECKS)/power
 
+# Equivalence of each surviving mutant with the frozen RTL, about 16
+# minutes, most of it mutant 107. Outside CI and make signoff.
+.PHONY: prove-mutants
+prove-mutants:
+	tests/mutants/prove.sh -b $(abspath build/checks/mutants)
+
 # Pictures of the floorplan, the placement and the final layout, drawn
 # from their DEF. The README shows a copy of the last.
 images: $(STAMPS)/final.done

@@ -1,0 +1,116 @@
+// ============================================================
+// lane_miter.sv  Frozen and mutated predistorter lane compared
+// ============================================================
+module lane_miter (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         test_enable,
+  input logic [95:0]  samples,
+  input logic [767:0] rows
+);
+
+  // Reset in the first cycle
+  logic started;
+
+  initial started = 1'b0;
+
+  always @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always @* begin
+    if (!started) assume (!rst_n);
+  end
+
+  // Cycles since the last reset cycle, held at 7
+  logic [2:0] since_reset;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_reset <= '0;
+    end else if (since_reset != 3'd7) begin
+      since_reset <= since_reset + 3'd1;
+    end
+  end
+
+`include "registers.vh"
+
+  logic [3:0]  gold_bin, mutant_bin;
+  logic        gold_row_enable, mutant_row_enable;
+  logic [11:0] gold_dac_i, mutant_dac_i;
+  logic [11:0] gold_dac_q, mutant_dac_q;
+
+  dpd_lane_gold u_gold (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .samples     (samples),
+    .rows        (rows),
+    .bin         (gold_bin),
+    .row_enable  (gold_row_enable),
+    .dac_i       (gold_dac_i),
+    .dac_q       (gold_dac_q)
+`include "gold_ports.vh"
+  );
+
+  dpd_lane_mutant u_mutant (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .samples     (samples),
+    .rows        (rows),
+    .bin         (mutant_bin),
+    .row_enable  (mutant_row_enable),
+    .dac_i       (mutant_dac_i),
+    .dac_q       (mutant_dac_q)
+`include "mutant_ports.vh"
+  );
+
+  // Outputs
+  always @* begin
+    assert (gold_bin == mutant_bin);
+    assert (gold_row_enable == mutant_row_enable);
+    assert (gold_dac_i == mutant_dac_i);
+    assert (gold_dac_q == mutant_dac_q);
+  end
+
+  // Registers
+`include "equal.vh"
+
+`ifdef MUTANT_98
+  // A tap's partial products are zero while their flag is low, and its
+  // products while theirs is. The open gate then only reloads zeros.
+  always @* begin
+    if (!gold_r_tap_1__partial_valid) begin
+      assert (gold_r_tap_1__partial_high_i == 0 && gold_r_tap_1__partial_low_i == 0);
+      assert (gold_r_tap_1__partial_high_q == 0 && gold_r_tap_1__partial_low_q == 0);
+    end
+    if (!gold_r_tap_1__product_held) begin
+      assert (gold_r_tap_1__product_held_i == 0 && gold_r_tap_1__product_held_q == 0);
+    end
+  end
+`endif
+
+`ifdef MUTANT_107
+  // The lost reset can only leave a flag set after reset, with zero data
+  // behind it. Six cycles later both copies agree again, except for gains
+  // that no valid flag selects.
+  always @* begin
+    if (since_reset >= 3'd6) begin
+      assert (gold_r_tap_1__previous_carry_nonzero == mutant_r_tap_1__previous_carry_nonzero);
+      assert (gold_r_tap_1__operand_valid == mutant_r_tap_1__operand_valid);
+      assert (gold_r_tap_1__partial_valid == mutant_r_tap_1__partial_valid);
+      assert (gold_r_tap_1__product_held == mutant_r_tap_1__product_held);
+      assert (gold_r_dac_active == mutant_r_dac_active);
+      if (gold_r_tap_1__previous_carry_nonzero) begin
+        assert (gold_r_tap_1__previous_carry_gain == mutant_r_tap_1__previous_carry_gain);
+      end
+      if (gold_r_tap_1__operand_valid) begin
+        assert (gold_r_tap_1__operand_gain_i == mutant_r_tap_1__operand_gain_i);
+        assert (gold_r_tap_1__operand_gain_q == mutant_r_tap_1__operand_gain_q);
+      end
+    end
+  end
+`endif
+
+endmodule
