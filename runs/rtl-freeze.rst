@@ -40,27 +40,25 @@ Equivalence of final netlist and RTL       Sign-off's rtl check passes with
 Mutant survivors
 ================
 
-Each survivor is listed as a weakness of the bench. By the reasoning in the
-table, none of them changes an output of the block, so no bench run can
-catch it. The reasoning was made from the RTL and is not a proof.
+No stimulus at the top's ports makes any of the three survivors change an
+output, so each is answered by an equivalence proof of the mutated module
+against the frozen one, from reset, with every output compared in every
+cycle (``make prove-mutants``, described in ``tests/mutants/README.rst``).
 
-======  =================================  ==================================
-Number  Mutant                             Why no output shows it
-======  =================================  ==================================
-93      ``u_update.fetch_out`` inverted    The read row and output pick then
-        as the condition that loads the    follow ``out_index`` in every idle
-        output read row and pick           cycle and hold it at the fetch.
-                                           ``out_index`` is steady before a
-                                           fetch, so the value used is the
-                                           same
-98      A lane's ``product_held`` stuck    It holds a product clock gate
-        at 1                               open, which costs power only
-107     A lane's ``carry_nonzero`` flag    Its gate is open while it is set,
-        loses its reset                    so the first edge after reset
-                                           clears it, and its sample and gain
-                                           are reset to zero, so the product
-                                           is zero either way
-======  =================================  ==================================
+======  =================================  ===================================
+Number  Mutant                             Proof
+======  =================================  ===================================
+93      ``u_update.fetch_out`` inverted    Proven for ``dpd_update`` with
+        as the condition that loads the    ``test_enable`` low, in 4 s. The
+        output read row and pick           capture's three-cycle read return
+                                           and the refusal of host capture
+                                           reads during a pass are assumed,
+                                           not proven
+98      A lane's ``product_held`` stuck    Proven for ``dpd_lane``, every
+        at 1                               input free, in 1 s
+107     A lane's ``carry_nonzero`` flag    Proven for ``dpd_lane``, every
+        loses its reset                    input free, in 15 minutes
+======  =================================  ===================================
 
 Change after freeze
 ===================
