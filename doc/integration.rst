@@ -15,15 +15,46 @@ views in the table below. ``make views`` builds them from the repository.
 =========  ====================================================
 View       Content
 =========  ====================================================
-GDS        Layout with fill, TopMetal2 left empty
+GDS        Layout with fill cells, TopMetal2 left empty
 LEF        Abstract with pins on Metal2 to Metal5 and supply
            straps on TopMetal1
-Liberty    Timing models at the slow and fast corners, one per
-           corner
-Netlist    Final Verilog netlist with scan chains stitched
+Liberty    Timing models at the slow and the fast corner, each
+           written in a session with that corner alone
+Netlist    Final Verilog netlist with the scan chains stitched
 SPEF       Extracted parasitics at each corner
-SDC        Mode constraints ``func`` and ``shift``
+SDC        Constraints of the modes ``func`` and ``shift``
 =========  ====================================================
+
+The netlist holds every logic cell but none of the physical-only cells
+(taps, fill and the eight antenna diodes that routing added), which the
+GDS and the SPEF do contain. A chip-level LVS must take the diodes from
+the GDS.
+
+The hand-off SDC files are written by ``flow/views_sdc.tcl`` from the
+project's mode constraints and stand alone. The project's constraints
+count each port delay from the mean clock arrival at the block's
+registers, found on the layout by a procedure of the sign-off command.
+The hand-off files replace that procedure by its result, a register
+clock pin for each clock, given as ``-reference_pin``. A pin rather than
+a number is given because the arrival differs by corner, as the table
+below shows, and one number would misjudge hold at the other corner by up
+to 1 ns. With the Liberty model alone, the port delays count from the
+clock port plus this latency.
+
+==========  ============================================  ==============  ==============
+Clock       Reference pin                                 Slow            Fast
+==========  ============================================  ==============  ==============
+clk         ``u_gain_table.sample[2].row[11]`` clock pin  1.84 to 2.04    0.78 to 0.86
+                                                          ns              ns
+ring_clk    ``u_ring_node.access_address[4]`` clock pin   0.57 to 0.63    0.25 to 0.27
+                                                          ns              ns
+==========  ============================================  ==============  ==============
+
+``make check-views`` reads every view back as a chip would. It places the
+block from its LEF and both Liberty models in a test top and checks the
+pin edges and supply layers, times the netlist with each corner's SPEF
+and each mode's hand-off SDC against the layout's own slack (within 5 ps),
+and matches the GDS top cell and outline to the LEF.
 
 The die is a 1.4:1 rectangle of 2603.66 by 1859.76 um at TAPS = 4, derived
 in section 7. Converter
@@ -40,8 +71,28 @@ TopMetal2. The chip's TopMetal2 straps must run east to west across the block
 at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
-these feed points. The 3% limit per rail applies to the block alone, so the
+these feed points, at the full-load power below. It was 0.14% on VDD and
+0.11% on VSS. The 3% limit per rail applies to the block alone, so the
 chip's own drop down to the feed points must be budgeted separately.
+
+The table gives the block's power in its three workloads. The figures
+come from the project's power check in run ``signoff-full3``, which
+simulates the workload on the final netlist and evaluates each window
+with the extracted parasitics at the typical corner (1.20 V, 25 C). The windows
+are those that the workload run prints, in ns from its start. Glitches
+are not counted, since the simulation has no cell delays.
+
+=========================  ===================  ==========  ==========  ==========
+Workload                   Window (ns)          Cells (mW)  SRAMs (mW)  Total (mW)
+=========================  ===================  ==========  ==========  ==========
+Idle, clock on, no frame   31,734 to 33,734     4.46        0.00        4.46
+Data part of a frame       38,093 to 46,201     30.60       0.00        30.60
+Full load, STS and         46,297 to 50,367     129.30      62.70       192.00
+capture on
+=========================  ===================  ==========  ==========  ==========
+
+The sign-off command's own power check, over the same full-load window,
+gave 191.7 mW, of which 62.7 mW in the SRAMs.
 
 3 Clocks and resets
 ===================
@@ -51,6 +102,18 @@ the east edge. The block's insertion delay is at most 2.7 ns, so that its
 registers stay aligned with the DAC interface and the receive baseband, which
 share the divider. ``ring_clk`` is the register ring's clock and is
 asynchronous to ``clk``.
+
+The chip balances ``clk`` against the DAC interface and the receive
+baseband with the insertion delay window below, from the clock-tree check
+with extracted parasitics in run ``signoff-full3``. It is the same in both
+modes.
+
+=======  ==============================  ===============================  ==========
+Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
+=======  ==============================  ===============================  ==========
+Slow     1.855                           2.102                            0.247
+Fast     0.779                           0.879                            0.100
+=======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
 Each must be held low for at least 320 ns with both clocks running.
@@ -110,18 +173,32 @@ Step  Quantity                                    Value
 10    Core area as built, 2583.84 x 1837.08 um    4,746,721 um2
 ====  ==========================================  =====================
 
-The routed layout of run ``signoff-full2`` measures as follows, read from
+The routed layout of run ``signoff-full3`` measures as follows, read from
 its DEF by ``scripts/check_outline.py`` with fill cells left out.
 
 ==========================================  ==================
 Quantity                                    Routed
 ==========================================  ==================
-Standard cells, taps included               113,011
-Standard-cell area                          1,897,763 um2
+Standard cells, taps included               112,996
+Standard-cell area                          1,897,690 um2
 SRAM area                                   1,050,717 um2
-Utilization, cells and SRAMs over core      62.12%
+Utilization, cells and SRAMs over core      62.11%
 Die aspect                                  1.4000
 ==========================================  ==================
 
 The routed standard-cell area is 0.6% above the planned 1,885,598 um2.
 
+
+8 Left to the chip
+==================
+
+The following were not checked at the block and stay with the chip.
+
+* Metal density and fill. The block carries fill cells but no metal fill,
+  and its DRC ran without the kit's density rules.
+* Glitch power. The power figures come from a simulation without cell
+  delays.
+* The chip's supply drop down to the feed points of section 2, and its
+  TopMetal2 straps.
+* Hold and setup of the ports against the chip's own logic, which the
+  hand-off SDC budgets from the block's side alone.
