@@ -36,3 +36,4 @@ ci-fresh,final,0.187,0.000,0.083,-,0,-,113018
 signoff-release1,signoff,0.166,0.000,0.083,-,0,1897763,113011
 power-full,signoff-only,-,-,-,-,-,-,-
 signoff-full3,signoff,0.141,0.000,0.079,-,0,1897690,112996
+signoff-release2,signoff,0.141,0.000,0.079,-,0,1897690,112996
