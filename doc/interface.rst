@@ -144,7 +144,7 @@ The map is listed below. Reset values are for the defined fields.
 ==========  ==================  ====  ===========  =========================================
 Address     Name                Type  Reset        Fields
 ==========  ==================  ====  ===========  =========================================
-0x0000      ``ID``              RO    0x44500001   [31:16] 0x4450, [11:8] TAPS, [7:0] 0x01
+0x0000      ``ID``              RO    0x44500002   [31:16] 0x4450, [11:8] TAPS, [7:0] 0x02 (1.1)
                                       | TAPS<<8
 0x0010      ``PRE_LEN``         RW    0x040        [11:0] preamble symbols
 0x0011      ``PRE_CODE_POS``    RW    0            [30:0] code chips equal to +1
@@ -164,6 +164,7 @@ Address     Name                Type  Reset        Fields
 0x0034      ``STATUS``          RO,   see 3.2      see 3.2
                                 W1C
 0x0035      ``PASS_CYCLES``     RO    0            [31:0] clk cycles of the last pass
+0x0036      ``CLIP_COUNT``      RO    0            [23:0] clipped DAC samples of a frame, see 3.3 (1.1)
 0x0038      ``CAP_ADDR``        RW    0            [11:0] sample index, [12] bank, 0 output, 1 feedback
 0x0039      ``CAP_DATA``        RO    0            [23:0] captured sample, I in [11:0]
 0x003A      ``STORE_ADDR``      RW    0            [8:0] store word
@@ -172,6 +173,10 @@ Address     Name                Type  Reset        Fields
 0x1000+a    ``W``               RW    identity     [23:0] working entry, I in [11:0], a = 16m + b
 0x2000+a    ``G``               RO    identity     [23:0] active entry, I in [11:0], a = 16m + b
 ==========  ==================  ====  ===========  =========================================
+
+Release 1.1 adds ``CLIP_COUNT`` and changes the revision in ``ID[7:0]``
+from 0x01 to 0x02, so ``ID`` reads 0x44500402 at TAPS = 4. Table rows that
+release 1.1 adds or changes are marked (1.1).
 
 Fields of ``UPDATE_SCALE`` and of table entries are two's complement. In the
 tables, ``a`` runs from 0 to ``16*TAPS - 1``, and addresses beyond are unused.
@@ -206,6 +211,59 @@ Bit   Name                  Kind    Meaning
 
 ``capture_valid`` is cleared by reset and when a capture is armed, and set when
 one completes.
+
+3.3 Clipped-sample count
+------------------------
+
+``CLIP_COUNT`` holds the number of DAC samples of a frame whose I or Q result
+was saturated by ``sat12`` (block specification, section 4.3), summed over
+the eight lanes.
+
+A sample ``z[n]`` is clipped when the rounded sum of its I or Q result lies
+outside -2048 to 2047, so that ``sat12`` replaces it. A sample clipped in both
+I and Q counts once, and the count grows by at most 8 a cycle. The count
+follows the saturation, never the output value, because ``z`` can equal 2047
+or -2048 as an exact result, which does not count.
+
+Edges are counted as in the block specification, section 3.5. ``S`` is the
+edge that samples the start strobe, and ``F`` the edge at which ``modem_busy``
+falls. The first DAC word of a frame is loaded at ``S+10``, and the last word
+that can hold one of its samples at ``F+10``. The count of a frame covers the
+DAC words loaded from the edge of the previous load of ``CLIP_COUNT``, or from
+the main reset, up to and including edge ``F+10``. Every DAC word outside a
+frame is 0 and never clipped, so in effect the count runs from the frame's
+first word at ``S+10``.
+``CLIP_COUNT`` loads the count at edge ``F+11`` and holds it until edge
+``F+11`` of the next frame. A read performed from ``F+1`` to ``F+11``
+therefore still returns the count of the frame before.
+
+The cases below follow from the same rule.
+
+* Frames back to back. A start may be accepted at the edge ``F`` of the frame
+  before. The DAC word at ``F+10`` then holds the last samples of the earlier
+  frame and the first samples of the later one. That word counts once, in the
+  earlier frame's count, and the later frame's count begins with the word at
+  ``F+11``. A start accepted at ``F+1`` or later shares no word.
+* Underrun. A frame cut off by an underrun is counted the same way, its drain
+  tail up to ``F+10`` included, since ``modem_busy`` falls one cycle after the
+  cut.
+* Main reset. The reset clears the running count and ``CLIP_COUNT``, so the
+  count of a frame in progress, or of one that has ended, is lost.
+  ``modem_busy`` falls at the first edge after the reset releases, and a load
+  of 0 follows 11 edges later. ``CLIP_COUNT`` reads 0 until the first frame
+  after the reset loads its count.
+* Ring reset. A ring reset alone leaves the running count and ``CLIP_COUNT``
+  unchanged.
+
+The count needs no stop at all ones. The longest frame that the registers
+allow is set by ``PRE_LEN`` = 4095, ``STS_CFG.length`` = 255 and
+``DATA_LEN`` = 4095. With the SFD of 248 cycles it lasts
+
+``T = 31*4095 + 248 + 128*255 + 256*4095 = 1,208,153`` cycles.
+
+Its DAC words are loaded from ``S+10`` to ``F+10 = S+T+12``, which is ``T+3``
+cycles of eight samples, or 9,665,248 samples. That is below
+``2^24 - 1 = 16,777,215``.
 
 4 Collisions
 ============
@@ -246,4 +304,8 @@ flight
 Ring reset against an access in        The packet is lost. The access is performed
 flight                                 once, exactly as requested, if the main
                                        domain had seen the request, otherwise not.
+``CLIP_COUNT`` read against its load   A read performed at the edge at which
+                                       ``CLIP_COUNT`` loads (``F+11``) returns the
+                                       whole previous count. A read performed at a
+                                       later edge returns the whole new count. (1.1)
 =====================================  =========================================

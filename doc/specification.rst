@@ -27,6 +27,9 @@ Every port and register is specified in the Elmvale-DPD interface
 specification. This document gives the function, the timing of the data path,
 the update algorithm, the resets, the floorplan and the clocking.
 
+Release 1.1 adds a count of the DAC samples that the predistorter saturates,
+read as ``CLIP_COUNT``. What release 1.1 adds to a table is marked (1.1).
+
 2 Units
 =======
 
@@ -43,6 +46,7 @@ Module                 Clock     Function
 ``dpd_pulse_shaper``   clk       Polyphase interpolate-by-two FIR, eight samples per cycle
 ``dpd_gain_table``     clk       Active gain tables in flops, eight row-read ports
 ``dpd_lane`` (x8)      clk       Bin, operand isolation, products, sum, round, saturate
+``dpd_clip_counter``   clk       Clipped DAC samples of a frame, ``CLIP_COUNT`` (1.1)
 ``dpd_capture``        clk       Output and feedback capture banks, write pipelines
 ``dpd_update``         clk       Working table, alignment, error, LMS update, transfers
 ``dpd_coef_store``     clk       Coefficient-set SRAM and set addressing
@@ -189,7 +193,9 @@ The active tables ``G_m[b]`` (tap ``m`` from 0 to ``TAPS-1``, bin ``b`` from
 
 where ``>>`` is an arithmetic shift, so ``z`` is rounded half up and is Q1.11.
 Samples before the frame are 0. ``dac_i[12j+11:12j]`` and ``dac_q[12j+11:12j]``
-carry ``z[8t+j]``.
+carry ``z[8t+j]``. From release 1.1 each lane also loads a flag with its DAC
+word, set when ``sat12`` saturated the word's I or Q result, and the flags
+feed ``CLIP_COUNT`` (interface specification, section 3.3).
 
 After reset every ``G_0[b]`` is 1.0 (``0x400`` in I, 0 in Q) and every other
 entry is 0, so the block passes the shaper's samples unchanged.
@@ -238,6 +244,10 @@ working table              one group an entry (update, ring write, transfers)
 capture banks              capture armed, writing or read
 update engine              pass or transfer in progress
 registers                  write strobe of the register
+lane clip flag             shared with its lane's DAC word (1.1)
+frame end timer            ``modem_busy`` changed, or timer running (1.1)
+running clip count         count load, or any lane flag set (1.1)
+``CLIP_COUNT``             count load (1.1)
 =========================  ===================================================
 
 A stage whose input and content are both zero keeps its clock off, which
@@ -426,11 +436,13 @@ Reset           Effect
                 SRAM contents are kept, but a capture or set write in progress
                 is cut off and leaves that region undefined. The ring node
                 answers accesses with status refused, and an access in flight
-                is reported failed.
+                is reported failed. The running clip count and
+                ``CLIP_COUNT`` to 0 (1.1).
 ``ring_rst_n``  Ring node to its reset state. ``ring_out_valid`` low, packets
                 in the node lost. An access already seen by the main domain
                 completes there exactly as requested. Otherwise it is not
-                performed.
+                performed. The running clip count and ``CLIP_COUNT`` are
+                kept (1.1).
 ==============  ===============================================================
 
 ``modem_busy`` falls at the first edge after the main reset releases, and a
