@@ -468,11 +468,14 @@ $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.key
 	@touch $(ECO1_STAMPS)/final.done $(ECO1_STAMPS)/place.done $@
 
 # The project's checks of make signoff, run on the ECO layout by the same
-# targets with the ECO's results, reports and patched RTL. The floorplan
+# targets with the ECO's results, reports and patched RTL. The
+# equivalence check is guided by the 1.0 synthesis, whose netlist the ECO
+# netlist keeps but for the patch (a proof in 80 s, where the patched
+# RTL's own synthesis left the search running past 4 minutes). The floorplan
 # check reads the ECO's final DEF, since the ECO keeps the floorplan.
 # The four-state reset check runs the patched RTL in its copy.
 ECO1_CHECKS    := $(abspath build/checks/eco1)
-ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) SYNTH=$(ECO1_SYNTH) RESULTS=$(ECO1_RESULTS) \
+ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) RESULTS=$(ECO1_RESULTS) \
                   REPORTS=$(ECO1_REPORTS) LOGS=$(ECO1_LOGS) RTL_LIST=$(ECO1_SRC)/rtl/files.f PLAN=$(PLAN) \
                   CHECKS=$(ECO1_CHECKS) SIGNOFF=$(ECO1_SIGNOFF)
 ECO1_BUILT     := -o $(ECO1_STAMPS)/final.done -o $(ECO1_STAMPS)/place.done
@@ -526,8 +529,13 @@ signoff-eco1-record: $(ECO1_STAMPS)/layout.done
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
 
+# ECO 1's patched RTL, bench and model are checked the same way. Its
+# layout stage is left to make signoff-eco1, since CI would then pass 30
+# minutes.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
+	$(MAKE) eco1-src
+	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1_rtl
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan

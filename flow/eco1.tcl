@@ -390,24 +390,42 @@ foreach entry $deferred {
     join_deferred {*}$entry
 }
 
-# The patch's clock gates each drive up to 24 flops; a buffer takes each
-# group of at most eight, by place, as the tree's leaf buffers do.
+# Under each of the patch's clock gates, two buffers in series and then
+# one buffer for each group of at most eight flops, by place: the depth of
+# the 1.0 gated branches, whose flops the counter's flops meet on paths
+# from the lane flags and into the read-back.
 set clock_buffer sg13g2_buf_8
-foreach inst $new_insts {
-    if {[[$inst getMaster] getName] ni $gate_masters} continue
-    set gated [[$inst findITerm GCLK] getNet]
+set trunk_buffer sg13g2_buf_16
+proc ::add_buffer {master name from to x y} {
+    global db block dbu new_insts
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$inst findITerm A] connect $from
+    [$inst findITerm X] connect $to
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend new_insts $inst
+    return $inst
+}
+foreach gate [lmap inst $new_insts { if {[[$inst getMaster] getName] in $gate_masters} { set inst } else continue }] {
+    set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} continue
         lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
     }
-    if {[llength $sinks] <= $max_loads} continue
+    set stem "eco1_clock_buffer_[string map {. _} [$gate getName]]"
+    lassign [centre $gate] gx gy
+    set from $gated
+    foreach level {0 1} {
+        set to [odb::dbNet_create $block "${stem}_trunk_${level}_out"]
+        add_buffer $trunk_buffer "${stem}_trunk_$level" $from $to $gx $gy
+        set from $to
+    }
     set sinks [lsort -real -index 2 [lsort -real -index 1 $sinks]]
     set group 0
     for {set at 0} {$at < [llength $sinks]} {incr at $max_loads} {
         set members [lrange $sinks $at [expr {$at + $max_loads - 1}]]
-        set name "eco1_clock_buffer_[string map {. _} [$inst getName]]_$group"
-        set net [odb::dbNet_create $block "${name}_out"]
+        set net [odb::dbNet_create $block "${stem}_${group}_out"]
         set sum_x 0.0
         set sum_y 0.0
         foreach member $members {
@@ -417,13 +435,8 @@ foreach inst $new_insts {
             set sum_x [expr {$sum_x + $mx}]
             set sum_y [expr {$sum_y + $my}]
         }
-        set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] $name]
-        [$buffer findITerm A] connect $gated
-        [$buffer findITerm X] connect $net
-        $buffer setLocation [expr {round($sum_x / [llength $members] * $dbu)}] \
-            [expr {round($sum_y / [llength $members] * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        lappend new_insts $buffer
+        add_buffer $clock_buffer "${stem}_$group" $from $net \
+            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
         incr group
     }
 }
@@ -504,24 +517,33 @@ write_verilog $results/eco1_patched.v
 # Placement of the new cells
 # ------------------------------------------------------------
 
-# Every 1.0 cell is locked, so that only new cells move into legal
-# sites; fill cells come back at the end.
-proc ::lock_standing {lock} {
-    global standing
+# Every cell of a snapshot is locked, so that only new and resized cells
+# move into legal sites; fill cells come back at the end.
+proc ::snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+proc ::lock_cells {cells lock} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $standing $name]} continue
+        if {![dict exists $cells $name]} continue
         if {$lock} {
             $inst setPlacementStatus LOCKED
         } else {
-            $inst setPlacementStatus [lindex [dict get $standing $name] 3]
+            $inst setPlacementStatus [lindex [dict get $cells $name] 3]
         }
     }
 }
-lock_standing 1
-detailed_placement
-lock_standing 0
-check_placement
+proc ::legalize {cells} {
+    lock_cells $cells 1
+    detailed_placement
+    lock_cells $cells 0
+    check_placement
+}
+legalize $standing
 
 # ------------------------------------------------------------
 # Repair
@@ -529,68 +551,86 @@ check_placement
 
 # New nets have no parasitics until they are routed, so the new scan
 # hops read short and hold repair on them errs on the safe side.
-# Sign-off reads setup about 0.09 ns below this session, so 0.12 ns is
-# aimed for. The repair keeps to sizing and buffering: it moves no 1.0
+# Setup is aimed at the worst slack of the routed 1.0 design in this
+# session, so that no 1.0 path that the patch loads, the read-back
+# multiplexer's above all, ends with less margin than release 1.0 had.
+# The repair keeps to sizing and buffering: it moves no 1.0
 # cell, sizes none down, rebuilds no 1.0 logic and leaves the clock tree
 # alone.
 timing_report eco1_placed $reports
 set hold_target  0.05
-set setup_target 0.12
+set setup_target [expr {max(0.12, [dict get $before setup])}]
 set keep_layout  {-skip_cell_moves -skip_placing_again -skip_size_down -skip_last_gasp -skip_remap -skip_gate_cloning
                   -skip_pin_swap}
 repair_timing -hold -hold_margin $hold_target -skip_cell_moves -skip_placing_again -skip_size_down
 repair_timing -setup -setup_margin $setup_target {*}$keep_layout
-lock_standing 1
-detailed_placement
-lock_standing 0
-check_placement
+legalize $standing
 
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
 
-# The wires of every net on a new, moved or resized cell are taken up,
-# with those of the nets whose pins changed, and global routing routes
-# them again.
+# The wires of every net on a cell that is new, moved or resized since
+# the snapshot are taken up, with those of the extra nets whose pins
+# changed, and global routing routes them again.
 set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $standing $name] && [lrange [dict get $standing $name] 0 2] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+proc ::route_changes {cells extra} {
+    global touched reports fill
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $cells $name] && [lrange [dict get $cells $name] 0 2] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
     }
-}
-foreach entry $eco_read_data {
-    set net [find_net [lindex $entry 1]]
-    dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach net $extra {
+        dict set nets [$net getName] $net
     }
-}
-utl::info FLW 978 "ECO: [dict size $touched] nets routed again."
-global_route -end_incremental
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $name 1
+    }
+    utl::info FLW 978 "ECO: [dict size $nets] nets routed again."
+    global_route -end_incremental
 
-set route_args [list -output_drc $reports/eco1_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas
+    set route_args [list -output_drc $reports/eco1_drc.rpt -verbose 1]
     detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    filler_placement $fill
+    global_connect
+    check_placement
 }
-filler_placement $fill
-global_connect
-check_placement
+route_changes $standing [lmap entry $eco_read_data { find_net [lindex $entry 1] }]
+
+# A round of setup repair on the extracted wires, where the routed ECO
+# still reads below the target, then the changed nets routed again.
+read_routed_parasitics $results/6_1_fill
+for {set round 0} {$round < 2 && [worst_slack -max -scene slow] < $setup_target - 0.005} {incr round} {
+    utl::info FLW 986 "ECO: routed setup [format %.3f [worst_slack -max -scene slow]], a round of repair."
+    set cells [snapshot]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_target {*}$keep_layout
+    legalize $cells
+    route_changes $cells {}
+    read_routed_parasitics $results/6_1_fill
+}
 
 # ------------------------------------------------------------
 # After
 # ------------------------------------------------------------
 
-read_routed_parasitics $results/6_1_fill
 set after [figures]
 utl::info FLW 979 "After ECO 1: [dict map {key value} $after { format %.3f $value }]"
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/eco1_after_setup.txt
@@ -634,6 +674,7 @@ foreach {label names} [list added $added removed $removed resized $resized moved
     puts $out [format "%-14s %d" cells_$label [llength $names]]
 }
 puts $out [format "%-14s %d" nets_rerouted [dict size $touched]]
+puts $out [format "%-14s %d" repair_rounds $round]
 foreach {label names} [list removed $removed resized $resized moved $moved] {
     foreach name $names { puts $out "$label $name" }
 }
