@@ -380,7 +380,8 @@ ECO1_PATCH    := $(ECO1_RESULTS)/patch
 ECO1_SIGNOFF  := signoff/elmvale_dpd_eco1.toml
 ECO1_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch
 ECO1_COPIED   := $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) tests/run_bench.sh \
-                 tests/reset_x/elmvale_dpd_reset_x_tb.sv scripts/check_reset_x.sh tools/simulator.sh
+                 tests/reset_x/elmvale_dpd_reset_x_tb.sv scripts/check_reset_x.sh tools/simulator.sh \
+                 $(wildcard tests/power/*) scripts/check_power.py scripts/check_power.tcl $(FUNC_SDC)
 ECO1_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO1_VARIANT) \
                  PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
@@ -409,9 +410,11 @@ $(ECO1_STAMPS)/src.done: $(ECO1_STAMPS)/src.key
 	@mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl tb model design.json $(ECO1_SRC)/
 	@mkdir -p $(ECO1_SRC)/scripts $(ECO1_SRC)/tools
-	cp -r tests/run_bench.sh tests/reset_x $(ECO1_SRC)/tests/
-	cp scripts/check_reset_x.sh $(ECO1_SRC)/scripts/
+	@mkdir -p $(ECO1_SRC)/constraints
+	cp -r tests/run_bench.sh tests/reset_x tests/power $(ECO1_SRC)/tests/
+	cp scripts/check_reset_x.sh scripts/check_power.py scripts/check_power.tcl $(ECO1_SRC)/scripts/
 	cp tools/simulator.sh $(ECO1_SRC)/tools/
+	cp $(FUNC_SDC) $(ECO1_SRC)/constraints/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	cp eco/design.json $(ECO1_SRC)/design.json
 	cd $(ECO1_SRC) && python3 model/make_cases.py > make_cases.log
@@ -473,19 +476,25 @@ $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.key
 # netlist keeps but for the patch (a proof in 80 s, where the patched
 # RTL's own synthesis left the search running past 4 minutes). The floorplan
 # check reads the ECO's final DEF, since the ECO keeps the floorplan.
-# The four-state reset check runs the patched RTL in its copy.
+# The four-state reset check runs the patched RTL, and the power check
+# the patched bench's workload, each in the copy.
 ECO1_CHECKS    := $(abspath build/checks/eco1)
 ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) RESULTS=$(ECO1_RESULTS) \
                   REPORTS=$(ECO1_REPORTS) LOGS=$(ECO1_LOGS) RTL_LIST=$(ECO1_SRC)/rtl/files.f PLAN=$(PLAN) \
                   CHECKS=$(ECO1_CHECKS) SIGNOFF=$(ECO1_SIGNOFF)
 ECO1_BUILT     := -o $(ECO1_STAMPS)/final.done -o $(ECO1_STAMPS)/place.done
 
-.PHONY: eco1-check-% eco1-check-reset-x eco1-check-floorplan signoff-eco1 signoff-eco1-record eco1-views
+.PHONY: eco1-check-% eco1-check-reset-x eco1-check-power eco1-check-floorplan signoff-eco1 signoff-eco1-record \
+        eco1-views
 eco1-check-%: $(ECO1_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) $*
 
 eco1-check-reset-x: $(ECO1_STAMPS)/src.done
 	RESET_X_OUT=$(ECO1_CHECKS)/reset_x $(ECO1_SRC)/scripts/check_reset_x.sh
+
+eco1-check-power: $(ECO1_STAMPS)/layout.done $(ECO1_STAMPS)/src.done
+	python3 $(ECO1_SRC)/scripts/check_power.py --netlist $(ECO1_RESULTS)/6_final.v --def $(ECO1_RESULTS)/6_final.def \
+	    --spef $(ECO1_RESULTS)/6_final.spef --out $(ECO1_CHECKS)/power
 
 eco1-check-floorplan: $(ECO1_STAMPS)/layout.done
 	python3 scripts/check_floorplan.py --def $(ECO1_RESULTS)/6_final.def --plan $(PLAN)/floorplan.json \
@@ -498,7 +507,7 @@ eco1-views: $(ECO1_STAMPS)/layout.done
 # the ECO configuration with --record, and every project check on the
 # ECO layout, three at a time. Only SIGNOFF PASS with every check passed
 # counts.
-ECO1_PROJECT_CHECKS := eco1-check-check-antenna eco1-check-check-power eco1-check-check-scan \
+ECO1_PROJECT_CHECKS := eco1-check-check-antenna eco1-check-power eco1-check-check-scan \
                        eco1-check-check-clock-tree eco1-check-equivalence eco1-check-check-views \
                        eco1-check-reset-x eco1-check-check-outline eco1-check-check-tm2 \
                        eco1-check-check-gating eco1-check-floorplan eco1-check-check-slack

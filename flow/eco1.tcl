@@ -205,7 +205,7 @@ set counter {}
 set flags {}
 foreach inst $new_insts {
     set name [$inst getName]
-    if {[regexp {^u_lane\[(\d)\]\.u_unit\.clipped} $name]} {
+    if {[regexp {^u_lane\\?\[(\d)\\?\]\.u_unit\.clipped} $name]} {
         lappend flags $inst
     } elseif {[string match *u_clip_counter.* $name]} {
         lappend counter $inst
@@ -507,6 +507,33 @@ close $in
 close $out
 utl::info FLW 977 "ECO: new flops per chain: $added_to"
 
+# A 1.0 net that the new loads take over the fanout limit gives them a
+# buffer beside its driver.
+set count 0
+set seen {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} continue
+        if {[dict exists $seen [$net getName]] || [loads_of $net] <= $max_loads} continue
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set moved {}
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal] && [lsearch -exact $new_insts [$other getInst]] >= 0} { lappend moved $other }
+        }
+        set branch [odb::dbNet_create $block "eco1_fanout_$count"]
+        foreach other $moved {
+            $other disconnect
+            $other connect $branch
+        }
+        add_buffer sg13g2_buf_2 "eco1_fanout_buffer_$count" $net $branch {*}[centre [$driver getInst]]
+        incr count
+    }
+}
+utl::info FLW 987 "ECO: $count buffers for 1.0 nets over the fanout limit."
+
 global_connect
 
 # The patched netlist before any repair: the equivalence check's reference
@@ -613,14 +640,21 @@ proc ::route_changes {cells extra} {
 }
 route_changes $standing [lmap entry $eco_read_data { find_net [lindex $entry 1] }]
 
-# A round of setup repair on the extracted wires, where the routed ECO
-# still reads below the target, then the changed nets routed again.
+# A round of hold and setup repair on the extracted wires, where the
+# routed ECO still reads below either target, then the changed nets
+# routed again.
 read_routed_parasitics $results/6_1_fill
-for {set round 0} {$round < 2 && [worst_slack -max -scene slow] < $setup_target - 0.005} {incr round} {
-    utl::info FLW 986 "ECO: routed setup [format %.3f [worst_slack -max -scene slow]], a round of repair."
+proc ::routed_hold {} {
+    tcl::mathfunc::min {*}[lmap scene {fast shift_fast} { worst_slack -min -scene $scene }]
+}
+for {set round 0} {$round < 2 && ([worst_slack -max -scene slow] < $setup_target - 0.005
+                                  || [routed_hold] < $hold_target - 0.005)} {incr round} {
+    utl::info FLW 986 "ECO: routed setup [format %.3f [worst_slack -max -scene slow]],\
+        hold [format %.3f [routed_hold]], a round of repair."
     set cells [snapshot]
     remove_fillers
     global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_target -skip_cell_moves -skip_placing_again -skip_size_down
     repair_timing -setup -setup_margin $setup_target {*}$keep_layout
     legalize $cells
     route_changes $cells {}
@@ -641,7 +675,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $standing $name] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     if {[string match eco1_* $name] || [string match u_clip_counter.* $name]
-        || [regexp {^u_lane\[\d\]\.u_unit\.clipped} $name]} continue
+        || [regexp {^u_lane\\?\[\d\\?\]\.u_unit\.clipped} $name]} continue
     $inst rename "eco1_$name"
 }
 

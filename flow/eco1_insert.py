@@ -35,6 +35,13 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def database_name(text):
+    """A name as the routed database spells it: a bus bit joined to its
+    name, and brackets escaped."""
+    text = re.sub(r"\s+\[", "[", text)
+    return text.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="synthesized patch netlist")
@@ -62,7 +69,7 @@ def main():
         ports[port] = ("net", entry["net"])
     for bit, entry in enumerate(ties["read_data"]):
         ports[f"read_data_old[{bit}]"] = ("net", entry["net"])
-        ports[f"read_data_new[{bit}]"] = ("new", f"eco1_read_data_next[{bit}]")
+        ports[f"read_data_new[{bit}]"] = ("new", database_name(f"eco1_read_data_next[{bit}]"))
     for lane in range(8):
         ports[f"lane_clk[{lane}]"] = ("lane_clock", str(lane))
     for port, kind in KINDS.items():
@@ -75,21 +82,21 @@ def main():
             register = base_name(name)
             if register not in synth_registers:
                 fail(f"register {register} of the patch is not in {args.synth}")
-            new_name = synth_registers[register]
+            new_name = database_name(synth_registers[register])
             master = SCAN_MASTERS.get(master, master)
             if not master.startswith("sg13g2_sdf"):
                 fail(f"{name}: no scan flop for {master}")
         elif master == "sg13g2_slgcp_1":
-            new_name = name
+            new_name = database_name(name)
         else:
-            new_name = "eco1_" + name
+            new_name = database_name("eco1_" + name)
         connections = []
         for pin, net in sorted(pins.items()):
             if net in ports:
                 kind, value = ports[net]
                 used_ports.add(net)
             else:
-                kind, value = "new", "eco1_" + net
+                kind, value = "new", database_name("eco1_" + net)
             connections.append(f"{pin} {kind} {tcl_word(value)}")
         cells.append(f"  {{{tcl_word(new_name)} {master} {{{' '.join(connections)}}}}}")
 
@@ -97,7 +104,7 @@ def main():
     if missing:
         fail(f"patch ports left unconnected: {' '.join(missing)}")
 
-    read_data = [f"  {{{tcl_word(e['register'])} {tcl_word(f'eco1_read_data_next[{bit}]')}}}"
+    read_data = [f"  {{{tcl_word(e['register'])} {tcl_word(database_name(f'eco1_read_data_next[{bit}]'))}}}"
                  for bit, e in enumerate(ties["read_data"])]
     lane_clocks = [f"  {{{' '.join(tcl_word(n) for n in nets)}}}" for nets in ties["lane_clock"]]
     chains = []
