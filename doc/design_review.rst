@@ -112,3 +112,364 @@ run or layout run that covers it. Runs are named as the testbench selects them
      - medium
      - ``modem_busy`` and ``modem_error`` are high in reset, ``modem_error`` stays high until the next accepted start
      - ``reset_main``
+
+3 ECO 1 review: clipped-sample counter
+======================================
+
+The plan of ECO 1, which adds the ``CLIP_COUNT`` register to the routed
+layout of release 1.0 for release 1.1, was worked through against the
+requirements, the block and interface specifications of release 1.0, the
+mapper and lane RTL, and the netlists, placement and sign-off record of
+release 1.0 (run ``signoff-full3``). Edges are counted as in the plan, with
+``S`` the edge that samples a start strobe, ``F`` the edge at which
+``modem_busy`` falls and ``R1`` the first edge after a main reset releases.
+
+3.1 Findings
+------------
+
+The table below lists the findings. E-1 to E-5 came from an earlier reading
+of the change and are answered by the present text of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Frames back to back. The tail of one frame and the clear of the next meet, and a live count that lasts a few cycles cannot be read by a ring access of about 420 ns.
+     - medium
+     - Count held in ``CLIP_COUNT`` from ``F+11`` to the next load. A word shared with a start at ``F`` counts in the earlier frame.
+     - back-to-back bench case
+   * - E-2
+     - A stop at all ones that no frame reaches is dead logic, with uncovered branches and surviving mutants.
+     - low
+     - No stop. The longest frame gives at most 9,665,248 samples, below 2^24 - 1.
+     - bound derived in the interface specification, coverage and mutant checks
+   * - E-3
+     - Copying whole fan-in cones would rebuild every lane's sum and the read-back multiplexer, the two worst paths of release 1.0.
+     - high
+     - Only the logic between named tie points and the new or changed registers is added
+     - ECO record, cell counts and worst paths before and after
+   * - E-4
+     - A ``[frozen]`` placement table that excepts only new cells fails on every swept or resized cell of release 1.0.
+     - high
+     - Swept and resized cells are excepted by name, each with a reason
+     - frozen check of the ECO sign-off
+   * - E-5
+     - A clk flop stitched into the ring node's chain makes an asynchronous hop in shift.
+     - high
+     - New flops join clk chains only, never chain 15
+     - crossings check, scan shift simulation
+   * - E-6
+     - At TAPS = 4 the word at ``F+10`` cannot clip, so the planned cases pass with the load at ``F+10``, ``F+11`` or ``F+12`` alike.
+     - medium
+     - Starts at ``F`` and ``F+1`` with a clipping first word, a clip at ``F+9``, main resets in the tail and at ``F+11``
+     - back-to-back and reset bench cases, mutant check
+   * - E-7
+     - No document changes. The count's window, its load edge, a read against the load and the loss of an ended frame's count in a main reset are not specified.
+     - medium
+     - ``CLIP_COUNT``, the new ``ID``, a collisions row and a reset row in the specifications, and the new unit in the unit and gating tables
+     - ``CLIP_COUNT`` bench cases, written from the interface specification
+   * - E-8
+     - The tied "shared select" does not exist. Each word's saturation is cloned into two groups of ``o21ai_1`` inputs, and bit 11 has no select.
+     - high
+     - Each lane's tie chosen by proof against ``saturated_i`` and ``saturated_q``, else built from the sum's top five bits
+     - equivalence check of the ECO netlist, bench runs on the netlists
+   * - E-9
+     - A gate in series at ``access_read_data[23]`` takes 0.12 to 0.23 ns at the slow corner against 0.141 ns of slack.
+     - high
+     - New term ORed in at an input of the final stage that is off the worst path, or at an earlier branch
+     - setup check of the ECO sign-off, ECO record of bits 23 and 3
+   * - E-10
+     - The memory-return select is tied for nothing. The address is held through the access and is never 0x0036 or 0x0000 on a memory return.
+     - low
+     - Tie point dropped
+     - equivalence check of the ECO netlist
+   * - E-11
+     - A branch of about 2 mm on the x1 ``modem_busy`` register loads the ``modem_busy`` port path.
+     - low
+     - One buffer beside the register feeds the new branch
+     - port budget check of the ECO sign-off, ECO record
+   * - E-12
+     - Reset, scan enable and test enable of the new cells have no tie points, and half of the scan enable nets of release 1.0 are at the fanout limit of 8.
+     - medium
+     - Named tie points and one new buffer for each group of new flops
+     - fanout and shift timing of the ECO sign-off, scan shift and four-state simulations
+   * - E-13
+     - New cells have no place and their nets no repair. Flags, count and ``modem_busy`` cross about 2 mm, and the flag path is as long as the second worst path of release 1.0.
+     - high
+     - Regions for the flags and the counter, repeaters and setup repair on the new nets
+     - slew, capacitance, fanout and setup of the ECO sign-off, ECO record
+   * - E-14
+     - Two new gates each clock 24 flops directly against a fanout limit of 8, and the counter is clocked ahead of the lane flags by the depth of the existing subtrees.
+     - high
+     - A local tree under each new gate, flags on existing leaves of the DAC gates, hold repair on every new path
+     - clock, slew and hold checks of the ECO sign-off, clock-tree slew measurement
+   * - E-15
+     - The plan gives the ECO no sign-off configuration. Clock tree, placement and equivalence checks fail without the exceptions and netlist that it needs.
+     - high
+     - A plan section for the configuration, with ``[frozen]`` start, keep and exceptions, the patched synthesis and goals on cell and net changes
+     - ECO sign-off run, ECO record
+
+3.2 Failing cases
+-----------------
+
+**E-1.** When the next start is sampled at ``F``, the tail of the ending
+frame and the clear for the next one meet, and a running total that is
+visible for only a few cycles cannot be read by a ring access, which takes
+about 420 ns. The plan keeps the running total internal and loads
+``CLIP_COUNT`` at ``F+11``. The value then stands for at least 250 cycles
+(2.0 us), because a frame lasts at least 250 cycles from ``S`` to ``F`` (the
+SFD alone is 248). The word at ``F+10`` that such a start shares is counted
+in the earlier frame. Severity medium. Covered by the back-to-back bench
+case.
+
+**E-2.** A stop at all ones that no frame can reach is dead logic, whose
+branches stay uncovered and whose mutants survive. The longest frame that
+the registers allow (``PRE_LEN`` 4095, ``STS_CFG.length`` 255, ``DATA_LEN``
+4095) lasts 1,208,153 cycles, and the count window of a frame holds at most
+1,208,156 words of eight samples, 9,665,248 in all, below 2^24 - 1. The
+counter therefore has no stop. Severity low. Covered by the bound derived
+in the interface specification and by the coverage and mutant checks.
+
+**E-3.** Copying the whole fan-in cones of the new and changed registers
+would rebuild every lane's sum and the register read-back multiplexer,
+which hold the two worst setup paths of release 1.0. Only the logic
+between named tie points and the new or changed registers is added.
+Severity high. Covered by the ECO record, with its cell counts and worst
+paths before and after.
+
+**E-4.** A ``[frozen]`` placement table that excepts only the new cells
+fails on every cell of release 1.0 that the ECO sweeps or resizes. Those
+cells are excepted by name, each with a reason. Severity high. Covered by
+the frozen check of the ECO sign-off.
+
+**E-5.** A clk flop stitched into chain 15, which holds the ring node,
+makes a hop between asynchronous clocks in shift. New flops join clk chains
+only. Severity high. Covered by the crossings check and the scan shift
+simulation.
+
+**E-6.** At TAPS = 4 the word loaded at ``F+10`` holds one non-zero product,
+tap 3 of lane 0 on sample ``8(F+1)+5``. That sample is ``h[15]`` times the
+frame's last chip, so its magnitude is at most 512, the result at most
+1024, and the word never clips. The latest word in which a frame's own
+samples can clip is the one at ``F+9``. The planned drain-tail case
+therefore passes with the load at ``F+10``, ``F+11`` or ``F+12``, and so
+does the back-to-back case unless the next start is sampled at ``F`` or
+``F+1``. The load edge and the rule for the shared word then go untested,
+and a mutant that moves the load by one cycle survives. Severity medium.
+The back-to-back case must run starts at ``F`` and at ``F+1`` in which the
+next frame's first word clips. With ``TAP0`` to ``TAP7`` at 511, a gain of
+-2.0 in bin 0 of every tap and a first chip of +1, every lane gets a sample
+of 511 in that word, and lanes 2 to 7 clip. The drain-tail case puts its
+clip in the word at ``F+9``, and the reset case adds a main reset between
+``F+1`` and ``F+10`` and one at ``F+11``. These cases fit in the two runs
+that the limit of twelve leaves. Covered by the back-to-back and reset
+bench cases and by the mutant check.
+
+**E-7.** The plan changes what the registers show but names no change to
+the interface specification or the block specification, which describe
+release 1.0. The register map lacks ``CLIP_COUNT`` and the new ``ID`` value.
+The count's window (the DAC words loaded after the previous load up to
+``F+10``), its load at ``F+11``, the word shared with a start at ``F`` and
+the loss in a main reset of the count of a frame that had already ended
+are stated nowhere. The phrase "the last completed frame" is wrong for a
+read performed from ``F+1`` to ``F+11``, which returns the frame before. A
+ring read can meet the load on one register, and the edge at which an
+access is performed cannot be seen at the ports, so the collisions table
+needs a row saying that such a read returns the whole previous or the whole
+new count. Severity medium. The plan must list these changes to the
+interface specification (sections 3.1 and 4) and to the reset table of the
+block specification (section 7.3), and add ``dpd_clip_counter`` to the
+block specification's unit and clock-gating tables. Covered by the
+``CLIP_COUNT`` bench cases, which are written from the interface
+specification.
+
+**E-8.** The plan ties each lane's flag to the shared select inputs of the
+final cells of DAC bits 0 to 10. The synthesized netlist of release 1.0 has
+no such net. In lane 0, bits 0 to 10 of ``dac_i`` end in ``o21ai_1`` cells
+whose saturation inputs come from two cloned pairs of nets (bits 0, 1, 4,
+5, 6 and 10 on one pair, bits 2, 3, 7, 8 and 9 on the other), built from
+``a22oi`` and ``or2`` cells that also carry the sum. Bit 11 is an ``xnor2``
+of two adder nets with no select, because it equals the sum's bit 25
+whether or not the word saturates. The routed netlist adds an inverter pair
+after each final cell. Synthesis constrains such inputs only where they
+decide the output, so a flag read from them is right only where a proof
+says so. Severity high. Each lane's tie must be chosen by proof. The
+equivalence checker proves the chosen expression over nets of release 1.0
+equal to ``saturated_i`` or ``saturated_q`` of the patched RTL, and where no
+expression of the final cells' inputs holds, the flag is built from adder
+nets proven equal to the sum's bits 25 to 21. The ECO record lists the nets
+used in each lane. Covered by the project's equivalence check of the ECO
+netlist and by the bench case of a word at 2047 or -2048 without clipping,
+run on the netlists.
+
+**E-9.** The plan puts one gate in series at the D input of each changed
+``access_read_data`` bit. In release 1.0 the worst setup path of ``func``
+at the slow corner ends at ``access_read_data[23]`` with +0.141 ns, from
+``u_gain_table`` through the read-back multiplexer, and
+``access_read_data[3]`` is third with +0.332 ns. At the slow corner the
+library's ``or2_1``, ``a21o_1`` and ``mux2_1`` take 0.12 to 0.23 ns from a
+data input with 0.1 ns of input slew into 1 to 23 fF, which uses up the
+slack of bit 23 before the wire and the 5% derate are counted. Severity
+high. Because 0x0036 reads 0 in release 1.0, the new term only has to be
+ORed into the old value. It can enter the final ``o21ai_1`` at an input
+that is off the worst path, for instance by ANDing ``B1`` with the inverted
+term when the late input is ``A1`` or ``A2``, or join an earlier branch of
+the multiplexer.
+The two ``ID`` bits are changed the same way, bit 0 forced low and bit 1
+high at 0x0000. The ECO record gives the slack of ``access_read_data[23]``
+and ``access_read_data[3]`` before and after. Covered by the setup check of
+the ECO sign-off and by the ECO record.
+
+**E-10.** The plan ties the memory-return select of the read-data register.
+The address is held from before the request until the access ends, and a
+memory return only occurs for ``CAP_DATA`` (0x0039) and ``STORE_DATA_LO``
+(0x003B), so the decodes of 0x0036 and 0x0000 already exclude it. The tie
+only adds a load to the net that enables the read-data clock gate.
+Severity low. The tie point is dropped. Covered by the equivalence check of
+the ECO netlist.
+
+**E-11.** The ``modem_busy`` register is an ``sdfrbpq_1`` at the west edge
+(x of about 107 um), and it already drives five loads, the path to the
+``modem_busy`` port among them. A branch to a counter about 2 mm east adds its wire to the
+port path, which has an output budget of 3.6 ns. Severity low. One buffer
+placed beside the register feeds the new branch, so the port path sees one
+input more. The ECO record gives the slack of the ``modem_busy`` port before
+and after. Covered by the port budget check of the ECO sign-off.
+
+**E-12.** Each of the 61 new flops needs its reset from the synchronized
+main reset and its scan enable from ``scan_en``, and each new gate needs
+its test enable. The plan names none of these nets among its tie points. In
+the layout of release 1.0, 1,147 of the 2,215 nets that feed scan enables
+and 900 of the 2,520 that feed resets already have 8 or more loads, the
+kit's fanout limit, and in shift the reset's worst path is +0.716 ns
+through some 33 buffers in series. Severity medium. These nets are named as
+tie points, and each group of new flops gets one new buffer fed from a net
+with room. The ECO record lists the nets used and the shift slack of the
+reset. Covered by the fanout check and the shift timing of the ECO
+sign-off, the scan shift simulation and the four-state reset simulation.
+
+**E-13.** The plan places new cells without a region and repairs only hold.
+On the die of 2,604 by 1,860 um the DAC registers sit at x of about
+2,555 um, lane 0's final saturation cells at about 836 um, the read-data
+registers at about 445 um and the ``modem_busy`` register at about 107 um.
+Wherever the counter is placed, eight flag nets or 24 count nets run about
+2 mm, as does ``modem_busy``. The flag path from lane 0's final cells to a
+flop on its DAC gate is as long as the path of release 1.0 that ranks
+second at +0.308 ns, whose last ``buf_1`` drives 172 fF over about 1.35 mm,
+with an OR gate more. Unbuffered, these nets break the slew and capacitance
+limits at the slow corner. Severity high. Each flag is placed beside its
+lane's DAC registers, the popcount, ``clip_total`` and the tail timer in a
+region at the east edge at mid height, and ``clip_count`` next to
+``u_regs``. Repeaters and setup repair are run on the new nets only, and
+their buffers count among the added cells. Covered by the slew,
+capacitance, fanout and setup checks of the ECO sign-off and by the ECO
+record's slack of the new paths.
+
+**E-14.** The plan adds three clock gates and does not rebuild the clock
+tree. The gates of ``clip_total`` and ``clip_count`` each clock 24 flops, and
+the kit's Liberty limits fanout to 8, clock nets included. Release 1.0 has
+five levels of ``buf_16`` under lane 0's DAC gate, with leaves of 3 or 4
+flops. Connected directly, the two new nets fail the fanout and clock slew
+limits, and the counter's flops are clocked ahead of the lane flags that
+feed them by the delay of those five levels. That costs setup on the flag
+paths of E-13 and brings hold close on the path from ``clip_count`` into
+``access_read_data``. Severity high. Each new gate gets a local tree with
+leaves of at most 8 flops, built by the tree builder on those three nets
+alone, and takes its clock at the trunk level of the gates of release 1.0.
+Each flag joins an existing leaf of its lane's DAC gate that has fewer than
+8 sinks. Hold is repaired on every new path, functional and scan, at both
+corners. The added sinks and buffers are excepted from the frozen clock
+tree with a reason. Covered by the clock, slew and hold checks of the ECO
+sign-off (insertion at most 2.7 ns, skew at most 0.6 ns) and by the
+clock-tree slew measurement on the ECO layout.
+
+**E-15.** The plan ends with the equivalence check and gives the ECO no
+sign-off configuration, although the requirements ask for one with the
+same limits, a ``[frozen]`` table and its own targets. Written without one,
+the checks fail at once. The clock tree check fails on the eight flags
+added to DAC-gate leaves and on the three new gates of E-14. The placement
+check meets the fillers taken out for the new cells, since the layout of
+release 1.0 holds 154,037 ``sg13g2_fill`` cells in its free sites. The
+equivalence check compares the layout with the synthesized netlist, which
+must then be that of the patched RTL because the netlist of release 1.0
+lacks every new register. Severity high. The plan gains a section for the
+configuration. ``[frozen]`` starts from the routed database of release 1.0
+and keeps ports, pins, pin order, outline, placement and clock tree, with
+exceptions for the new cells, the swept or resized cells of E-4, the new
+clock sinks and buffers, and the removed fillers if the check counts them,
+each with a reason. The synthesized netlist is that of the patched RTL, and
+the layout files are the ECO's. Goals bound ``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved`` (0, with the unchanged
+cells locked) and ``nets_rerouted``, set from the difference of the ECO
+netlist and given in the ECO record. Covered by the ECO sign-off run and
+the ECO record.
+
+3.3 Checked without fault
+-------------------------
+
+The edge arithmetic of the plan holds against the mapper and lane RTL. The
+first DAC word of a frame is loaded at ``S+10``, the last word that can hold
+a sample of the frame at ``F+10`` (tap 3 or 4 of lane 0 or 1 at TAPS of 4
+or 5, ``F+9`` at 2 or 3), and the load at ``F+11`` counts every such word.
+Since a frame lasts at least 250 cycles, no frame end falls inside a
+running tail, so the restart of ``tail`` never drops a load. A frame cut
+off by an underrun ends with a zero chip and ``F`` one edge later, so its
+window is covered as well. Each enable of the three new gates is true
+whenever its registers must change. The lane flag cannot hold a stale 1,
+because the DAC gate is enabled for one more edge after any word with a
+valid product, and a word with no valid product is 0. A read in the load
+cycle samples a register that changes only at the load, so it returns a
+whole count. After a main reset the load at ``R1+11`` counts only zero
+words, because every ``TAPi`` is 0 and the tables are identity until a ring
+write, which cannot be performed before the third ring edge after ``rst_n``
+rises, at least 12 clk cycles after ``R1``. A ring reset touches none of the
+new registers. The 61 new flops keep the clk chains within their balance
+limit (at most 945 flops against 1.10 x 876 = 963), and every new flop sits
+behind a gate that ``scan_en`` opens in shift and that stays closed at idle.
+
+3.4 Fixes as built
+------------------
+
+The ECO as built answers each finding as listed below. Where it departs
+from the fix proposed above, the reason is given.
+
+=====  =====================================================================  ===========================
+ID     Fix as built                                                           Covered by
+=====  =====================================================================  ===========================
+E-6    The ``clip_sequence`` run starts frames at ``F`` and ``F+1`` with a     bench, mutants
+       clipping first word, and ``clip_count`` clips in the word at ``F+9``
+       and reads at ``F+11`` and ``F+12``
+E-7    Interface sections 3.1, 3.3 and 4 and specification sections 2, 4.3,   bench cases written from
+       4.5 and 7.3 give the register, its window, load edge and resets        the interface
+E-8    Each lane's tie is the pair of select nets of its DAC bit 0 cell. The  project equivalence check,
+       flag is that cell's function taken with its data input at 0 and at 1,  sign-off equiv
+       saturated where the two agree (``flow/eco1_ties.py``). The proof of
+       the whole ECO netlist against the patched RTL covers every lane
+E-9    The new term enters at each read-data D pin, in series, and setup      ECO record, sign-off slack
+       repair aims at the routed 1.0 design's worst slack, with a second
+       round on the extracted wires, so the read-back path keeps its margin
+E-10   Not taken. The equivalence checks compare next-state functions from    project equivalence check
+       matching states, without the invariant that the address is held
+       through an access, so the memory-return term is needed for the proof
+E-11   A buffer beside each 1.0 driver that the patch reads from more than    ECO record, sign-off slack
+       300 um away, ``modem_busy`` among them
+E-12   Each clock, reset and scan enable pin joins the nearest net of its     sign-off electrical, scan
+       kind with room under the fanout limit, and any 1.0 net that the new    shift simulation
+       loads take over the limit gives them a buffer by its driver
+E-13   Lane flags start at their saturation logic, the counter stands as one  ECO record, sign-off slack
+       unit at the middle of the flags, and setup repair buffers the long
+       new nets
+E-14   Two buffers in series and one buffer for each group of eight flops     clock-tree check, sign-off
+       under each new gate, flags on leaves of their lane's DAC clock, hold   clocks and slack
+       repair after placement and again after routing
+E-15   ``signoff/elmvale_dpd_eco1.toml`` with the ``[frozen]`` table and the  ECO sign-off run, project
+       goals. Its synthesized netlist is the ECO's patched netlist before     equivalence check
+       repair, which sign-off's equiv compares with the layout, and the
+       project's check proves the layout's netlist equal to the patched RTL
+=====  =====================================================================  ===========================
