@@ -508,7 +508,8 @@ close $out
 utl::info FLW 977 "ECO: new flops per chain: $added_to"
 
 # A 1.0 net that the new loads take over the fanout limit gives them a
-# buffer beside its driver.
+# copy of its driver, with the same inputs, beside it. A buffer would be
+# one more load on the full net.
 set count 0
 set seen {}
 foreach inst $new_insts {
@@ -519,20 +520,31 @@ foreach inst $new_insts {
         dict set seen [$net getName] 1
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        set moved {}
-        foreach other [$net getITerms] {
-            if {![$other isOutputSignal] && [lsearch -exact $new_insts [$other getInst]] >= 0} { lappend moved $other }
+        set original [$driver getInst]
+        set copy [odb::dbInst_create $block [$original getMaster] "eco1_fanout_copy_$count"]
+        foreach input [$original getITerms] {
+            if {[$input isOutputSignal] || [$input getNet] eq "NULL" || [[$input getNet] isSpecial]} continue
+            set input_net [$input getNet]
+            [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+            if {[loads_of $input_net] > $max_loads} {
+                utl::error FLW 988 "ECO: copying [$original getName] takes [$input_net getName] over the fanout limit."
+            }
         }
         set branch [odb::dbNet_create $block "eco1_fanout_$count"]
-        foreach other $moved {
-            $other disconnect
-            $other connect $branch
+        [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal] && [lsearch -exact $new_insts [$other getInst]] >= 0} {
+                $other disconnect
+                $other connect $branch
+            }
         }
-        add_buffer sg13g2_buf_2 "eco1_fanout_buffer_$count" $net $branch {*}[centre [$driver getInst]]
+        $copy setLocation {*}[$original getLocation]
+        $copy setPlacementStatus PLACED
+        lappend new_insts $copy
         incr count
     }
 }
-utl::info FLW 987 "ECO: $count buffers for 1.0 nets over the fanout limit."
+utl::info FLW 987 "ECO: $count driver copies for 1.0 nets over the fanout limit."
 
 global_connect
 
@@ -589,6 +601,7 @@ set hold_target  0.05
 set setup_target [expr {max(0.12, [dict get $before setup])}]
 set keep_layout  {-skip_cell_moves -skip_placing_again -skip_size_down -skip_last_gasp -skip_remap -skip_gate_cloning
                   -skip_pin_swap}
+repair_design
 repair_timing -hold -hold_margin $hold_target -skip_cell_moves -skip_placing_again -skip_size_down
 repair_timing -setup -setup_margin $setup_target {*}$keep_layout
 legalize $standing
@@ -640,20 +653,35 @@ proc ::route_changes {cells extra} {
 }
 route_changes $standing [lmap entry $eco_read_data { find_net [lindex $entry 1] }]
 
-# A round of hold and setup repair on the extracted wires, where the
-# routed ECO still reads below either target, then the changed nets
-# routed again.
+# A round of repair on the extracted wires, where the routed ECO still
+# reads below either slack target or over a slew, capacitance or fanout
+# limit, then the changed nets routed again.
 read_routed_parasitics $results/6_1_fill
 proc ::routed_hold {} {
     tcl::mathfunc::min {*}[lmap scene {fast shift_fast} { worst_slack -min -scene $scene }]
 }
+# Slew, capacitance and fanout over their limits. The SRAM's Liberty gives
+# its outputs a load limit that no wire meets; sign-off holds those pins
+# to the SDC's, so they are not counted.
+proc ::limit_violations {} {
+    set file $::env(REPORTS_DIR)/eco1_limits.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set count 0
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[string match "*VIOLATED*" $line] && ![string match {*/A_DOUT\[*} $line]} { incr count }
+    }
+    close $in
+    return $count
+}
 for {set round 0} {$round < 2 && ([worst_slack -max -scene slow] < $setup_target - 0.005
-                                  || [routed_hold] < $hold_target - 0.005)} {incr round} {
+                                  || [routed_hold] < $hold_target - 0.005 || [limit_violations] > 0)} {incr round} {
     utl::info FLW 986 "ECO: routed setup [format %.3f [worst_slack -max -scene slow]],\
-        hold [format %.3f [routed_hold]], a round of repair."
+        hold [format %.3f [routed_hold]], [limit_violations] limits over, a round of repair."
     set cells [snapshot]
     remove_fillers
     global_route -start_incremental
+    repair_design
     repair_timing -hold -hold_margin $hold_target -skip_cell_moves -skip_placing_again -skip_size_down
     repair_timing -setup -setup_margin $setup_target {*}$keep_layout
     legalize $cells
