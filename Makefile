@@ -456,9 +456,11 @@ eco1: $(ECO1_STAMPS)/layout.done
 $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.key
 	@mkdir -p $(ECO1_REPORTS) $(ECO1_LOGS)
 	rm -f $(ECO1_REPORTS)/eco1_drc.rpt
+	start=$$(date +%s); \
 	$(ECO1_ENV) ECO_START=$(RESULTS)/6_final ECO_PATCH_TCL=$(ECO1_PATCH)/insert.tcl \
 	ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt \
-	    $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 || { tail -20 $(ECO1_LOGS)/eco1.log; exit 1; }
+	    $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 || { tail -20 $(ECO1_LOGS)/eco1.log; exit 1; }; \
+	echo "eco1.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(ECO1_REPORTS)/eco1_time.txt
 	@head -12 $(ECO1_REPORTS)/eco1.txt
 	$(call router_clean,$(ECO1_REPORTS)/eco1_drc.rpt)
 	$(ECO1_FLOW) do-6_report

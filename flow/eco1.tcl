@@ -100,6 +100,17 @@ proc ::nets_on_pins {pattern masters pin} {
     return [dict values $nets]
 }
 
+# The distance from a point to a net's nearest load.
+proc ::nearest_load {net x y} {
+    set best 1e12
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] nx ny
+        set best [expr {min($best, abs($nx - $x) + abs($ny - $y))}]
+    }
+    return $best
+}
+
 # The net of a list with room for one more load whose nearest load is
 # closest to the point.
 proc ::nearest_with_room {nets x y} {
@@ -332,12 +343,13 @@ utl::info FLW 980 "ECO: [llength $clock_nets] gate clock nets, [llength $reset_n
     [llength $enable_nets] enable nets to join."
 
 # A lane flag takes a leaf of its lane's DAC clock, so that it is clocked
-# at the depth of the DAC registers. Where every leaf is full, a copy of
-# the nearest leaf buffer whose input net has room drives a new leaf.
+# at the depth of the DAC registers. Where no leaf with room has a load
+# within 50 um, a copy of the nearest leaf buffer whose input net has room
+# drives a new leaf beside the flag, which keeps the clock's slew sharp.
 proc ::lane_leaf {leaves x y} {
     global max_loads
     set net [nearest_with_room $leaves $x $y]
-    if {$net ne ""} { return $net }
+    if {$net ne "" && [nearest_load $net $x $y] < 50.0} { return $net }
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
@@ -360,7 +372,8 @@ proc ::lane_leaf {leaves x y} {
     set leaf [odb::dbNet_create $block "${name}_out"]
     [$copy findITerm A] connect [[$best findITerm A] getNet]
     [$copy findITerm X] connect $leaf
-    $copy setLocation {*}[$best getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
     global new_insts
     lappend new_insts $copy

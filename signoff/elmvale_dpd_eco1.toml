@@ -119,10 +119,15 @@ except = [
     # clock gates and clock buffers, buffers beside far 1.0 drivers, and the
     # repeaters and hold cells of its repair
     "eco1_*", "u_clip_counter.*", "u_lane[*].u_unit.clipped*",
+    # 1.0 cells that repair sized up and the legalizer then moved by one
+    # site to fit: the register at the start of the read-back path into
+    # access_read_data[23], and two buffers of the main reset's tree whose
+    # nets the new flops joined
+    "u_gain_table.tap[1].entries[263]*", "rebuffer20385", "load_slew28021",
 ]
-# The ECO removes and moves no 1.0 cell. The 1.0 buffers that its repair
-# sizes up keep their places and are no change to placement or clock
-# tree, so they are not listed here. The ECO record names them.
+# The ECO removes no 1.0 cell. The other 1.0 cells that its repair sizes
+# up keep their places and are no change to placement or clock tree, so
+# they are not listed here. The ECO record names them.
 
 # Bounds on the ECO's own figures, set from the patch's synthesized size
 # of 255 cells, 61 of them flops that join the scan chains. Added cells:
