@@ -487,7 +487,7 @@ ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) RESULTS=$(ECO1_R
 ECO1_BUILT     := -o $(ECO1_STAMPS)/final.done -o $(ECO1_STAMPS)/place.done
 
 .PHONY: eco1-check-% eco1-check-reset-x eco1-check-power eco1-check-floorplan signoff-eco1 signoff-eco1-record \
-        eco1-views
+        eco1-views eco1-image
 eco1-check-%: $(ECO1_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) $*
 
@@ -501,6 +501,14 @@ eco1-check-power: $(ECO1_STAMPS)/layout.done $(ECO1_STAMPS)/src.done
 eco1-check-floorplan: $(ECO1_STAMPS)/layout.done
 	python3 scripts/check_floorplan.py --def $(ECO1_RESULTS)/6_final.def --plan $(PLAN)/floorplan.json \
 	    --timing $(ECO1_REPORTS)/6_final_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
+
+# The picture of the ECO layout that the README shows.
+eco1-image: $(ECO1_STAMPS)/layout.done
+	@mkdir -p $(ECO1_REPORTS)/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
+	PICTURE_PNG=$(ECO1_REPORTS)/images/6_final.png PICTURE_RESOLUTION=2.0 \
+	openroad -exit -no_init -threads 2 flow/picture.tcl > $(ECO1_LOGS)/6_final_picture.log 2>&1
+	cp $(ECO1_REPORTS)/images/6_final.png doc/images/elmvale_dpd_eco1.png
 
 eco1-views: $(ECO1_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) views

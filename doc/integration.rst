@@ -10,7 +10,28 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below. ``make views`` builds them from the repository.
+views in the table below. ``make views`` builds those of release 1.0, and
+``make eco1-views`` those of release 1.1.
+
+Release 1.1 adds the register ``CLIP_COUNT`` (interface specification,
+section 3.3) and changes ``ID[7:0]`` to 0x02. It reached the routed layout
+of release 1.0 as a functional ECO, so ports, pins, outline, floorplan,
+supply grid and clock tree are those of release 1.0, and the 1.1 LEF
+differs from the 1.0 LEF only in the antenna figures of some pins. The
+power, clock and port figures below are those of release 1.1. What 1.1
+changes for the chip is listed below.
+
+=================================  ===================  ===================
+Figure                             Release 1.0          Release 1.1
+=================================  ===================  ===================
+``ID``                             0x44500401           0x44500402
+Register ``CLIP_COUNT`` at 0x0036  absent               count of the last
+                                                        frame
+clk insertion delay, slow (ns)     1.855 to 2.102       1.749 to 2.177
+clk insertion delay, fast (ns)     0.779 to 0.879       0.748 to 0.958
+Full-load power (mW)               192.0                192.0
+Placed cells                       112,996              113,370
+=================================  ===================  ===================
 
 =========  ====================================================
 View       Content
@@ -76,7 +97,8 @@ these feed points, at the full-load power below. It was 0.14% on VDD and
 chip's own drop down to the feed points must be budgeted separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in run ``signoff-full3``, which
+come from the project's power check in run ``signoff-eco1-full`` on the
+layout of release 1.1, which
 simulates the workload on the final netlist and evaluates each window
 with the extracted parasitics at the typical corner (1.20 V, 25 C). The windows
 are those that the workload run prints, in ns from its start. Glitches
@@ -85,7 +107,7 @@ are not counted, since the simulation has no cell delays.
 =========================  ===================  ==========  ==========  ==========
 Workload                   Window (ns)          Cells (mW)  SRAMs (mW)  Total (mW)
 =========================  ===================  ==========  ==========  ==========
-Idle, clock on, no frame   31,734 to 33,734     4.46        0.00        4.46
+Idle, clock on, no frame   31,734 to 33,734     4.47        0.00        4.47
 Data part of a frame       38,093 to 46,201     30.60       0.00        30.60
 Full load, STS and         46,297 to 50,367     129.30      62.70       192.00
 capture on
@@ -105,14 +127,17 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full3``. It is the same in both
-modes.
+with extracted parasitics in run ``signoff-eco1-full`` on the layout of
+release 1.1. It is the same in both modes. The ECO widened the window of
+release 1.0 (1.855 to 2.102 ns slow, 0.779 to 0.879 ns fast) at both ends.
+The counter's flops, under new clock gates, are the earliest, and lane 0's
+flag, on a copy of a DAC leaf buffer, the latest.
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.855                           2.102                            0.247
-Fast     0.779                           0.879                            0.100
+Slow     1.749                           2.177                            0.428
+Fast     0.748                           0.958                            0.210
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -173,20 +198,22 @@ Step  Quantity                                    Value
 10    Core area as built, 2583.84 x 1837.08 um    4,746,721 um2
 ====  ==========================================  =====================
 
-The routed layout of run ``signoff-full3`` measures as follows, read from
-its DEF by ``scripts/check_outline.py`` with fill cells left out.
+The routed layouts of release 1.0 (run ``signoff-full3``) and release 1.1
+(run ``signoff-eco1-full``) measure as follows, read from their DEF by
+``scripts/check_outline.py`` with fill cells left out.
 
-==========================================  ==================
-Quantity                                    Routed
-==========================================  ==================
-Standard cells, taps included               112,996
-Standard-cell area                          1,897,690 um2
-SRAM area                                   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%
-Die aspect                                  1.4000
-==========================================  ==================
+==========================================  ==============  ==============
+Quantity                                    Release 1.0     Release 1.1
+==========================================  ==============  ==============
+Standard cells, taps included               112,996         113,370
+Standard-cell area                          1,897,690 um2   1,905,327 um2
+SRAM area                                   1,050,717 um2   1,050,717 um2
+Utilization, cells and SRAMs over core      62.11%          62.28%
+Die aspect                                  1.4000          1.4000
+==========================================  ==============  ==============
 
-The routed standard-cell area is 0.6% above the planned 1,885,598 um2.
+The routed standard-cell area of release 1.0 is 0.6% above the planned
+1,885,598 um2, and the ECO of release 1.1 added 0.4% to it.
 
 
 8 Left to the chip
