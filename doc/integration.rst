@@ -19,7 +19,10 @@ of release 1.0 as a functional ECO, so ports, pins, outline, floorplan,
 supply grid and clock tree are those of release 1.0, and the 1.1 LEF
 differs from the 1.0 LEF only in the antenna figures of some pins. The
 power, clock and port figures below are those of release 1.1. What 1.1
-changes for the chip is listed below.
+changes for the chip is listed below. The new flops moved the mean clock
+arrival, so the 1.1 hand-off SDC counts ``clk`` port delays from another
+register's clock pin than the 1.0 SDC does, and the chip must take the SDC,
+netlist, Liberty and SPEF of one release together.
 
 =================================  ===================  ===================
 Figure                             Release 1.0          Release 1.1
@@ -29,6 +32,9 @@ Register ``CLIP_COUNT`` at 0x0036  absent               count of the last
                                                         frame
 clk insertion delay, slow (ns)     1.855 to 2.102       1.749 to 2.177
 clk insertion delay, fast (ns)     0.779 to 0.879       0.748 to 0.958
+clk reference pin of the SDC       ``u_gain_table``     ``u_capture``
+                                   ``.sample[2]``       ``.u_out_bank[0]``
+                                   ``.row[11]``         ``.write_data[0]``
 Full-load power (mW)               192.0                192.0
 Placed cells                       112,996              113,370
 =================================  ===================  ===================
@@ -65,8 +71,8 @@ clock port plus this latency.
 ==========  ============================================  ==============  ==============
 Clock       Reference pin                                 Slow            Fast
 ==========  ============================================  ==============  ==============
-clk         ``u_gain_table.sample[2].row[11]`` clock pin  1.84 to 2.04    0.78 to 0.86
-                                                          ns              ns
+clk         ``u_capture.u_out_bank[0].write_data[0]``     1.94 to 2.14    0.81 to 0.90
+            clock pin                                     ns              ns
 ring_clk    ``u_ring_node.access_address[4]`` clock pin   0.57 to 0.63    0.25 to 0.27
                                                           ns              ns
 ==========  ============================================  ==============  ==============
