@@ -487,7 +487,7 @@ ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) RESULTS=$(ECO1_R
 ECO1_BUILT     := -o $(ECO1_STAMPS)/final.done -o $(ECO1_STAMPS)/place.done
 
 .PHONY: eco1-check-% eco1-check-reset-x eco1-check-power eco1-check-floorplan signoff-eco1 signoff-eco1-record \
-        eco1-views eco1-image
+        eco1-views eco1-check-views eco1-image
 eco1-check-%: $(ECO1_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) $*
 
@@ -512,6 +512,8 @@ eco1-image: $(ECO1_STAMPS)/layout.done
 
 eco1-views: $(ECO1_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) views
+
+eco1-check-views: eco1-check-check-views
 
 # From a clean checkout: the 1.0 layout, the ECO, the whole sign-off of
 # the ECO configuration with --record, and every project check on the
@@ -548,9 +550,10 @@ signoff-eco1-record: $(ECO1_STAMPS)/layout.done
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
 
-# ECO 1's patched RTL, bench and model are checked the same way. Its
-# layout stage is left to make signoff-eco1, since CI would then pass 30
-# minutes.
+# ECO 1's patched RTL, bench and model are checked the same way, and its
+# layout stage runs on the 1.0 layout, with the slack and equivalence
+# checks. The sign-off command's layout checks of the ECO are left to make
+# signoff-eco1, which would take CI past 30 minutes.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 	$(MAKE) eco1-src
@@ -562,6 +565,9 @@ ci:
 	$(MAKE) check-slack
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
+	$(MAKE) eco1
+	$(MAKE) eco1-check-check-slack
+	$(MAKE) eco1-check-equivalence
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
