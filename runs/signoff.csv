@@ -22,3 +22,26 @@ elmvale_dpd,setup_slack_ns,0.140591
 elmvale_dpd,synth_cells,98349
 elmvale_dpd,timed_endpoints,80406
 elmvale_dpd,wire_length_um,7.94119e+06
+elmvale_dpd_eco1,bench_cycles,10505
+elmvale_dpd_eco1,bench_data_end_ns,46201.2
+elmvale_dpd_eco1,bench_data_start_ns,38093.1
+elmvale_dpd_eco1,bench_full_end_ns,50367.4
+elmvale_dpd_eco1,bench_full_start_ns,46297.3
+elmvale_dpd_eco1,bench_idle_end_ns,33734.3
+elmvale_dpd_eco1,bench_idle_start_ns,31734.3
+elmvale_dpd_eco1,bench_samples_per_cycle,8
+elmvale_dpd_eco1,bench_symbol_latency_cycles,8
+elmvale_dpd_eco1,bench_symbol_latency_spread_cycles,0
+elmvale_dpd_eco1,cell_area_um2,1.90533e+06
+elmvale_dpd_eco1,core_area_um2,4.74672e+06
+elmvale_dpd_eco1,die_area_um2,4.84218e+06
+elmvale_dpd_eco1,excepted_endpoints,32762
+elmvale_dpd_eco1,exceptions,16
+elmvale_dpd_eco1,hold_slack_ns,0.066876
+elmvale_dpd_eco1,max_delays_ns,24
+elmvale_dpd_eco1,period_ns,8.0128
+elmvale_dpd_eco1,power_mw,192.006
+elmvale_dpd_eco1,setup_slack_ns,0.17395
+elmvale_dpd_eco1,synth_cells,113271
+elmvale_dpd_eco1,timed_endpoints,80778
+elmvale_dpd_eco1,wire_length_um,8.02822e+06
