@@ -28,7 +28,7 @@ with the first of these only, took 1,386 s (23 minutes).
 Both layouts came out byte for byte those of run ``signoff-eco1-full``:
 the 1.0 final DEF and the ECO's final DEF have the same hashes. The ECO
 stage read setup +0.273 ns and hold +0.083 ns in the flow's own timing,
-and eqcheck proved the ECO netlist equal to the patched RTL.
+and the equivalence checker proved the ECO netlist equal to the patched RTL.
 
 The sign-off command's layout checks of the ECO were not run in CI; they
 run in ``make signoff-eco1``.
