@@ -40,3 +40,4 @@ signoff-release2,signoff,0.141,0.000,0.079,-,0,1897690,112996
 eco1-layout,eco1,0.273,0.000,0.083,-,0,1905327,113370
 signoff-eco1-full,signoff,0.174,0.000,0.067,-,0,1905327,113370
 ci-eco1,ci,0.273,0.000,0.083,-,0,1905327,113370
+signoff-eco1-release,signoff,0.174,0.000,0.067,-,0,1905327,113370
