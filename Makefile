@@ -362,186 +362,6 @@ verdict-%:
 	test $$verdict = PASS
 
 # ------------------------------------------------------------
-# ECO 1: clipped-sample counter on the routed 1.0 layout
-# ------------------------------------------------------------
-
-# The 1.0 RTL, bench and model stay as they are. The patches in eco/ are
-# applied to a copy under build/eco1/src, whose cases the patched model
-# writes, and the patched RTL reaches the routed 1.0 database as a
-# scripted ECO in a flow variant of its own.
-ECO1_SRC      := build/eco1/src
-ECO1_VARIANT  := $(VARIANT)_eco1
-ECO1_STAMPS   := $(WORK)/stamps/$(ECO1_VARIANT)
-ECO1_SYNTH    := $(WORK)/synth/$(ECO1_VARIANT)
-ECO1_RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO1_VARIANT)
-ECO1_REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(ECO1_VARIANT)
-ECO1_LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO1_VARIANT)
-ECO1_PATCH    := $(ECO1_RESULTS)/patch
-ECO1_SIGNOFF  := signoff/elmvale_dpd_eco1.toml
-ECO1_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch
-ECO1_COPIED   := $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) tests/run_bench.sh \
-                 tests/reset_x/elmvale_dpd_reset_x_tb.sv scripts/check_reset_x.sh tools/simulator.sh \
-                 $(wildcard tests/power/*) scripts/check_power.py scripts/check_power.tcl $(FUNC_SDC)
-ECO1_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO1_VARIANT) \
-                 PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
-ECO1_ENV       = PLATFORM_DIR=$(KIT) RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) FLOW_HOOKS=flow \
-                 FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
-
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-final
-$(ECO1_STAMPS)/src.key: FORCE
-	$(call key, sha256sum $(ECO1_PATCHES) eco/design.json $(ECO1_COPIED))
-
-$(ECO1_STAMPS)/rtl_synth.key: $(ECO1_STAMPS)/src.done FORCE
-	$(call key, cat $(ECO1_STAMPS)/src.key; sha256sum tools/synth.tcl tools/flow.mk $(FUNC_SDC); $(SYNTHESIS_STAMP))
-
-$(ECO1_STAMPS)/patch.key: $(ECO1_STAMPS)/rtl_synth.done $(STAMPS)/final.done FORCE
-	$(call key, cat $(ECO1_STAMPS)/rtl_synth.key $(STAMPS)/eco.key; \
-	    sha256sum flow/eco1_ties.py flow/eco1_insert.py tools/synth_eco1.tcl; $(SYNTHESIS_STAMP))
-
-$(ECO1_STAMPS)/layout.key: $(ECO1_STAMPS)/patch.done FORCE
-	$(call key, cat $(ECO1_STAMPS)/patch.key; sha256sum flow/eco1.tcl $(ECO_INPUTS) flow/modes.tcl \
-	    flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC); $(PNR_STAMP))
-
-eco1-src: $(ECO1_STAMPS)/src.done
-
-$(ECO1_STAMPS)/src.done: $(ECO1_STAMPS)/src.key
-	rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb model design.json $(ECO1_SRC)/
-	@mkdir -p $(ECO1_SRC)/scripts $(ECO1_SRC)/tools
-	@mkdir -p $(ECO1_SRC)/constraints
-	cp -r tests/run_bench.sh tests/reset_x tests/power $(ECO1_SRC)/tests/
-	cp scripts/check_reset_x.sh scripts/check_power.py scripts/check_power.tcl $(ECO1_SRC)/scripts/
-	cp tools/simulator.sh $(ECO1_SRC)/tools/
-	cp $(FUNC_SDC) $(ECO1_SRC)/constraints/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	cp eco/design.json $(ECO1_SRC)/design.json
-	cd $(ECO1_SRC) && python3 model/make_cases.py > make_cases.log
-	@touch $@
-
-# The patched RTL's netlist: the reference of the equivalence checks,
-# and the register names that the new flops take.
-eco1-synth: $(ECO1_STAMPS)/rtl_synth.done
-
-$(ECO1_STAMPS)/rtl_synth.done: $(ECO1_STAMPS)/rtl_synth.key
-	@mkdir -p $(ECO1_SYNTH) $(ECO1_RESULTS)
-	DESIGN_NAME=$(DESIGN) TAPS=$(TAPS) NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
-	SYNTH_RTL_FILES="$$(sed 's|^|$(ECO1_SRC)/|' $(ECO1_SRC)/rtl/files.f | tr '\n' ' ')" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(ECO1_SYNTH) SYNTH_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v \
-	$(SYNTHESIS) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
-	@cat $(ECO1_SYNTH)/synth_counts.txt
-	@touch $@
-
-# Tie points in the routed 1.0 netlist, the patch logic between them and
-# the new registers, and that logic as database edits.
-eco1-patch: $(ECO1_STAMPS)/patch.done
-
-$(ECO1_STAMPS)/patch.done: $(ECO1_STAMPS)/patch.key
-	@mkdir -p $(ECO1_PATCH)
-	python3 flow/eco1_ties.py --netlist $(RESULTS)/6_final.v \
-	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(ECO1_PATCH)
-	DESIGN_NAME=dpd_eco1_patch NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
-	SYNTH_RTL_FILES="$(ECO1_SRC)/rtl/dpd_clock_gate.sv $(ECO1_SRC)/rtl/dpd_clip_counter.sv $(ECO1_PATCH)/dpd_eco1_patch.sv" \
-	SYNTH_SDC=$(ECO1_PATCH)/dpd_eco1_patch.sdc SYNTH_REPORTS=$(ECO1_PATCH) SYNTH_NETLIST=$(ECO1_PATCH)/patch.v \
-	$(ECO1_SYNTHESIS) > $(ECO1_PATCH)/synth.log 2>&1 || { tail -20 $(ECO1_PATCH)/synth.log; exit 1; }
-	python3 flow/eco1_insert.py --patch $(ECO1_PATCH)/patch.v --ties $(ECO1_PATCH)/ties.json \
-	    --synth $(ECO1_RESULTS)/1_2_yosys.v --out $(ECO1_PATCH)/insert.tcl
-	@touch $@
-
-# The ECO on the routed database, then the final report and GDS of the
-# ECO's variant.
-eco1: $(ECO1_STAMPS)/layout.done
-
-$(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.key
-	@mkdir -p $(ECO1_REPORTS) $(ECO1_LOGS)
-	rm -f $(ECO1_REPORTS)/eco1_drc.rpt
-	start=$$(date +%s); \
-	$(ECO1_ENV) ECO_START=$(RESULTS)/6_final ECO_PATCH_TCL=$(ECO1_PATCH)/insert.tcl \
-	ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt \
-	    $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 || { tail -20 $(ECO1_LOGS)/eco1.log; exit 1; }; \
-	echo "eco1.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(ECO1_REPORTS)/eco1_time.txt
-	@head -12 $(ECO1_REPORTS)/eco1.txt
-	$(call router_clean,$(ECO1_REPORTS)/eco1_drc.rpt)
-	$(ECO1_FLOW) do-6_report
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO1_FLOW) do-gds
-	$(ECO1_ENV) TIMING_STAGE=6_final $(PNR) flow/report_timing.tcl > $(ECO1_LOGS)/6_final_timing.log 2>&1 \
-	    || { tail -20 $(ECO1_LOGS)/6_final_timing.log; exit 1; }
-	@head -8 $(ECO1_REPORTS)/6_final_timing.txt
-	cp $(ECO1_STAMPS)/layout.key $(ECO1_STAMPS)/eco.key
-	@touch $(ECO1_STAMPS)/final.done $(ECO1_STAMPS)/place.done $@
-
-# The project's checks of make signoff, run on the ECO layout by the same
-# targets with the ECO's results, reports and patched RTL. The
-# equivalence check is guided by the 1.0 synthesis, whose netlist the ECO
-# netlist keeps but for the patch (a proof in 80 s, where the patched
-# RTL's own synthesis left the search running past 4 minutes). The floorplan
-# check reads the ECO's final DEF, since the ECO keeps the floorplan.
-# The four-state reset check runs the patched RTL, and the power check
-# the patched bench's workload, each in the copy.
-ECO1_CHECKS    := $(abspath build/checks/eco1)
-ECO1_ON_LAYOUT  = VARIANT=$(ECO1_VARIANT) STAMPS=$(ECO1_STAMPS) RESULTS=$(ECO1_RESULTS) \
-                  REPORTS=$(ECO1_REPORTS) LOGS=$(ECO1_LOGS) RTL_LIST=$(ECO1_SRC)/rtl/files.f PLAN=$(PLAN) \
-                  CHECKS=$(ECO1_CHECKS) SIGNOFF=$(ECO1_SIGNOFF)
-ECO1_BUILT     := -o $(ECO1_STAMPS)/final.done -o $(ECO1_STAMPS)/place.done
-
-.PHONY: eco1-check-% eco1-check-reset-x eco1-check-power eco1-check-floorplan signoff-eco1 signoff-eco1-record \
-        eco1-views eco1-check-views eco1-image
-eco1-check-%: $(ECO1_STAMPS)/layout.done
-	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) $*
-
-eco1-check-reset-x: $(ECO1_STAMPS)/src.done
-	RESET_X_OUT=$(ECO1_CHECKS)/reset_x $(ECO1_SRC)/scripts/check_reset_x.sh
-
-eco1-check-power: $(ECO1_STAMPS)/layout.done $(ECO1_STAMPS)/src.done
-	python3 $(ECO1_SRC)/scripts/check_power.py --netlist $(ECO1_RESULTS)/6_final.v --def $(ECO1_RESULTS)/6_final.def \
-	    --spef $(ECO1_RESULTS)/6_final.spef --out $(ECO1_CHECKS)/power
-
-eco1-check-floorplan: $(ECO1_STAMPS)/layout.done
-	python3 scripts/check_floorplan.py --def $(ECO1_RESULTS)/6_final.def --plan $(PLAN)/floorplan.json \
-	    --timing $(ECO1_REPORTS)/6_final_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
-
-# The picture of the ECO layout that the README shows.
-eco1-image: $(ECO1_STAMPS)/layout.done
-	@mkdir -p $(ECO1_REPORTS)/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(ECO1_RESULTS)/6_final.def \
-	PICTURE_PNG=$(ECO1_REPORTS)/images/6_final.png PICTURE_RESOLUTION=2.0 \
-	openroad -exit -no_init -threads 2 flow/picture.tcl > $(ECO1_LOGS)/6_final_picture.log 2>&1
-	cp $(ECO1_REPORTS)/images/6_final.png doc/images/elmvale_dpd_eco1.png
-
-eco1-views: $(ECO1_STAMPS)/layout.done
-	$(MAKE) --no-print-directory $(ECO1_BUILT) $(ECO1_ON_LAYOUT) views
-
-eco1-check-views: eco1-check-check-views
-
-# From a clean checkout: the 1.0 layout, the ECO, the whole sign-off of
-# the ECO configuration with --record, and every project check on the
-# ECO layout, three at a time. Only SIGNOFF PASS with every check passed
-# counts.
-ECO1_PROJECT_CHECKS := eco1-check-check-antenna eco1-check-power eco1-check-check-scan \
-                       eco1-check-check-clock-tree eco1-check-equivalence eco1-check-check-views \
-                       eco1-check-reset-x eco1-check-check-outline eco1-check-check-tm2 \
-                       eco1-check-check-gating eco1-check-floorplan eco1-check-check-slack
-
-signoff-eco1: $(STAMPS)/final.done $(ECO1_STAMPS)/layout.done
-	@mkdir -p $(ECO1_CHECKS)/logs
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 CHECKS=$(ECO1_CHECKS) \
-	    'BUILT=$(BUILT) $(ECO1_BUILT) -o $(ECO1_STAMPS)/layout.done -o $(ECO1_STAMPS)/src.done' \
-	    $(addprefix verdict-,signoff-eco1-record $(ECO1_PROJECT_CHECKS)); \
-	status=$$?; \
-	echo "make signoff-eco1: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
-	test $$status -eq 0 || { echo "make signoff-eco1: FAIL"; exit 1; }; \
-	echo "make signoff-eco1: every check passed"
-
-signoff-eco1-record: $(ECO1_STAMPS)/layout.done
-	signoff run $(ECO1_SIGNOFF) --record -j $(SIGNOFF_JOBS)
-	scripts/report_paths.sh build/signoff/elmvale_dpd_eco1 $(ECO1_CHECKS)/paths
-	python3 scripts/summarize_paths.py $(ECO1_CHECKS)/paths > $(ECO1_CHECKS)/paths/summary.rst
-	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/elmvale_dpd_eco1/report.json'))['verdict'] != 'PASS')"
-
-# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 
@@ -550,14 +370,8 @@ signoff-eco1-record: $(ECO1_STAMPS)/layout.done
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
 
-# ECO 1's patched RTL, bench and model are checked the same way, and its
-# layout stage runs on the 1.0 layout, with the slack and equivalence
-# checks. The sign-off command's layout checks of the ECO are left to make
-# signoff-eco1, which would take CI past 30 minutes.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
-	$(MAKE) eco1-src
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1_rtl
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -565,9 +379,6 @@ ci:
 	$(MAKE) check-slack
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
-	$(MAKE) eco1
-	$(MAKE) eco1-check-check-slack
-	$(MAKE) eco1-check-equivalence
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)

@@ -6,6 +6,7 @@
     "rtl/dpd_reset_sync.sv",
     "rtl/dpd_sram_512x64.sv",
     "rtl/dpd_lane.sv",
+    "rtl/dpd_clip_counter.sv",
     "rtl/dpd_gain_table.sv",
     "rtl/dpd_pulse_shaper.sv",
     "rtl/dpd_chip_mapper.sv",
@@ -61,7 +62,9 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=underrun",
       "+test=saturation",
-      "+test=store"
+      "+test=store",
+      "+test=clip_count",
+      "+test=clip_sequence"
     ],
     "timescale": "1ns/1ps"
   },

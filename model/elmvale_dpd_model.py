@@ -17,6 +17,9 @@ PIPELINE_CYCLES = 8
 START_TO_CHIP = 2
 START_TO_DAC = START_TO_CHIP + PIPELINE_CYCLES
 ONE = 0x400
+ID_REVISION = 0x02
+CLIP_DRAIN_CYCLES = 10
+CLIP_COUNT_MASK = (1 << 24) - 1
 
 TRIGGER_FRAME = 0
 TRIGGER_SFD = 1
@@ -42,6 +45,7 @@ REG_UPDATE_SCALE = 0x0032
 REG_COMMAND = 0x0033
 REG_STATUS = 0x0034
 REG_PASS_CYCLES = 0x0035
+REG_CLIP_COUNT = 0x0036
 REG_CAP_ADDR = 0x0038
 REG_CAP_DATA = 0x0039
 REG_STORE_ADDR = 0x003A
@@ -123,7 +127,7 @@ def unpack_entry(word):
 
 
 def id_value(taps=TAPS):
-    return 0x44500001 | (taps << 8)
+    return 0x44500000 | (taps << 8) | ID_REVISION
 
 
 # ------------------------------------------------------------
@@ -304,8 +308,8 @@ def identity_table(taps=TAPS):
     return table
 
 
-def predistort(samples, table, taps=TAPS):
-    """Complex DAC samples z from the real shaper samples x."""
+def lane_sums(samples, table, taps=TAPS):
+    """Rounded I and Q sums of the lanes, before sat12."""
     out = []
     for n in range(len(samples)):
         acc_i = 0
@@ -315,8 +319,22 @@ def predistort(samples, table, taps=TAPS):
             gain = table[16 * m + bin_real(x)]
             acc_i += x * gain[0]
             acc_q += x * gain[1]
-        out.append((sat12((acc_i + 512) >> 10), sat12((acc_q + 512) >> 10)))
+        out.append(((acc_i + 512) >> 10, (acc_q + 512) >> 10))
     return out
+
+
+def saturated(value):
+    return sat12(value) != value
+
+
+def predistort(samples, table, taps=TAPS):
+    """Complex DAC samples z from the real shaper samples x."""
+    return [(sat12(i), sat12(q)) for i, q in lane_sums(samples, table, taps)]
+
+
+def clip_flags(sums):
+    """One flag a sample, set when sat12 cut its I or Q sum."""
+    return [saturated(i) or saturated(q) for i, q in sums]
 
 
 def dac_words(samples):
@@ -330,6 +348,66 @@ def dac_words(samples):
             word_q |= (samples[8 * t + j][1] & 0xFFF) << (12 * j)
         words.append((word_i, word_q))
     return words
+
+
+def word_clips(flags):
+    """Clipped samples of each DAC word, one count a cycle."""
+    return [sum(flags[LANES * t:LANES * t + LANES]) for t in range(len(flags) // LANES)]
+
+
+# ------------------------------------------------------------
+# Clipped-sample counter
+# ------------------------------------------------------------
+
+class ClipCounter:
+    """CLIP_COUNT and its frame-end timer, advanced one clk edge a call."""
+
+    def __init__(self, busy=0):
+        self.busy = busy
+        self.clipped = 0
+        self.busy_seen = 0
+        self.tail = 0
+        self.total = 0
+        self.count = 0
+
+    def edge(self, busy, clipped):
+        """One edge. busy is modem_busy and clipped the clipped lanes of
+        the DAC word, both as loaded at this edge."""
+        frame_end = self.busy_seen and not self.busy
+        load = self.tail == CLIP_DRAIN_CYCLES
+        if load:
+            self.count = (self.total + self.clipped) & CLIP_COUNT_MASK
+            self.total = 0
+        else:
+            self.total = (self.total + self.clipped) & CLIP_COUNT_MASK
+        if frame_end:
+            self.tail = 1
+        elif self.tail:
+            self.tail = 0 if load else self.tail + 1
+        self.busy_seen = self.busy
+        self.busy = busy
+        self.clipped = clipped
+
+
+def clip_timeline(busy, clips, counter=None):
+    """CLIP_COUNT after every edge, from modem_busy and the clipped
+    lanes of the DAC word loaded at each edge."""
+    counter = counter or ClipCounter()
+    counts = []
+    for edge in range(len(busy)):
+        counter.edge(busy[edge], clips[edge])
+        counts.append(counter.count)
+    return counts
+
+
+def frame_timeline(starts, falls, clips, edges):
+    """modem_busy and DAC clip counts by edge, for frames started at
+    starts and ending at falls, with the DAC words from edge 10 on."""
+    busy = [int(any(start < edge < fall for start, fall in zip(starts, falls)))
+            for edge in range(edges)]
+    words = [0] * START_TO_DAC + list(clips)
+    words = (words + [0] * edges)[:edges]
+    return busy, words
 
 
 # ------------------------------------------------------------
@@ -472,6 +550,8 @@ class FrameResult:
     busy_fall: int
     error_rise: object
     capture: object
+    clips: list = field(default_factory=list)
+    clip_count: int = 0
 
 
 class ElmvaleDpd:
@@ -517,7 +597,9 @@ class ElmvaleDpd:
         chips = frame_chips(config, modem_words, sts_words, cut_cycle)
         padded = chips + [[0, 0, 0, 0]] * tail
         samples = shape(padded, self.taps_register())
-        z = predistort(samples, self.active, self.taps)
+        sums = lane_sums(samples, self.active, self.taps)
+        z = [(sat12(i), sat12(q)) for i, q in sums]
+        clips = word_clips(clip_flags(sums))
         words = dac_words(z)
         obs = self._feedback(z, amplifier, len(words))
 
@@ -536,8 +618,40 @@ class ElmvaleDpd:
         else:
             busy_fall = START_TO_CHIP + cut_cycle + 1
             error_rise = START_TO_CHIP + cut_cycle
+
+        load = busy_fall + CLIP_DRAIN_CYCLES + 1
+        busy, clipped = frame_timeline([0], [busy_fall], clips, load + 1)
+        clip_count = clip_timeline(busy, clipped)[load]
         return FrameResult(config, chips, samples, words, obs, list(self.active),
-                           cut_cycle, busy_fall, error_rise, capture)
+                           cut_cycle, busy_fall, error_rise, capture, clips, clip_count)
+
+    def frames_back_to_back(self, frames, gaps):
+        """Frames each started gaps[i] edges after the busy fall of the
+        one before, as one DAC stream from the first start edge. frames
+        holds a configuration and the modem and STS words of each."""
+        starts = []
+        falls = []
+        chips = []
+        start = 0
+        for index, (config, modem_words, sts_words) in enumerate(frames):
+            if index:
+                start = falls[-1] + gaps[index - 1]
+                chips += [[0, 0, 0, 0]] * (start - len(chips))
+            chips += frame_chips(config, modem_words, sts_words)
+            starts.append(start)
+            falls.append(start + START_TO_CHIP + config.cycles())
+        chips += [[0, 0, 0, 0]] * 4
+        samples = shape(chips, self.taps_register())
+        sums = lane_sums(samples, self.active, self.taps)
+        words = dac_words([(sat12(i), sat12(q)) for i, q in sums])
+        clips = word_clips(clip_flags(sums))
+
+        edges = falls[-1] + CLIP_DRAIN_CYCLES + 2
+        busy, clipped = frame_timeline(starts, falls, clips, edges)
+        counts = clip_timeline(busy, clipped)
+        loads = [fall + CLIP_DRAIN_CYCLES + 1 for fall in falls]
+        return {"starts": starts, "falls": falls, "dac": words, "clips": clips,
+                "counts": [counts[load] for load in loads]}
 
     def _feedback(self, z, amplifier, dac_cycles):
         """Observation words by edge after the start edge S, index i for edge S+i."""

@@ -52,17 +52,9 @@ class CaseFolder:
         self.lines(file_name, lines)
 
     def frame(self, index, result, modem_words, sts_words, modem_supplied=None,
-              sts_supplied=None, symbols=False):
+              sts_supplied=None, symbols=False, clip_counts=None):
         config = result.config
-        dac = [(word_q << 96) | word_i for word_i, word_q in result.dac]
-        while dac and dac[-1] == 0:
-            dac.pop()
-        first = 0
-        while first < len(dac) and dac[first] == 0:
-            first += 1
-        if first < 256:
-            first = 0
-        dac = dac[first:]
+        dac, first = trimmed_dac(result.dac)
         obs = []
         for lanes in result.obs if result.capture is not None else []:
             word_i = 0
@@ -96,6 +88,7 @@ class CaseFolder:
             config.sts_words(),
             first,
         ]
+        info += clip_counts or [result.clip_count]
         prefix = f"frame{index}_"
         self.words(prefix + "info.hex", info, 8)
         self.words(prefix + "dac.hex", dac, 48)
@@ -105,6 +98,36 @@ class CaseFolder:
         if symbols:
             self.words(prefix + "symbols.hex",
                        [(first << 16) | length for first, length in symbol_list], 8)
+
+
+    def chain(self, index, chain):
+        """Frames back to back as one DAC stream, with the start, busy
+        fall and count of each in chain.hex."""
+        dac, first = trimmed_dac(chain["dac"])
+        info = [chain["falls"][-1] - m.START_TO_CHIP, chain["falls"][-1], NONE, len(dac), 0, 0, 0, 0,
+                NONE, NONE, NONE, NONE, 0, 0, first, chain["counts"][-1]]
+        prefix = f"frame{index}_"
+        self.words(prefix + "info.hex", info, 8)
+        self.words(prefix + "dac.hex", dac, 48)
+        self.words(prefix + "obs.hex", [], 48)
+        self.words(prefix + "modem.hex", [0], 4)
+        self.words(prefix + "sts.hex", [0], 1)
+        self.lines("chain.hex", [f"{start:08x}_{fall:08x}_{count:08x}" for start, fall, count
+                                 in zip(chain["starts"], chain["falls"], chain["counts"])])
+
+
+def trimmed_dac(words):
+    """{dac_q, dac_i} words without trailing zeros, and without leading
+    zeros when there are at least 256 of them."""
+    dac = [(word_q << 96) | word_i for word_i, word_q in words]
+    while dac and dac[-1] == 0:
+        dac.pop()
+    first = 0
+    while first < len(dac) and dac[first] == 0:
+        first += 1
+    if first < 256:
+        first = 0
+    return dac[first:], first
 
 
 # ------------------------------------------------------------
@@ -290,11 +313,13 @@ def case_collisions(root, rng):
     # commit against frame start, with either table whole
     folder.registers("regs1.hex", configure(block, SHORT.register_writes()))
     outcomes = []
+    clip_counts = []
     for name, value in (("x", value_x), ("y", value_y)):
         block.write(m.REG_W + sweep_entry, value)
         block.commit()
         result = block.frame([], [], amplifier)
-        folder.frame(3, result, [], [])
+        clip_counts.append(result.clip_count)
+        folder.frame(3, result, [], [], clip_counts=clip_counts)
         (folder.path / "frame3_dac.hex").rename(folder.path / f"frame3_dac_{name}.hex")
         outcomes.append(result.dac)
     assert outcomes[0] != outcomes[1]
@@ -654,6 +679,157 @@ def case_reset_both(root, rng):
     reset_values(folder)
 
 
+# Shaper taps and gains that clip the lanes. The first eight taps are
+# large and of one sign, and every tap's gain doubles the samples of
+# the two lowest bins, so that the first DAC word of a frame that opens
+# on a non-zero chip clips. Higher bins clip in I, in Q or in both.
+CLIP_TAPS = [511, 505, 480, 470, 300, 420, 380, 500, 260, -300, 200, 510, -150, 505, 90, 511]
+
+
+def clip_table():
+    table = []
+    for tap in range(m.TAPS):
+        for b in range(m.BINS):
+            if tap == 0:
+                gain_i = 0x7FF if b < 2 else (0x400 + 60 * b if b < 8 else (0x7FF if b % 3 != 1 else 0x300))
+                gain_q = 20 * b if b < 10 else (-0x800 if b % 3 != 2 else 0x100)
+            else:
+                gain_i = 0x7FF if b < 2 else (0x500 - 40 * tap if b >= 6 else 40 * tap)
+                gain_q = -0x300 + 90 * tap if b >= 6 else -30 * tap
+            table.append((gain_i, gain_q))
+    return table
+
+
+def clip_kinds(result):
+    """Samples clipped in I only, in Q only and in both."""
+    sums = m.lane_sums(result.samples, result.table)
+    kinds = [0, 0, 0]
+    for value_i, value_q in sums:
+        if m.saturated(value_i) and m.saturated(value_q):
+            kinds[2] += 1
+        elif m.saturated(value_i):
+            kinds[0] += 1
+        elif m.saturated(value_q):
+            kinds[1] += 1
+    return kinds
+
+
+def case_clip_count(root, rng):
+    folder = CaseFolder(root, "clip_count")
+    block = m.ElmvaleDpd()
+    extreme_taps = [511 if i % 2 == 0 else -512 for i in range(16)]
+    limits = m.FrameConfig(pre_len=1, pre_code_pos=0x7FFFFFFF, sfd_cfg=SFD_CFG, data_len=0,
+                           scrambler_seed=SEED, sts_length=1)
+    folder.registers("setup.hex", configure(block, tap_writes(extreme_taps) + limits.register_writes()))
+    amplifier = m.AmplifierModel.compressive(delay=0)
+
+    # shaper at its limits under identity gains, no lane clips
+    sts = [0x0] * 24 + [0xF] * 24 + [rng.randrange(16) for _ in range(80)]
+    result = block.frame([], sts, amplifier)
+    folder.frame(0, result, [], sts)
+    z = m.predistort(result.samples, result.table)
+    assert result.clip_count == 0
+    assert any(2047 in sample for sample in z) and any(-2048 in sample for sample in z)
+
+    # lanes clipping from the first DAC word to the drain tail
+    folder.registers("gains.hex", configure(block, table_writes(clip_table())))
+    block.commit()
+    clipping = m.FrameConfig(pre_len=0, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                             sfd_cfg=SFD_CFG | 1, data_len=0, scrambler_seed=SEED, sts_length=1)
+    folder.registers("regs1.hex", configure(block, tap_writes(CLIP_TAPS) + clipping.register_writes()))
+    sts = [0x0] * 6 + [0xF] * 6 + [rng.randrange(16) for _ in range(110)] + [0xF] * 6
+    result = block.frame([], sts, amplifier)
+    folder.frame(1, result, [], sts)
+    kinds = clip_kinds(result)
+    assert result.clips[0] > 0 and result.clips[result.busy_fall - 1] > 0, result.clips[:2]
+    assert 8 in result.clips and min(kinds) > 0, kinds
+    assert result.clip_count == sum(kinds)
+
+    # STS underrun, with clips after the cut
+    config = m.FrameConfig(pre_len=0, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                           sfd_cfg=SFD_CFG | 1, data_len=0, scrambler_seed=SEED, sts_length=2)
+    folder.registers("regs2.hex", configure(block, config.register_writes()))
+    sts = [rng.randrange(16) for _ in range(config.sts_words())]
+    supplied = 70
+    cut = config.part_start("sts") + supplied
+    result = block.frame([], sts, amplifier, cut)
+    folder.frame(2, result, [], sts, sts_supplied=supplied)
+    assert result.clips[cut] > 0 and result.clips[cut + 1] > 0, result.clips[cut - 2:cut + 4]
+
+    # Short frames of two alternating counts, for reads placed at
+    # chosen edges around the busy fall and the load.
+    counts = []
+    for index in range(3, 7):
+        config = m.FrameConfig(pre_len=0, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                               sfd_cfg=(0x5D75, 0x7D55)[index % 2], data_len=0, scrambler_seed=SEED)
+        writes = [(m.REG_SFD_CFG, config.sfd_cfg)] + ([(m.REG_STS_CFG, 0)] if index == 3 else [])
+        folder.registers(f"regs{index}.hex", configure(block, writes))
+        result = block.frame([], [], amplifier)
+        folder.frame(index, result, [], [])
+        counts.append(result.clip_count)
+    assert counts[0] != counts[1] and min(counts) > 0, counts
+    return {"clip_counts": [0, folder_count(folder, 1), folder_count(folder, 2)] + counts,
+            "kinds": kinds}
+
+
+def folder_count(folder, index):
+    return int((folder.path / f"frame{index}_info.hex").read_text().split()[-1], 16)
+
+
+def case_clip_sequence(root, rng):
+    folder = CaseFolder(root, "clip_sequence")
+    block = m.ElmvaleDpd()
+    folder.registers("setup.hex", configure(block, tap_writes(CLIP_TAPS)))
+    folder.registers("gains.hex", configure(block, table_writes(clip_table())))
+    block.commit()
+    amplifier = m.AmplifierModel.compressive(delay=0)
+
+    # Four frames back to back. The second starts at the busy fall of
+    # the first, the third one edge and the fourth three edges after
+    # the fall before them. Each one's registers are written during
+    # the frame before.
+    gaps = [0, 1, 3]
+    frames = []
+    writes = []
+    for index, (pre_len, sfd_cfg) in enumerate(((11, 0x5D75), (12, 0x7D55), (11, 0xD7B5), (13, 0x5D75))):
+        config = m.FrameConfig(pre_len=pre_len, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                               sfd_cfg=sfd_cfg, data_len=0, scrambler_seed=SEED)
+        writes.append(config.register_writes())
+        frames.append((config, [], []))
+    folder.registers("regs0.hex", configure(block, writes[0]))
+    for index in range(1, len(frames)):
+        changed = [write for write in writes[index] if write not in writes[index - 1]]
+        folder.registers(f"next{index}.hex", changed)
+    chain = block.frames_back_to_back(frames, gaps)
+    folder.chain(0, chain)
+    falls = chain["falls"]
+    assert chain["clips"][falls[0]] > 0 and chain["clips"][falls[1] + 1] > 0
+    assert len(set(chain["counts"])) == len(frames), chain["counts"]
+    separate = [m.ElmvaleDpd.frame(block_with(block, config), [], [], amplifier).clip_count
+                for config, _, _ in frames]
+    assert chain["counts"][0] > separate[0], (chain["counts"], separate)
+
+    # a ring reset alone, then a main reset, in mid-frame
+    configure(block, writes[-1])
+    for index, pre_len in ((1, 16), (2, 14)):
+        config = m.FrameConfig(pre_len=pre_len, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
+                               sfd_cfg=0xD7B5, data_len=0, scrambler_seed=SEED)
+        folder.registers(f"regs{index}.hex", configure(block, [(m.REG_PRE_LEN, pre_len), (m.REG_SFD_CFG, 0xD7B5)]))
+        result = block.frame([], [], amplifier)
+        folder.frame(index, result, [], [])
+        assert result.clip_count not in chain["counts"]
+    block.reset()
+    return {"chain_counts": chain["counts"], "separate": separate}
+
+
+def block_with(block, config):
+    copy = m.ElmvaleDpd(block.taps)
+    copy.registers = dict(block.registers)
+    copy.active = list(block.active)
+    configure(copy, config.register_writes())
+    return copy
+
+
 # ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
@@ -669,6 +845,8 @@ RUNS = {
     "store": case_store,
     "reset_ring": case_reset_ring,
     "reset_both": case_reset_both,
+    "clip_count": case_clip_count,
+    "clip_sequence": case_clip_sequence,
 }
 
 

@@ -279,5 +279,95 @@ class Store(unittest.TestCase):
         self.assertEqual(block.read_g(0), 0x000400)
 
 
+class ClipCount(unittest.TestCase):
+    def test_identity_revision(self):
+        self.assertEqual(m.id_value(4), 0x44500402)
+        self.assertEqual(m.id_value(2) & 0xFF, 0x02)
+
+    def test_clip_is_the_sum_not_z(self):
+        table = m.identity_table()
+        table[15] = (0x7FF, 0x400)
+        sums = m.lane_sums([2047, -2048, 1024], table)
+        self.assertEqual(m.clip_flags(sums), [True, True, False])
+        sums = m.lane_sums([2047, -2048], m.identity_table())
+        self.assertEqual(m.clip_flags(sums), [False, False])
+        self.assertEqual(m.predistort([2047, -2048], m.identity_table()), [(2047, 0), (-2048, 0)])
+
+    def test_sum_at_the_limits(self):
+        self.assertFalse(m.saturated(2047))
+        self.assertFalse(m.saturated(-2048))
+        self.assertTrue(m.saturated(2048))
+        self.assertTrue(m.saturated(-2049))
+
+    def test_i_and_q_count_once(self):
+        table = m.identity_table()
+        table[15] = (0x7FF, 0x7FF)
+        self.assertEqual(m.word_clips(m.clip_flags(m.lane_sums([2047] * 8, table))), [8])
+
+    def test_load_edge(self):
+        # busy from edge 1 to the fall at edge 20, one clipped word a cycle
+        busy, clips = m.frame_timeline([0], [20], [1] * 40, 40)
+        counts = m.clip_timeline(busy, clips)
+        self.assertEqual(counts[30], 0)
+        self.assertEqual(counts[31], 21)
+        self.assertEqual(counts[39], 21)
+
+    def test_frame_count_covers_the_drain(self):
+        block = m.ElmvaleDpd()
+        for i in range(16):
+            block.write(m.REG_TAP0 + i, 511)
+        table = [(0x7FF, -0x800)] * 64
+        block.active = table
+        block.write(m.REG_PRE_LEN, 0)
+        block.write(m.REG_STS_CFG, 1)
+        result = block.frame([], [0] * 128, m.AmplifierModel())
+        self.assertEqual(result.clip_count, sum(result.clips[:result.busy_fall + 1]))
+        self.assertEqual(sum(result.clips[result.busy_fall + 1:]), 0)
+        self.assertGreater(result.clips[result.busy_fall - 1], 0)
+
+    def test_underrun_count(self):
+        block = m.ElmvaleDpd()
+        for i in range(16):
+            block.write(m.REG_TAP0 + i, 511)
+        block.active = [(0x7FF, 0)] * 64
+        block.write(m.REG_PRE_LEN, 0)
+        block.write(m.REG_STS_CFG, 1)
+        cut = 248 + 40
+        result = block.frame([], [0] * 128, m.AmplifierModel(), cut)
+        self.assertEqual(result.busy_fall, m.START_TO_CHIP + cut + 1)
+        self.assertEqual(result.clip_count, sum(result.clips))
+        self.assertGreater(result.clips[cut], 0)
+
+    def test_shared_word_counts_in_the_first_frame(self):
+        block = m.ElmvaleDpd()
+        for i in range(16):
+            block.write(m.REG_TAP0 + i, 511)
+        block.active = [(0x7FF, 0)] * 64
+        config = m.FrameConfig(pre_len=1, pre_code_pos=0x7FFFFFFF, sfd_cfg=0x5555)
+        frames = [(config, [], [])] * 3
+        chain = block.frames_back_to_back(frames, [0, 1])
+        falls = chain["falls"]
+        self.assertEqual(chain["starts"], [0, falls[0], falls[1] + 1])
+        clips = chain["clips"]
+        self.assertGreater(clips[falls[0]], 0)
+        self.assertEqual(chain["counts"][0], sum(clips[:falls[0] + 1]))
+        self.assertEqual(chain["counts"][1], sum(clips[falls[0] + 1:falls[1] + 1]))
+        self.assertEqual(chain["counts"][2], sum(clips[falls[1] + 1:]))
+        for address, data in config.register_writes():
+            block.write(address, data)
+        alone = block.frame([], [], m.AmplifierModel())
+        self.assertEqual(chain["counts"][2], alone.clip_count)
+
+    def test_count_after_reset(self):
+        # modem_busy high in reset, low from the first edge after it
+        counts = m.clip_timeline([0] * 20, [0] * 20, m.ClipCounter(busy=1))
+        self.assertEqual(counts, [0] * 20)
+
+    def test_longest_frame_fits(self):
+        config = m.FrameConfig(pre_len=4095, sts_length=255, data_len=4095)
+        self.assertEqual(config.cycles(), 1208153)
+        self.assertLess(m.LANES * (config.cycles() + 3), m.CLIP_COUNT_MASK)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -16,7 +16,8 @@ module dpd_lane #(
   output logic [3:0]           bin,
   output logic                 row_enable,
   output logic [11:0]          dac_i,
-  output logic [11:0]          dac_q
+  output logic [11:0]          dac_q,
+  output logic                 clipped
 );
 
   // Smallest magnitude of each bin, ceil(512 * sqrt(b)), so that
@@ -288,6 +289,14 @@ module dpd_lane #(
     end
   end
 
+  // The flag is taken from the sums, because a DAC word of 2047 or
+  // -2048 can also be an exact result.
+  logic saturated_i;
+  logic saturated_q;
+
+  assign saturated_i = sum_i[25:21] != '0 && sum_i[25:21] != '1;
+  assign saturated_q = sum_q[25:21] != '0 && sum_q[25:21] != '1;
+
   logic dac_clk;
   logic dac_active;
 
@@ -303,10 +312,12 @@ module dpd_lane #(
       dac_active <= 1'b0;
       dac_i      <= '0;
       dac_q      <= '0;
+      clipped    <= 1'b0;
     end else begin
       dac_active <= |product_valid;
       dac_i      <= saturate(sum_i[25:10]);
       dac_q      <= saturate(sum_q[25:10]);
+      clipped    <= saturated_i | saturated_q;
     end
   end
 

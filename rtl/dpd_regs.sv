@@ -68,6 +68,7 @@ module dpd_regs #(
   input  logic                     w_held,
   input  logic                     pass_done,
   input  logic [31:0]              pass_cycles,
+  input  logic [23:0]              clip_count,
   input  logic [TAPS*16*24-1:0]    g_table
 );
 
@@ -88,6 +89,7 @@ module dpd_regs #(
   localparam logic [15:0] ADDRESS_COMMAND        = 16'h0033;
   localparam logic [15:0] ADDRESS_STATUS         = 16'h0034;
   localparam logic [15:0] ADDRESS_PASS_CYCLES    = 16'h0035;
+  localparam logic [15:0] ADDRESS_CLIP_COUNT     = 16'h0036;
   localparam logic [15:0] ADDRESS_CAP_ADDR       = 16'h0038;
   localparam logic [15:0] ADDRESS_CAP_DATA       = 16'h0039;
   localparam logic [15:0] ADDRESS_STORE_ADDR     = 16'h003A;
@@ -101,7 +103,7 @@ module dpd_regs #(
   localparam logic [3:0] COMMAND_LOAD   = 4'd3;
   localparam logic [3:0] COMMAND_SAVE   = 4'd4;
 
-  localparam logic [31:0] ID_VALUE = 32'h44500001 | (32'(TAPS) << 8);
+  localparam logic [31:0] ID_VALUE = 32'h44500002 | (32'(TAPS) << 8);
 
   // ------------------------------------------------------------
   // Handshake
@@ -533,6 +535,7 @@ module dpd_regs #(
         ADDRESS_UPDATE_SCALE:   register_value[27:0] = {cfg_scale_q, 4'd0, cfg_scale_i};
         ADDRESS_STATUS:         register_value[11:0] = {sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
         ADDRESS_PASS_CYCLES:    register_value = pass_cycles;
+        ADDRESS_CLIP_COUNT:     register_value[23:0] = clip_count;
         ADDRESS_CAP_ADDR:       register_value[12:0] = cap_address;
         ADDRESS_STORE_ADDR:     register_value[8:0] = store_address;
         ADDRESS_STORE_DATA_HI:  register_value = store_high;

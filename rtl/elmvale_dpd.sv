@@ -148,6 +148,7 @@ module elmvale_dpd #(
   logic                  w_held;
   logic                  pass_done;
   logic [31:0]           pass_cycles;
+  logic [23:0]           clip_count;
   logic [TABLE_BITS-1:0] g_table;
   logic [TABLE_BITS-1:0] w_table;
 
@@ -210,6 +211,7 @@ module elmvale_dpd #(
     .w_held               (w_held),
     .pass_done            (pass_done),
     .pass_cycles          (pass_cycles),
+    .clip_count           (clip_count),
     .g_table              (g_table)
   );
 
@@ -276,6 +278,7 @@ module elmvale_dpd #(
   logic [7:0]          row_enable;
   logic [ROW_BITS-1:0] rows;
   logic                commit;
+  logic [7:0]          clipped;
 
   for (genvar j = 0; j < 8; j++) begin : u_lane
     dpd_lane #(
@@ -290,7 +293,8 @@ module elmvale_dpd #(
       .bin         (sample_bins[4*j+3:4*j]),
       .row_enable  (row_enable[j]),
       .dac_i       (dac_i[12*j+11:12*j]),
-      .dac_q       (dac_q[12*j+11:12*j])
+      .dac_q       (dac_q[12*j+11:12*j]),
+      .clipped     (clipped[j])
     );
   end
 
@@ -306,6 +310,15 @@ module elmvale_dpd #(
     .w_table     (w_table),
     .rows        (rows),
     .g_table     (g_table)
+  );
+
+  dpd_clip_counter u_clip_counter (
+    .clk         (clk),
+    .rst_n       (main_reset_n),
+    .test_enable (test_enable),
+    .clipped     (clipped),
+    .modem_busy  (modem_busy),
+    .clip_count  (clip_count)
   );
 
   // ------------------------------------------------------------

@@ -11,4 +11,5 @@ rtl/dpd_ring_node.sv
 rtl/dpd_regs.sv
 rtl/dpd_update.sv
 rtl/dpd_coef_store.sv
+rtl/dpd_clip_counter.sv
 rtl/elmvale_dpd.sv

@@ -94,3 +94,15 @@ reason = "read data is held from before the acknowledge until the request drops,
 module = "dpd_reset_sync"
 text   = ["test_mode ?"]
 reason = "the reset bypass is used only in scan test, which the functional bench does not enter; the scan shift simulation runs it"
+
+# ------------------------------------------------------------
+# Release goals
+# ------------------------------------------------------------
+
+# Standard-cell power of the full-load window at the typical corner, the
+# SRAMs and pads left out, so that the goal follows the cells that the
+# flow builds.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw - pad_power_mw"
+max    = 110.0

@@ -22,8 +22,10 @@ declare -A plusargs=(
   [underrun]="+test=underrun"
   [saturation]="+test=saturation"
   [store]="+test=store"
+  [clip_count]="+test=clip_count"
+  [clip_sequence]="+test=clip_sequence"
 )
-order="workload pass delay collisions reset_main reset_ring reset_both underrun saturation store"
+order="workload pass delay collisions reset_main reset_ring reset_both underrun saturation store clip_count clip_sequence"
 
 usage() {
   echo "usage: tests/run_bench.sh [--build-only] [run ...]"
