@@ -14,6 +14,3 @@ PNR             = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # eqcheck proves a netlist of the flow equal to the RTL, guided by the
 # inner stages that synthesis writes.
 EQUIVALENCE     = tools/equivalence.sh
-
-# The ECO 1 patch logic between its tie points and the new registers.
-ECO1_SYNTHESIS  = gatesyn tools/synth_eco1.tcl
