@@ -303,6 +303,19 @@ check-power: $(STAMPS)/final.done
 	python3 scripts/check_power.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
 	    --spef $(RESULTS)/6_final.spef --out $(CHECKS)/power
 
+# Power of the clock tree stage, with wires estimated from the placement,
+# which judges each power recovery step before routing. The breakdown
+# splits the full-load window by group, unit, tree level and flop activity.
+CTS_CHECKS := $(abspath build/checks/cts)
+
+.PHONY: power-cts
+power-cts: $(STAMPS)/cts.done
+	NETLIST_FROM=$(RESULTS)/4_cts.odb NETLIST_TO=$(RESULTS)/4_cts.v $(PNR) flow/write_netlist.tcl \
+	    > $(LOGS)/4_cts_netlist.log 2>&1 || { tail -20 $(LOGS)/4_cts_netlist.log; exit 1; }
+	python3 scripts/check_power.py --netlist $(RESULTS)/4_cts.v --def $(RESULTS)/4_cts.def --out $(CTS_CHECKS)/power
+	python3 scripts/power_breakdown.py --netlist $(RESULTS)/4_cts.v --def $(RESULTS)/4_cts.def \
+	    --saif $(CTS_CHECKS)/power/full.saif --reference $(CTS_CHECKS)/power/full.json --out $(CTS_CHECKS)/breakdown
+
 # Equivalence of each surviving mutant with the frozen RTL, about 16
 # minutes, most of it mutant 107. Outside CI and make signoff.
 .PHONY: prove-mutants
