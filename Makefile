@@ -204,9 +204,9 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 # Hand-off views
 # ------------------------------------------------------------
 
-# Liberty, LEF and SPEF each corner in a session of its own, then the
-# mode constraints with their port budgets resolved on the layout, beside
-# copies of the final GDS and netlist.
+# Liberty and SPEF of each corner in a session of its own, the LEF and
+# both netlists with the slow one, then the mode constraints with their
+# port budgets resolved on the layout, beside a copy of the final GDS.
 .PHONY: check-views check-views-cases
 VIEWS_INPUTS += flow/views_sdc.tcl
 VIEWS_WORK   := $(RESULTS)/views_work
@@ -223,7 +223,6 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 	$(HOOK_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(PNR) flow/views_sdc.tcl \
 	    > $(LOGS)/views_sdc.log 2>&1 || { tail -20 $(LOGS)/views_sdc.log; exit 1; }
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v   $(VIEWS)/$(DESIGN).v
 	rm -rf $(VIEWS_WORK)
 	@ls $(VIEWS)
 	@touch $@

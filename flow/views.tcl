@@ -1,5 +1,5 @@
 # ============================================================
-# views.tcl  Timing model, abstract and SPEF of one corner
+# views.tcl  Timing model, abstract, SPEF and netlists
 # ============================================================
 
 # One corner a session: with several loaded, the fast model takes the
@@ -48,4 +48,43 @@ file copy -force $work/${design}_$corner.spef $views/${design}_$corner.spef
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+# ------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------
+
+# Only the masters whose subcircuit in the kit's CDL is empty (the plain
+# fill) are left out. The router's antenna diodes stay in, because a
+# chip-level LVS finds them in the GDS.
+if {$corner eq "slow"} {
+    set empty {}
+    set in [open $kit/cdl/sg13g2_stdcell.cdl]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp -nocase {^\.subckt\s+(\S+)} $line -> subcircuit]} {
+            set elements 0
+        } elseif {[regexp -nocase {^\.ends} $line]} {
+            if {!$elements} {
+                lappend empty $subcircuit
+            }
+        } elseif {[regexp {^[A-Za-z]} $line]} {
+            incr elements
+        }
+    }
+    close $in
+
+    set device_free {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[lsearch -exact $empty [$master getName]] >= 0} {
+                lappend device_free [$master getName]
+            }
+        }
+    }
+
+    # The kit's Liberty has no supply pins, so timing reads the netlist
+    # without them. The powered netlist is the one for LVS, since it also
+    # ties the SRAMs' VDDARRAY! to VDD.
+    write_verilog -remove_cells $device_free $views/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $device_free $views/${design}_powered.v
 }

@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -54,10 +55,10 @@ REPORT_FIGURES = [
 
 STEP_TIMEOUT = 900
 
-# The final netlist leaves out the router's antenna diodes, which the
-# SPEF keeps. Those are noted; any other object it lacks is a fault.
-SPEF_UNMATCHED = re.compile(r"Warning \d+: .*\.spef line \d+, (?:instance|net) ([^\s:]+)\S* not found")
-DIODE = re.compile(r"ANTENNA_\d+$")
+# Kit files for the cell comparison, under PLATFORM_DIR.
+CELL_CDL = "cdl/sg13g2_stdcell.cdl"
+LAYER_MAP = "sg13g2.map"
+DIODE_MASTER = "sg13g2_antennanp"
 
 faults = []
 
@@ -68,7 +69,7 @@ def fault(text):
 
 
 def view_files(views):
-    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
+    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_powered.v"]
     names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
     return [views / name for name in names]
@@ -81,15 +82,10 @@ def expected_side(name):
     return None
 
 
-def diode(line):
-    match = SPEF_UNMATCHED.search(line)
-    return match is not None and DIODE.match(match.group(1)) is not None
-
-
 def tool_clean(log, label):
-    """A warning or error of the tool is a fault, but for the diodes."""
+    """A warning or error of the tool is a fault."""
     messages = [line for line in log.read_text().splitlines()
-                if re.match(r"\[?(WARNING|ERROR|Warning|Error)\b", line) and not diode(line)]
+                if re.match(r"\[?(WARNING|ERROR|Warning|Error)\b", line)]
     for line in messages[:5]:
         fault(f"{label}: {line.strip()}")
     if len(messages) > 5:
@@ -363,8 +359,7 @@ def run_timing(views, out, environment, mode, corner):
             ports[words[1]] = words[2]
         else:
             fault(f"{report}: line not understood: {line}")
-    unmatched = {name for name in SPEF_UNMATCHED.findall(log.read_text()) if DIODE.match(name)}
-    return {"slack": slack, "ports": ports, "unmatched": unmatched}
+    return {"slack": slack, "ports": ports}
 
 
 def judge_timing(results, reference, final_report, netlist):
@@ -401,9 +396,7 @@ def judge_timing(results, reference, final_report, netlist):
 # GDS
 # ------------------------------------------------------------
 
-def judge_gds(gds, outline):
-    layout = db.Layout()
-    layout.read(str(gds))
+def judge_gds(layout, outline):
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [DESIGN]:
         fault(f"GDS: top cells {', '.join(tops) or 'none'}, not {DESIGN} alone")
@@ -432,6 +425,187 @@ def judge_gds(gds, outline):
         if info.layer == TOPMETAL2 and not cell.bbox_per_layer(index).empty():
             fault(f"GDS: shapes on TopMetal2 ({info.layer}/{info.datatype})")
     return found
+
+
+# ------------------------------------------------------------
+# Cells of the netlists against the GDS
+# ------------------------------------------------------------
+
+def cdl_devices(paths):
+    """Devices of each subcircuit in the CDL files, through its calls."""
+    calls = {}
+    for path in paths:
+        lines = []
+        for line in path.read_text().splitlines():
+            if line.startswith("+") and lines:
+                lines[-1] += " " + line[1:]
+            else:
+                lines.append(line)
+        subcircuit = None
+        for line in lines:
+            words = line.split()
+            if not words or words[0][0] in "*$":
+                continue
+            keyword = words[0].lower()
+            if keyword == ".subckt" and len(words) > 1:
+                subcircuit = words[1]
+                calls[subcircuit] = []
+            elif keyword == ".ends":
+                subcircuit = None
+            elif keyword.startswith(".") or subcircuit is None:
+                continue
+            elif keyword.startswith("x"):
+                names = [word for word in words[1:] if "=" not in word and word != "/"]
+                callee = words[words.index("/") + 1] if "/" in words[:-1] else names[-1] if names else None
+                calls[subcircuit].append(callee)
+            elif words[0][0].isalpha():
+                calls[subcircuit].append(None)
+
+    # A call of a model that no file defines counts as one device.
+    counts = {}
+
+    def count(name):
+        if name not in counts:
+            counts[name] = sum(1 if callee not in calls else count(callee) for callee in calls[name])
+        return counts[name]
+
+    return {name: count(name) for name in calls}
+
+
+def interconnect_layers(path):
+    """GDS layers of the metals and vias, as the kit's map gives them for via cells."""
+    layers = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 4 and not words[0].startswith("#") and "VIA" in words[1].split(","):
+            layers.add((int(words[2]), int(words[3])))
+    return layers
+
+
+DECLARATIONS = {"input", "output", "inout", "wire", "assign"}
+INSTANCE = re.compile(r" (\w+) (\\\S+|\w+) *\(")
+
+
+def netlist_instances(path):
+    """Name and master of each cell of the netlist's one module."""
+    instances = {}
+    unread = []
+    modules = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("module "):
+            modules += 1
+            continue
+        if line.startswith("  ") or line.strip() in ("", "endmodule") or line.lstrip().startswith("//"):
+            continue
+        words = line.split()
+        if line.startswith(" ") and words[0] in DECLARATIONS:
+            continue
+        match = INSTANCE.match(line)
+        if not match:
+            unread.append((number, line.strip()))
+            continue
+        name = match.group(2).lstrip("\\")
+        if name in instances:
+            unread.append((number, f"second instance {name}"))
+        instances[name] = match.group(1)
+    if modules != 1:
+        fault(f"{path.name}: {modules} modules, expected one")
+    for number, text in unread[:3]:
+        fault(f"{path.name} line {number} not understood: {text}")
+    if len(unread) > 3:
+        fault(f"{path.name}: {len(unread) - 3} more lines not understood")
+    return instances
+
+
+def listing(names, masters, limit=4):
+    shown = ", ".join(f"{name} {masters[name]}" for name in names[:limit])
+    return shown + (" ..." if len(names) > limit else "")
+
+
+def judge_cells(layout, views, kit):
+    """Every GDS cell with devices must be in both netlists, and no more."""
+    top = layout.cell(DESIGN)
+    if top is None:
+        return {}
+
+    # GDS instances: cells by name, vias without one
+    named = {}
+    unnamed = Counter()
+    for instance in top.each_inst():
+        name = instance.property(1)
+        master = instance.cell.name
+        if name is None or instance.is_regular_array():
+            unnamed[master] += instance.size()
+        elif name in named:
+            fault(f"GDS: two instances named {name}")
+        else:
+            named[name] = master
+
+    # Devices of each master from the kit's CDL
+    masters = set(named.values()) | set(unnamed)
+    paths = [kit / CELL_CDL] + [kit / "cdl" / f"{master}.cdl" for master in sorted(masters)
+                                if (kit / "cdl" / f"{master}.cdl").is_file()]
+    missing = [path for path in paths + [kit / LAYER_MAP] if not path.is_file()]
+    for path in missing:
+        fault(f"kit file {path} missing")
+    if missing:
+        return {}
+    devices = cdl_devices(paths)
+    interconnect = interconnect_layers(kit / LAYER_MAP)
+
+    # A master outside the CDL passes as device-free only with metal and
+    # via shapes alone, which is how the DEF's vias come into the GDS.
+    suspect = set()
+    for master in sorted(masters - set(devices)):
+        cell = layout.cell(master)
+        layers = sorted(f"{info.layer}/{info.datatype}" for index, info in
+                        ((index, layout.get_info(index)) for index in layout.layer_indexes())
+                        if not cell.bbox_per_layer(index).empty() and (info.layer, info.datatype) not in interconnect)
+        if layers:
+            suspect.add(master)
+            fault(f"GDS cell {master}: no subcircuit in the kit's CDL, and shapes on {', '.join(layers[:6])}")
+    for master, count in sorted(unnamed.items()):
+        if devices.get(master, 0) > 0:
+            fault(f"GDS: {count} instances of {master} without a name, which no netlist can match")
+    expected = {name: master for name, master in named.items() if devices.get(master, 0) > 0}
+
+    # Both netlists against the GDS
+    found = {"cells with devices": f"{len(expected)} in the GDS, "
+                                   f"{sum(master == DIODE_MASTER for master in expected.values())} of them antenna diodes"}
+    for label, view in (("netlist", f"{DESIGN}.v"), ("powered netlist", f"{DESIGN}_powered.v")):
+        instances = netlist_instances(views / view)
+        absent = sorted(name for name in expected if name not in instances)
+        extra = sorted(name for name in instances if name not in named)
+        other = sorted(name for name in instances if name in named and named[name] != instances[name])
+        if absent:
+            fault(f"{view}: GDS cells missing from the netlist: {len(absent)} ({listing(absent, expected)})")
+        if extra:
+            fault(f"{view}: netlist cells not in the GDS: {len(extra)} ({listing(extra, instances)})")
+        if other:
+            fault(f"{view}: netlist cells of another master in the GDS: {len(other)} ({listing(other, instances)})")
+        diodes = sum(master == DIODE_MASTER for master in instances.values())
+        found[label] = f"{len(instances)} cells, {diodes} antenna diodes"
+
+    # Masters left out
+    left_out = Counter(master for master in named.values() if devices.get(master, 0) == 0 and master not in suspect)
+    found["no devices"] = ", ".join(f"{master} {count}" for master, count in sorted(left_out.items())) or "-"
+    vias = Counter({master: count for master, count in unnamed.items() if master not in devices})
+    found["vias"] = f"{sum(vias.values())} instances of {len(vias)} via cells"
+    return found
+
+
+def judge_powered_ports(views, ports):
+    """The powered netlist has the signal ports and both supplies."""
+    powered = netlist_ports(views / f"{DESIGN}_powered.v")
+    if not powered:
+        fault(f"{DESIGN}_powered.v: no port declarations of module {DESIGN}")
+        return
+    supplies = {name: direction for direction, _, _, name in powered if name in SUPPLIES}
+    for name in SUPPLIES:
+        if supplies.get(name) != "inout":
+            fault(f"{DESIGN}_powered.v: supply {name} {'missing' if name not in supplies else supplies[name]}")
+    signals = {name: direction for name, direction in bits(powered).items() if name not in SUPPLIES}
+    compare_names("powered netlist ports", set(signals), "netlist ports", set(bits(ports)))
 
 
 # ------------------------------------------------------------
@@ -491,7 +665,6 @@ def main():
         judge_sdc_text(views)
 
     rows = []
-    unmatched = []
     if "timing" in parts:
         reference = read_table(arguments.reference)
         final_report = read_final_report(arguments.final_timing)
@@ -500,17 +673,22 @@ def main():
             runs = pool.map(lambda scene: run_timing(views, out, environment, *scene), scenes)
             results = {scene: result for scene, result in zip(scenes, runs) if result is not None}
         rows = judge_timing(results, reference, final_report, netlist)
-        for result in results.values():
-            unmatched = sorted(set(unmatched) | result["unmatched"])
 
     if "gds" in parts:
+        layout = db.Layout()
+        layout.read(str(views / f"{DESIGN}.gds"))
         outline = lef_outline(views / f"{DESIGN}.lef")
         if outline is None:
             fault(f"{DESIGN}.lef: no SIZE for macro {DESIGN}")
         else:
-            figures["gds"] = judge_gds(views / f"{DESIGN}.gds", outline)
+            figures["gds"] = judge_gds(layout, outline)
             figures["gds"]["LEF outline"] = (f"SIZE {outline['size'][0]} BY {outline['size'][1]},"
                                              f" ORIGIN {outline['origin'][0]} {outline['origin'][1]}")
+        judge_powered_ports(views, ports)
+        if os.environ.get("PLATFORM_DIR"):
+            figures["cells"] = judge_cells(layout, views, Path(os.environ["PLATFORM_DIR"]))
+        else:
+            fault("PLATFORM_DIR is not set, so the GDS cells are not compared")
 
     # ------------------------------------------------------------
     # Summary
@@ -527,8 +705,6 @@ def main():
             reported = "-" if reported is None else f"{reported:.3f}"
             print(f"{mode:6s} {corner:6s} {check:6s} {expected:9.4f} {reported:>7s} {views_slack:9.4f}"
                   f" {delta * 1000:6.1f} {verdict}")
-    if unmatched:
-        print(f"note: the SPEF names {len(unmatched)} antenna diodes that the netlist lacks: {' '.join(unmatched)}")
     print()
     skipped = sorted({"abstract", "sdc", "timing", "gds"} - parts)
     scope = f" (not run: {', '.join(skipped)})" if skipped else ""

@@ -63,6 +63,13 @@ def unknown_reference_pin(text):
                   text, count=1)
 
 
+def drop_diode(text):
+    statement = re.search(r"^ sg13g2_antennanp \S+ \(.*?\);\n", text, re.M | re.S)
+    if not statement:
+        raise SystemExit("no antenna diode in the netlist")
+    return text[:statement.start()] + text[statement.end():]
+
+
 def replace_once(text, old, new):
     if text.count(old) != 1:
         raise SystemExit(f"'{old}' is not in the view exactly once")
@@ -98,6 +105,10 @@ CASES = [
     ("sdc_pin", "timing", f"{DESIGN}_shift.sdc", unknown_reference_pin, "timing shift slow: Warning"),
     ("gds_outline", "gds", f"{DESIGN}.gds", gds(DESIGN, 1859.66), "GDS boundary box"),
     ("gds_top", "gds", f"{DESIGN}.gds", gds(f"{DESIGN}_top", 1859.76), "GDS: top cells"),
+    ("netlist_diode", "gds", f"{DESIGN}.v", drop_diode,
+     f"{DESIGN}.v: GDS cells missing from the netlist: 1 (ANTENNA_"),
+    ("powered_diode", "gds", f"{DESIGN}_powered.v", drop_diode,
+     f"{DESIGN}_powered.v: GDS cells missing from the netlist: 1 (ANTENNA_"),
 ]
 
 
