@@ -25,6 +25,8 @@ if {[llength $repeaters]} {
 }
 utl::info FLW 940 "[llength $repeaters] repeaters taken off SRAM read nets."
 
+source $::env(FLOW_HOOKS)/reset_tree.tcl
+
 # The flow repairs timing only after the clock tree. A high-fanout select
 # in the update engine was left on minimum cells at -2.0 ns after the
 # resizer, so setup is repaired here once, before legalization, with
