@@ -73,7 +73,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/reset_tree.tcl \
                     flow/report_timing.tcl flow/timing_report.tcl flow/modes.tcl flow/power_sources.py
-CTS_INPUTS       := flow/clock_tree.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS       := flow/clock_tree.tcl flow/clock_leaves.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS     := flow/global_route.tcl
 ECO_INPUTS       := flow/eco.tcl flow/libraries.tcl flow/parasitics.tcl
 VIEWS_INPUTS     := flow/views.tcl flow/libraries.tcl flow/parasitics.tcl

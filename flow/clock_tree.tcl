@@ -66,6 +66,11 @@ utl::info FLW 950 [format "Clock trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f
 # built of buffers alone.
 set tree_options [list -sink_clustering_size 8 -max_skew 0.3 -no_gate_clones -no_inverters]
 
+# The builder sizes every cell of a tree to the strongest buffer that it
+# may use, leaves included. The trees are built without buf_16, which the
+# trunk keeps, and cts_repair.tcl takes the leaves down a size further.
+set_dont_use sg13g2_buf_16
+
 # With a list of nets the builder builds on those alone, so a gated net
 # left off it would get no tree.
 set gated {}

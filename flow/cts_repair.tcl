@@ -6,9 +6,12 @@
 # constraints can take only once the tree stands, so both modes are read
 # again here before the repair.
 set ::clock_tree_built 1
+unset_dont_use sg13g2_buf_16
 source $::env(FLOW_HOOKS)/modes.tcl
 read_modes
 estimate_parasitics -placement
+
+source $::env(FLOW_HOOKS)/clock_leaves.tcl
 
 # ------------------------------------------------------------
 # Port buffers
