@@ -24,7 +24,7 @@ from pathlib import Path
 
 UTILIZATION  = 0.62      # cells and SRAMs over core, routed, without fill
 ASPECT       = 1.4       # die width over height
-GROWTH       = 1.12      # tree, repair and hold buffers: 12% on the routed TAPS = 4
+GROWTH       = 1.08      # tree, repair and hold buffers: 8% on the routed TAPS = 4
 MARGIN_X     = 9.60      # die edge to core, 20 sites
 MARGIN_Y     = 11.34     # die edge to core, 3 rows
 SITE_WIDTH   = 0.48

@@ -157,7 +157,7 @@ proc drive_points {name x y members reach} {
             set repeater [add_tree_buffer $repeater_name \
                               [expr {$x + ($to_x - $x) * $share}] [expr {$y + ($to_y - $y) * $share}]]
             [$repeater findITerm A] connect $from
-            set from [odb::dbNet_create $block $repeater_name]
+            set from [odb::dbNet_create $block "${repeater_name}_out"]
             [$repeater findITerm X] connect $from
         }
         $iterm connect $from
