@@ -473,3 +473,113 @@ E-15   ``signoff/elmvale_dpd_eco1.toml`` with the ``[frozen]`` table and the  EC
        repair, which sign-off's equiv compares with the layout, and the
        project's check proves the layout's netlist equal to the patched RTL
 =====  =====================================================================  ===========================
+
+4 Release 1.2 review: power recovery
+====================================
+
+4.1 Scope
+---------
+
+A reviewer with no part in the release 1.2 power plan read the
+requirements, the block and interface specifications and the first version
+of the plan (document "Elmvale-DPD release 1.2 power plan"), and worked
+cases through it. Its findings are R-1 to R-8. The cases P-1 to P-5 were
+raised when release 1.2 was defined, and F-1 to F-3 are earlier findings
+on release 1.1 that the new layout fixes. The plan as it stands holds the
+fixes.
+
+4.2 Findings
+------------
+
+The table below gives each finding with its failing case, severity, fix and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The workload's full-load window runs on the reset gain table, so taps 1 to 3 and every Q gain are zero. Clock gates on zero gains (the plan's reserve step) would save up to 15 mW there and nothing once a pass has trained the table.
+     - high
+     - The zero-gain gates are left out of the plan. The goal stays on the workload's window, which the specification defines.
+     - Recovery record (no RTL change to the lanes). Power with a trained table is not measured.
+   * - R-2
+     - A gate on a product half that follows the gain read per sample keeps a stale product when a non-zero gain bin is followed by a zero one, and a second gate under the product gate breaks the one-gate rule of specification section 4.5.
+     - medium
+     - As R-1: no gate is added to the lanes.
+     - Locked bench, equivalence check
+   * - R-3
+     - A tree of smaller cells can reach 2.64 ns of insertion and 0.67 ns of skew (the first sizing trial), and the project's clock tree check reads no clock-pin slew limit and no typical corner, while sign-off asks for 150 ps at typical and port registers within 300 ps of the mean arrival.
+     - high
+     - The tree is balanced by the builder with buf_8 at most and only the leaves are sized down, alike. Routing starts only with the builder's estimate within the limits. Sign-off's clocks check judges slew and port registers.
+     - Clock tree check, sign-off clocks and slack
+   * - R-4
+     - The plan gave no baseline at the clock tree stage, so "below the goal with margin" had no figure, and its group table adds to 129.7 mW where sign-off reads 129.3 mW.
+     - medium
+     - Baseline measured at both stages (130.3 and 128.3 mW). Routing starts below about 109 mW at the clock tree stage. The goal is judged by sign-off's figure.
+     - Recovery record, sign-off goals
+   * - R-5
+     - The core is never narrower than the SRAM row and the north pin band (2553.44 um), so below about 1,832,000 um2 of routed cells 62% cannot be reached, and below 1,786,000 um2 the outline check fails.
+     - medium
+     - The floor is stated in the plan and read against the routed area of the last step.
+     - Outline check on the routed layout
+   * - R-6
+     - The die follows every synthesized netlist and each later step changes the routed growth, so an outline derived before them goes stale.
+     - medium
+     - The outline is derived again last of all.
+     - Outline check, sign-off goals (die area)
+   * - R-7
+     - Step 1 rests on a synthesis effect that is not explained, and its records and the reset finding were not in the repository when the plan was read.
+     - medium
+     - Records committed (synthesis growth, release 1.1 power, recovery). Each unit's cell count is compared with 1.0 in the synthesis record. No CI check of unit counts was added.
+     - Synthesis growth record
+   * - R-8
+     - The specification's gating table still listed a gate for ``CLIP_COUNT``, the integration notes gave 1.1's figures, and a new outline moves the drop analysis' source points.
+     - low
+     - Specification section 4.5 and the integration notes updated, and the committed source points rebuilt with the outline.
+     - Sign-off rebuilt, views check
+   * - P-1
+     - The folded RTL synthesizes 8,700 cells larger than 1.0, so the derived die is over the outline goal, and a die held at 1.1's size would sit at 63.6% before recovery and below 61% after it.
+     - high
+     - The growth is found (the clip counter's second clock gate) and removed first, and the outline is derived at 62% within the goal.
+     - Synthesis growth record, outline check, sign-off goals
+   * - P-2
+     - The ECO's design file names files under ``build/eco1/src``, which HEAD no longer writes.
+     - high
+     - The fold-in points ``design.json`` at HEAD's files.
+     - CI's lock, design and bench checks
+   * - P-3
+     - HEAD's first layout is not the 1.1 layout, so savings scored against 1.1 mix the fold-in with the recovery.
+     - medium
+     - Release 1.1 measured at its commit, and a 1.2 baseline.
+     - Recovery record
+   * - P-4
+     - A power miss leaves a pending row, so ``--release`` cannot pass, and 1.1's ``power_mw`` is 192.0, not 1.0's 191.7.
+     - medium
+     - The goal is on standard cells alone (``power_mw - macro_power_mw - pad_power_mw``).
+     - Sign-off goals
+   * - P-5
+     - With the bench locked at 1.1, a sign-off of the 1.0 or 1.1 commit judges its bench against files that it does not hold.
+     - medium
+     - Those commits rebuild their layouts and figures, and their recorded runs stand as their sign-off.
+     - README, release records
+   * - F-1
+     - In scan shift the main reset reached the lane and capture reset pins through about 33 buffers in series.
+     - medium
+     - ``flow/reset_tree.tcl`` builds the reset net as a tree by location, at most 7 deep.
+     - Recovery record, sign-off slack (recovery, removal)
+   * - F-2
+     - The hand-off netlist left out the antenna diodes that the GDS holds.
+     - medium
+     - The views hold netlists with every GDS cell that has devices, and the views check compares them with the GDS.
+     - Views check and its diode cases
+   * - F-3
+     - Release 1.1 widened the slow-corner skew to 0.43 ns.
+     - low
+     - The new tree is built and balanced as a whole.
+     - Clock tree check

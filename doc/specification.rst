@@ -28,7 +28,8 @@ specification. This document gives the function, the timing of the data path,
 the update algorithm, the resets, the floorplan and the clocking.
 
 Release 1.1 adds a count of the DAC samples that the predistorter saturates,
-read as ``CLIP_COUNT``. What release 1.1 adds to a table is marked (1.1).
+read as ``CLIP_COUNT``. What release 1.1 adds to a table is marked (1.1), and
+what release 1.2 changes (1.2).
 
 2 Units
 =======
@@ -247,7 +248,7 @@ registers                  write strobe of the register
 lane clip flag             shared with its lane's DAC word (1.1)
 frame end timer            ``modem_busy`` changed, or timer running (1.1)
 running clip count         count load, or any lane flag set (1.1)
-``CLIP_COUNT``             count load (1.1)
+``CLIP_COUNT``             none, it loads by an enable on the free clock (1.2)
 =========================  ===================================================
 
 A stage whose input and content are both zero keeps its clock off, which
