@@ -208,7 +208,7 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 # both netlists with the slow one, then the mode constraints with their
 # port budgets resolved on the layout, beside a copy of the final GDS.
 .PHONY: check-views check-views-cases
-VIEWS_INPUTS += flow/views_sdc.tcl
+VIEWS_INPUTS += flow/views_sdc.tcl flow/views_reference.tcl
 VIEWS_WORK   := $(RESULTS)/views_work
 
 views: $(STAMPS)/views.done
@@ -222,6 +222,14 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 	done
 	$(HOOK_ENV) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(PNR) flow/views_sdc.tcl \
 	    > $(LOGS)/views_sdc.log 2>&1 || { tail -20 $(LOGS)/views_sdc.log; exit 1; }
+	printf "%-6s %-6s %9s %9s\n" mode corner setup hold > $(REPORTS)/views_reference.txt
+	for mode in func shift; do for corner in slow fast; do \
+	    PLATFORM_DIR=$(KIT) RESULTS_DIR=$(RESULTS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	    VIEWS_SDC=constraints/elmvale_dpd_$$mode.sdc VIEWS_REFERENCE=$(REPORTS)/views_reference.txt \
+	        sta -no_init -exit flow/views_reference.tcl > $(LOGS)/views_reference_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_reference_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@test $$(grep -c . $(REPORTS)/views_reference.txt) -eq 5 || { echo "views_reference.txt incomplete"; exit 1; }
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	rm -rf $(VIEWS_WORK)
 	@ls $(VIEWS)

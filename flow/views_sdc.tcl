@@ -3,7 +3,6 @@
 # ============================================================
 
 set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
 set views   $::env(VIEWS_DIR)
 set work    $::env(VIEWS_WORK)
 set design  elmvale_dpd
@@ -21,21 +20,6 @@ foreach scene [sta::scenes] {
     set corner [lindex [split [$scene name] _] end]
     read_spef -corner [$scene name] $views/${design}_$corner.spef
 }
-
-# ------------------------------------------------------------
-# Reference slack
-# ------------------------------------------------------------
-
-set out [open $reports/views_reference.txt w]
-puts $out [format "%-6s %-6s %9s %9s" mode corner setup hold]
-foreach mode {func shift} {
-    foreach corner {slow fast} {
-        set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
-        puts $out [format "%-6s %-6s %9.4f %9.4f" $mode $corner \
-            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-    }
-}
-close $out
 
 # ------------------------------------------------------------
 # Reference pins

@@ -20,9 +20,10 @@ CORNERS = ("slow", "fast")
 # Worst slack of the views may differ from the layout's by this much (ns).
 TOLERANCE = 0.005
 
-# The flow's final report rounds to 1 ps and comes from the same session
-# as the reference, so the two agree to rounding.
-REPORT_ROUNDING = 0.001
+# The reference is timed in static timing and the flow's final report in
+# the router's session, which agree within the same bound where no output
+# is timed from a reference pin.
+REPORT_TOLERANCE = TOLERANCE
 
 # Edge of each port by the start of its name, from the integration notes
 # (sections 1 and 3). The first match counts.
@@ -365,7 +366,7 @@ def run_timing(views, out, environment, mode, corner):
 def judge_timing(results, reference, final_report, netlist):
     rows = []
     for (mode, corner, check), value in sorted(final_report.items()):
-        if (mode, corner, check) in reference and abs(reference[(mode, corner, check)] - value) > REPORT_ROUNDING:
+        if (mode, corner, check) in reference and abs(reference[(mode, corner, check)] - value) > REPORT_TOLERANCE:
             fault(f"reference {mode} {corner} {check} {reference[(mode, corner, check)]:.4f} against"
                   f" {value:.3f} in the final report: the views are not of this layout")
     for mode in MODES:

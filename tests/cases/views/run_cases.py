@@ -76,12 +76,14 @@ def replace_once(text, old, new):
     return text.replace(old, new)
 
 
-def gds(top, height):
+def gds(top, lower):
     def write(path):
+        lef = (path.parent / f"{DESIGN}.lef").read_text()
+        width, height = (float(size) for size in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef).groups())
         layout = db.Layout()
         layout.dbu = 0.001
         cell = layout.create_cell(top)
-        cell.shapes(layout.layer(189, 4)).insert(db.DBox(0, 0, 2603.66, height))
+        cell.shapes(layout.layer(189, 4)).insert(db.DBox(0, 0, width, height - lower))
         layout.write(str(path))
     return write
 
@@ -103,8 +105,8 @@ CASES = [
      "leans on the port-budget procedure"),
     ("sdc_period", "timing", f"{DESIGN}_func.sdc", longer_period, "timing func slow setup"),
     ("sdc_pin", "timing", f"{DESIGN}_shift.sdc", unknown_reference_pin, "timing shift slow: Warning"),
-    ("gds_outline", "gds", f"{DESIGN}.gds", gds(DESIGN, 1859.66), "GDS boundary box"),
-    ("gds_top", "gds", f"{DESIGN}.gds", gds(f"{DESIGN}_top", 1859.76), "GDS: top cells"),
+    ("gds_outline", "gds", f"{DESIGN}.gds", gds(DESIGN, 0.1), "GDS boundary box"),
+    ("gds_top", "gds", f"{DESIGN}.gds", gds(f"{DESIGN}_top", 0.0), "GDS: top cells"),
     ("netlist_diode", "gds", f"{DESIGN}.v", drop_diode,
      f"{DESIGN}.v: GDS cells missing from the netlist: 1 (ANTENNA_"),
     ("powered_diode", "gds", f"{DESIGN}_powered.v", drop_diode,
