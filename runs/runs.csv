@@ -41,3 +41,9 @@ eco1-layout,eco1,0.273,0.000,0.083,-,0,1905327,113370
 signoff-eco1-full,signoff,0.174,0.000,0.067,-,0,1905327,113370
 ci-eco1,ci,0.273,0.000,0.083,-,0,1905327,113370
 signoff-eco1-release,signoff,0.174,0.000,0.067,-,0,1905327,113370
+power-1.1,power,-,-,-,-,-,-,-
+synthesis-growth,synth,-,-,-,-,-,-,107057
+power-baseline,final,0.244,0.000,0.066,-,0,1970636,120546
+power-step1,final,0.312,0.000,0.059,-,0,1884975,111107
+power-step2,final,0.329,0.000,0.077,-,0,-,-
+power-step4,final,0.145,0.000,0.085,-,0,1815634,111888
