@@ -51,6 +51,40 @@ capacitance fell from 51.8 to 19.6 pF. The flops, which the recovery did
 not touch, draw 58.3 mW as before, 35.0 mW of it at the clock pins of the
 6,730 clocked flops that hold their value.
 
+By unit
+=======
+
+The table below gives the full-load power of the routed layouts by unit and
+by the cells that the flow adds, in mW, SRAMs left out (62.75 mW in each).
+
+=========================  ===========  ============  ===========
+Unit                       Release 1.1  1.2 baseline  Release 1.2
+=========================  ===========  ============  ===========
+Clock tree leaf buffers          35.19         34.70        16.68
+Clock tree upper buffers         19.83         19.81        11.63
+Lanes 0 to 7                     43.44         43.57        42.97
+Capture (cells)                  10.18         10.17        10.36
+Pulse shaper                      5.09          5.08         5.06
+Gain table                        4.34          4.36         4.30
+Repair buffers                    8.29          7.22         7.97
+Hold buffers                      0.90          0.87         0.90
+Main reset tree                     --            --         0.00
+Chip mapper                       1.10          1.09         1.09
+Other units                       1.30          1.14         1.29
+Standard cells                  129.66        128.01       102.25
+=========================  ===========  ============  ===========
+
+The baseline's lanes hold 62,031 cells against 53,378 in release 1.1 and
+53,385 in release 1.2 (the synthesis growth) and draw about the same power.
+
+By clock tree level
+===================
+
+In the 1.2 baseline, levels 10 to 13 of the ``clk`` tree held 2,821
+``buf_16`` drawing 49.0 mW. In release 1.2 the same levels hold 2,312
+``buf_4`` (14.2 mW) and 621 ``buf_8`` (6.9 mW), and level 9 another 175
+``buf_8`` (2.7 mW). The 310 clock gates draw 1.4 mW as before.
+
 Clock tree trials
 =================
 
