@@ -48,3 +48,4 @@ power-step1,final,0.312,0.000,0.059,-,0,1884975,111107
 power-step2,final,0.329,0.000,0.077,-,0,-,-
 power-step4,final,0.145,0.000,0.085,-,0,1815634,111888
 prove-mutants-1.2,prove,-,-,-,-,-,-,-
+signoff-full4,signoff,0.077,0.000,0.089,-,0,1815634,111888

@@ -1,5 +1,5 @@
 name,figure,value
-elmvale_dpd,bench_cycles,10349
+elmvale_dpd,bench_cycles,10505
 elmvale_dpd,bench_data_end_ns,46201.2
 elmvale_dpd,bench_data_start_ns,38093.1
 elmvale_dpd,bench_full_end_ns,50367.4
@@ -9,19 +9,20 @@ elmvale_dpd,bench_idle_start_ns,31734.3
 elmvale_dpd,bench_samples_per_cycle,8
 elmvale_dpd,bench_symbol_latency_cycles,8
 elmvale_dpd,bench_symbol_latency_spread_cycles,0
-elmvale_dpd,cell_area_um2,1.89769e+06
-elmvale_dpd,core_area_um2,4.74672e+06
-elmvale_dpd,die_area_um2,4.84218e+06
-elmvale_dpd,excepted_endpoints,32640
+elmvale_dpd,cell_area_um2,1.81563e+06
+elmvale_dpd,cell_power_mw,101.873
+elmvale_dpd,core_area_um2,4.64989e+06
+elmvale_dpd,die_area_um2,4.74426e+06
+elmvale_dpd,excepted_endpoints,32762
 elmvale_dpd,exceptions,16
-elmvale_dpd,hold_slack_ns,0.078584
+elmvale_dpd,hold_slack_ns,0.088706
 elmvale_dpd,max_delays_ns,24
 elmvale_dpd,period_ns,8.0128
-elmvale_dpd,power_mw,191.658
-elmvale_dpd,setup_slack_ns,0.140591
-elmvale_dpd,synth_cells,98349
-elmvale_dpd,timed_endpoints,80406
-elmvale_dpd,wire_length_um,7.94119e+06
+elmvale_dpd,power_mw,164.616
+elmvale_dpd,setup_slack_ns,0.077497
+elmvale_dpd,synth_cells,98535
+elmvale_dpd,timed_endpoints,80776
+elmvale_dpd,wire_length_um,7.75647e+06
 elmvale_dpd_eco1,bench_cycles,10505
 elmvale_dpd_eco1,bench_data_end_ns,46201.2
 elmvale_dpd_eco1,bench_data_start_ns,38093.1
