@@ -10,33 +10,27 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below. ``make views`` builds those of release 1.0, and
-``make eco1-views`` those of release 1.1.
+views in the table below, which ``make views`` builds. This is release 1.2.
 
-Release 1.1 adds the register ``CLIP_COUNT`` (interface specification,
-section 3.3) and changes ``ID[7:0]`` to 0x02. It reached the routed layout
-of release 1.0 as a functional ECO, so ports, pins, outline, floorplan,
-supply grid and clock tree are those of release 1.0, and the 1.1 LEF
-differs from the 1.0 LEF only in the antenna figures of some pins. The
-power, clock and port figures below are those of release 1.1. What 1.1
-changes for the chip is listed below. The new flops moved the mean clock
-arrival, so the 1.1 hand-off SDC counts ``clk`` port delays from another
-register's clock pin than the 1.0 SDC does, and the chip must take the SDC,
-netlist, Liberty and SPEF of one release together.
+Release 1.2 has the function and register map of release 1.1: the register
+``CLIP_COUNT`` (interface specification, section 3.3) and ``ID[7:0]`` of
+0x02. It is a new layout from the RTL, with the clock tree sized to its
+loads, so its standard cells draw 102.3 mW at full load where release 1.1
+drew 129.3 mW. The die is smaller, the pins keep their edges, bands and
+order, and every figure of this document is that of release 1.2. The table
+below lists what changes for the chip. Take the SDC, netlist, Liberty,
+SPEF and LEF of one release together.
 
 =================================  ===================  ===================
-Figure                             Release 1.0          Release 1.1
+Figure                             Release 1.1          Release 1.2
 =================================  ===================  ===================
-``ID``                             0x44500401           0x44500402
-Register ``CLIP_COUNT`` at 0x0036  absent               count of the last
-                                                        frame
-clk insertion delay, slow (ns)     1.855 to 2.102       1.749 to 2.177
-clk insertion delay, fast (ns)     0.779 to 0.879       0.748 to 0.958
-clk reference pin of the SDC       ``u_gain_table``     ``u_capture``
-                                   ``.sample[2]``       ``.u_out_bank[0]``
-                                   ``.row[11]``         ``.write_data[0]``
-Full-load power (mW)               192.0                192.0
-Placed cells                       112,996              113,370
+Die (um)                           2603.66 x 1859.76    2577.20 x 1840.86
+clk insertion delay, slow (ns)     1.749 to 2.177       1.930 to 2.269
+clk insertion delay, fast (ns)     0.748 to 0.958       0.777 to 0.890
+clk reference pin of the SDC       ``u_capture``        ``u_lane[1].u_unit``
+                                   ``.u_out_bank[0]``   ``.tap[1]``
+                                   ``.write_data[0]``   ``.operand_gain_i[0]``
+Full-load power (mW)               192.0                165.0
 =================================  ===================  ===================
 
 =========  ====================================================
@@ -47,15 +41,17 @@ LEF        Abstract with pins on Metal2 to Metal5 and supply
            straps on TopMetal1
 Liberty    Timing models at the slow and the fast corner, each
            written in a session with that corner alone
-Netlist    Final Verilog netlist with the scan chains stitched
+Netlist    Final Verilog netlist with the scan chains stitched,
+           without supplies for timing and with VDD and VSS
+           for LVS
 SPEF       Extracted parasitics at each corner
 SDC        Constraints of the modes ``func`` and ``shift``
 =========  ====================================================
 
-The netlist holds every logic cell but none of the physical-only cells
-(taps, fill and the eight antenna diodes that routing added), which the
-GDS and the SPEF do contain. A chip-level LVS must take the diodes from
-the GDS.
+Both netlists hold every cell of the GDS that has devices, the antenna
+diodes that routing added among them, and leave out only the plain fill
+cells, whose subcircuits in the kit's CDL are empty. ``make check-views``
+compares each netlist with the GDS top cell, instance by instance.
 
 The hand-off SDC files are written by ``flow/views_sdc.tcl`` from the
 project's mode constraints and stand alone. The project's constraints
@@ -68,14 +64,14 @@ below shows, and one number would misjudge hold at the other corner by up
 to 1 ns. With the Liberty model alone, the port delays count from the
 clock port plus this latency.
 
-==========  ============================================  ==============  ==============
-Clock       Reference pin                                 Slow            Fast
-==========  ============================================  ==============  ==============
-clk         ``u_capture.u_out_bank[0].write_data[0]``     1.94 to 2.14    0.81 to 0.90
-            clock pin                                     ns              ns
-ring_clk    ``u_ring_node.access_address[4]`` clock pin   0.57 to 0.63    0.25 to 0.27
-                                                          ns              ns
-==========  ============================================  ==============  ==============
+==========  ================================================  ==============  ==============
+Clock       Reference pin                                     Slow            Fast
+==========  ================================================  ==============  ==============
+clk         ``u_lane[1].u_unit.tap[1].operand_gain_i[0]``     1.94 to 2.15    0.79 to 0.87
+            clock pin                                         ns              ns
+ring_clk    ``u_ring_node.access_address[1]`` clock pin       0.67 to 0.74    0.27 to 0.30
+                                                              ns              ns
+==========  ================================================  ==============  ==============
 
 ``make check-views`` reads every view back as a chip would. It places the
 block from its LEF and both Liberty models in a test top and checks the
@@ -83,11 +79,29 @@ pin edges and supply layers, times the netlist with each corner's SPEF
 and each mode's hand-off SDC against the layout's own slack (within 5 ps),
 and matches the GDS top cell and outline to the LEF.
 
-The die is a 1.4:1 rectangle of 2603.66 by 1859.76 um at TAPS = 4, derived
-in section 7. Converter
-ports are on the east edge, modem and security ports on the west edge, and
-the ring, reset and test ports on the north edge, west of the output-capture
-SRAM row.
+The die is a 1.4:1 rectangle of 2577.20 by 1840.86 um at TAPS = 4, derived
+in section 7. The table below gives the pins' places, in um from the die's
+lower left corner. Each group keeps the edge, band and order of release
+1.1.
+
+=====================================  =====  =======  ========================
+Ports                                  Edge   Layer    Place
+=====================================  =====  =======  ========================
+``obs_q``, ``obs_i``, ``dac_q``,       east   Metal3   x = 2576.84, y = 274.26
+``dac_i``                                              to 1566.60
+``clk``                                east   Metal3   x = 2576.84, y = 920.64
+``sec_data``, ``sec_ready``,           west   Metal3   x = 0.36, y = 1107.96 to
+``sec_valid``, ``modem_data``,                         1264.20
+``modem_error``, ``modem_busy``,
+``modem_ready``, ``modem_valid``,
+``modem_start``
+``rst_n``, ``ring_clk``,               north  Metal2   y = 1840.50, x = 21.60
+``ring_rst_n``, ring ports,                            to 162.72
+``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``
+=====================================  =====  =======  ========================
+
+The LEF gives every pin's shape.
 
 2 Power
 =======
@@ -99,28 +113,28 @@ at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
 these feed points, at the full-load power below. It was 0.14% on VDD and
-0.11% on VSS. The 3% limit per rail applies to the block alone, so the
+0.11% on VSS in release 1.1. The 3% limit per rail applies to the block alone, so the
 chip's own drop down to the feed points must be budgeted separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in run ``signoff-eco1-full`` on the
-layout of release 1.1, which
-simulates the workload on the final netlist and evaluates each window
-with the extracted parasitics at the typical corner (1.20 V, 25 C). The windows
-are those that the workload run prints, in ns from its start. Glitches
-are not counted, since the simulation has no cell delays.
+come from the project's power check in run ``signoff-full4`` on the
+layout of release 1.2, which simulates the workload on the final netlist
+and evaluates each window with the extracted parasitics at the typical
+corner (1.20 V, 25 C). The windows are those that the workload run prints,
+in ns from its start. Glitches are not counted, since the simulation has
+no cell delays.
 
 =========================  ===================  ==========  ==========  ==========
 Workload                   Window (ns)          Cells (mW)  SRAMs (mW)  Total (mW)
 =========================  ===================  ==========  ==========  ==========
-Idle, clock on, no frame   31,734 to 33,734     4.47        0.00        4.47
-Data part of a frame       38,093 to 46,201     30.60       0.00        30.60
-Full load, STS and         46,297 to 50,367     129.30      62.70       192.00
+Idle, clock on, no frame   31,734 to 33,734     3.96        0.00        3.96
+Data part of a frame       38,093 to 46,201     24.40       0.00        24.40
+Full load, STS and         46,297 to 50,367     102.30      62.70       165.00
 capture on
 =========================  ===================  ==========  ==========  ==========
 
 The sign-off command's own power check, over the same full-load window,
-gave 191.7 mW, of which 62.7 mW in the SRAMs.
+gave 164.6 mW, of which 62.7 mW in the SRAMs.
 
 3 Clocks and resets
 ===================
@@ -133,17 +147,17 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-eco1-full`` on the layout of
-release 1.1. It is the same in both modes. The ECO widened the window of
-release 1.0 (1.855 to 2.102 ns slow, 0.779 to 0.879 ns fast) at both ends.
-The counter's flops, under new clock gates, are the earliest, and lane 0's
-flag, on a copy of a DAC leaf buffer, the latest.
+with extracted parasitics in run ``signoff-full4`` on the layout of release
+1.2. It is the same in both modes. The tree is built of ``sg13g2_buf_8``
+above the leaves and ``sg13g2_buf_4`` at them, from a trunk of three
+``sg13g2_buf_16``, so the window lies 0.09 to 0.18 ns later than that of
+release 1.1 at the slow corner.
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.749                           2.177                            0.428
-Fast     0.748                           0.958                            0.210
+Slow     1.930                           2.269                            0.339
+Fast     0.777                           0.890                            0.113
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -185,41 +199,46 @@ to the plan it hands to the floorplan.
 ====  ==========================================  =====================
 Step  Quantity                                    Value
 ====  ==========================================  =====================
-1     Synthesized standard-cell area, 98,349      1,487,614 um2
+1     Synthesized standard-cell area, 98,535      1,488,157 um2
       cells
-2     Scan swap, each flop's area replaced by     +195,955 um2
+2     Scan swap, each flop's area replaced by     +196,913 um2
       its scan twin's
-3     Clock tree, repair and hold buffers and     x 1.12, 1,885,598 um2
+3     Clock tree, repair and hold buffers and     x 1.08, 1,819,876 um2
       taps, the growth measured on the routed
       layout
 4     SRAM area, 7 x 784.48 x 191.34 um           1,050,717 um2
-5     Core area, (3 + 4) / 0.62                   4,735,991 um2
-6     Core height from (w + 2 x 9.60) =           1834.78 um, rounded
-      1.4 (h + 2 x 11.34) and w h = core area     up to 486 rows of
-                                                  3.78 um, 1837.08 um
-7     Die height, core height + 2 x 11.34 um      1859.76 um
-8     Die width, 1.4 x die height                 2603.66 um
-9     Core width, whole sites of 0.48 um within   2583.84 um, 5383
+5     Core area, (3 + 4) / 0.62                   4,629,989 um2
+6     Core width, at least the SRAM row and       2553.44 um, which
+      the north pin band, 3 x 784.48 + 2 x 20     binds over the
+      + 160 um                                    2550.1 um of step 5
+7     Core height from (w + 2 x 9.60) =           1814.92 um, rounded
+      1.4 (h + 2 x 11.34)                         up to 481 rows of
+                                                  3.78 um, 1818.18 um
+8     Die height, core height + 2 x 11.34 um      1840.86 um
+9     Die width, 1.4 x die height                 2577.20 um
+10    Core width, whole sites of 0.48 um within   2557.44 um, 5328
       the die width less 2 x 9.60 um              sites
-10    Core area as built, 2583.84 x 1837.08 um    4,746,721 um2
+11    Core area as built, 2557.44 x 1818.18 um    4,649,886 um2
 ====  ==========================================  =====================
 
-The routed layouts of release 1.0 (run ``signoff-full3``) and release 1.1
-(run ``signoff-eco1-full``) measure as follows, read from their DEF by
-``scripts/check_outline.py`` with fill cells left out.
+The routed layouts measure as follows, read from their DEF by
+``scripts/check_outline.py`` with fill cells left out: release 1.0 from run
+``signoff-full3``, release 1.1 from run ``signoff-eco1-full`` and release
+1.2 from run ``signoff-full4``.
 
-==========================================  ==============  ==============
-Quantity                                    Release 1.0     Release 1.1
-==========================================  ==============  ==============
-Standard cells, taps included               112,996         113,370
-Standard-cell area                          1,897,690 um2   1,905,327 um2
-SRAM area                                   1,050,717 um2   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%          62.28%
-Die aspect                                  1.4000          1.4000
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============
+Quantity                                    Release 1.0     Release 1.1     Release 1.2
+==========================================  ==============  ==============  ==============
+Standard cells, taps included               112,996         113,370         111,888
+Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2
+SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2
+Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%
+Die aspect                                  1.4000          1.4000          1.4000
+==========================================  ==============  ==============  ==============
 
-The routed standard-cell area of release 1.0 is 0.6% above the planned
-1,885,598 um2, and the ECO of release 1.1 added 0.4% to it.
+The routed standard-cell area of release 1.2 is 0.2% below the planned
+1,819,876 um2. The core is as narrow as the SRAM row and the north pin band
+allow, with 0.4% more area than 62% would ask, so utilization is 61.6%.
 
 
 8 Left to the chip
