@@ -50,3 +50,4 @@ power-step4,final,0.145,0.000,0.085,-,0,1815634,111888
 prove-mutants-1.2,prove,-,-,-,-,-,-,-
 signoff-full4,signoff,0.077,0.000,0.089,-,0,1815634,111888
 ci-1.2,ci,0.145,0.000,0.085,-,0,1815634,111888
+signoff-release3,signoff,0.077,0.000,0.089,-,0,1815634,111888
