@@ -200,6 +200,9 @@ def capture_word(trigger, offset):
 STANDARD = m.FrameConfig(pre_len=2, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
                          sfd_cfg=SFD_CFG, data_len=1, scrambler_seed=SEED,
                          sts_length=5, sts_after_data=True)
+# Update settings of the pass run: step exponent 2, delay 3 (that of the
+# amplifier model), set 2, scale 1.0 + 0j.
+PASS_SETTINGS = [(m.REG_UPDATE_CFG, update_cfg(2, 3, 2)), (m.REG_UPDATE_SCALE, scale_word(m.ONE, 0))]
 SHORT = m.FrameConfig(pre_len=1, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
                       sfd_cfg=SFD_CFG, data_len=0, scrambler_seed=SEED, sts_length=0)
 
@@ -208,26 +211,65 @@ SHORT = m.FrameConfig(pre_len=1, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
 # Runs
 # ------------------------------------------------------------
 
+TRAINING_PASSES = 16
+
+
+def trained_table(setup, modem, sts, amplifier):
+    """The table that the model's own update reaches from the reset table.
+
+    Each of TRAINING_PASSES cycles runs the workload's frame, with its
+    capture on the STS, predistorted by the current table, takes its
+    feedback from the amplifier model, and runs one pass with the settings
+    of the pass run, whose delay matches the amplifier's, which then
+    commits. At that step exponent the fixed-point update does not settle,
+    so the table kept is the one committed by the pass with the lowest
+    error power (sum of e squared over the pass), the first one on a tie.
+    Returns that table and the error power of every pass."""
+    trainer = m.ElmvaleDpd()
+    configure(trainer, setup + PASS_SETTINGS)
+    tables = []
+    errors = []
+    for _ in range(TRAINING_PASSES):
+        trainer.write(m.REG_CAPTURE, capture_word(m.TRIGGER_STS, 0))
+        result = trainer.frame(modem, sts, amplifier)
+        assert result.capture is not None
+        stats = trainer.run_pass()
+        errors.append(stats["error_energy"])
+        tables.append(list(trainer.active))
+    best = errors.index(min(errors))
+    return tables[best], errors, best
+
+
 def case_workload(root, rng):
     folder = CaseFolder(root, "workload")
     block = m.ElmvaleDpd()
     config = m.FrameConfig(pre_len=4, pre_code_pos=CODE_POS, pre_code_neg=CODE_NEG,
                            sfd_cfg=SFD_CFG, data_len=4, scrambler_seed=SEED,
                            sts_length=5, sts_after_data=True)
-    folder.registers("setup.hex", configure(block, tap_writes(PULSE) + config.register_writes()))
-
+    setup = configure(block, tap_writes(PULSE) + config.register_writes())
     amplifier = m.AmplifierModel.compressive(delay=3)
+    modem, sts = frame_words(rng, config)
+
+    # The frame runs on a trained table: written into W, then committed.
+    # The model does not act on a COMMAND write, so the commit is applied
+    # to it here.
+    table, errors, best = trained_table(setup, modem, sts, amplifier)
+    load = configure(block, table_writes(table) + [(m.REG_COMMAND, m.COMMAND_COMMIT)])
+    block.commit()
+    assert block.active == table
+    folder.registers("setup.hex", setup + load)
+
     block.write(m.REG_CAPTURE, capture_word(m.TRIGGER_STS, 0))
-    result, modem, sts = run_frame(block, rng, amplifier)
+    result = block.frame(modem, sts, amplifier)
     folder.frame(0, result, modem, sts, symbols=True)
     folder.samples("capture0.hex", capture_picks(block, rng, 12))
+    return {"error_power": errors, "pass_taken": best + 1}
 
 
 def case_pass(root, rng):
     folder = CaseFolder(root, "pass")
     block = m.ElmvaleDpd()
-    setup = tap_writes(PULSE) + STANDARD.register_writes()
-    setup += [(m.REG_UPDATE_CFG, update_cfg(2, 3, 2)), (m.REG_UPDATE_SCALE, scale_word(m.ONE, 0))]
+    setup = tap_writes(PULSE) + STANDARD.register_writes() + PASS_SETTINGS
     folder.registers("setup.hex", configure(block, setup))
     amplifier = m.AmplifierModel.compressive(delay=3)
 
