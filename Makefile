@@ -246,6 +246,27 @@ check-views-cases: $(STAMPS)/views.done
 	    $(CHECKS)/views_cases
 
 # ------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------
+
+# The synthesized cells of each unit against scripts/unit_cells.csv, which
+# fails on a unit more than 5% off its row. After an intended change moves
+# a unit, unit-cells-table writes the table again from the new netlist; it
+# is committed with that change. The cases change one unit of the table
+# and cut the netlist, and the check must fail on each.
+UNIT_CELLS := scripts/unit_cells.csv
+
+.PHONY: check-unit-cells check-unit-cells-cases unit-cells-table
+check-unit-cells: $(STAMPS)/synth.done
+	python3 scripts/check_unit_cells.py --netlist $(RESULTS)/1_2_yosys.v --table $(UNIT_CELLS)
+
+check-unit-cells-cases: $(STAMPS)/synth.done
+	python3 tests/cases/unit_cells/run_cases.py $(RESULTS)/1_2_yosys.v $(UNIT_CELLS) $(CHECKS)/unit_cells_cases
+
+unit-cells-table: $(STAMPS)/synth.done
+	python3 scripts/check_unit_cells.py --netlist $(RESULTS)/1_2_yosys.v --table $(UNIT_CELLS) --write
+
+# ------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------
 
@@ -351,7 +372,8 @@ images: $(STAMPS)/final.done
 # so an open item fails here though the command itself exits 0 for it.
 SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
-                  check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack
+                  check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
+                  check-unit-cells
 
 .PHONY: signoff signoff-record
 signoff: $(STAMPS)/final.done
@@ -393,6 +415,8 @@ LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,e
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 	$(MAKE) final
+	$(MAKE) check-unit-cells
+	$(MAKE) check-unit-cells-cases
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-scan
