@@ -304,7 +304,7 @@ LEFS   := --lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef -
 checks: check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power check-antenna
 
 check-outline: $(STAMPS)/final.done
-	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS)
+	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS) --plan $(PLAN)/floorplan.json
 
 check-tm2: $(STAMPS)/final.done
 	python3 scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds --top $(DESIGN)

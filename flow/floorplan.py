@@ -191,6 +191,7 @@ def plan(cell_area, sram_size):
     return {
         "die": die,
         "core": core,
+        "least_core_width": round(row_width + NORTH_BAND, 3),
         "sram": {"master": SRAM_MASTER, "width": sram_width, "height": sram_height},
         "pin_halo": PIN_HALO,
         "side_halo": SIDE_HALO,
