@@ -350,6 +350,13 @@ power-cts: $(STAMPS)/cts.done
 prove-mutants:
 	tests/mutants/prove.sh -b $(abspath build/checks/mutants)
 
+# Each lane index proven equal to the lane of release 1.2 in every cycle
+# from reset, and a lane with a changed rounding constant seen to fail,
+# about 15 minutes on four jobs. Outside CI and make signoff.
+.PHONY: prove-release
+prove-release:
+	tests/release_proofs/prove.sh -j 4 -b $(abspath build/checks/release_proofs)
+
 # Pictures of the floorplan, the placement and the final layout, drawn
 # from their DEF. The README shows a copy of the last.
 images: $(STAMPS)/final.done

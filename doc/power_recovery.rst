@@ -1,10 +1,14 @@
 .. ============================================================
-.. power_recovery.rst  Release 1.2 standard-cell power plan
+.. power_recovery.rst  Standard-cell power plans of releases 1.2 and 1.3
 .. ============================================================
 
-=====================================
-Elmvale-DPD release 1.2 power plan
-=====================================
+==========================================
+Elmvale-DPD power plans, releases 1.2, 1.3
+==========================================
+
+Sections 1 to 3 are the plan of release 1.2, measured on the workload with
+the reset gain table. Sections 4 to 6 are the plan of release 1.3, measured
+on the workload with a trained gain table.
 
 1 Starting point
 ================
@@ -107,3 +111,117 @@ routing starts once the clock tree stage reads below 110 mW by the same
 ratio, less 3 mW, about 109 mW, with setup and hold slack positive in both
 modes and the builder's estimate of insertion and skew within the limits.
 The clock tree check then judges the routed layout.
+
+4 Release 1.3 starting point
+============================
+
+From release 1.3 the workload's frame runs on a trained gain table: the
+table that the model's own update reaches from the reset table over 16
+passes on the workload's frame, the one with the lowest error power (the
+bench cases' notes give the rule). Its taps 1 to 3 and its Q gains are no
+longer zero, and every bin reads a different row.
+
+Release 1.2's layout (commit ed44dd2), scored on that workload by the power
+check and by ``scripts/power_breakdown.py`` (run record ``power-trained-1.2``),
+draws 145.2 mW in standard cells at full load, against 102.3 mW on the reset
+table; the sign-off command reads 144.2 mW against the goal of 110.0 mW. The
+table below splits the change.
+
+=================================  ===========  ===========  =======
+Full load, standard cells, mW      Reset table  Trained      Change
+=================================  ===========  ===========  =======
+Sequential                               58.3         79.2     +20.9
+Combinational                            14.2         35.8     +21.6
+Clock                                    29.8         29.8       0.0
+Lanes 0 to 7                             43.0         76.0     +33.0
+Gain table                                4.3          9.8      +5.5
+Capture (cells)                          10.4         11.6      +1.2
+Repair and hold buffers                   8.9         11.1      +2.2
+=================================  ===========  ===========  =======
+
+The estimate from the release 1.2 records, 114 to 126 mW from the flops
+alone, holds for the flops (+20.9 mW): of 9,183 clocked flops 7,995 now
+change, against 2,453 on the reset table (the 1.2 breakdown in that run). It leaves out the
+multipliers of taps 1 to 3 and the Q halves and the row-read multiplexers,
+whose switching adds as much again. No sample of the full-load window is
+zero and the gain rows change in most cycles, so neither clock gating nor
+operand isolation has anything left to stop there.
+
+Each lane holds 770 to 881 flops, and all but about 40 change in about one
+cycle of two. By pipeline boundary, lane 3 (no carried taps) holds:
+
+=====  ==================================================  =========  ====
+Edge   Content                                             Bits       mW
+=====  ==================================================  =========  ====
+C+3    sample delay of four taps, bin                      56         0.46
+C+4    second sample delay                                 52         0.42
+C+5    operands: sample and gain {Q, I} of four taps       144        1.27
+C+6    partial products of the high and low six gain bits  288 + 8    2.46
+C+7    products                                            192 + 4    1.83
+C+8    DAC word, clip flag, active flag                    26         0.24
+=====  ==================================================  =========  ====
+
+Lanes 0 to 2 also carry the taps that read the previous cycle's samples
+(111 bits and 0.91 mW in lane 0).
+
+The C+6 and C+7 boundaries hold 480 bits to carry what ends as 32 bits
+(the rounded I and Q sums), because the multiply and the sum are spread
+over three cycles.
+
+5 Release 1.3 step
+==================
+
+One RTL step, in ``dpd_lane`` alone, with its ports and their timing
+unchanged:
+
+* C+5 keeps the operands, loaded as before only while the sample is not
+  zero, and a flag per tap that they hold a valid sample.
+* C+6 holds the rounded sums: the four products of each of I and Q, formed
+  from the gain's high and low six bits as before, are masked by their flag,
+  summed with the rounding constant, and bits 25 to 10 kept (32 bits).
+* C+7 holds the saturated I and Q words and the clip flag (25 bits).
+* C+8 holds the DAC word and flag as before.
+
+Each of C+6, C+7 and C+8 has one gate, open while its input stage holds a
+valid value and for one cycle after, so that it loads zero; the latency of
+8 cycles, the saturation rule and the clip flag are unchanged. Per lane, 480
+bits and 8 flags at C+6 and C+7 become 57 bits and 2 flags.
+
+=============================  ==============================  =====================================
+Expected saving                Limits loaded                   Check
+=============================  ==============================  =====================================
+About 3,300 fewer flops that   Setup at C+6: the multiply and  Locked bench (bit-exact DAC words,
+change in most cycles, at      the four-way sum in one cycle   latency 8, spread 0); proof of the
+about 9.4 uW each, and about   (release 1.2 had 1.2 to 2.3 ns  lane against its release 1.2 copy for
+3.5 mW of clock tree leaves:   of slack on each of the three   each lane index; unit cell table; the
+30 to 35 mW                    stages); hold on the shorter    power check at the clock tree stage
+                               paths; gating share of 90%;     and routed; sign-off's slack, clocks,
+                               insertion and skew; outline     gating and size checks
+=============================  ==============================  =====================================
+
+A variant that forms the pair sums at C+5 straight from the row-read
+registers, without operand registers, was built as a trial: 99.2 mW routed
+against 107.2 mW for the step above (run record ``power-trained-1.3``). Its
+operands are held on zero samples in release 1.2 but not in the variant, so
+the proof against release 1.2 has to equate multipliers on registers that
+agree only while their flag is set, and k-induction did not end in 30
+minutes of solver time. It is left for a later release.
+
+Considered and left out: clock gates on zero gains (nothing is zero on a
+trained table), and moving the gain table's row register to C+5 to drop the
+lanes' gain operands (it changes the gain table's timing against a commit
+and the ports' timing of two units, so neither unit could be proven against
+its release 1.2 copy alone).
+
+6 Release 1.3 checks
+====================
+
+* The locked bench on the RTL, the gate-level simulation and the mutants of
+  the sign-off command.
+* ``make prove-release``: the lane of each index proven equal to its release
+  1.2 copy in every cycle from reset (``tests/release_proofs``), and a copy
+  with its rounding constant changed seen to fail.
+* ``make check-unit-cells`` with the table written again from the new
+  netlist: only the lanes move.
+* The clock tree stage (``make power-cts``) and the routed layout scored on
+  the trained workload, then ``make signoff`` and the ``--release`` run.

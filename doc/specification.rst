@@ -217,10 +217,16 @@ C+2    shaper      sample register, eight Q1.11 samples
 C+3    lane        bin, zero flag, sample delay line
 C+4    gain table  row read by bin for each of the eight samples
 C+5    lane        gain and sample transport to the lanes, operands held on zero
-C+6    lane        partial products
-C+7    lane        product register
-C+8    lane        sum, round, saturate, DAC output register
+C+6    lane        products summed and rounded, bits 25 to 10 of each sum (1.3)
+C+7    lane        saturated I and Q words and clip flag (1.3)
+C+8    lane        DAC output register
 =====  ==========  =========================================================
+
+Up to release 1.2, C+6 held the partial products of the gain's high and low
+six bits, C+7 the products, and C+8 the sum, rounding and saturation. From
+release 1.3 the products are formed and summed in the cycle after the
+operands, in the same form and with the same rounding, so every DAC word
+and clip flag and their timing are unchanged (power plan, section 5).
 
 The symbol-to-DAC latency is 8 cycles for every symbol of every frame, below
 the limit of 13. The first sample of a frame reaches the DAC ports at edge
@@ -239,6 +245,7 @@ Group                      Enable
 =========================  ===================================================
 mapper and shaper          frame active, or the shaper still holds a non-zero chip
 lane stages, by tap        stage input or stage content non-zero
+lane sum, result, DAC      previous stage valid, or own content valid (1.3)
 row-read registers         enables of the lanes that they feed
 gain table                 commit (one group a tap)
 working table              one group an entry (update, ring write, transfers)
@@ -253,7 +260,10 @@ running clip count         count load, or any lane flag set (1.1)
 
 A stage whose input and content are both zero keeps its clock off, which
 cannot change its value. A multiplier whose sample is zero keeps its operand
-registers and its product is masked to zero, so the sum is unchanged. At
+registers and its product is masked to zero, so the sum is unchanged. From
+release 1.3 each lane's rounded sums, saturated words and DAC word each have
+one gate, open while the stage before holds a valid value and for one cycle
+after, so that the stage loads the zero result once and then holds it. At
 least 90% of the flops sit behind a gate.
 
 5 Capture

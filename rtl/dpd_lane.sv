@@ -187,24 +187,29 @@ module dpd_lane #(
       end
     end
 
-    // C+6 partial products of the gain's high and low six bits
-    logic               partial_clk;
-    logic               operand_valid;
-    logic               partial_valid;
-    logic signed [17:0] partial_high_i;
-    logic signed [17:0] partial_low_i;
-    logic signed [17:0] partial_high_q;
-    logic signed [17:0] partial_low_q;
+    // C+5 operand flag, set while the operands hold a non-zero sample.
+    // Its gate stays open one cycle after the last one, so it clears.
+    logic valid_clk;
+    logic operand_valid;
 
-    // The operand flag rides on this gate, which is opened one
-    // cycle early for it. The partial products then load zero.
-    dpd_clock_gate u_partial_gate (
+    dpd_clock_gate u_valid_gate (
       .clk         (clk),
-      .enable      (operand_nonzero_next | operand_valid | partial_valid),
+      .enable      (operand_nonzero_next | operand_valid),
       .test_enable (test_enable),
-      .gated_clk   (partial_clk)
+      .gated_clk   (valid_clk)
     );
 
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_nonzero_next;
+      end
+    end
+
+    // Products of the gain's high six bits (signed) and low six bits
+    // (unsigned), as in release 1.2, zero while the operands are not
+    // valid, since they then hold an earlier sample.
     logic signed [17:0] high_i;
     logic signed [17:0] low_i;
     logic signed [17:0] high_q;
@@ -215,64 +220,14 @@ module dpd_lane #(
     assign high_q = operand_sample * $signed(operand_gain_q[11:6]);
     assign low_q  = operand_sample * $signed({1'b0, operand_gain_q[5:0]});
 
-    always_ff @(posedge partial_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        operand_valid  <= 1'b0;
-        partial_valid  <= 1'b0;
-        partial_high_i <= '0;
-        partial_low_i  <= '0;
-        partial_high_q <= '0;
-        partial_low_q  <= '0;
-      end else begin
-        operand_valid  <= operand_nonzero_next;
-        partial_valid  <= operand_valid;
-        partial_high_i <= operand_valid ? high_i : '0;
-        partial_low_i  <= operand_valid ? low_i : '0;
-        partial_high_q <= operand_valid ? high_q : '0;
-        partial_low_q  <= operand_valid ? low_q : '0;
-      end
-    end
-
-    // C+7 products
-    logic               product_clk;
-    logic               product_held;
-    logic signed [23:0] product_held_i;
-    logic signed [23:0] product_held_q;
-
-    dpd_clock_gate u_product_gate (
-      .clk         (clk),
-      .enable      (partial_valid | product_held),
-      .test_enable (test_enable),
-      .gated_clk   (product_clk)
-    );
-
-    always_ff @(posedge product_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_held   <= 1'b0;
-        product_held_i <= '0;
-        product_held_q <= '0;
-      end else begin
-        product_held   <= partial_valid;
-        product_held_i <= $signed({partial_high_i, 6'b0}) + 24'(partial_low_i);
-        product_held_q <= $signed({partial_high_q, 6'b0}) + 24'(partial_low_q);
-      end
-    end
-
-    assign product_i[m]     = product_held_i;
-    assign product_q[m]     = product_held_q;
-    assign product_valid[m] = product_held;
+    assign product_i[m]     = operand_valid ? $signed({high_i, 6'b0}) + 24'(low_i) : '0;
+    assign product_q[m]     = operand_valid ? $signed({high_q, 6'b0}) + 24'(low_q) : '0;
+    assign product_valid[m] = operand_valid;
   end
 
   // ------------------------------------------------------------
-  // C+8 sum, round and saturate
+  // C+6 rounded sums
   // ------------------------------------------------------------
-
-  function automatic logic [11:0] saturate(input logic signed [15:0] value);
-    if (value[15:11] == '0 || value[15:11] == '1) begin
-      return value[11:0];
-    end
-    return value[15] ? 12'h800 : 12'h7ff;
-  endfunction
 
   // The low ten bits of each sum only carry into the kept bits.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -289,20 +244,88 @@ module dpd_lane #(
     end
   end
 
+  logic               sum_clk;
+  logic               sum_valid;
+  logic signed [15:0] rounded_i;
+  logic signed [15:0] rounded_q;
+
+  // The gate stays open one cycle after the last valid operand, so the
+  // rounded sums load zero.
+  dpd_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (|product_valid | sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      rounded_i <= '0;
+      rounded_q <= '0;
+    end else begin
+      sum_valid <= |product_valid;
+      rounded_i <= sum_i[25:10];
+      rounded_q <= sum_q[25:10];
+    end
+  end
+
+  // ------------------------------------------------------------
+  // C+7 saturation
+  // ------------------------------------------------------------
+
+  function automatic logic [11:0] saturate(input logic signed [15:0] value);
+    if (value[15:11] == '0 || value[15:11] == '1) begin
+      return value[11:0];
+    end
+    return value[15] ? 12'h800 : 12'h7ff;
+  endfunction
+
   // The flag is taken from the sums, because a DAC word of 2047 or
   // -2048 can also be an exact result.
   logic saturated_i;
   logic saturated_q;
 
-  assign saturated_i = sum_i[25:21] != '0 && sum_i[25:21] != '1;
-  assign saturated_q = sum_q[25:21] != '0 && sum_q[25:21] != '1;
+  assign saturated_i = rounded_i[15:11] != '0 && rounded_i[15:11] != '1;
+  assign saturated_q = rounded_q[15:11] != '0 && rounded_q[15:11] != '1;
+
+  logic        result_clk;
+  logic        result_valid;
+  logic [11:0] result_i;
+  logic [11:0] result_q;
+  logic        result_clipped;
+
+  dpd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (sum_valid | result_valid),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid   <= 1'b0;
+      result_i       <= '0;
+      result_q       <= '0;
+      result_clipped <= 1'b0;
+    end else begin
+      result_valid   <= sum_valid;
+      result_i       <= saturate(rounded_i);
+      result_q       <= saturate(rounded_q);
+      result_clipped <= saturated_i | saturated_q;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // C+8 converter word
+  // ------------------------------------------------------------
 
   logic dac_clk;
   logic dac_active;
 
   dpd_clock_gate u_dac_gate (
     .clk         (clk),
-    .enable      (|product_valid | dac_active),
+    .enable      (result_valid | dac_active),
     .test_enable (test_enable),
     .gated_clk   (dac_clk)
   );
@@ -314,10 +337,10 @@ module dpd_lane #(
       dac_q      <= '0;
       clipped    <= 1'b0;
     end else begin
-      dac_active <= |product_valid;
-      dac_i      <= saturate(sum_i[25:10]);
-      dac_q      <= saturate(sum_q[25:10]);
-      clipped    <= saturated_i | saturated_q;
+      dac_active <= result_valid;
+      dac_i      <= result_i;
+      dac_q      <= result_q;
+      clipped    <= result_clipped;
     end
   end
 

@@ -77,20 +77,6 @@ module lane_miter (
   // Registers
 `include "equal.vh"
 
-`ifdef MUTANT_98
-  // A tap's partial products are zero while their flag is low, and its
-  // products while theirs is. The open gate then only reloads zeros.
-  always @* begin
-    if (!gold_r_tap_1__partial_valid) begin
-      assert (gold_r_tap_1__partial_high_i == 0 && gold_r_tap_1__partial_low_i == 0);
-      assert (gold_r_tap_1__partial_high_q == 0 && gold_r_tap_1__partial_low_q == 0);
-    end
-    if (!gold_r_tap_1__product_held) begin
-      assert (gold_r_tap_1__product_held_i == 0 && gold_r_tap_1__product_held_q == 0);
-    end
-  end
-`endif
-
 `ifdef MUTANT_107
   // The lost reset can only leave a flag set after reset, with zero data
   // behind it. Six cycles later both copies agree again, except for gains
@@ -99,8 +85,8 @@ module lane_miter (
     if (since_reset >= 3'd6) begin
       assert (gold_r_tap_1__previous_carry_nonzero == mutant_r_tap_1__previous_carry_nonzero);
       assert (gold_r_tap_1__operand_valid == mutant_r_tap_1__operand_valid);
-      assert (gold_r_tap_1__partial_valid == mutant_r_tap_1__partial_valid);
-      assert (gold_r_tap_1__product_held == mutant_r_tap_1__product_held);
+      assert (gold_r_sum_valid == mutant_r_sum_valid);
+      assert (gold_r_result_valid == mutant_r_result_valid);
       assert (gold_r_dac_active == mutant_r_dac_active);
       if (gold_r_tap_1__previous_carry_nonzero) begin
         assert (gold_r_tap_1__previous_carry_gain == mutant_r_tap_1__previous_carry_gain);

@@ -10,7 +10,7 @@ cd "$root"
 
 usage() {
   echo "usage: tests/mutants/prove.sh [-b BUILD] [NAME ...]"
-  echo "names: 93 98 107 observable (default: 93 98 107)"
+  echo "names: 93 107 observable (default: 93 107)"
 }
 
 build=${MUTANTS_BUILD:-build/checks/mutants}
@@ -22,7 +22,7 @@ while [[ $# -gt 0 ]]; do
     *)          names+=("$1"); shift ;;
   esac
 done
-[[ ${#names[@]} -gt 0 ]] || names=(93 98 107)
+[[ ${#names[@]} -gt 0 ]] || names=(93 107)
 
 for tool in yosys sby z3 patch python3; do
   command -v "$tool" > /dev/null || { echo "prove.sh: $tool not found"; exit 1; }
@@ -33,17 +33,16 @@ done
 # ------------------------------------------------------------
 
 # name -> module, read_slang parameters, SBY file and task
-declare -A module=([93]=dpd_update [98]=dpd_lane [107]=dpd_lane [observable]=dpd_lane)
-declare -A params=([93]="" [98]="-G LANE=0" [107]="-G LANE=0" [observable]="-G LANE=0")
-declare -A job=([93]=update [98]=lane [107]=lane [observable]=lane)
-declare -A task=([93]=m93 [98]=m98 [107]=m107 [observable]=observable)
+declare -A module=([93]=dpd_update [107]=dpd_lane [observable]=dpd_lane)
+declare -A params=([93]="" [107]="-G LANE=0" [observable]="-G LANE=0")
+declare -A job=([93]=update [107]=lane [observable]=lane)
+declare -A task=([93]=m93 [107]=m107 [observable]=observable)
 
 # Registers that the mutant may change, left to the miter's invariants
 declare -A differ=(
   [93]="capture_read_row out_pick"
-  [98]=""
   [107]="tap[1].previous.carry_nonzero tap[1].previous.carry_gain tap[1].operand_gain_i
-         tap[1].operand_gain_q tap[1].operand_valid tap[1].partial_valid tap[1].product_held dac_active"
+         tap[1].operand_gain_q tap[1].operand_valid sum_valid result_valid dac_active"
   [observable]=""
 )
 
