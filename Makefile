@@ -351,8 +351,8 @@ prove-mutants:
 	tests/mutants/prove.sh -b $(abspath build/checks/mutants)
 
 # Each lane index proven equal to the lane of release 1.2 in every cycle
-# from reset, and a lane with a changed rounding constant seen to fail,
-# about 15 minutes on four jobs. Outside CI and make signoff.
+# from reset, and four broken lanes seen to fail, about 2 minutes on four
+# jobs. Outside CI and make signoff.
 .PHONY: prove-release
 prove-release:
 	tests/release_proofs/prove.sh -j 4 -b $(abspath build/checks/release_proofs)

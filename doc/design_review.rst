@@ -583,3 +583,117 @@ the test or run that covers it.
      - low
      - The new tree is built and balanced as a whole.
      - Clock tree check
+
+5 Release 1.3 review: power on a trained gain table
+===================================================
+
+5.1 Scope
+---------
+
+A reviewer with no part in the release 1.3 plan read the requirements, the
+block and interface specifications, the plan (power plans, sections 4 to 6)
+and the new lane beside the lane of release 1.2, and worked cases through
+them. Its findings are V-1 to V-12. The cases T-1 to T-5 were raised when
+release 1.3 was defined. The reviewer ran its own scratch simulation of both
+lanes side by side (4 seeds of 200,000 cycles for each lane index, with zero
+samples, resets mid-frame and ``test_enable`` toggling) and found no
+mismatch. The plan, the specification and the proofs as they stand hold the
+fixes below.
+
+5.2 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The plan's expected saving of 30 to 35 mW leaves 110.2 to 115.2 mW, over the goal, and it names no meter; the power check and the sign-off command already differ by 1 mW on the release 1.2 layout.
+     - high
+     - The acceptance figure is the sign-off command's ``cell_power_mw``. The plan gives the step's measured figures (110.2 mW at the clock tree stage, 107.2 mW routed by the power check, which reads the total to three digits) and names the trial that draws 99.2 mW as the fallback.
+     - Sign-off goals of the release 1.3 run, record ``power-trained-1.3``
+   * - V-2
+     - The products, the mask and the four-way sum now share one cycle, which took three stages of 5.5 to 6.6 ns each in release 1.2; no slack was given.
+     - high
+     - The step was built before it was taken: setup slack +0.340 ns after routing (slow corner, both modes), worst path not in a lane's sum stage. The plan records the fallback that keeps the latency (a split of the sum over C+6 and C+7).
+     - Sign-off slack, record ``power-trained-1.3``
+   * - V-3
+     - Plain output equality is not k-inductive: an unreachable start state holds a non-zero release 1.2 product under a low flag. The assumptions of the proof were not stated, and only one broken copy was planned.
+     - high
+     - The miter asserts the invariants: release 1.2's partial products and products are zero while their flags are low, sample registers are zero exactly when their flags are, and the new sum and result registers are functions of release 1.2's registers. Both copies multiply the same operand registers, so the multipliers merge. Each lane index is proven by k-induction of depth 1 in about 35 s. The README states the clock-gate model, free ``rst_n`` after the first cycle and free ``test_enable``. Four broken copies must fail: rounding constant, sum gate and result gate closed a cycle early, clip flag from I alone.
+     - ``make prove-release``
+   * - V-4
+     - Removing 3,432 gated flops could take the gating share below 90% if release 1.2 had more than 1,012 ungated flops.
+     - medium
+     - Release 1.2 had 292 ungated flops. The new netlist has 10,125 flops, 9,833 behind gates: 97.12%.
+     - Gating check
+   * - V-5
+     - The smaller netlist fills the release 1.2 core to about 58%, not 62%, and the plan has no outline step.
+     - medium
+     - The outline is derived as in release 1.2. The core is already at its least width (the SRAM row and the north pin band), so the die stays 2577.20 x 1840.86 um and utilization is 57.32%. The outline check reads the floorplan's least core width and passes a core at that width below the target. The die area goal holds, and the pins keep their places.
+     - Outline check and its cases, sign-off goals
+   * - V-6
+     - The idle and data ratios were not checked against the lower full load.
+     - medium
+     - Reported on the trained workload: idle 3.7% and data 21.8% of 107.2 mW.
+     - Power check
+   * - V-7
+     - The limits loaded leave out fanout 8, clock-pin slew, port registers within 300 ps of the mean arrival, the SRAM read registers' local skew, and the scan chains that lose 3,432 flops.
+     - medium
+     - Listed in the plan's section 6 with their checks. The clock tree check gives 2.396 ns of insertion and 0.417 ns of skew at the slow corner (release 1.2: 2.269 and 0.339) and at most 0.030 ns of local skew at the SRAMs; the 16 chains are stitched again and flushed.
+     - Clock tree check, sign-off clocks and electrical, scan check
+   * - V-8
+     - C+7 to C+8 is a plain copy between two gated branches, 200 endpoints that may need hold buffers.
+     - low
+     - Kept: the flow repairs hold on it, and the layout holds 1,821 hold cells against 1,808 in release 1.2, drawing 1.09 mW; fast-corner hold slack is +0.095 ns.
+     - Sign-off slack, record ``power-trained-1.3``
+   * - V-9
+     - The specification's pipeline and gating tables still describe release 1.2's lane, no reason for the change is recorded, and the form of the change (release or ECO) is not stated.
+     - medium
+     - Specification sections 4.4 and 4.5 give the new stages and gates with the reason. Release 1.3 is a new RTL release, as release 1.2 was: the bench stays locked and the changed module is proven against its release 1.2 copy.
+     - Sign-off lock and design checks, locked bench
+   * - V-10
+     - The plan's figures do not add up: the trained groups sum to 144.8 mW, not 145.2; 480 bits and 12 flags, of which the four operand flags stay; 3,432 flops, not about 3,300; 9.4 uW is the top of the range.
+     - low
+     - Corrected in the plan, with the meter behind each figure.
+     - Power plans, section 4 and 5
+   * - V-11
+     - The trial variant (99.2 mW) was set aside because its proof did not end, though the chosen step was thought to have the same held-register structure.
+     - low
+     - Both were judged by the same method with invariants. The chosen step's operand registers are common to both copies, so its proof closes; the variant's pair sums must be related to release 1.2's held operands, which agree with the variant's inputs only under their flag, and that proof did not end in 20 to 30 minutes. The variant stays the named fallback and a candidate for a later release.
+     - Record ``power-trained-1.3``
+   * - V-12
+     - Each tap's operand flag has a clock gate of its own: 32 single-flop gates that save nothing at full load and add tree branches.
+     - low
+     - Kept for this release: the tree's insertion and skew are within their limits. One gate for a lane's four flags is listed for a later release.
+     - Clock tree check
+   * - T-1
+     - The release 1.2 power figures, ratios and static drop were measured with taps 1 to 3 and the Q gains at zero, so the budget handed to the chip may be too low.
+     - high
+     - The workload runs on a trained table; the release 1.2 layout was measured on it (145.2 mW) and the goal is judged on it.
+     - Record ``power-trained-1.2``, sign-off goals
+   * - T-2
+     - On the trained table the flops alone were estimated at 114 to 126 mW, and neither clock gating nor operand isolation has anything left to stop.
+     - high
+     - The record gives the measurement against the estimate (flops +20.9 mW, within it, and combinational logic +21.6 mW besides). The recovery cuts the lane's registered bits.
+     - Records ``power-trained-1.2`` and ``power-trained-1.3``
+   * - T-3
+     - A stop rule of a pass improving by less than 1% has two readings when the fixed-point update rises between passes.
+     - medium
+     - 16 passes, and the table of the pass with the lowest error power.
+     - The case generator, record ``power-trained-1.2``
+   * - T-4
+     - The flow's equivalence checks compare each netlist with its own RTL, so they cannot judge an RTL change.
+     - medium
+     - Each lane index is proven equal to its release 1.2 copy.
+     - ``make prove-release``
+   * - T-5
+     - The model does not act on a ``COMMAND`` write, so expectations made by writing a commit to it would stay those of the reset table.
+     - low
+     - The generator applies the commit in the model after the table writes.
+     - Workload run on the RTL and the gate-level simulation

@@ -123,9 +123,11 @@ longer zero, and every bin reads a different row.
 
 Release 1.2's layout (commit ed44dd2), scored on that workload by the power
 check and by ``scripts/power_breakdown.py`` (run record ``power-trained-1.2``),
-draws 145.2 mW in standard cells at full load, against 102.3 mW on the reset
-table; the sign-off command reads 144.2 mW against the goal of 110.0 mW. The
-table below splits the change.
+draws 145.2 mW in standard cells at full load by the power check, against
+102.3 mW on the reset table; the sign-off command, whose figure is the one
+that the goal judges, reads 144.2 mW. The power check reads the total to
+three digits, so its figure can differ by 0.5 mW from the sum of the groups
+below (144.8 mW). The table below splits the change.
 
 =================================  ===========  ===========  =======
 Full load, standard cells, mW      Reset table  Trained      Change
@@ -184,28 +186,43 @@ unchanged:
 
 Each of C+6, C+7 and C+8 has one gate, open while its input stage holds a
 valid value and for one cycle after, so that it loads zero; the latency of
-8 cycles, the saturation rule and the clip flag are unchanged. Per lane, 480
-bits and 8 flags at C+6 and C+7 become 57 bits and 2 flags.
+8 cycles, the saturation rule and the clip flag are unchanged. Per lane, the
+480 bits and 8 flags of C+6 and C+7 (the partial product and product flags;
+the four operand flags stay, each on a gate of its own) become 57 bits and
+2 flags, 429 flops fewer, 3,432 in the block.
 
 =============================  ==============================  =====================================
 Expected saving                Limits loaded                   Check
 =============================  ==============================  =====================================
-About 3,300 fewer flops that   Setup at C+6: the multiply and  Locked bench (bit-exact DAC words,
-change in most cycles, at      the four-way sum in one cycle   latency 8, spread 0); proof of the
-about 9.4 uW each, and about   (release 1.2 had 1.2 to 2.3 ns  lane against its release 1.2 copy for
-3.5 mW of clock tree leaves:   of slack on each of the three   each lane index; unit cell table; the
-30 to 35 mW                    stages); hold on the shorter    power check at the clock tree stage
-                               paths; gating share of 90%;     and routed; sign-off's slack, clocks,
-                               insertion and skew; outline     gating and size checks
+3,432 fewer flops that change  Setup at C+6: the multiply and  Locked bench (bit-exact DAC words,
+in most cycles, at 8 to 9 uW   the four-way sum in one cycle   latency 8, spread 0); proof of the
+each, and the clock tree's     (release 1.2 had 1.2 to 2.3 ns  lane against its release 1.2 copy for
+leaves for them: 30 to 35 mW.  of slack on each of the three   each lane index; unit cell table; the
+Built as a trial before it     stages); hold on the copy from  power check at the clock tree stage
+was taken: 110.2 mW at the     C+7 to C+8; gating share of     and routed; sign-off's slack, clocks,
+clock tree stage and 107.2 mW  90%; insertion 2.7 ns and skew  electrical, gating and goals; clock
+routed by the power check      0.6 ns; fanout 8; clock-pin     tree check (local skew at the SRAMs);
+(145.2 mW for release 1.2)     slew; port registers within     scan check (chains stitched again
+                               300 ps of the mean arrival;     after 3,432 flops leave them);
+                               local skew at the SRAMs; the    outline check
+                               16 scan chains; outline and
+                               utilization
 =============================  ==============================  =====================================
+
+The step adds no gate level to any clock path, so the insertion cap is
+loaded only through the tree that is built again for fewer sinks. If the
+merged stage had missed setup, the fallback that keeps the latency of 8 is
+to sum the high and low partial products over the taps at C+6 and combine,
+round and saturate them at C+7, at about 48 more flops per lane.
 
 A variant that forms the pair sums at C+5 straight from the row-read
 registers, without operand registers, was built as a trial: 99.2 mW routed
-against 107.2 mW for the step above (run record ``power-trained-1.3``). Its
+against 107.2 mW for the step above (run record ``power-trained-1.3``), and
+it is the fallback if the step's routed figure misses the goal. Its
 operands are held on zero samples in release 1.2 but not in the variant, so
 the proof against release 1.2 has to equate multipliers on registers that
-agree only while their flag is set, and k-induction did not end in 30
-minutes of solver time. It is left for a later release.
+agree only while their flag is set, and k-induction did not end in 20 to
+30 minutes of solver time. It is left for a later release.
 
 Considered and left out: clock gates on zero gains (nothing is zero on a
 trained table), and moving the gain table's row register to C+5 to drop the
@@ -224,4 +241,11 @@ its release 1.2 copy alone).
 * ``make check-unit-cells`` with the table written again from the new
   netlist: only the lanes move.
 * The clock tree stage (``make power-cts``) and the routed layout scored on
-  the trained workload, then ``make signoff`` and the ``--release`` run.
+  the trained workload. Release 1.2's layout reads 3.0 mW less routed than
+  at the clock tree stage on this workload (148.2 and 145.2 mW), so routing
+  starts once the clock tree stage reads at most about 112 mW, with setup
+  and hold slack positive in both modes. The step read 110.2 mW there.
+* The outline check, with the floorplan's least core width: the core may
+  sit at the width of the SRAM row and the north pin band, below 62%.
+* ``make signoff`` and the ``--release`` run; the acceptance figure is the
+  sign-off command's ``cell_power_mw``.

@@ -4,9 +4,10 @@
 # ============================================================
 # Proves, for each lane index, that rtl/dpd_lane.sv and the release 1.2
 # copy dpd_lane_1_2.sv give equal outputs in every cycle from reset, and
-# that a copy of the current lane with its rounding constant changed fails
-# the same proof. Exits non-zero unless every lane proof passes and the
-# broken copy fails.
+# that four broken copies of the current lane fail: the rounding constant
+# changed, the sum gate or the result gate closed one cycle early (so a
+# stale value stays), and the clip flag taken from I alone. Exits non-zero
+# unless every lane proof passes and every broken copy fails.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,7 +16,7 @@ cd "$root"
 
 usage() {
   echo "usage: tests/release_proofs/prove.sh [-b BUILD] [-j JOBS] [LANE ...]"
-  echo "lanes: 0 to 7 (default: all) and broken"
+  echo "names: lanes 0 to 7, broken_round, broken_sum_gate, broken_result_gate, broken_clip (default: all)"
 }
 
 build=${RELEASE_PROOFS_BUILD:-build/checks/release_proofs}
@@ -29,7 +30,7 @@ while [[ $# -gt 0 ]]; do
     *)          names+=("$1"); shift ;;
   esac
 done
-[[ ${#names[@]} -gt 0 ]] || names=(0 1 2 3 4 5 6 7 broken)
+[[ ${#names[@]} -gt 0 ]] || names=(0 1 2 3 4 5 6 7 broken_round broken_sum_gate broken_result_gate broken_clip)
 
 for tool in yosys sby z3 python3; do
   command -v "$tool" > /dev/null || { echo "prove.sh: $tool not found"; exit 1; }
@@ -79,31 +80,38 @@ run_one() {
   rm -rf "$work"
   mkdir -p "$work"
   start=$(date +%s)
-  if [[ $name == broken ]]; then
-    # The rounding constant of the current lane changed by one
-    sed 's/26'"'"'sd512/26'"'"'sd511/' rtl/dpd_lane.sv > "$work/dpd_lane_broken.sv"
+  if [[ $name == broken_* ]]; then
+    local edit
+    case $name in
+      broken_round)        edit="s/26'sd512/26'sd511/" ;;
+      broken_sum_gate)     edit="s/(|product_valid | sum_valid)/(|product_valid)/" ;;
+      broken_result_gate)  edit="s/(sum_valid | result_valid)/(sum_valid)/" ;;
+      broken_clip)         edit="s/result_clipped <= saturated_i | saturated_q;/result_clipped <= saturated_i;/" ;;
+      *)                   echo "$name ERROR unknown broken copy"; return 1 ;;
+    esac
+    sed "$edit" rtl/dpd_lane.sv > "$work/dpd_lane_broken.sv"
     if cmp -s rtl/dpd_lane.sv "$work/dpd_lane_broken.sv"; then
-      echo "broken      ERROR    the rounding constant was not found"
+      printf "%-18s %-8s %8d\n" "$name" "ERROR" 0
       return 1
     fi
     result=$(prove 0 "$work/dpd_lane_broken.sv" broken "$work")
   else
     result=$(prove "$name" rtl/dpd_lane.sv equal "$work")
   fi
-  printf "%-11s %-8s %8d\n" "$name" "$result" $(( $(date +%s) - start ))
+  printf "%-18s %-8s %8d\n" "$name" "$result" $(( $(date +%s) - start ))
 }
 
 export -f run_one prove elaborate
 export build here
 
-printf "%-11s %-8s %8s\n" lane result wall_s
+printf "%-18s %-8s %8s\n" name result wall_s
 results=$(printf "%s\n" "${names[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one {}' | sort)
 echo "$results"
 
 failed=0
 while read -r name result _; do
-  if [[ $name == broken ]]; then
-    [[ $result == FAIL ]] || { echo "prove.sh: the broken lane did not fail its proof ($result)"; failed=1; }
+  if [[ $name == broken_* ]]; then
+    [[ $result == FAIL ]] || { echo "prove.sh: $name did not fail its proof ($result)"; failed=1; }
   else
     [[ $result == PASS ]] || failed=1
   fi
