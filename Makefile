@@ -225,7 +225,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.key
 	printf "%-6s %-6s %9s %9s\n" mode corner setup hold > $(REPORTS)/views_reference.txt
 	for mode in func shift; do for corner in slow fast; do \
 	    PLATFORM_DIR=$(KIT) RESULTS_DIR=$(RESULTS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
-	    VIEWS_SDC=constraints/elmvale_dpd_$$mode.sdc VIEWS_REFERENCE=$(REPORTS)/views_reference.txt \
+	    VIEWS_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc VIEWS_REFERENCE=$(REPORTS)/views_reference.txt \
 	        sta -no_init -exit flow/views_reference.tcl > $(LOGS)/views_reference_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_reference_$${mode}_$$corner.log; exit 1; }; \
 	done; done

@@ -4,9 +4,12 @@
 
 # The views are read back in static timing one corner a session, as the
 # chip will read them. The layout's own slack that they are held to is
-# timed the same way, from the final netlist and SPEF with the project's
-# constraints, since the router's session takes a reference pin's early
-# arrival for an output's setup and static timing its late one.
+# timed the same way, from the final netlist and SPEF, since the router's
+# session takes a reference pin's early arrival for an output's setup and
+# static timing its late one. The constraints are the hand-off copy, whose
+# port budgets count from the reference pin that the budget procedure
+# picked with both corners loaded: in a session of one corner it would
+# pick by that corner alone, another pin, and move the port budgets.
 set kit    $::env(PLATFORM_DIR)
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
