@@ -78,6 +78,38 @@ module lane_miter (
 `include "equal.vh"
 
 `ifdef MUTANT_107
+  // Tap 1's products in both copies, written as the lane forms them, on
+  // 18-bit sign-extended operands. A copy of a product with equal operands
+  // is equal, so the assumptions below only restate that fact, for the
+  // solver, where the two copies' gains may differ.
+  function [17:0] wide_sample(input [11:0] value);
+    wide_sample = {{6{value[11]}}, value};
+  endfunction
+  function [17:0] wide_high(input [11:0] gain);
+    wide_high = {{12{gain[11]}}, gain[11:6]};
+  endfunction
+  function [17:0] wide_low(input [11:0] gain);
+    wide_low = {12'd0, gain[5:0]};
+  endfunction
+
+  wire signed [17:0] gold_high_i   = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_high(gold_r_tap_1__operand_gain_i));
+  wire signed [17:0] gold_low_i    = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_low(gold_r_tap_1__operand_gain_i));
+  wire signed [17:0] gold_high_q   = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_high(gold_r_tap_1__operand_gain_q));
+  wire signed [17:0] gold_low_q    = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_low(gold_r_tap_1__operand_gain_q));
+  wire signed [17:0] mutant_high_i = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_high(mutant_r_tap_1__operand_gain_i));
+  wire signed [17:0] mutant_low_i  = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_low(mutant_r_tap_1__operand_gain_i));
+  wire signed [17:0] mutant_high_q = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_high(mutant_r_tap_1__operand_gain_q));
+  wire signed [17:0] mutant_low_q  = $signed(wide_sample(gold_r_tap_1__operand_sample)) * $signed(wide_low(mutant_r_tap_1__operand_gain_q));
+
+  always @* begin
+    if (gold_r_tap_1__operand_gain_i == mutant_r_tap_1__operand_gain_i) begin
+      assume (gold_high_i == mutant_high_i && gold_low_i == mutant_low_i);
+    end
+    if (gold_r_tap_1__operand_gain_q == mutant_r_tap_1__operand_gain_q) begin
+      assume (gold_high_q == mutant_high_q && gold_low_q == mutant_low_q);
+    end
+  end
+
   // The lost reset can only leave a flag set after reset, with zero data
   // behind it. Six cycles later both copies agree again, except for gains
   // that no valid flag selects.
