@@ -10,28 +10,34 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.2.
+views in the table below, which ``make views`` builds. This is release 1.3.
 
-Release 1.2 has the function and register map of release 1.1: the register
-``CLIP_COUNT`` (interface specification, section 3.3) and ``ID[7:0]`` of
-0x02. It is a new layout from the RTL, with the clock tree sized to its
-loads, so its standard cells draw 102.3 mW at full load where release 1.1
-drew 129.3 mW. The die is smaller, the pins keep their edges, bands and
-order, and every figure of this document is that of release 1.2. The table
-below lists what changes for the chip. Take the SDC, netlist, Liberty,
-SPEF and LEF of one release together.
+Release 1.3 has the function, register map and port timing of releases 1.1
+and 1.2. Its lanes form and sum their products in one stage (block
+specification, section 4.4), so they hold 3,432 fewer flops, and its
+standard cells draw 107.2 mW at full load on a trained gain table, where
+the layout of release 1.2 draws 145.2 mW. From this release every power
+figure is measured on the workload with a trained table (its taps 1 to 3
+and Q gains non-zero). The figures that release 1.2 published were
+measured on the reset table, whose taps 1 to 3 and Q gains are zero, and
+understate a trained block's power by about 43 mW. The die, the pins and
+their places are those of release 1.2. The table below lists what changes
+for the chip. Take the SDC, netlist, Liberty, SPEF and LEF of one release
+together.
 
-=================================  ===================  ===================
-Figure                             Release 1.1          Release 1.2
-=================================  ===================  ===================
-Die (um)                           2603.66 x 1859.76    2577.20 x 1840.86
-clk insertion delay, slow (ns)     1.749 to 2.177       1.930 to 2.269
-clk insertion delay, fast (ns)     0.748 to 0.958       0.777 to 0.890
-clk reference pin of the SDC       ``u_capture``        ``u_lane[1].u_unit``
-                                   ``.u_out_bank[0]``   ``.tap[1]``
-                                   ``.write_data[0]``   ``.operand_gain_i[0]``
-Full-load power (mW)               192.0                165.0
-=================================  ===================  ===================
+=================================  ========================  ========================
+Figure                             Release 1.2               Release 1.3
+=================================  ========================  ========================
+Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86
+clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396
+clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962
+clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``
+                                   ``.tap[1]``               ``.u_w_entry[30]``
+                                   ``.operand_gain_i[0]``    ``.value[20]``
+Full-load power, reset table (mW)  165.0                     --
+Full-load power, trained (mW)      209.0                     171.0
+Standard cells of that, trained    145.2                     107.2
+=================================  ========================  ========================
 
 =========  ====================================================
 View       Content
@@ -67,22 +73,32 @@ clock port plus this latency.
 ==========  ================================================  ==============  ==============
 Clock       Reference pin                                     Slow            Fast
 ==========  ================================================  ==============  ==============
-clk         ``u_lane[1].u_unit.tap[1].operand_gain_i[0]``     1.94 to 2.15    0.79 to 0.87
-            clock pin                                         ns              ns
-ring_clk    ``u_ring_node.access_address[1]`` clock pin       0.67 to 0.74    0.27 to 0.30
+clk         ``u_update.u_w_entry[30].value[20]`` clock pin    2.10 to 2.32    0.83 to 0.92
+                                                              ns              ns
+ring_clk    ``u_ring_node.access_address[0]`` clock pin       0.62 to 0.69    0.25 to 0.27
                                                               ns              ns
 ==========  ================================================  ==============  ==============
+
+The procedure picks the pin nearest the mean arrival at both corners, so
+the hand-off files are written from a session with both corners loaded. In
+a session of one corner it picks by that corner alone, another pin. The
+sign-off command times one corner a session, and at the fast corner of
+release 1.3 it counted the port budgets from
+``u_update.u_w_entry[40].value[16]``: its worst ``func`` setup slack there
+is 3.159 ns, and static timing with that pick gives 3.166 ns, where the
+hand-off files give 3.189 ns. Hold and the slow corner agree within 1 ps.
 
 ``make check-views`` reads every view back as a chip would. It places the
 block from its LEF and both Liberty models in a test top and checks the
 pin edges and supply layers, times the netlist with each corner's SPEF
-and each mode's hand-off SDC against the layout's own slack (within 5 ps),
-and matches the GDS top cell and outline to the LEF.
+and each mode's hand-off SDC against the layout's own slack timed with the
+same constraints (within 5 ps), and matches the GDS top cell and outline to
+the LEF.
 
 The die is a 1.4:1 rectangle of 2577.20 by 1840.86 um at TAPS = 4, derived
 in section 7. The table below gives the pins' places, in um from the die's
 lower left corner. Each group keeps the edge, band and order of release
-1.1.
+1.1, and every pin of release 1.3 lies where it lay in release 1.2.
 
 =====================================  =====  =======  ========================
 Ports                                  Edge   Layer    Place
@@ -112,29 +128,40 @@ TopMetal2. The chip's TopMetal2 straps must run east to west across the block
 at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
-these feed points, at the full-load power below. It was 0.14% on VDD and
-0.11% on VSS in release 1.1. The 3% limit per rail applies to the block alone, so the
-chip's own drop down to the feed points must be budgeted separately.
+these feed points, at the full-load power below, by the sign-off command:
+0.065% (0.77 mV) on VDD and 0.073% (0.88 mV) on VSS in release 1.3, against
+0.077% and 0.075% for release 1.2 on the reset table and 0.085% and 0.088%
+for the layout of release 1.2 on the trained table. The 3% limit per rail
+applies to the block alone, so the chip's own drop down to the feed points
+must be budgeted separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in run ``signoff-full4`` on the
-layout of release 1.2, which simulates the workload on the final netlist
-and evaluates each window with the extracted parasitics at the typical
-corner (1.20 V, 25 C). The windows are those that the workload run prints,
-in ns from its start. Glitches are not counted, since the simulation has
-no cell delays.
+come from the project's power check in the sign-off run of release 1.3
+(run ``signoff-full5``), which simulates the workload on the final netlist and
+evaluates each window with the extracted parasitics at the typical corner
+(1.20 V, 25 C). The workload's frame runs on a trained gain table (the
+bench cases' notes give how it is made). The windows are those that the
+workload run prints, in ns from its start. Glitches are not counted, since
+the simulation has no cell delays. The check reads the total to three
+digits and subtracts the SRAMs, so a cell figure can differ by 0.5 mW from
+a sum of groups.
 
-=========================  ===================  ==========  ==========  ==========
-Workload                   Window (ns)          Cells (mW)  SRAMs (mW)  Total (mW)
-=========================  ===================  ==========  ==========  ==========
-Idle, clock on, no frame   31,734 to 33,734     3.96        0.00        3.96
-Data part of a frame       38,093 to 46,201     24.40       0.00        24.40
-Full load, STS and         46,297 to 50,367     102.30      62.70       165.00
+=========================  =====================  ==========  ==========  ==========
+Workload                   Window (ns)            Cells (mW)  SRAMs (mW)  Total (mW)
+=========================  =====================  ==========  ==========  ==========
+Idle, clock on, no frame   112,985 to 114,985     3.96        0.00        3.96
+Data part of a frame       119,343 to 127,451     23.40       0.00        23.40
+Full load, STS and         127,547 to 131,617     107.20      63.80       171.00
 capture on
-=========================  ===================  ==========  ==========  ==========
+=========================  =====================  ==========  ==========  ==========
+
+Idle is 3.7% and the data part 21.8% of the full load. Release 1.2
+published 3.96, 24.40 and 165.0 mW, measured on the reset table; on the
+trained table its layout draws 3.96, 32.70 and 209.0 mW.
 
 The sign-off command's own power check, over the same full-load window,
-gave 164.6 mW, of which 62.7 mW in the SRAMs.
+gave 170.3 mW, of which 63.8 mW in the SRAMs and 106.5 mW in standard
+cells.
 
 3 Clocks and resets
 ===================
@@ -147,17 +174,17 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full4`` on the layout of release
-1.2. It is the same in both modes. The tree is built of ``sg13g2_buf_8``
-above the leaves and ``sg13g2_buf_4`` at them, from a trunk of three
-``sg13g2_buf_16``, so the window lies 0.09 to 0.18 ns later than that of
-release 1.1 at the slow corner.
+with extracted parasitics in run ``signoff-full5`` of release 1.3. It is the same
+in both modes. The tree is built of ``sg13g2_buf_8`` above the leaves and
+``sg13g2_buf_4`` at them, from a trunk of three ``sg13g2_buf_16``, as in
+release 1.2. It reaches 9,888 sinks against 13,320, and its window lies up
+to 0.13 ns later than that of release 1.2 at the slow corner.
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.930                           2.269                            0.339
-Fast     0.777                           0.890                            0.113
+Slow     1.979                           2.396                            0.417
+Fast     0.795                           0.962                            0.167
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -199,18 +226,18 @@ to the plan it hands to the floorplan.
 ====  ==========================================  =====================
 Step  Quantity                                    Value
 ====  ==========================================  =====================
-1     Synthesized standard-cell area, 98,535      1,488,157 um2
+1     Synthesized standard-cell area, 98,368      1,358,823 um2
       cells
-2     Scan swap, each flop's area replaced by     +196,913 um2
+2     Scan swap, each flop's area replaced by     +149,782 um2
       its scan twin's
-3     Clock tree, repair and hold buffers and     x 1.08, 1,819,876 um2
+3     Clock tree, repair and hold buffers and     x 1.08, 1,629,293 um2
       taps, the growth measured on the routed
-      layout
+      layout of release 1.2
 4     SRAM area, 7 x 784.48 x 191.34 um           1,050,717 um2
-5     Core area, (3 + 4) / 0.62                   4,629,989 um2
+5     Core area, (3 + 4) / 0.62                   4,322,597 um2
 6     Core width, at least the SRAM row and       2553.44 um, which
       the north pin band, 3 x 784.48 + 2 x 20     binds over the
-      + 160 um                                    2550.1 um of step 5
+      + 160 um                                    2466.3 um of step 5
 7     Core height from (w + 2 x 9.60) =           1814.92 um, rounded
       1.4 (h + 2 x 11.34)                         up to 481 rows of
                                                   3.78 um, 1818.18 um
@@ -223,22 +250,26 @@ Step  Quantity                                    Value
 
 The routed layouts measure as follows, read from their DEF by
 ``scripts/check_outline.py`` with fill cells left out: release 1.0 from run
-``signoff-full3``, release 1.1 from run ``signoff-eco1-full`` and release
-1.2 from run ``signoff-full4``.
+``signoff-full3``, release 1.1 from run ``signoff-eco1-full``, release 1.2
+from run ``signoff-full4`` and release 1.3 from run ``signoff-full5``.
 
-==========================================  ==============  ==============  ==============
-Quantity                                    Release 1.0     Release 1.1     Release 1.2
-==========================================  ==============  ==============  ==============
-Standard cells, taps included               112,996         113,370         111,888
-Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2
-SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%
-Die aspect                                  1.4000          1.4000          1.4000
-==========================================  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3
+==========================================  ==============  ==============  ==============  ==============
+Standard cells, taps included               112,996         113,370         111,888         111,132
+Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2
+SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
+Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%
+Die aspect                                  1.4000          1.4000          1.4000          1.4000
+==========================================  ==============  ==============  ==============  ==============
 
-The routed standard-cell area of release 1.2 is 0.2% below the planned
-1,819,876 um2. The core is as narrow as the SRAM row and the north pin band
-allow, with 0.4% more area than 62% would ask, so utilization is 61.6%.
+The routed standard-cell area of release 1.3 is 0.9% below the planned
+1,629,293 um2. Its core is the narrowest that the SRAM row and the north pin
+band allow, as in release 1.2, and the smaller lanes fill it to 57.3%, not
+62%: a die sized for 62% would need a core about 90 um narrower, and the 55
+pins of the north band would have to leave their edge. The outline check
+passes a core at that least width below the target, and the die area stays
+within its goal of 4,843,000 um2.
 
 
 8 Left to the chip
@@ -250,6 +281,10 @@ The following were not checked at the block and stay with the chip.
   and its DRC ran without the kit's density rules.
 * Glitch power. The power figures come from a simulation without cell
   delays.
+* Power on other gain tables. The workload's table is the one that the
+  block's update reaches on the bench's power-amplifier model; a chip's own
+  amplifier trains another table, whose gains switch the lanes' products
+  differently.
 * The chip's supply drop down to the feed points of section 2, and its
   TopMetal2 straps.
 * Hold and setup of the ports against the chip's own logic, which the

@@ -131,21 +131,21 @@ Gated clocks toggle 64% as often as the port, as before.
 Flops clocked in the full-load window, and flops that change on each
 table:
 
-==================  =====  =======  ==============  ================
-Unit                Flops  Clocked  Changing reset  Changing trained
-==================  =====  =======  ==============  ================
-Gain table          2,304      768               0               752
-Capture             1,255    1,255             676               835
-Lane 0                881      881             206               838
-Lane 1                844      844             195               804
-Lane 2                807      807             184               769
-Lanes 3 to 7        3,850    3,850             865             3,670
-Pulse shaper          318      318             279               279
-Chip mapper           274      175              48                48
-Ring node             242      242               0                 0
-Other               2,782       43               0                 0
-All                13,557    9,183           2,453             7,995
-==================  =====  =======  ==============  ================
+==================  =======  =======  ==============  ================
+Unit                Flops    Clocked  Changing reset  Changing trained
+==================  =======  =======  ==============  ================
+Gain table          2,304    768      0               752
+Capture             1,255    1,255    676             835
+Lane 0              881      881      206             838
+Lane 1              844      844      195             804
+Lane 2              807      807      184             769
+Lanes 3 to 7        3,850    3,850    865             3,670
+Pulse shaper        318      318      279             279
+Chip mapper         274      175      48              48
+Ring node           242      242      0               0
+Other               2,782    43       0               0
+All                 13,557   9,183    2,453           7,995
+==================  =======  =======  ==============  ================
 
 On the trained table 1,188 clocked flops hold, 420 of them the capture's
 SRAM read registers, against 6,730 on the reset table.
