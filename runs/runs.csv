@@ -55,3 +55,4 @@ power-trained-1.2,final,0.077,0.000,0.089,-,0,1815634,111888
 power-trained-1.3,final,0.340,0.000,0.095,-,0,1614479,111132
 prove-1.3,prove,-,-,-,-,-,-,-
 signoff-full5,signoff,0.264,0.000,0.054,-,0,1614479,111132
+signoff-release4,signoff,0.264,0.000,0.054,-,0,1614479,111132
