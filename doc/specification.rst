@@ -487,7 +487,8 @@ scan ports are declared in the RTL with the outputs tied low.
 The die is a 1.4:1 rectangle. Utilization is standard-cell area plus SRAM
 area over the core, measured on the routed design without fill, and must be
 62%. The outline is derived from the synthesized area in the flow's floorplan
-script and in the run records.
+script, with the growth of the clock tree, repair and hold buffers measured on
+the previous routed release, and in the integration notes (section 7).
 
 The output-capture SRAMs form a row along the north edge and the feedback
 SRAMs a row along the south edge, both flush with the east end, with their
@@ -500,6 +501,34 @@ registers line the east edge beside their DAC pins. The 384 converter bits
 enter on the east edge between the two rows. The modem and security ports are
 on the west edge, and the ring, reset and test ports on the north edge, west of
 the SRAM row.
+
+The table below gives the plan at TAPS = 4 (release 1.4), in um from the
+die's lower left corner.
+
+======================  ==============================================
+Item                    Place
+======================  ==============================================
+Die                     2481.95 x 1772.82
+Core                    x 10.08 to 2472.00, y 11.34 to 1761.48
+Output row (R0)         x 78.56, 883.04 and 1687.52, y 1570.14, 20 apart
+Feedback row (MX)       The same x, y 11.34
+Coefficient store (MX)  x 10.08, y 321.30, 118.62 above the feedback row
+Pin halo                40 on an SRAM's pin edge, 10 on its other edges
+Read band               30 beyond the pin halo, in windows of 49
+Converter bits          East edge, y 272.68 to 1500.14, lane 0 at the
+                        north, clk at y 886.41 between lanes 3 and 4
+Modem and security      West edge, 6.0 apart, centred on y 552.64 to
+                        1751.48
+Ring, reset and test    North edge, x 10.08 to 68.56, 55 pins on Metal2
+                        1.06 apart
+======================  ==============================================
+
+The north pins take the edge from the core's west corner to the output row's
+side halo. They need two Metal2 tracks a pin, so the narrowest core that the
+plan allows is the output row, its west halo and 55 x 0.96 um, 2456.24 um in
+all. The floorplan script stops where the 62% core would be narrower, and
+gives the utilization that the narrowest core reaches. The ring ports have
+20 ns of budget, so their length up the edge costs no timing.
 
 The power grid uses Metal1 rails, Metal5 straps across the SRAM supply pins,
 and TopMetal1 straps that carry the block's supply pins. TopMetal2 belongs to

@@ -24,7 +24,7 @@ from pathlib import Path
 
 UTILIZATION  = 0.62      # cells and SRAMs over core, routed, without fill
 ASPECT       = 1.4       # die width over height
-GROWTH       = 1.08      # tree, repair and hold buffers: 8% on the routed TAPS = 4
+GROWTH       = 1.070     # tree, repair and hold buffers, measured on release 1.3
 MARGIN_X     = 9.60      # die edge to core, 20 sites
 MARGIN_Y     = 11.34     # die edge to core, 3 rows
 SITE_WIDTH   = 0.48
@@ -56,10 +56,12 @@ READ_WINDOW  = 49.0
 ROUTE_ROOM   = 40.0
 COEF_CHANNEL = PIN_HALO + READ_BAND + SIDE_HALO + ROUTE_ROOM
 
-# The ring, reset and test ports (55 pins) need this much of the north
-# edge west of the output row. A smaller design gets a wider core and a
-# utilization below the target, which the run record then shows.
-NORTH_BAND   = 160.0
+# The ring, reset and test ports take the north edge from the core's west
+# corner to the output row's halo, on Metal2 with at least one free track
+# between neighbours. That band, the halo and the row set the narrowest
+# core; a design too small to fill it at the target stops the floorplan.
+NORTH_PITCH  = 0.96      # two Metal2 tracks
+NORTH_PORTS  = ("rst_n", "ring_", "test_mode", "scan_")
 
 SCAN_TWIN = {
     "sg13g2_dfrbp_1":  "sg13g2_sdfrbp_1",
@@ -113,11 +115,32 @@ def netlist_cells(path):
     return counts
 
 
+def netlist_ports(path, top):
+    """Bit count of each port of the top module."""
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;")
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            if re.match(rf"^\s*module\s+{top}\b", line):
+                inside = True
+            elif inside and re.match(r"^\s*endmodule", line):
+                break
+            elif inside:
+                found = declaration.match(line)
+                if found:
+                    high, low = found.group(2), found.group(3)
+                    ports[found.group(4)] = abs(int(high) - int(low)) + 1 if high else 1
+    if not ports:
+        raise SystemExit(f"floorplan: no ports of {top} in {path}")
+    return ports
+
+
 # ------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------
 
-def outline(cell_area, sram_area, least_width):
+def outline(cell_area, sram_area, least_width=0.0):
     core_area = (cell_area + sram_area) / UTILIZATION
 
     # Core w x h with (w + 2 mx) = ASPECT (h + 2 my).
@@ -147,10 +170,19 @@ def on_rows(y, core):
     return round(core[1] + round((y - core[1]) / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
 
-def plan(cell_area, sram_size):
+def plan(cell_area, sram_size, north_ports):
     sram_width, sram_height = sram_size
+    sram_area = SRAM_COUNT * sram_width * sram_height
     row_width = 3 * sram_width + 2 * ROW_GAP
-    die, core = outline(cell_area, SRAM_COUNT * sram_width * sram_height, row_width + NORTH_BAND)
+    floor = round(row_width + SIDE_HALO + north_ports * NORTH_PITCH, 3)
+    die, core = outline(cell_area, sram_area)
+    if core[2] - core[0] < floor:
+        _, least = outline(cell_area, sram_area, floor)
+        reachable = (cell_area + sram_area) / ((least[2] - least[0]) * (least[3] - least[1]))
+        raise SystemExit(
+            f"floorplan: the core of {core[2] - core[0]:.2f} um at {UTILIZATION:.0%} is narrower than "
+            f"the {floor:.2f} um that the output row, its halo and {north_ports} north pins need; "
+            f"the least core reaches {reachable:.2%}")
     lx, ly, ux, uy = core
 
     # Output capture along the north edge, feedback capture along the south
@@ -173,7 +205,7 @@ def plan(cell_area, sram_size):
     east = [round(ly + sram_height + PIN_HALO + READ_BAND, 3),
             round(uy - sram_height - PIN_HALO - READ_BAND, 3)]
     west = [round(coef[1] + sram_height + PIN_HALO, 3), round(uy - SIDE_HALO, 3)]
-    north_band = [round(lx + SIDE_HALO, 3), round(north[0][0] - SIDE_HALO, 3)]
+    north_band = [[lx, round(north[0][0] - SIDE_HALO, 3)]]
 
     # Lane j owns a band of the east edge, lane 0 at the north, with the
     # clock pin between lanes 3 and 4. Its converter registers stay in
@@ -188,10 +220,15 @@ def plan(cell_area, sram_size):
         top = high - (lane % 4) * step
         lanes.append([round((lx + ux) / 2, 3), round(top - step, 3), ux, round(top, 3)])
 
+    for x, y, _ in north + south + [coef]:
+        if x < lx or y < ly or x + sram_width > ux + 1e-6 or y + sram_height > uy + 1e-6:
+            raise SystemExit(f"floorplan: an SRAM slot at {x} {y} leaves the core {core}")
+
     return {
         "die": die,
         "core": core,
-        "least_core_width": round(row_width + NORTH_BAND, 3),
+        "least_core_width": floor,
+        "north_pitch": NORTH_PITCH,
         "sram": {"master": SRAM_MASTER, "width": sram_width, "height": sram_height},
         "pin_halo": PIN_HALO,
         "side_halo": SIDE_HALO,
@@ -246,6 +283,9 @@ def main():
     counts = netlist_cells(args.netlist)
     sram_size = lef_size(args.sram_lef, SRAM_MASTER)
 
+    ports = netlist_ports(args.netlist, "elmvale_dpd")
+    north_ports = sum(bits for port, bits in ports.items() if port.startswith(NORTH_PORTS))
+
     srams = counts.pop(SRAM_MASTER, 0)
     if srams != SRAM_COUNT:
         raise SystemExit(f"floorplan: the netlist holds {srams} SRAMs, not {SRAM_COUNT}")
@@ -258,7 +298,7 @@ def main():
                     for cell, count in counts.items() if cell in SCAN_TWIN)
     cell_area = (synth_area + scan_area) * GROWTH
 
-    floorplan = plan(cell_area, sram_size)
+    floorplan = plan(cell_area, sram_size, north_ports)
     die, core = floorplan["die"], floorplan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     sram_area = SRAM_COUNT * sram_size[0] * sram_size[1]
@@ -273,6 +313,8 @@ def main():
         "core_area_um2": round(core_area, 1),
         "planned_utilization": round((cell_area + sram_area) / core_area, 4),
         "die_aspect": round(die[2] / die[3], 4),
+        "north_ports": north_ports,
+        "north_pitch_um": round((floorplan["north_pins"][0][1] - floorplan["north_pins"][0][0]) / north_ports, 3),
     }
 
     out = Path(args.out)

@@ -84,12 +84,26 @@ spread [lreverse $west_ports] Metal3 west [expr {$west_mid - $west_half}] [expr 
 # North: resets, ring and test ports, west of the output row
 # ------------------------------------------------------------
 
+# The plan may split the band. Each interval takes the next ports in
+# order, as many as its share of the total width.
 set north_ports [concat \
     [bits rst_n] [bits ring_clk] [bits ring_rst_n] \
     [bits ring_in_valid] [bits ring_in_data] [bits ring_out_valid] [bits ring_out_data] \
     [bits test_mode] [bits scan_en] [bits scan_in] [bits scan_out]]
-lassign $::floorplan(north_pins) north_lo north_hi
-spread $north_ports Metal2 north $north_lo $north_hi
+set north_width 0.0
+foreach interval $::floorplan(north_pins) {
+    lassign $interval north_lo north_hi
+    set north_width [expr {$north_width + $north_hi - $north_lo}]
+}
+set first 0
+set covered 0.0
+foreach interval $::floorplan(north_pins) {
+    lassign $interval north_lo north_hi
+    set covered [expr {$covered + $north_hi - $north_lo}]
+    set last [expr {round([llength $north_ports] * $covered / $north_width) - 1}]
+    spread [lrange $north_ports $first $last] Metal2 north $north_lo $north_hi
+    set first [expr {$last + 1}]
+}
 
 # ------------------------------------------------------------
 # Every port placed
