@@ -3,14 +3,14 @@
 # check_outline.py  Utilization and aspect ratio of a layout
 # ============================================================
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
 
-# The floorplan snaps the core height up to whole rows and the die to the
-# exact aspect, which can widen the core by 1.4 rows and a site.
-FLOOR_SLACK = 1.4 * 3.78 + 0.48
+UTILIZATION       = 62.0     # percent, cells and SRAMs over core, no fill
+TOLERANCE         = 1.0      # percentage points
+ASPECT            = 1.4      # die width over height
+ASPECT_TOLERANCE  = 0.01
 
 
 class OutlineError(Exception):
@@ -124,11 +124,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
-    parser.add_argument("--utilization", type=float, default=62.0, help="target in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="in percentage points")
-    parser.add_argument("--aspect", type=float, default=1.4, help="die width over height")
-    parser.add_argument("--aspect-tolerance", type=float, default=0.01)
-    parser.add_argument("--plan", help="floorplan.json whose least core width the core may sit at")
     args = parser.parse_args()
 
     try:
@@ -145,32 +140,15 @@ def main():
     print(f"cell area          {figures['cell_area']:.0f} um2")
     print(f"SRAM area          {figures['macro_area']:.0f} um2")
     print(f"core area          {figures['core_area']:.0f} um2")
-    print(f"utilization        {figures['utilization']:.2f}%  (target {args.utilization} +/- {args.tolerance})")
-    print(f"die aspect         {figures['die_aspect']:.4f}  (target {args.aspect} +/- {args.aspect_tolerance})")
+    print(f"utilization        {figures['utilization']:.2f}%  (target {UTILIZATION} +/- {TOLERANCE})")
+    print(f"die aspect         {figures['die_aspect']:.4f}  (target {ASPECT} +/- {ASPECT_TOLERANCE})")
     print(f"core aspect        {figures['core_aspect']:.4f}")
 
-    # The floorplan keeps the core at least as wide as the SRAM row and the
-    # north pin band. A design too small to fill that core at the target
-    # sits at the least width, below the target, and passes only there.
-    least = None
-    if args.plan:
-        try:
-            least = float(json.loads(Path(args.plan).read_text())["least_core_width"])
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            print(f"OUTLINE FAIL cannot read the least core width from {args.plan}: {error}")
-            return 1
-        print(f"least core width   {least:.2f} um  (from {args.plan})")
-
     faults = []
-    below = figures["utilization"] < args.utilization - args.tolerance
-    at_floor = least is not None and figures["core_um"][0] <= least + FLOOR_SLACK
-    if below and at_floor:
-        print(f"utilization below the target with the core {figures['core_um'][0] - least:.2f} um over"
-              f" its least width: the outline cannot shrink further")
-    elif abs(figures["utilization"] - args.utilization) > args.tolerance:
-        faults.append(f"utilization {figures['utilization']:.2f}% is off {args.utilization} +/- {args.tolerance}")
-    if abs(figures["die_aspect"] - args.aspect) > args.aspect_tolerance:
-        faults.append(f"die aspect {figures['die_aspect']:.4f} is off {args.aspect} +/- {args.aspect_tolerance}")
+    if abs(figures["utilization"] - UTILIZATION) > TOLERANCE:
+        faults.append(f"utilization {figures['utilization']:.2f}% is off {UTILIZATION} +/- {TOLERANCE}")
+    if abs(figures["die_aspect"] - ASPECT) > ASPECT_TOLERANCE:
+        faults.append(f"die aspect {figures['die_aspect']:.4f} is off {ASPECT} +/- {ASPECT_TOLERANCE}")
     for fault in faults:
         print(f"OUTLINE FAIL {fault}")
     if faults:
