@@ -4,7 +4,7 @@
 # ============================================================
 """Holds a placed DEF of elmvale_dpd to its floorplan and scan targets.
 
-Checks the outline, the SRAM places, the port edges, the supply
+Checks the outline, the SRAM places, the port bands and order, the supply
 connections, the scan chains, the scan_en tree and the placed slack. Every
 check is also run on a damaged copy of the design, which it must reject, so
 that a check that cannot fail does not pass unseen.
@@ -28,6 +28,45 @@ FANOUT = 8
 BALANCE = 1.10
 SYNC_RESETS = {"rst_n", "ring_rst_n"}
 SUPPLY_PINS = {"VDD": ("VDD", "VDD!", "VDDARRAY!"), "VSS": ("VSS", "VSS!")}
+
+# A port counts as on an edge within 1 um of it. Its origin sits half
+# the pin length (0.36 um) inside the die.
+EDGE_DEPTH = 1.0
+
+# The pin placer moves clk to the nearest Metal3 track (0.42 um pitch),
+# half a pitch off at most. The planned clock_pin can fall exactly between
+# two tracks, so one 5 nm grid step is added to avoid a rounding fault.
+CLOCK_TOLERANCE = 0.215
+
+
+class CannotRun(Exception):
+    pass
+
+
+# ------------------------------------------------------------
+# Port order
+# ------------------------------------------------------------
+
+def bits(bus, count):
+    return [f"{bus}[{index}]" for index in range(count)]
+
+
+LANES = 8
+LANE_BITS = 12
+CONVERTER_BUSES = ("dac_i", "dac_q", "obs_i", "obs_q")
+
+# East, north to south: lane 0 to 7, each bus of a lane from its top bit down
+LANE_ORDER = [[f"{bus}[{LANE_BITS * lane + bit}]" for bus in CONVERTER_BUSES
+               for bit in reversed(range(LANE_BITS))] for lane in range(LANES)]
+
+# West, north to south
+WEST_ORDER = (["modem_start", "modem_valid", "modem_ready", "modem_busy", "modem_error"]
+              + bits("modem_data", 16) + ["sec_valid", "sec_ready"] + bits("sec_data", 4))
+
+# North, west to east
+NORTH_ORDER = (["rst_n", "ring_clk", "ring_rst_n", "ring_in_valid"] + bits("ring_in_data", 8)
+               + ["ring_out_valid"] + bits("ring_out_data", 8) + ["test_mode", "scan_en"]
+               + bits("scan_in", 16) + bits("scan_out", 16))
 
 
 # ------------------------------------------------------------
@@ -196,28 +235,110 @@ def edge_of(design, point):
     x, y = point
     lx, ly, ux, uy = design["die"]
     distances = {"west": x - lx, "east": ux - x, "south": y - ly, "north": uy - y}
-    return min(distances, key=distances.get)
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] <= EDGE_DEPTH else "inside"
+
+
+def interval(plan, key):
+    value = plan.get(key)
+    if not (isinstance(value, list) and len(value) == 2
+            and all(isinstance(bound, (int, float)) for bound in value) and value[0] < value[1]):
+        raise CannotRun(f"plan {key} is {value!r}, not one interval [lo, hi]")
+    return value
+
+
+def pin_plan(plan):
+    north = plan.get("north_pins")
+    if not (isinstance(north, list) and north and all(
+            isinstance(item, list) and len(item) == 2 and all(isinstance(bound, (int, float)) for bound in item)
+            and item[0] < item[1] for item in north)):
+        raise CannotRun(f"plan north_pins is {north!r}, not a list of intervals [[lo, hi], ...]")
+    for key in ("clock_pin", "clock_gap", "north_pitch"):
+        if not isinstance(plan.get(key), (int, float)):
+            raise CannotRun(f"plan {key} is {plan.get(key)!r}, not a number")
+    return {"east": interval(plan, "east_pins"), "west": interval(plan, "west_pins"), "north": north,
+            "clock": plan["clock_pin"], "gap": plan["clock_gap"], "pitch": plan["north_pitch"]}
 
 
 def check_pins(design, plan):
-    faults = []
+    bands = pin_plan(plan)
     pins = design["pins"]
-    for pin, point in pins.items():
-        if point is None:
+    faults = []
+    converter = [pin for lane in LANE_ORDER for pin in lane]
+    named = set(converter) | set(WEST_ORDER) | set(NORTH_ORDER) | {"clk"}
+
+    for pin in sorted(set(pins) - named):
+        faults.append(f"port {pin} belongs to no port group")
+    for pin in sorted(named - set(pins)):
+        faults.append(f"port {pin} is missing")
+    for pin in sorted(named & set(pins)):
+        if pins[pin] is None:
             faults.append(f"port {pin} is not placed")
-            continue
-        edge = edge_of(design, point)
-        x, y = point
-        if pin == "clk":
-            wanted = edge == "east" and abs(y - plan["clock_pin"]) < 20
-        elif re.match(r"(dac|obs)_[iq]\[", pin):
-            wanted = edge == "east" and plan["east_pins"][0] <= y <= plan["east_pins"][1]
-        elif pin.startswith(("modem_", "sec_")):
-            wanted = edge == "west" and plan["west_pins"][0] <= y <= plan["west_pins"][1]
+
+    def placed(order, edge):
+        """The ports of an order that are placed, checked for their edge."""
+        found = []
+        for pin in order:
+            point = pins.get(pin)
+            if point is None:
+                continue
+            where = edge_of(design, point)
+            if where != edge:
+                side = "inside the die" if where == "inside" else f"on the {where} edge"
+                faults.append(f"port {pin} at {point[0]} {point[1]} is {side}, not on the {edge} edge")
+            found.append((pin, point))
+        return found
+
+    def ordered(found, axis, falling, words):
+        for (pin, point), (next_pin, next_point) in zip(found, found[1:]):
+            if (next_point[axis] >= point[axis]) if falling else (next_point[axis] <= point[axis]):
+                faults.append(f"port {next_pin} at {words} {next_point[axis]} is out of order after "
+                              f"{pin} at {point[axis]}")
+
+    def within(found, axis, low, high, band):
+        for pin, point in found:
+            if not low - 1e-9 <= point[axis] <= high + 1e-9:
+                faults.append(f"port {pin} at {'xy'[axis]} = {point[axis]} is off {band} [{low}, {high}]")
+
+    # East: converter bits by lane, clock between lanes 3 and 4
+    east = placed(converter, "east")
+    within(east, 1, *bands["east"], "east_pins")
+    ordered(east, 1, True, "y")
+    for lane, order in enumerate(LANE_ORDER):
+        lane_pins = [(pin, pins[pin]) for pin in order if pins.get(pin)]
+        if lane < 4:
+            within(lane_pins, 1, bands["clock"] + bands["gap"], bands["east"][1], f"lane {lane}")
         else:
-            wanted = edge == "north" and x <= plan["north_pins"][1]
-        if not wanted:
-            faults.append(f"port {pin} at {x} {y} on the {edge} edge is off its band")
+            within(lane_pins, 1, bands["east"][0], bands["clock"] - bands["gap"], f"lane {lane}")
+
+    clock = placed(["clk"], "east")
+    if clock:
+        y = clock[0][1][1]
+        if abs(y - bands["clock"]) > CLOCK_TOLERANCE:
+            faults.append(f"port clk at y = {y} is more than {CLOCK_TOLERANCE} um off clock_pin {bands['clock']}")
+        above, below = pins.get(LANE_ORDER[3][-1]), pins.get(LANE_ORDER[4][0])
+        if above and below and not below[1] < y < above[1]:
+            faults.append(f"port clk at y = {y} is not between {LANE_ORDER[3][-1]} at {above[1]} "
+                          f"and {LANE_ORDER[4][0]} at {below[1]}")
+
+    # West: modem and security ports
+    west = placed(WEST_ORDER, "west")
+    within(west, 1, *bands["west"], "west_pins")
+    ordered(west, 1, True, "y")
+
+    # North: resets, ring and test ports
+    north = placed(NORTH_ORDER, "north")
+    for pin, (x, y) in north:
+        if not any(low - 1e-9 <= x <= high + 1e-9 for low, high in bands["north"]):
+            faults.append(f"port {pin} at x = {x} is in no north_pins interval {bands['north']}")
+    ordered(north, 0, False, "x")
+    for (pin, point), (next_pin, next_point) in zip(north, north[1:]):
+        if next_point[0] - point[0] < bands["pitch"] - 1e-6:
+            faults.append(f"port {next_pin} at x = {next_point[0]} is closer than {bands['pitch']} um "
+                          f"to {pin} at {point[0]}")
+
+    if len(faults) > 20:
+        faults = faults[:20] + [f"{len(faults)} port faults in all"]
     return faults
 
 
@@ -390,35 +511,67 @@ def check_slack(timing, pending):
 # ------------------------------------------------------------
 
 def damaged(design, plan):
-    """(check, damaged design): each must fail its check."""
+    """(check, damage, damaged design): each must fail its check."""
     cases = []
     broken = copy.deepcopy(design)
     sram = next(inst for inst, c in broken["components"].items() if c["master"] == plan["sram"]["master"])
     broken["components"][sram]["x"] += 1.0
-    cases.append(("macros", broken))
+    cases.append(("macros", "SRAM moved 1 um east", broken))
 
     broken = copy.deepcopy(design)
     broken["pins"]["clk"] = (design["die"][0], design["pins"]["clk"][1])
-    cases.append(("pins", broken))
+    cases.append(("pins", "clk on the west edge", broken))
+
+    # Lanes 2 and 5 exchange their places
+    broken = copy.deepcopy(design)
+    for pin, other in zip(LANE_ORDER[2], LANE_ORDER[5]):
+        broken["pins"][pin], broken["pins"][other] = design["pins"].get(other), design["pins"].get(pin)
+    cases.append(("pins", "lanes 2 and 5 swapped", broken))
+
+    # First and last north port off the ends of the band, on the north edge.
+    # Without a readable band no copy can be made, and None stands for it.
+    try:
+        north = pin_plan(plan)["north"]
+    except CannotRun:
+        north = None
+    lx, _, ux, _ = design["die"]
+    for index in (0, -1):
+        pin = NORTH_ORDER[index]
+        if north is None or design["pins"].get(pin) is None:
+            cases.append(("pins", f"{pin} off the north band", None))
+            continue
+        x = (lx + min(low for low, _ in north)) / 2 if index == 0 else (max(high for _, high in north) + ux) / 2
+        broken = copy.deepcopy(design)
+        broken["pins"][pin] = (round(x, 3), design["pins"][pin][1])
+        cases.append(("pins", f"{pin} off the north band", broken))
+
+    # Second north port one Metal2 track from the first
+    first, second = NORTH_ORDER[0], NORTH_ORDER[1]
+    broken = copy.deepcopy(design)
+    if design["pins"].get(first) and design["pins"].get(second):
+        broken["pins"][second] = (round(design["pins"][first][0] + 0.48, 3), design["pins"][second][1])
+        cases.append(("pins", f"{second} one track from {first}", broken))
+    else:
+        cases.append(("pins", f"{second} one track from {first}", None))
 
     broken = copy.deepcopy(design)
     inst = next(inst for inst, c in broken["components"].items() if c["master"].startswith("sg13g2_"))
     broken["nets"]["VDD"] = [end for end in broken["nets"]["VDD"] if end[0] not in (inst, "*")]
     broken["nets"]["VDD"] += [(other, "VDD") for other, c in broken["components"].items()
                               if other != inst and c["master"].startswith("sg13g2_")]
-    cases.append(("supply", broken))
+    cases.append(("supply", "cell without VDD", broken))
 
     broken = copy.deepcopy(design)
     member = next(iter(broken["groups"]), None)
     if member:
         broken["components"][member]["x"] = design["die"][0]
-    cases.append(("regions", broken))
+    cases.append(("regions", "cell out of its region", broken))
 
     broken = copy.deepcopy(design)
     cut = next(net for net, ends in broken["nets"].items() if any(pin == "SCD" for _, pin in ends)
                and not net.startswith("scan_chain_"))
     broken["nets"][cut] = [end for end in broken["nets"][cut] if end[1] != "SCD"]
-    cases.append(("scan", broken))
+    cases.append(("scan", "chain cut", broken))
     return cases
 
 
@@ -453,7 +606,10 @@ def main():
 
     passed = failed = 0
     for check, run in checks.items():
-        faults = run(design)
+        try:
+            faults = run(design)
+        except CannotRun as error:
+            faults = [f"cannot run: {error}"]
         print(f"{'PASS' if not faults else 'FAIL'}  {check}")
         for fault in faults:
             print(f"        {fault}")
@@ -465,9 +621,13 @@ def main():
         print(f"        {fault}")
     passed, failed = passed + (not faults), failed + bool(faults)
 
-    for check, broken in damaged(design, plan):
-        caught = bool(checks[check](broken))
-        print(f"{'PASS' if caught else 'FAIL'}  {check} rejects a damaged copy")
+    # A check that cannot run rejects nothing.
+    for check, damage, broken in damaged(design, plan):
+        try:
+            caught = broken is not None and bool(checks[check](broken))
+        except CannotRun:
+            caught = False
+        print(f"{'PASS' if caught else 'FAIL'}  {check} rejects a damaged copy ({damage})")
         passed, failed = passed + caught, failed + (not caught)
 
     print(f"{passed} passed, {failed} failed")
