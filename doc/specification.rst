@@ -517,18 +517,30 @@ Pin halo                40 on an SRAM's pin edge, 10 on its other edges
 Read band               30 beyond the pin halo, in windows of 49
 Converter bits          East edge, y 272.68 to 1500.14, lane 0 at the
                         north, clk at y 886.41 between lanes 3 and 4
-Modem and security      West edge, 6.0 apart, centred on y 552.64 to
-                        1751.48
+Modem and security      West edge, 6.0 apart on the nearest Metal3
+                        track, centred in y 552.64 to 1751.48
 Ring, reset and test    North edge, x 10.08 to 68.56, 55 pins on Metal2
-                        1.06 apart
+                        at least 0.96 (two tracks) apart
 ======================  ==============================================
+
+Every port group keeps its order along its edge. On the east edge the lanes
+run from 0 at the north to 7, each with ``dac_i``, ``dac_q``, ``obs_i`` and
+``obs_q`` of its 12 bits from the top bit down. The west edge holds, from
+north to south, ``modem_start``, ``modem_valid``, ``modem_ready``,
+``modem_busy``, ``modem_error``, ``modem_data`` from bit 0, ``sec_valid``,
+``sec_ready`` and ``sec_data`` from bit 0. The north edge holds, from west
+to east, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+``ring_in_data``, ``ring_out_valid``, ``ring_out_data``, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``, each bus from bit 0.
 
 The north pins take the edge from the core's west corner to the output row's
 side halo. They need two Metal2 tracks a pin, so the narrowest core that the
 plan allows is the output row, its west halo and 55 x 0.96 um, 2456.24 um in
-all. The floorplan script stops where the 62% core would be narrower, and
-gives the utilization that the narrowest core reaches. The ring ports have
-20 ns of budget, so their length up the edge costs no timing.
+all. Where the 62% core would be narrower, the floorplan script takes the
+narrowest core if that still reaches 61%, the lower bound of the outline
+target, and otherwise stops with the utilization that the narrowest core
+reaches. The ring ports have 20 ns of budget, so their length up the edge
+costs no timing.
 
 The power grid uses Metal1 rails, Metal5 straps across the SRAM supply pins,
 and TopMetal1 straps that carry the block's supply pins. TopMetal2 belongs to

@@ -23,6 +23,7 @@ from pathlib import Path
 # ------------------------------------------------------------
 
 UTILIZATION  = 0.62      # cells and SRAMs over core, routed, without fill
+TOLERANCE    = 0.01      # the outline check's, either side of the target
 ASPECT       = 1.4       # die width over height
 GROWTH       = 1.070     # tree, repair and hold buffers, measured on release 1.3
 MARGIN_X     = 9.60      # die edge to core, 20 sites
@@ -59,7 +60,8 @@ COEF_CHANNEL = PIN_HALO + READ_BAND + SIDE_HALO + ROUTE_ROOM
 # The ring, reset and test ports take the north edge from the core's west
 # corner to the output row's halo, on Metal2 with at least one free track
 # between neighbours. That band, the halo and the row set the narrowest
-# core; a design too small to fill it at the target stops the floorplan.
+# core. A design that fills it to less than the target's lower bound stops
+# the floorplan.
 NORTH_PITCH  = 0.96      # two Metal2 tracks
 NORTH_PORTS  = ("rst_n", "ring_", "test_mode", "scan_")
 
@@ -177,12 +179,15 @@ def plan(cell_area, sram_size, north_ports):
     floor = round(row_width + SIDE_HALO + north_ports * NORTH_PITCH, 3)
     die, core = outline(cell_area, sram_area)
     if core[2] - core[0] < floor:
-        _, least = outline(cell_area, sram_area, floor)
-        reachable = (cell_area + sram_area) / ((least[2] - least[0]) * (least[3] - least[1]))
-        raise SystemExit(
-            f"floorplan: the core of {core[2] - core[0]:.2f} um at {UTILIZATION:.0%} is narrower than "
-            f"the {floor:.2f} um that the output row, its halo and {north_ports} north pins need; "
-            f"the least core reaches {reachable:.2%}")
+        target = core[2] - core[0]
+        die, core = outline(cell_area, sram_area, floor)
+        reachable = (cell_area + sram_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+        message = (f"the core of {target:.2f} um at {UTILIZATION:.0%} is narrower than the {floor:.2f} um "
+                   f"that the output row, its halo and {north_ports} north pins need; "
+                   f"the least core reaches {reachable:.2%}")
+        if reachable < UTILIZATION - TOLERANCE:
+            raise SystemExit(f"floorplan: {message}")
+        print(f"floorplan: {message}, within the target's tolerance")
     lx, ly, ux, uy = core
 
     # Output capture along the north edge, feedback capture along the south
@@ -285,6 +290,8 @@ def main():
 
     ports = netlist_ports(args.netlist, "elmvale_dpd")
     north_ports = sum(bits for port, bits in ports.items() if port.startswith(NORTH_PORTS))
+    if not north_ports:
+        raise SystemExit(f"floorplan: {args.netlist} has none of the north ports")
 
     srams = counts.pop(SRAM_MASTER, 0)
     if srams != SRAM_COUNT:
@@ -314,7 +321,7 @@ def main():
         "planned_utilization": round((cell_area + sram_area) / core_area, 4),
         "die_aspect": round(die[2] / die[3], 4),
         "north_ports": north_ports,
-        "north_pitch_um": round((floorplan["north_pins"][0][1] - floorplan["north_pins"][0][0]) / north_ports, 3),
+        "north_pitch_um": round(sum(high - low for low, high in floorplan["north_pins"]) / north_ports, 3),
     }
 
     out = Path(args.out)
