@@ -304,7 +304,17 @@ LEFS   := --lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef -
 checks: check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power check-antenna
 
 check-outline: $(STAMPS)/final.done
-	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS) --plan $(PLAN)/floorplan.json
+	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS)
+
+# Hand-written layouts for the outline check, and small netlists for the
+# floorplan script's stop below its narrowest core. Each verdict must be
+# the one listed in the case folder.
+.PHONY: check-outline-cases check-floorplan-cases
+check-outline-cases:
+	python3 tests/cases/outline/run_cases.py $(KIT)
+
+check-floorplan-cases:
+	python3 tests/cases/floorplan/run_cases.py $(KIT) $(CHECKS)/floorplan_cases
 
 check-tm2: $(STAMPS)/final.done
 	python3 scripts/check_tm2_spacing.py $(RESULTS)/6_final.gds --top $(DESIGN)
@@ -380,7 +390,7 @@ images: $(STAMPS)/final.done
 SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
-                  check-unit-cells
+                  check-unit-cells check-outline-cases check-floorplan-cases
 
 .PHONY: signoff signoff-record
 signoff: $(STAMPS)/final.done
@@ -426,6 +436,9 @@ ci:
 	$(MAKE) check-unit-cells-cases
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-cases
+	$(MAKE) check-outline
+	$(MAKE) check-outline-cases
 	$(MAKE) check-scan
 	$(MAKE) check-slack
 	$(MAKE) equivalence
