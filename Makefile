@@ -378,6 +378,16 @@ images: $(STAMPS)/final.done
 	done
 	cp $(REPORTS)/images/6_final.png doc/images/elmvale_dpd_final.png
 
+# The global-route congestion map of the tree stage, with the north pin
+# band and the store's channel drawn closer. The README shows the first.
+.PHONY: congestion
+congestion: $(STAMPS)/cts.done
+	@mkdir -p $(REPORTS)/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(RESULTS)/4_cts.def PICTURE_DIR=$(REPORTS)/images \
+	    openroad -exit -no_init -threads 4 flow/congestion.tcl > $(LOGS)/4_cts_congestion.log 2>&1 \
+	    || { tail -20 $(LOGS)/4_cts_congestion.log; exit 1; }
+	cp $(REPORTS)/images/congestion.png doc/images/elmvale_dpd_congestion.png
+
 # ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
