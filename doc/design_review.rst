@@ -697,3 +697,101 @@ fixes below.
      - low
      - The generator applies the commit in the model after the table writes.
      - Workload run on the RTL and the gate-level simulation
+
+6 Release 1.4 review: the outline at 62%
+========================================
+
+6.1 Scope
+---------
+
+Release 1.4 keeps the netlist of release 1.3 and derives its outline again
+at 62% utilization, with the ring, reset and test pins in a narrower band of
+the north edge (specification, section 8). A reviewer with no part in the
+new floorplan read the requirements, the specification and the plan, with
+the floorplan scripts, the derived plan and the placed, clock-tree and
+globally routed trial of it, and worked cases through them: pin counts and
+pitches against each edge, wires over the SRAMs against their obstructions
+and the Metal5 straps, congestion at the east edge and in the channel at
+the coefficient store, the clock and reset trees, the feed points of the
+drop analysis, the narrowest core and the utilization against the outline
+check. Its findings are F-1 to F-5 and X-1. The cases R-1 to R-5 were
+raised when release 1.4 was defined.
+
+Cases that showed no fault: 55 north pins on Metal2 at 0.96 or 1.44 um in
+x 10.56 to 68.16, with 47 wires down the 58.48 um column beside the first
+output SRAM against 121 tracks on each of Metal2 and Metal4; 384 converter
+bits and ``clk`` in lane order with ``clk`` between lanes 3 and 4; one
+signal net over an SRAM (18.4 um of Metal5 over the store); Metal5 straps in
+every supply pin band of all seven SRAMs in both orientations; 118 wires
+across the mouth of the store's channel, about 26% of its tracks; about 39%
+of the Metal3 tracks used at the east edge; the reset tree at 7 levels, as
+in release 1.3; and a planned utilization of 61.85% that passes the check
+for any growth from 1.046 to 1.103.
+
+6.2 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The outline check passed release 1.3's 57.32% because it accepted any core at the plan's least width, so a missed target read as a pass.
+     - high
+     - No least-width pass: utilization must be 62% within one point and the die 1.4:1 within 0.01. On release 1.3's layout the check now fails.
+     - Outline check and its cases
+   * - R-2
+     - The least width came from a band of 160 um beside the output row for 55 pins, which need 26.4 um at one Metal2 track each; the 62% core leaves about 58 um there.
+     - medium
+     - The band is replaced by a physical floor (the output row, its west halo and 55 pins at two Metal2 tracks, 2456.24 um), and the pins take the north edge from the core's west corner to the output row's halo.
+     - Floorplan check, run ``floorplan-1.4``
+   * - R-3
+     - The floorplan check tested pins for edge and band only, never their order, and north pins only against an upper x bound, so two lanes' converter bits swapped, or a north pin outside its band, passed.
+     - medium
+     - Every port group is held to its intervals with both bounds and to its order, and the north pins to two tracks apart.
+     - Floorplan check and its damaged copies
+   * - R-4
+     - With the least-width rule simply removed, a design whose 62% core is narrower than the output row would get SRAM slots outside the core with no message.
+     - low
+     - The physical floor, a stop with the reachable utilization (see F-2), and no plan written with an SRAM slot outside the core.
+     - Floorplan cases
+   * - R-5
+     - With the growth factor of 1.08, the derived outline sits 0.6 points above the check's lower bound, since release 1.3 grew by 1.070.
+     - low
+     - The growth measured on release 1.3, 1.070. The plan gives 61.85% and the routed trial 61.79%.
+     - Outline check on the routed layout
+   * - F-1
+     - The committed feed points of the drop analysis were those of the old die (856 VDD and 828 VSS points, some outside the new die), so the rebuilt check would fail and the drop analysis would feed the grid at points on no wire.
+     - high
+     - The feed points are written again from the new placement (780 VDD and 771 VSS) and committed with it.
+     - Sign-off rebuilt and ir checks
+   * - F-2
+     - A stop whenever the 62% core is narrower than the floor stops a design 1% smaller than this one, whose narrowest core still reaches 61.75%, within the target.
+     - medium
+     - The floorplan script takes the narrowest core where it reaches at least 61%, the check's lower bound, and stops below that with the reachable utilization.
+     - Floorplan cases ``too_few`` and ``at_floor``
+   * - F-3
+     - The integration notes' insertion window (sections 1 and 3), reference latencies, drop and outline are those of release 1.3, up to 66 ps off the new tree at the slow corner.
+     - medium
+     - Sections 1, 2, 3 and 7 of the integration notes give the figures of the release 1.4 layout from its sign-off run.
+     - Clock tree and views checks of the release 1.4 sign-off
+   * - F-4
+     - The specification gave the north pins as 1.06 um apart and the west pins as 6.0 um apart, while the pin placer snaps them to tracks (0.96 or 1.44 um, 5.88 or 6.30 um).
+     - low
+     - The specification gives the rules that are held: at least two Metal2 tracks on the north edge, 6.0 um on the nearest Metal3 track on the west.
+     - Floorplan check, north pitch and its damaged copy
+   * - F-5
+     - The die and core areas fall by 7.3%, beyond the 2% that the sign-off record allows against the recorded figures.
+     - low
+     - The figures are recorded again by the full sign-off run of release 1.4, before its ``--release`` run.
+     - Sign-off record
+   * - X-1
+     - The repair's crosstalk estimate finds that switching neighbours could move a reset tree net (``main_reset_tree_2_1``) by 0.66 to 0.68 of the supply; release 1.3 showed the same on another net. No check judges it.
+     - low
+     - None in this release, which keeps release 1.3's reset tree. Listed as open.
+     - Not covered
