@@ -10,34 +10,33 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.3.
+views in the table below, which ``make views`` builds. This is release 1.4.
 
-Release 1.3 has the function, register map and port timing of releases 1.1
-and 1.2. Its lanes form and sum their products in one stage (block
-specification, section 4.4), so they hold 3,432 fewer flops, and its
-standard cells draw 107.2 mW at full load on a trained gain table, where
-the layout of release 1.2 draws 145.2 mW. From this release every power
-figure is measured on the workload with a trained table (its taps 1 to 3
-and Q gains non-zero). The figures that release 1.2 published were
-measured on the reset table, whose taps 1 to 3 and Q gains are zero, and
-understate a trained block's power by about 43 mW. The die, the pins and
-their places are those of release 1.2. The table below lists what changes
-for the chip. Take the SDC, netlist, Liberty, SPEF and LEF of one release
-together.
+Release 1.4 has the netlist, function, register map and port timing of
+release 1.3 in a smaller outline, derived so that the routed cells and
+SRAMs fill 62% of the core (section 7). It changes the LEF outline and the
+place of every pin of release 1.3, while the ports, their edges and their
+order stay those of release 1.3. A chip that placed release 1.3 must place
+release 1.4 again, and take its SDC, netlist, Liberty, SPEF and LEF
+together. Every power figure is measured on the workload with a trained
+gain table (its taps 1 to 3 and Q gains non-zero), as in release 1.3; the
+figures that release 1.2 published were measured on the reset table. The
+table below lists what changes for the chip.
 
-=================================  ========================  ========================
-Figure                             Release 1.2               Release 1.3
-=================================  ========================  ========================
-Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86
-clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396
-clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962
-clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``
-                                   ``.tap[1]``               ``.u_w_entry[30]``
-                                   ``.operand_gain_i[0]``    ``.value[20]``
-Full-load power, reset table (mW)  165.0                     --
-Full-load power, trained (mW)      209.0                     171.0
-Standard cells of that, trained    145.2                     107.2
-=================================  ========================  ========================
+=================================  ========================  ========================  ========================
+Figure                             Release 1.2               Release 1.3               Release 1.4
+=================================  ========================  ========================  ========================
+Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82
+Pin places                         --                        those of release 1.2      all new (section 1)
+clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330
+clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945
+clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``
+                                   ``.tap[1]``               ``.u_w_entry[30]``        ``.sample[0]``
+                                   ``.operand_gain_i[0]``    ``.value[20]``            ``.row[20]``
+Full-load power, reset table (mW)  165.0                     --                        --
+Full-load power, trained (mW)      209.0                     171.0                     170.0
+Standard cells of that, trained    145.2                     107.2                     106.2
+=================================  ========================  ========================  ========================
 
 =========  ====================================================
 View       Content
@@ -73,9 +72,9 @@ clock port plus this latency.
 ==========  ================================================  ==============  ==============
 Clock       Reference pin                                     Slow            Fast
 ==========  ================================================  ==============  ==============
-clk         ``u_update.u_w_entry[30].value[20]`` clock pin    2.10 to 2.32    0.83 to 0.92
+clk         ``u_gain_table.sample[0].row[20]`` clock pin      2.06 to 2.28    0.83 to 0.92
                                                               ns              ns
-ring_clk    ``u_ring_node.access_address[0]`` clock pin       0.62 to 0.69    0.25 to 0.27
+ring_clk    ``u_ring_node.access_address[10]`` clock pin      0.67 to 0.74    0.27 to 0.30
                                                               ns              ns
 ==========  ================================================  ==============  ==============
 
@@ -83,10 +82,14 @@ The procedure picks the pin nearest the mean arrival at both corners, so
 the hand-off files are written from a session with both corners loaded. In
 a session of one corner it picks by that corner alone, another pin. The
 sign-off command times one corner a session, and at the fast corner of
-release 1.3 it counted the port budgets from
-``u_update.u_w_entry[40].value[16]``: its worst ``func`` setup slack there
-is 3.159 ns, and static timing with that pick gives 3.166 ns, where the
-hand-off files give 3.189 ns. Hold and the slow corner agree within 1 ps.
+release 1.4 it counted the port budgets from
+``u_lane[0].u_unit.tap[3].previous.carry_sample[10]``. Its worst ``func``
+setup slack there is 3.090 ns, where the hand-off files give 3.172 ns with
+the layout's own parasitics. The sign-off command also extracts its own
+parasitics, and at the slow corner its worst setup slack is 20 ps below
+the layout's (0.228 against 0.248 ns), so the share of the 82 ps that the
+pick causes was not measured for this release. Both figures lie over 3 ns
+above the limit.
 
 ``make check-views`` reads every view back as a chip would. It places the
 block from its LEF and both Liberty models in a test top and checks the
@@ -95,25 +98,27 @@ and each mode's hand-off SDC against the layout's own slack timed with the
 same constraints (within 5 ps), and matches the GDS top cell and outline to
 the LEF.
 
-The die is a 1.4:1 rectangle of 2577.20 by 1840.86 um at TAPS = 4, derived
+The die is a 1.4:1 rectangle of 2481.95 by 1772.82 um at TAPS = 4, derived
 in section 7. The table below gives the pins' places, in um from the die's
-lower left corner. Each group keeps the edge, band and order of release
-1.1, and every pin of release 1.3 lies where it lay in release 1.2.
+lower left corner. Each group keeps the edge and order of release 1.1
+(block specification, section 8), and every pin has moved from its place
+in release 1.3: the die is smaller, and the north pins now stand between
+the core's west corner and the output SRAM row.
 
 =====================================  =====  =======  ========================
 Ports                                  Edge   Layer    Place
 =====================================  =====  =======  ========================
-``obs_q``, ``obs_i``, ``dac_q``,       east   Metal3   x = 2576.84, y = 274.26
-``dac_i``                                              to 1566.60
-``clk``                                east   Metal3   x = 2576.84, y = 920.64
-``sec_data``, ``sec_ready``,           west   Metal3   x = 0.36, y = 1107.96 to
-``sec_valid``, ``modem_data``,                         1264.20
+``obs_q``, ``obs_i``, ``dac_q``,       east   Metal3   x = 2481.59, y = 274.26
+``dac_i``                                              to 1498.56
+``clk``                                east   Metal3   x = 2481.59, y = 886.62
+``sec_data``, ``sec_ready``,           west   Metal3   x = 0.36, y = 1073.94 to
+``sec_valid``, ``modem_data``,                         1230.18
 ``modem_error``, ``modem_busy``,
 ``modem_ready``, ``modem_valid``,
 ``modem_start``
-``rst_n``, ``ring_clk``,               north  Metal2   y = 1840.50, x = 21.60
-``ring_rst_n``, ring ports,                            to 162.72
-``test_mode``, ``scan_en``,
+``rst_n``, ``ring_clk``,               north  Metal2   y = 1772.46, x = 10.56
+``ring_rst_n``, ring ports,                            to 68.16, at least 0.96
+``test_mode``, ``scan_en``,                            apart
 ``scan_in``, ``scan_out``
 =====================================  =====  =======  ========================
 
@@ -129,39 +134,40 @@ at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
 these feed points, at the full-load power below, by the sign-off command:
-0.065% (0.77 mV) on VDD and 0.073% (0.88 mV) on VSS in release 1.3, against
-0.077% and 0.075% for release 1.2 on the reset table and 0.085% and 0.088%
-for the layout of release 1.2 on the trained table. The 3% limit per rail
-applies to the block alone, so the chip's own drop down to the feed points
-must be budgeted separately.
+0.144% (1.72 mV) on VDD and 0.068% (0.82 mV) on VSS in release 1.4, against
+0.065% and 0.073% in release 1.3. The worst VDD point lies at the east
+edge, among the converter registers 58 um beyond the last VDD strap of the
+narrower die (x = 2405.08 um). The 3% limit per rail applies to the block
+alone, so the chip's own drop down to the feed points must be budgeted
+separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in the sign-off run of release 1.3
-(run ``signoff-full5``), which simulates the workload on the final netlist and
-evaluates each window with the extracted parasitics at the typical corner
-(1.20 V, 25 C). The workload's frame runs on a trained gain table (the
-bench cases' notes give how it is made). The windows are those that the
-workload run prints, in ns from its start. Glitches are not counted, since
-the simulation has no cell delays. The check reads the total to three
+come from the project's power check in the sign-off run of release 1.4
+(run ``signoff-full6``), which simulates the workload on the final netlist
+and evaluates each window with the extracted parasitics at the typical
+corner (1.20 V, 25 C). The workload's frame runs on a trained gain table
+(the bench cases' notes give how it is made). The windows are those that
+the workload run prints, in ns from its start. Glitches are not counted,
+since the simulation has no cell delays. The check reads the total to three
 digits and subtracts the SRAMs, so a cell figure can differ by 0.5 mW from
 a sum of groups.
 
 =========================  =====================  ==========  ==========  ==========
 Workload                   Window (ns)            Cells (mW)  SRAMs (mW)  Total (mW)
 =========================  =====================  ==========  ==========  ==========
-Idle, clock on, no frame   112,985 to 114,985     3.96        0.00        3.96
-Data part of a frame       119,343 to 127,451     23.40       0.00        23.40
-Full load, STS and         127,547 to 131,617     107.20      63.80       171.00
+Idle, clock on, no frame   112,985 to 114,985     3.56        0.00        3.56
+Data part of a frame       119,343 to 127,451     23.00       0.00        23.00
+Full load, STS and         127,547 to 131,617     106.20      63.80       170.00
 capture on
 =========================  =====================  ==========  ==========  ==========
 
-Idle is 3.7% and the data part 21.8% of the full load. Release 1.2
-published 3.96, 24.40 and 165.0 mW, measured on the reset table; on the
-trained table its layout draws 3.96, 32.70 and 209.0 mW.
+Idle is 3.3% and the data part 21.7% of the full load. Release 1.3 drew
+3.96, 23.40 and 171.0 mW on the same workload, 107.2 mW of it in standard
+cells.
 
 The sign-off command's own power check, over the same full-load window,
-gave 170.3 mW, of which 63.8 mW in the SRAMs and 106.5 mW in standard
-cells.
+gave 169.9 mW, of which 63.8 mW in the SRAMs and 106.1 mW in standard
+cells (release 1.3: 170.3 and 106.5 mW).
 
 3 Clocks and resets
 ===================
@@ -174,17 +180,19 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full5`` of release 1.3. It is the same
-in both modes. The tree is built of ``sg13g2_buf_8`` above the leaves and
+with extracted parasitics in run ``signoff-full6`` of release 1.4. It is
+the same in both modes. The tree is built of ``sg13g2_buf_8`` above the leaves and
 ``sg13g2_buf_4`` at them, from a trunk of three ``sg13g2_buf_16``, as in
-release 1.2. It reaches 9,888 sinks against 13,320, and its window lies up
-to 0.13 ns later than that of release 1.2 at the slow corner.
+release 1.3, and reaches 9,888 sinks. In the smaller die its window lies up
+to 0.07 ns earlier than that of release 1.3 at the slow corner (1.979 to
+2.396 ns, skew 0.417 ns) and 0.02 ns earlier at the fast corner (0.795 to
+0.962 ns, skew 0.167 ns).
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.979                           2.396                            0.417
-Fast     0.795                           0.962                            0.167
+Slow     1.965                           2.330                            0.365
+Fast     0.787                           0.945                            0.158
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -221,7 +229,8 @@ Chains 0 to 14 hold the ``clk`` domain and chain 15 the ring node on
 The outline is sized before layout from the synthesized netlist, so that
 the routed standard cells and the seven SRAMs fill 62% of the core, with
 the die at 1.4:1. ``flow/floorplan.py`` makes these steps and writes them
-to the plan it hands to the floorplan.
+to the plan it hands to the floorplan. The growth in step 3 is that of the
+routed layout of release 1.3 (1,614,479 um2 over 1,508,605 um2).
 
 ====  ==========================================  =====================
 Step  Quantity                                    Value
@@ -230,46 +239,49 @@ Step  Quantity                                    Value
       cells
 2     Scan swap, each flop's area replaced by     +149,782 um2
       its scan twin's
-3     Clock tree, repair and hold buffers and     x 1.08, 1,629,293 um2
-      taps, the growth measured on the routed
-      layout of release 1.2
+3     Clock tree, repair and hold buffers and     x 1.070, 1,614,207 um2
+      taps
 4     SRAM area, 7 x 784.48 x 191.34 um           1,050,717 um2
-5     Core area, (3 + 4) / 0.62                   4,322,597 um2
-6     Core width, at least the SRAM row and       2553.44 um, which
-      the north pin band, 3 x 784.48 + 2 x 20     binds over the
-      + 160 um                                    2466.3 um of step 5
-7     Core height from (w + 2 x 9.60) =           1814.92 um, rounded
-      1.4 (h + 2 x 11.34)                         up to 481 rows of
-                                                  3.78 um, 1818.18 um
-8     Die height, core height + 2 x 11.34 um      1840.86 um
-9     Die width, 1.4 x die height                 2577.20 um
-10    Core width, whole sites of 0.48 um within   2557.44 um, 5328
+5     Core area, (3 + 4) / 0.62                   4,298,265 um2
+6     Core height from (w + 2 x 9.60) =           1747.72 um, rounded
+      1.4 (h + 2 x 11.34) and w h = core area     up to 463 rows of
+                                                  3.78 um, 1750.14 um
+7     Die height, core height + 2 x 11.34 um      1772.82 um
+8     Die width, 1.4 x die height                 2481.95 um
+9     Core width, whole sites of 0.48 um within   2461.92 um, 5129
       the die width less 2 x 9.60 um              sites
-11    Core area as built, 2557.44 x 1818.18 um    4,649,886 um2
+10    Narrowest core, the output row, its halo    2456.24 um, which
+      and 55 north pins at 0.96 um,               does not bind
+      3 x 784.48 + 2 x 20 + 10 + 52.8
+11    Core area as built, 2461.92 x 1750.14 um    4,308,705 um2
 ====  ==========================================  =====================
+
+Where the 62% core is narrower than the narrowest core of step 10, the
+script takes the narrowest core if it still reaches 61%, and otherwise
+stops with the utilization that it reaches.
 
 The routed layouts measure as follows, read from their DEF by
 ``scripts/check_outline.py`` with fill cells left out: release 1.0 from run
 ``signoff-full3``, release 1.1 from run ``signoff-eco1-full``, release 1.2
-from run ``signoff-full4`` and release 1.3 from run ``signoff-full5``.
+from run ``signoff-full4``, release 1.3 from run ``signoff-full5`` and
+release 1.4 from run ``signoff-full6``.
 
-==========================================  ==============  ==============  ==============  ==============
-Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3
-==========================================  ==============  ==============  ==============  ==============
-Standard cells, taps included               112,996         113,370         111,888         111,132
-Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2
-SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%
-Die aspect                                  1.4000          1.4000          1.4000          1.4000
-==========================================  ==============  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============  ==============
+Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4
+==========================================  ==============  ==============  ==============  ==============  ==============
+Die (um)                                    2603.66 x       2603.66 x       2577.20 x       2577.20 x       2481.95 x
+                                            1859.76         1859.76         1840.86         1840.86         1772.82
+Die area                                    4,842,183 um2   4,842,183 um2   4,744,264 um2   4,744,264 um2   4,400,051 um2
+Standard cells, taps included               112,996         113,370         111,888         111,132         110,498
+Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2   1,611,668 um2
+SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
+Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%          61.79%
+Die aspect                                  1.4000          1.4000          1.4000          1.4000          1.4000
+==========================================  ==============  ==============  ==============  ==============  ==============
 
-The routed standard-cell area of release 1.3 is 0.9% below the planned
-1,629,293 um2. Its core is the narrowest that the SRAM row and the north pin
-band allow, as in release 1.2, and the smaller lanes fill it to 57.3%, not
-62%: a die sized for 62% would need a core about 90 um narrower, and the 55
-pins of the north band would have to leave their edge. The outline check
-passes a core at that least width below the target, and the die area stays
-within its goal of 4,843,000 um2.
+Release 1.4 holds the netlist of release 1.3 in a die 7.3% smaller. The
+outline check holds utilization to 62% within one point and the die to
+1.4:1, and the die area stays within its goal of 4,843,000 um2.
 
 
 8 Left to the chip
