@@ -635,7 +635,7 @@ fixes below.
    * - V-5
      - The smaller netlist fills the release 1.2 core to about 58%, not 62%, and the plan has no outline step.
      - medium
-     - The outline is derived as in release 1.2. The core is already at its least width (the SRAM row and the north pin band), so the die stays 2577.20 x 1840.86 um and utilization is 57.32%. The outline check reads the floorplan's least core width and passes a core at that width below the target. The die area goal holds, and the pins keep their places.
+     - The outline is derived as in release 1.2. The core is already at its least width (the SRAM row and the north pin band), so the die stays 2577.20 x 1840.86 um and utilization is 57.32%. The outline check reads the floorplan's least core width and passes a core at that width below the target. The die area goal holds, and the pins keep their places. Release 1.4 withdraws that pass and meets 62% (finding R-1 in section 6).
      - Outline check and its cases, sign-off goals
    * - V-6
      - The idle and data ratios were not checked against the lower full load.

@@ -68,5 +68,14 @@ The routed design missed setup by 0.290 ns at one endpoint,
 endpoints (worst -0.008 ns) with 776 buffers, where release 1.3 took 529
 for 20 endpoints.
 
+The outline check, without its least-width pass, fails release 1.3's
+routed layout, as it must::
+
+    utilization        57.32%  (target 62.0 +/- 1.0)
+    die aspect         1.4000  (target 1.4 +/- 0.01)
+    OUTLINE FAIL utilization 57.32% is off 62.0 +/- 1.0
+
+and passes the trial at 61.79%.
+
 Not checked here: the sign-off command, power and drop, which the release
 run gives.
