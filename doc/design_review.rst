@@ -791,7 +791,7 @@ for any growth from 1.046 to 1.103.
      - The figures are recorded again by the full sign-off run of release 1.4, before its ``--release`` run.
      - Sign-off record
    * - X-1
-     - The repair's crosstalk estimate finds that switching neighbours could move a reset tree net (``main_reset_tree_2_1``) by 0.66 to 0.68 of the supply; release 1.3 showed the same on another net. No check judges it.
+     - The repair's crosstalk estimate finds that switching neighbours could move a reset tree net (``main_reset_tree_2_1``) by 0.66 to 0.68 of the supply at placement, clock tree and global route; release 1.3 showed the same on another net, and its ECO on the routed wires still flagged ``main_reset_tree_4_1`` at 0.62. No check judges it.
      - low
-     - None in this release, which keeps release 1.3's reset tree. Listed as open.
+     - None in this release, which keeps release 1.3's reset tree. The ECO's hold repair on release 1.4's routed wires printed no such warning. Listed as open.
      - Not covered
