@@ -60,3 +60,4 @@ ci-1.3,ci,0.340,0.000,0.095,-,0,1614479,111132
 floorplan-1.4,final,0.247,0.000,0.095,1,0,1611668,110498
 signoff-full6,signoff,0.228,0.000,0.072,-,0,1611668,110498
 signoff-release5,signoff,0.228,0.000,0.072,-,0,1611668,110498
+ci-1.4,ci,0.247,0.000,0.095,-,0,1611668,110498
