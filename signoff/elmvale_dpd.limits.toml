@@ -62,7 +62,7 @@ load_ff = 50
 
 [[goal]]
 figure = "die_area_um2"
-max = 4843000                          # 2603.66 x 1859.76 um die of the frozen RTL at TAPS = 4
+max = 4400100                          # 2481.95 x 1772.82 um die at TAPS = 4, release 1.4
 
 # Throughput and latency, from the bench's full-load run
 
