@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------
