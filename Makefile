@@ -71,7 +71,8 @@ endef
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/reset_tree.tcl \
+PLACE_INPUTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+                    flow/spares_plan.py flow/spares.json flow/place_repair.tcl flow/reset_tree.tcl \
                     flow/report_timing.tcl flow/timing_report.tcl flow/modes.tcl flow/power_sources.py
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_leaves.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS     := flow/global_route.tcl
@@ -389,6 +390,32 @@ congestion: $(STAMPS)/cts.done
 	cp $(REPORTS)/images/congestion.png doc/images/elmvale_dpd_congestion.png
 
 # ------------------------------------------------------------
+# Start of the frozen check
+# ------------------------------------------------------------
+
+# Release 1.5 keeps the ports, pin shapes, pin order and outline of
+# release 1.4. The sign-off command's [frozen] check compares the final
+# layout with release 1.4's floorplan, which this rebuilds from release
+# 1.4's own commit in a folder of its own: synthesis and the floorplan
+# stage, about five minutes. Nothing of it is committed.
+FROZEN_COMMIT := bebce5deb1265d1b7550773b9674fd45a4f3f3b6
+FROZEN_WORK   := $(abspath build/frozen)
+FROZEN_START  := $(FROZEN_WORK)/release_1.4_floorplan.def
+
+.PHONY: frozen-start
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	rm -rf $(FROZEN_WORK)/source $(FROZEN_WORK)/build
+	@mkdir -p $(FROZEN_WORK)/source
+	git archive --format=tar $$(git rev-parse --verify $(FROZEN_COMMIT)^{commit}) | tar -x -C $(FROZEN_WORK)/source
+	$(MAKE) --no-print-directory -C $(FROZEN_WORK)/source floorplan THREADS=$(THREADS) \
+	    BUILD=$(FROZEN_WORK)/build/$(DESIGN) > $(FROZEN_WORK)/floorplan.log 2>&1 \
+	    || { tail -20 $(FROZEN_WORK)/floorplan.log; exit 1; }
+	cp $(FROZEN_WORK)/build/$(DESIGN)/results/ihp-sg13g2/$(DESIGN)/taps4/2_floorplan.def $@.part
+	mv $@.part $@
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
@@ -403,7 +430,7 @@ PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivale
                   check-unit-cells check-outline-cases check-floorplan-cases
 
 .PHONY: signoff signoff-record
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/final.done $(FROZEN_START)
 	@mkdir -p $(CHECKS)/logs
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
@@ -414,7 +441,7 @@ signoff: $(STAMPS)/final.done
 
 # The ten worst setup and hold paths of each mode, read again from the
 # run's own database and parasitics for its record.
-signoff-record: $(STAMPS)/final.done
+signoff-record: $(STAMPS)/final.done $(FROZEN_START)
 	signoff run $(SIGNOFF) --record -j $(SIGNOFF_JOBS)
 	scripts/report_paths.sh build/signoff/$(DESIGN) $(CHECKS)/paths
 	python3 scripts/summarize_paths.py $(CHECKS)/paths > $(CHECKS)/paths/summary.rst
@@ -437,7 +464,7 @@ verdict-%:
 # The sign-off command judges the layout's legality, connections,
 # constraints and slack in CI, with its own folder; the rows of
 # signoff/pending are the only misses it lets pass.
-LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
+LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,frozen
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
@@ -452,6 +479,7 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-slack
 	$(MAKE) equivalence
+	$(MAKE) frozen-start
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
 
 clean:

@@ -106,3 +106,15 @@ reason = "the reset bypass is used only in scan test, which the functional bench
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw - pad_power_mw"
 max    = 110.0
+
+# ------------------------------------------------------------
+# Drop-in for release 1.4
+# ------------------------------------------------------------
+
+# Release 1.5 adds spare cells to release 1.4 and keeps its ports, pin
+# shapes, pin order and outline, so that a chip that placed release 1.4
+# takes release 1.5 in its place. The start is release 1.4's floorplan,
+# rebuilt from its commit by `make frozen-start`.
+[frozen]
+start = "build/frozen/release_1.4_floorplan.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
