@@ -91,7 +91,21 @@ while {[llength $pending]} {
     }
 }
 
+# Spare flops join the tree one level above the leaves (below). Cut with
+# the registers, the few spares of a sparse area, such as the rows beside
+# the feedback SRAMs' read bands, shared a leaf that spanned 1.1 mm.
+set spare_sinks {}
+set design_sinks {}
 foreach iterm $sinks {
+    if {[string match "spare_*" [[$iterm getInst] getName]]} {
+        lappend spare_sinks $iterm
+    } else {
+        lappend design_sinks $iterm
+    }
+}
+set sinks $design_sinks
+
+foreach iterm [concat $sinks $spare_sinks] {
     $iterm disconnect
 }
 foreach buffer $old_buffers {
@@ -188,6 +202,13 @@ dict for {group members} $by_group {
         lappend points [list [$buffer findITerm A] $x $y]
         incr index
     }
+}
+
+# Each spare flop's reset pin is a load of the level above the leaves,
+# cut with the leaf buffers around it, so that it never shares a leaf with
+# registers of the design and a strong buffer drives it.
+foreach iterm $spare_sinks {
+    lappend points [list $iterm {*}[inst_centre [$iterm getInst]]]
 }
 
 while {[llength $points] > $tree_fanout} {
@@ -338,6 +359,7 @@ dict for {buffer depth} $depth_of {
 set_dont_touch [get_nets [lmap net $tree_nets { $net getName }]]
 set_dont_touch [get_cells $fixed]
 
-utl::info FLW 943 "Main reset: [llength $old_buffers] buffers out, [llength $sinks] sinks on a tree of\
+utl::info FLW 943 "Main reset: [llength $old_buffers] buffers out, [llength $sinks] sinks and\
+    [llength $spare_sinks] spare flops on a tree of\
     [dict size $depth_of] buffers ($repeater_count repeaters; $sizes), [expr {$deepest + 1}] deep at most,\
     $moved moved off SRAM halos."

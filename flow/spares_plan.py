@@ -321,15 +321,19 @@ def main():
 
     groups = []
     for pick in sorted(chosen, key=lambda c: (cand_cy[c], cand_cx[c])):
-        gx, gy = float(cand_cx[pick]), float(cand_cy[pick])
-        is_ring = bool(len(rx)) and bool(((np.abs(rx - gx) + np.abs(ry - gy)) <= control_radius).any())
-        base = f"{plan['name_prefix']}_x{int(round(gx))}_y{int(round(gy))}"
+        ex, ey = float(cand_cx[pick]), float(cand_cy[pick])
+        is_ring = bool(len(rx)) and bool(((np.abs(rx - ex) + np.abs(ry - ey)) <= control_radius).any())
         stack = candidates[pick][1]
         x0 = float(cand_x[pick])
-        cells = []
         layout = ring_rows if is_ring else clk_rows
-        for k, line in enumerate(layout):
-            row = rows[stack[k]]
+        # The group's centre is that of the box of its cells, which the
+        # spare check measures from; its name carries it in whole um.
+        lines = [(rows[stack[k]], line) for k, line in enumerate(layout)]
+        gx = x0 + max(sum(item[1] for item in line) for _, line in lines) / 2
+        gy = lines[0][0][0] + len(lines) * height / 2
+        base = f"{plan['name_prefix']}_x{int(round(gx))}_y{int(round(gy))}"
+        cells = []
+        for row, line in lines:
             x = x0
             for key, width, master in line:
                 cells.append({"name": f"{base}_{key}", "master": master, "x": round(x, 3),
@@ -354,9 +358,18 @@ def main():
     # Figures
     # --------------------------------------------------------
 
-    picks = chosen
-    area_d = distances(sx, sy, picks)
-    control_d = distances(cx, cy, picks) if len(cx) else np.zeros(0)
+    centres = np.array([group["centre"] for group in groups])
+
+    def nearest(px, py):
+        out = np.empty(len(px))
+        for lo in range(0, len(px), 20000):
+            hi = lo + 20000
+            out[lo:hi] = (np.abs(px[lo:hi, None] - centres[None, :, 0])
+                          + np.abs(py[lo:hi, None] - centres[None, :, 1])).min(axis=1)
+        return out
+
+    area_d = nearest(sx, sy)
+    control_d = nearest(cx, cy) if len(cx) else np.zeros(0)
     spare_area = sum(widths[cell["master"]] * height for group in groups for cell in group["cells"])
     cell_count = sum(len(group["cells"]) for group in groups)
     # Utilization as the outline check takes it, cells and SRAMs over the
