@@ -301,8 +301,9 @@ CHECKS := $(abspath build/checks/final)
 LEFS   := --lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef
 
 .PHONY: checks check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power \
+        check-antenna check-spares check-spares-cases
+checks: check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-spares check-power \
         check-antenna
-checks: check-outline check-tm2 check-gating check-reset-x check-clock-tree check-scan check-power check-antenna
 
 check-outline: $(STAMPS)/final.done
 	python3 scripts/check_outline.py --def $(RESULTS)/6_final.def $(LEFS)
@@ -332,6 +333,16 @@ check-clock-tree: $(STAMPS)/final.done
 
 check-scan: $(STAMPS)/final.done
 	SCAN_OUT=$(CHECKS)/scan scripts/check_scan.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+
+check-spares: $(STAMPS)/final.done
+	python3 scripts/check_spares.py --def $(RESULTS)/6_final.def --record $(RESULTS)/spares_plan.json \
+	    --plan flow/spares.json $(LEFS)
+
+# Damaged copies of the final layout, each of which the spare check must
+# reject for its own fault. The copies are written under the output folder.
+check-spares-cases: $(STAMPS)/final.done
+	python3 tests/cases/spares/run_cases.py $(RESULTS)/6_final.def $(RESULTS)/spares_plan.json $(KIT) \
+	    $(CHECKS)/spares_cases
 
 # The kit's antenna deck with a diode counted only from the layer that
 # joins it, over half an hour on four threads.
@@ -406,9 +417,11 @@ FROZEN_START  := $(FROZEN_WORK)/release_1.4_floorplan.def
 frozen-start: $(FROZEN_START)
 
 $(FROZEN_START):
+	@git rev-parse --verify -q $(FROZEN_COMMIT)^{commit} > /dev/null || { echo "frozen-start: release 1.4's" \
+	    "commit $(FROZEN_COMMIT) is not in this clone; a shallow clone needs 'git fetch --unshallow'"; exit 1; }
 	rm -rf $(FROZEN_WORK)/source $(FROZEN_WORK)/build
 	@mkdir -p $(FROZEN_WORK)/source
-	git archive --format=tar $$(git rev-parse --verify $(FROZEN_COMMIT)^{commit}) | tar -x -C $(FROZEN_WORK)/source
+	git archive --format=tar $(FROZEN_COMMIT) | tar -x -C $(FROZEN_WORK)/source
 	$(MAKE) --no-print-directory -C $(FROZEN_WORK)/source floorplan THREADS=$(THREADS) \
 	    BUILD=$(FROZEN_WORK)/build/$(DESIGN) > $(FROZEN_WORK)/floorplan.log 2>&1 \
 	    || { tail -20 $(FROZEN_WORK)/floorplan.log; exit 1; }
@@ -427,7 +440,7 @@ $(FROZEN_START):
 SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
-                  check-unit-cells check-outline-cases check-floorplan-cases
+                  check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases
 
 .PHONY: signoff signoff-record
 signoff: $(STAMPS)/final.done $(FROZEN_START)
@@ -477,6 +490,8 @@ ci:
 	$(MAKE) check-outline
 	$(MAKE) check-outline-cases
 	$(MAKE) check-scan
+	$(MAKE) check-spares
+	$(MAKE) check-spares-cases
 	$(MAKE) check-slack
 	$(MAKE) equivalence
 	$(MAKE) frozen-start

@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# ============================================================
+# run_cases.py  Spare check on damaged copies of a layout
+# ============================================================
+#
+#   python3 tests/cases/spares/run_cases.py DEF RECORD KIT OUT
+
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+CHECK = ROOT / "scripts" / "check_spares.py"
+PLAN = ROOT / "flow" / "spares.json"
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_spares  # noqa: E402
+
+# Move steps that keep a cell on the site grid and its row orientation
+SITE = 0.48
+ROW_PAIR = 7.56
+
+
+class CaseError(Exception):
+    pass
+
+
+# ------------------------------------------------------------
+# DEF edits
+# ------------------------------------------------------------
+
+def once(pattern, replace, text, what):
+    result, count = re.subn(pattern, replace, text, count=1, flags=re.M)
+    if count != 1:
+        raise CaseError(f"cannot {what}")
+    return result
+
+
+def drop_pin(text, inst, pin):
+    return once(rf"\( {re.escape(inst)} {re.escape(pin)} \) ?", "", text, f"take {inst} {pin} off its net")
+
+
+def add_pin(text, net, inst, pin):
+    start = text.index("\nNETS ")
+    return text[:start] + once(rf"^(    - {re.escape(net)} )", rf"\g<1>( {inst} {pin} ) ", text[start:],
+                               f"put {inst} {pin} on {net}")
+
+
+def remove_cell(text, inst):
+    text = once(rf"^    - {re.escape(inst)} .*\n", "", text, f"remove {inst}")
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = once(r"^COMPONENTS \d+ ;", f"COMPONENTS {count - 1} ;", text, "count the components")
+    return re.sub(rf"\( {re.escape(inst)} \S+ \) ?", "", text)
+
+
+def set_master(text, inst, master):
+    return once(rf"^(    - {re.escape(inst)} )\S+", rf"\g<1>{master}", text, f"resize {inst}")
+
+
+def shift_cell(text, inst, dx, dy, scale):
+    def moved(match):
+        x, y = int(match.group(2)) + round(dx * scale), int(match.group(3)) + round(dy * scale)
+        return f"{match.group(1)}( {x} {y} )"
+    return once(rf"^(    - {re.escape(inst)} \S+ \+ FIXED )\( (-?\d+) (-?\d+) \)", moved, text, f"move {inst}")
+
+
+# ------------------------------------------------------------
+# Choices from the data
+# ------------------------------------------------------------
+
+def logic_nets(design, netlist):
+    """Plain nets of the design, one driver and a few loads, far from clocks and resets."""
+    found = []
+    for net in sorted(design["nets"]):
+        if not re.fullmatch(r"_\d+_", net):
+            continue
+        ends = design["nets"][net]
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1 or not 2 <= len(ends) <= 5:
+            continue
+        if any(inst == "PIN" or inst.startswith("spare_") or pin in ("CLK", "GCLK", "RESET_B")
+               for inst, pin in ends):
+            continue
+        master = netlist.master(drivers[0][0])
+        if master.startswith(("sg13g2_buf_", "sg13g2_inv_")) or "lgcp" in master:
+            continue
+        found.append(net)
+        if len(found) == 2:
+            return found
+    raise CaseError("no plain logic net found")
+
+
+def group_move(design, cells, record, plan):
+    """A non-ring group whose move leaves some cell beyond the radius of every group, and its shift."""
+    components = design["components"]
+    members = {}
+    for group in record["groups"]:
+        for cell in group["cells"]:
+            members.setdefault(group["name"], []).append(cell["name"])
+    names = sorted(members)
+    ring = {group["name"] for group in record["groups"] if group["ring"]}
+    centres = []
+    for group in names:
+        boxes = []
+        for inst in members[group]:
+            component = components[inst]
+            cell = cells[component["master"]]
+            boxes.append((component["x"], component["y"], component["x"] + cell["width"],
+                          component["y"] + cell["height"]))
+        centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                        (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    centres = np.array(centres)
+
+    masters = re.compile(plan["register_masters"])
+    control = [re.compile(pattern) for pattern in plan["control_registers"]]
+    points, is_control = [], []
+    for inst, component in components.items():
+        master = component["master"]
+        if inst.startswith("spare_") or cells[master]["class"][0] == "BLOCK" \
+                or master.startswith(("sg13g2_fill_", "sg13g2_decap_")) or component["x"] is None:
+            continue
+        points.append(check_spares.centre(component, cells[master]))
+        is_control.append(bool(masters.search(master)) and any(p.search(inst) for p in control))
+    points = np.array(points)
+    is_control = np.array(is_control)
+
+    def table(where):
+        return np.abs(points[:, None, 0] - where[None, :, 0]) + np.abs(points[:, None, 1] - where[None, :, 1])
+
+    distance = table(centres)
+    order = np.argsort(distance, axis=1)
+    nearest, second = order[:, 0], order[:, 1]
+    rows = np.arange(len(points))
+    radius, control_radius = plan["radius_um"], plan["control_radius_um"]
+    before = distance.min(axis=1)
+    for index in np.argsort([-(nearest == k).sum() for k in range(len(names))]):
+        if names[index] in ring:
+            continue
+        mine = nearest == index
+        orphans = mine & (distance[rows, second] > radius)
+        if not orphans.any() or (mine & is_control & (distance[rows, second] > control_radius)).any():
+            continue
+
+        # Destination beside the group farthest from the orphaned cells
+        far = distance[orphans].min(axis=0)
+        far[index] = -1
+        target = int(far.argmax())
+        above = 2 * ROW_PAIR if centres[target, 1] < (design["die"][1] + design["die"][3]) / 2 else -2 * ROW_PAIR
+        dx = round((centres[target, 0] - centres[index, 0]) / SITE) * SITE
+        dy = round((centres[target, 1] - centres[index, 1] + above) / ROW_PAIR) * ROW_PAIR
+        moved = centres.copy()
+        moved[index] += (dx, dy)
+        after = table(moved).min(axis=1)
+        control_before = set(np.nonzero(is_control & (before > control_radius))[0])
+        control_after = set(np.nonzero(is_control & (after > control_radius))[0])
+        if after.max() > radius and control_after <= control_before:
+            return names[index], dx, dy, int((after > radius).sum()), float(after.max())
+    raise CaseError("no group whose move breaks the radius rule alone")
+
+
+# ------------------------------------------------------------
+# Running the check
+# ------------------------------------------------------------
+
+def run(def_file, record, lefs, log):
+    start = time.time()
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--record", str(record),
+                             "--plan", str(PLAN), "--shown", "0"] + lefs, capture_output=True, text=True)
+    log.write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    faults = {line for line in lines if line.startswith(("FAIL  ", "cannot run:"))}
+    verdict = lines[-1] if lines else ""
+    got = {(0, "SPARES PASS"): "pass", (1, "SPARES FAIL"): "fail"}.get((result.returncode, verdict), "crash")
+    if result.stderr.strip():
+        got = "crash"
+    return got, faults, time.time() - start
+
+
+def main():
+    if len(sys.argv) != 5:
+        print("usage: run_cases.py DEF RECORD KIT OUT")
+        return 2
+    def_file, record_file, kit, out = (Path(argument) for argument in sys.argv[1:])
+    out.mkdir(parents=True, exist_ok=True)
+    lefs = []
+    for name in ("sg13g2_stdcell.lef", f"{SRAM}.lef"):
+        lefs += ["--lef", str(kit / "lef" / name)]
+
+    # Baseline
+    print(f"run_cases: reading {def_file}")
+    text = def_file.read_text()
+    record = json.loads(record_file.read_text())
+    plan = json.loads(PLAN.read_text())
+    cells = check_spares.read_cells([kit / "lef" / "sg13g2_stdcell.lef", kit / "lef" / f"{SRAM}.lef"])
+    design = check_spares.read_def(def_file)
+    netlist = check_spares.Netlist(design, cells)
+    scale = design["scale"]
+
+    group = next(group for group in record["groups"] if group["ring"])
+    base = group["name"]
+    tie_nets = {tie: netlist.pin_net[(tie, "L_LO")] for tie in group["ties"]}
+    lightest = min(tie_nets, key=lambda tie: (len(design["nets"][tie_nets[tie]]), tie))
+    flop = f"{base}_flop_0"
+    untie_net, output_net = logic_nets(design, netlist)
+    moved_group, dx, dy, orphans, worst = group_move(design, cells, record, plan)
+    print(f"run_cases: {base} damaged; {moved_group} moved by ({dx:.2f}, {dy:.2f}) um leaves {orphans} cells "
+          f"beyond {plan['radius_um']} um, the farthest at {worst:.1f} um")
+
+    # Case, damage, verdict, the fault it must give, and what its new faults may hold
+    cases = [
+        ("clean", None, "pass", None, []),
+        ("removed", lambda t: remove_cell(t, f"{base}_nand2_0"), "fail",
+         f"{base}_nand2_0 of the record is missing from the layout", []),
+        ("untied_logic", lambda t: add_pin(drop_pin(t, f"{base}_nor2_1", "B"), untie_net, f"{base}_nor2_1", "B"),
+         "fail", f"{base}_nor2_1 B is on net {untie_net}", []),
+        ("untied_open", lambda t: drop_pin(t, f"{base}_xor2_0", "A"), "fail", f"{base}_xor2_0 A is open", []),
+        ("output_wired", lambda t: add_pin(t, output_net, f"{base}_inv_0", "Y"), "fail",
+         f"{base}_inv_0 Y drives net {output_net}", []),
+        ("group_moved", "move", "fail", "(radius_um)", []),
+        ("clock_on_tie", lambda t: add_pin(drop_pin(t, flop, "CLK"), tie_nets[lightest], flop, "CLK"), "fail",
+         f"{flop} CLK net {tie_nets[lightest]} traces to", [f"{flop} CLK"]),
+        ("resized", lambda t: set_master(t, f"{base}_nand2_1", "sg13g2_nand2_2"), "fail",
+         f"{base}_nand2_1 is a sg13g2_nand2_2, recorded as sg13g2_nand2_1", []),
+        ("missing_def", "missing", "fail", "cannot run: no DEF", []),
+        ("nets_cut", lambda t: t[:t.index("\nNETS ") + (t.index("\nEND NETS") - t.index("\nNETS ")) // 2], "fail",
+         "cannot run:", []),
+    ]
+
+    baseline = set()
+    failures = 0
+    for case, damage, verdict, expected, allowed in cases:
+        case_def, case_record = def_file, record_file
+        if damage == "missing":
+            case_def = out / f"{case}.def"
+            case_def.unlink(missing_ok=True)
+        elif damage == "move":
+            case_def, case_record = out / f"{case}.def", out / f"{case}.json"
+            moved_text = text
+            moved_record = json.loads(record_file.read_text())
+            for entry in moved_record["groups"]:
+                if entry["name"] != moved_group:
+                    continue
+                entry["centre"] = [round(entry["centre"][0] + dx, 3), round(entry["centre"][1] + dy, 3)]
+                for cell in entry["cells"]:
+                    moved_text = shift_cell(moved_text, cell["name"], dx, dy, scale)
+                    cell["x"], cell["y"] = round(cell["x"] + dx, 3), round(cell["y"] + dy, 3)
+            case_def.write_text(moved_text)
+            case_record.write_text(json.dumps(moved_record, indent=1))
+        elif damage:
+            case_def = out / f"{case}.def"
+            case_def.write_text(damage(text))
+
+        got, faults, seconds = run(case_def, case_record, lefs, out / f"{case}.log")
+        if case == "clean":
+            baseline = faults
+        new = sorted(faults - baseline)
+        problems = []
+        if got != verdict:
+            problems.append(f"{got}, wanted {verdict}")
+        if expected and not any(expected in line for line in new):
+            problems.append(f"no new fault with '{expected}'")
+        for line in new:
+            if not any(fragment in line for fragment in [expected] + allowed if fragment):
+                problems.append(f"unrelated fault: {line}")
+        shown = next((line for line in new if expected and expected in line), new[0] if new else "no new fault")
+        print(f"{case:14s} {'ok  ' if not problems else 'FAIL'}  {got}, {len(new)} new faults, {seconds:5.1f} s: "
+              f"{shown}")
+        for problem in problems[:5]:
+            print(f"{'':20s}{problem}")
+        failures += bool(problems)
+        if not problems:
+            for copy in {case_def, case_record} - {def_file, record_file}:
+                copy.unlink(missing_ok=True)
+
+    print("run_cases: " + ("FAIL" if failures else f"PASS, all {len(cases)} verdicts as expected"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CaseError, check_spares.CannotRun, KeyError, StopIteration) as error:
+        print(f"run_cases: cannot write the cases: {error!r}")
+        print("run_cases: FAIL")
+        sys.exit(1)
