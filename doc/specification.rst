@@ -568,3 +568,137 @@ Full load  STS part of a frame, both capture banks writing       reference
 
 The testbench's full-load run holds all three windows and prints their start
 and end times as figures.
+
+10 Spare cells
+==============
+
+From release 1.5 the base layers carry spare cells, so that a functional fix
+found after the base masks are made can be wired in metal alone. Release 1.5 is
+the netlist of release 1.4 with the spares added in the layout: the RTL, the
+outline, the rows, the ports and the pin places are release 1.4's.
+
+Groups
+------
+
+A spare group holds the cells below, in two rows of at most 30 um. A group
+near the ring node holds a third row with a second flop and its tie cell, on
+the ring clock.
+
+==========================  =====  =================================================
+Cell                        Count  Use in a fix
+==========================  =====  =================================================
+``sg13g2_nand2_1``          2      Gating, decode
+``sg13g2_nor2_1``           2      Gating, decode
+``sg13g2_inv_1``            2      Polarity; with a NAND or NOR, AND and OR
+``sg13g2_xor2_1``           1      Compare, toggle
+``sg13g2_mux2_1``           1      Select, hold or load of a register
+``sg13g2_a21oi_1``          1      Set and clear terms of a next-state function
+``sg13g2_o21ai_1``          1      Set and clear terms of a next-state function
+``sg13g2_buf_4``            1      A long or loaded net of a fix
+``sg13g2_dlygate4sd3_1``    1      Hold of a fix's flop input, without a new cell
+``sg13g2_antennanp``        1      Antenna diode of a fix's long net
+``sg13g2_dfrbp_1``          1      State on ``clk``, with reset
+``sg13g2_tiehi``            1      A constant 1 for a fix; output open
+``sg13g2_tielo``            4      Ties of the group's inputs, six loads each
+``sg13g2_dfrbp_1`` (ring)   1      State on ``ring_clk``, with reset (ring groups)
+``sg13g2_tielo`` (ring)     1      Tie of the ring flop's data input (ring groups)
+==========================  =====  =================================================
+
+A group takes 57.12 um of row (215.9 um2); a ring group 72.96 um (275.8 um2).
+A group is a ring group where a ``ring_clk`` register lies within 75 um of it
+when the groups are placed (100 um less the plan's margin).
+The mix follows the fixes that the control logic would need: a next-state term
+of a state machine or a register (NAND, NOR, AOI, OAI, MUX), a new state bit
+(the flop), a decode (XOR, inverters), and the means to close a fix's own hold
+and antenna misses without a new cell (the delay cell and the diode).
+
+Each spare is named ``spare_x<X>_y<Y>_<kind>_<n>``, where X and Y are the
+group's centre in whole um, so that a fix finds the groups near a point by
+name: for example ``spare_x543_y592_nand2_1``.
+
+Ties, clocks and resets
+-----------------------
+
+- Every gate input and every flop's data input is tied low through a
+  ``sg13g2_tielo`` of its group, at most six loads a tie cell. No input floats,
+  but the diode's, which has no gate. Every output is open, the tie cells'
+  aside.
+- Each spare flop's clock pin is on its domain's clock tree and its reset pin on
+  its domain's reset tree from insertion: a ``clk`` flop is a free-running sink
+  of the main tree, a ring flop a sink of the ``ring_clk`` tree. A ``clk`` flop's
+  reset pin is a load of the main reset tree one level above the leaves, among
+  the leaf buffers around it, so that it shares no leaf with the design's
+  registers and a strong buffer drives it; a ring flop's is a load of the ring
+  reset net. The spares are made after the scan chains are stitched and before
+  the resizer, the reset tree and the clock tree are built, so both trees count
+  them within the fanout limit of 8. Reset clears a spare flop, and with its
+  data tied low it stays 0.
+- The spare flops are plain ``sg13g2_dfrbp_1``, in no scan chain, and nothing
+  reads their state.
+- Every spare is placed fixed. The gates, the ties and the tie nets are also
+  held against repair; the flops are held by their placement alone, since the
+  tree builder stops on a held sink.
+
+Places
+------
+
+Distances are Manhattan, from a cell's centre to the centre of a group (the
+centre of the box of its cells).
+
+- Every placed standard cell lies within 200 um of a group.
+- Every control register lies within 100 um of a group: the registers and clock
+  gates of the ring node, the reset synchronizers, the register block, the chip
+  mapper, the update engine's sequencer (``state``, ``cycle``, ``warmup``,
+  ``sample``, ``word``, ``returned``, ``commit``, the pass configuration and
+  counters, ``capture_read_*``, ``table_address``, ``expect_obs`` and the
+  engine's gates) and the capture control (``counting``, ``delay``,
+  ``trigger``, ``waiting``, ``row``, the read and write handshake flags and the
+  control gate). A fix is likeliest there. The combinational cells of these
+  units carry no name of their own and are held to the 200 um rule.
+- Every ``ring_clk`` register lies within 100 um of a ring group, so that a fix
+  in the ring node finds a flop of its own domain and needs no synchronizer.
+
+The flow finds rows, SRAMs, halos and regions by query, and places the groups
+in four steps:
+
+1. A staggered lattice: rows 175 um apart, places 350 um apart along a row and
+   shifted by 175 um on alternate rows, so that every point of the core lies
+   within 175 um of a lattice place. This tiles the core with the diamonds that
+   a Manhattan radius draws, and needs half the groups of a square grid of the
+   same radius.
+2. Each lattice place moves to the nearest free place for a group: three rows
+   of 30 um that are clear, by two tracks, of SRAMs, their halos, the read bands
+   and the converter regions. A lattice place that falls on an SRAM row moves to
+   the rows beside it; the coefficient store's channel, between the store and
+   the feedback row, takes groups of its own.
+3. Where a moved place leaves part of the placeable area beyond 190 um of every
+   group, a group is added; lattice groups that serve no area that another group
+   does not already serve within 190 um are dropped.
+4. Groups are added where a control register lies beyond 75 um of every group,
+   each at the free place that brings most such registers within reach.
+
+The plan keeps 10 um of margin on the 200 um rule and 25 um on the 100 um
+rules, for the moves of legalization and repair: legalization moved the ring
+reset synchronizer's second stage 13 um, past a margin of 12 um. No cell is exempt from a
+rule; the spare check names any cell where one would have to be.
+
+Cost
+----
+
+At release 1.5's first placement the plan gives 101 groups, 14 of them ring
+groups: 1,947 cells, 22,646 um2, and 115 spare flops (101 on ``clk`` and 14 on
+``ring_clk``), each a clock sink and a reset sink. The spares add about half a
+point to the utilization; the spare check prints it with and without them on
+the routed layout, and the outline check judges the sum. The flops lower the
+share of flops behind clock gates from 97.1% to about 96%.
+
+Metal-only fix
+--------------
+
+A fix takes the spares nearest its logic, disconnects their inputs from the
+ties, and wires them in metal on the routed database. It closes its own hold
+with the groups' delay cells and buffers, and its antennas with the groups'
+diodes or by jumpers, releases the held status of only the spares and tree
+nets that it touches, and stops on any added or moved cell. Its layout must
+pass the sign-off command's frozen check with the base layers kept. The
+integration notes (section 9) and the flow notes give the steps.
