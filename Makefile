@@ -390,6 +390,15 @@ images: $(STAMPS)/final.done
 	done
 	cp $(REPORTS)/images/6_final.png doc/images/elmvale_dpd_final.png
 
+# The spare groups over the final layout, with the control registers and
+# the 100 um reach of each group. The README shows it.
+.PHONY: spares-picture
+spares-picture: $(STAMPS)/final.done
+	@mkdir -p $(REPORTS)/images
+	$${PYTHON_EXE:-python3} scripts/spares_picture.py --def $(RESULTS)/6_final.def --plan flow/spares.json \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef --png $(REPORTS)/images/spares.png
+	cp $(REPORTS)/images/spares.png doc/images/elmvale_dpd_spares.png
+
 # The global-route congestion map of the tree stage, with the north pin
 # band and the store's channel drawn closer. The README shows the first.
 .PHONY: congestion
