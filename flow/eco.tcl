@@ -55,7 +55,14 @@ utl::info FLW 960 "Routed: [dict map {key value} $before { format %.3f $value }]
 # Sign-off read hold about 15 ps below these figures; 0.05 ns leaves
 # room for that.
 set hold_target 0.05
-set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_target
+
+# Sign-off extracts and times the layout in a tool of its own, and reads
+# long nets behind weak cells slower than this session does: release 1.5's
+# first layout read 0.253 ns here and 0.061 ns at sign-off on its worst
+# path, a 2 mm read of the feedback bank into the register block. Setup is
+# therefore repaired up to 0.3 ns here.
+set setup_target 0.3
+set needed [expr {[dict get $before setup] < $setup_target || [dict get $before hold] < $hold_target
                   || [dict get $before shift_hold] < $hold_target
                   || [dict get $before limits] > 0 || [dict get $before antennas] > 0}]
 
@@ -77,8 +84,8 @@ if {$needed} {
     if {[dict get $before limits] > 0} {
         repair_design
     }
-    if {[dict get $before setup] < 0} {
-        repair_timing -setup -setup_margin 0.02
+    if {[dict get $before setup] < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target
     }
     repair_timing -hold -hold_margin $hold_target
     detailed_placement
