@@ -301,3 +301,45 @@ The following were not checked at the block and stay with the chip.
   TopMetal2 straps.
 * Hold and setup of the ports against the chip's own logic, which the
   hand-off SDC budgets from the block's side alone.
+
+
+9 Spare cells and metal-only fixes
+==================================
+
+Release 1.5 carries spare cells in its base layers (block specification,
+section 10), so that a functional fix found after the chip's base masks are
+made can be wired in metal alone. It keeps the LEF outline and every pin
+place of release 1.4, so a chip that placed release 1.4 takes release 1.5 in
+its place without moving anything, and times it again with the new Liberty
+views and parasitics. The RTL, the ports and their timing budgets are those
+of release 1.4. The netlists hold the spare cells beside the design's; the
+LVS netlist and the GDS hold them alike.
+
+The spares stand in groups of 19 cells (two NAND2, two NOR2, two
+inverters, XOR2, MUX2, AOI21, OAI21, ``buf_4``, a delay cell, an antenna
+diode, a flop with reset, a tie-high, and four tie-low cells), and near the
+ring node 21, with a second flop on ``ring_clk`` and its tie-low. Every spare input is tied
+low within its group, every spare output is open, and each spare flop is a
+sink of its domain's clock tree and reset tree, in no scan chain. Each is
+named ``spare_x<X>_y<Y>_<kind>_<n>``, with the group's centre in um. Every
+standard cell lies within 200 um of a group, and every control register
+(ring node, register block, mapper, update sequencer, capture control)
+within 100 um. ``doc/images/elmvale_dpd_spares.png`` shows the groups.
+
+A fix is a later release, made as follows (flow notes, "Metal-only fix"):
+
+* The fix's logic is mapped onto spares of the groups nearest the changed
+  registers. Their inputs are taken off the ties and joined to the fix's
+  nets, their outputs to the loads; a spare flop's clock and reset pins stay
+  on the trees where they are.
+* The fix's own hold misses are closed with the groups' delay cells and
+  buffers, and its antenna misses with the groups' diodes or by jumpers. No
+  cell is added, removed, resized or moved, and the fill cells stay.
+* Only the spares and tree nets that the fix touches lose their held status.
+* The fix is routed on the release's routed database, and must pass the
+  sign-off command's frozen check with the base layers kept, against the
+  release's final layout.
+
+For the chip, such a release changes only metal and via masks. The chip
+then takes the fix's netlist, Liberty, SPEF and GDS together, and times and
+checks the block again; its LEF outline and pins stay those of release 1.4.
