@@ -795,3 +795,130 @@ for any growth from 1.046 to 1.103.
      - low
      - None in this release, which keeps release 1.3's reset tree. The ECO's hold repair on release 1.4's routed wires printed no such warning. Listed as open.
      - Not covered
+
+7 Release 1.5 review: spare cells
+=================================
+
+7.1 Scope
+---------
+
+Release 1.5 adds spare cells to the netlist of release 1.4 in release
+1.4's outline (specification, section 10). A reviewer with no part in the
+spare plan read the requirements, the specification (sections 7 to 10), the
+integration notes, the plan definition, the planner, the insertion stage,
+the start of the frozen check, and the placement, reset tree, clock tree,
+repair, global route and ECO stages that follow the insertion. The reviewer
+measured the first trial (run ``spares-trial1``: 101 groups, 14 of them ring
+groups, 1,947 cells, 22,646 um2) at its placed and clock-tree stages against
+release 1.4 at the same stages, before any detailed route. The cases worked
+were the distance rules at the die's corners, beside the SRAMs and in the
+coefficient store's channel, a fix in the register interface that needs a
+flop and three gates, a fix in the ring node, the fanout of the reset and
+clock trees with the spares in them, what the timing and equivalence checks
+see of a tied cell, the frozen check's start in a clean checkout, the held
+status through the later stages, the power and gating cost, and the
+utilization against the outline check. The reviewer's findings are P-1 to
+P-7. The cases S-1 to S-4 were raised when release 1.5 was defined. E-1
+was found by the sign-off command's slack check on the second trial.
+
+Cases that showed no fault in the first trial, at the clock-tree stage:
+
+- All 1,947 spares stood as recorded, fixed, none moved or resized, and all
+  418 tie nets carried the recorded loads. The resizer removed 1,133 tie
+  cells of the design in the same stage, none of them spares.
+- Every one of 108,360 placed cells lay within 200 um of a group, the
+  worst at 184.5 um at the east converter bits; the south-west corner at
+  110.9 um, the north-west corner at 142.6 um, the feedback read band at
+  176.2 um, the output read band at 124.5 um and the store's read band at
+  143.7 um.
+- A fix in the register interface found ``spare_x404_y1049`` 88.9 um from
+  ``u_regs.access_read_data[13]``, with three gates, a mux, a delay cell and
+  a diode to spare. Its flop was clocked at 2.311 ns against 2.296 to
+  2.299 ns at the registers beside it (slow corner, estimated wires), so its
+  hold is within reach of the group's delay cell.
+- A fix in the ring node found a ``ring_clk`` flop in a ring group, clocked
+  at 0.791 ns against 0.790 ns at ``u_reset_sync_ring.stage2``.
+- Every spare clock and reset net was within the fanout limit of 8.
+- Timing saw no path from a tie cell or into a spare flop's data pin, and no
+  spare pin among the unconstrained endpoints. Recovery at the spare flops
+  had at least 4.495 ns of slack.
+- The project's equivalence run passed on a small design with a spare flop,
+  a tie, a gate and an open tie-high added to its netlist.
+- The frozen check's start had the same pins as release 1.4's final layout:
+  the PINS sections of release 1.4's floorplan and final DEF and of the
+  trial's tree-stage DEF are identical.
+- The share of flops behind clock gates fell from 97.12% to 96.03%, against
+  a goal of 90%.
+
+7.2 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - With every spare input tied, a fix that needs a spare flop in the register interface must bring it onto the main reset tree, whose every leaf already drives 7 or 8 pins against the fanout limit of 8 on a held net; and a fix in the ring node would put a ``clk`` flop among ``ring_clk`` registers.
+     - high
+     - Spare flops are on their domains' clock and reset trees from insertion, after the scan stitch and before the resizer and both trees; groups within 75 um of a ``ring_clk`` register at insertion carry a ``ring_clk`` flop on the ring reset (16 ring groups), and every ``ring_clk`` register lies within 100 um of one (worst 78.2 um).
+     - Spare check (domains, fanout, ring rule); sign-off ``electrical`` and ``crossings``
+   * - S-2
+     - A spare flop with its clock pin tied is an unclocked register, which fails ``constrained``.
+     - medium
+     - Every spare flop is a free-running sink of its domain's tree, held by its fixed placement rather than ``dont_touch``. The gated share is 95.96% (release 1.4: 97.12%).
+     - Sign-off ``constrained``; gating and power checks
+   * - S-3
+     - A metal-only fix cannot close a hold miss or an antenna miss on a spare flop's data input without new cells, which frozen base layers forbid; the reviewer also found the steps of a fix written nowhere, and the ECO stage repairing hold and antennas by adding cells.
+     - medium
+     - A delay cell, a ``buf_4`` and an antenna diode in every group. The flow notes ("Metal-only fix") and the integration notes (section 9) give the steps: spares only, held status released only where touched, a stop on any added, removed, resized or moved cell, routing on the routed database, and the frozen check with ``base_layers`` kept. The ECO stage is not used for such a fix.
+     - Spare check (kinds); the frozen check of the first metal-only fix
+   * - S-4
+     - With the coefficient store's channel excluded, the read registers of the first feedback SRAM's band lie up to 411.6 um from a group.
+     - low
+     - The channel holds groups of its own (at x 366, 543 and 716 um); the worst cell of that band lies 176.2 um from a group.
+     - Spare check (200 um rule)
+   * - P-1
+     - ``u_reset_sync_ring.stage2`` ended 100.9 um from the nearest ring group: legalization moved it 13 um, past the plan's margin of 12 um, and 13 control registers lay beyond the planned 88 um.
+     - high
+     - The plan keeps 25 um of margin on the 100 um rules and places groups within 75 um of every control register. On the routed layout the worst control register lies 84.9 um from a group and the worst ``ring_clk`` register 78.2 um from a ring group.
+     - Spare check (control and ring rules), runs ``spares-trial2`` and the release's sign-off
+   * - P-2
+     - The reset tree cut leaves by count, so six spare flops of the rows beside the feedback SRAMs' read bands shared a leaf with two lane registers, 1,147 um across (release 1.4's widest leaf: 464 um), which the repair's crosstalk estimate flagged at 0.72 of the supply.
+     - medium
+     - Each spare flop's reset pin is a load of the level above the leaves, cut with the leaf buffers around it, so no leaf mixes spares and registers; the widest leaf spans 473 um. At that level the widest net with spares spans 881 um (release 1.4: 548 um), and the crosstalk estimate flags it at 0.72 to 0.73 at placement and the tree stage and nothing on the routed wires, as X-1 found for release 1.4. Cutting that level from the leaf buffers alone and sending each spare to the nearest free load left a spare 1,815 um from its net's centre and 23 nets flagged, and was dropped.
+     - Run ``spares-1.5``; X-1 stays open
+   * - P-3
+     - A spare flop was the latest clock sink at the tree stage (2.462 ns), and the tree carried 135 buffers more than release 1.4's, 62 of them serving only spares; a growth in skew like release 1.4's would bring it near the limit of 0.6 ns.
+     - medium
+     - None to the tree: the spare flops stay sinks of the tree from its building. In the second trial the latest sink is a register of the design and the tree-stage skew 0.413 ns (release 1.4: 0.461 ns); sign-off's clock check and the project's clock-tree check judge the routed tree.
+     - Clock-tree check and sign-off ``clocks``
+   * - P-4
+     - The specification states the spares' count, area and gated share, but not their power or the buffers they add.
+     - low
+     - The integration notes and the README give the power of the routed layout beside release 1.4's, from the release's sign-off run.
+     - Power check and sign-off ``power``
+   * - P-5
+     - Section 10 said a spare flop is held in reset and that a group within 100 um of a ``ring_clk`` register is a ring group, while its reset is released with its domain and the planner used 88 um; a group's name gave the centre of its three-row frame, up to 2.13 um from the centre that the check measures.
+     - low
+     - The text says that reset clears a spare flop and its tied data keeps it 0, and gives the 75 um of the plan as built; names carry the centre of the box of the group's cells.
+     - Specification, section 10
+   * - P-6
+     - The frozen check's start is rebuilt from release 1.4's commit, which a shallow clone lacks, and the failure showed only later as a missing Makefile.
+     - low
+     - ``make frozen-start`` tests the commit first and stops with a message that names ``git fetch --unshallow``.
+     - ``.ci/run`` from a fresh clone
+   * - P-7
+     - The sign-off command's ``structure``, ``equiv``, ``rtl`` and ``lvs`` checks had not yet seen registers without an RTL counterpart, open diode inputs and open spare outputs.
+     - low
+     - No entry was added to the sign-off configuration; the checks were run on the release's layout.
+     - The release's sign-off run
+   * - E-1
+     - Sign-off's slack check read the second trial's worst setup path at +0.061 ns where the flow read +0.253 ns: a 2 mm read of ``u_capture.u_obs_bank[2].read_held[52]`` into ``u_regs.access_read_data[12]`` through six repeating inverters of size 1. Release 1.4 read +0.228 ns on the same path.
+     - medium
+     - The ECO repairs setup up to 0.3 ns on the flow's extraction. Five cells were sized up, and sign-off reads +0.341 ns.
+     - Run ``spares-trial3``; sign-off ``slack``

@@ -61,3 +61,7 @@ floorplan-1.4,final,0.247,0.000,0.095,1,0,1611668,110498
 signoff-full6,signoff,0.228,0.000,0.072,-,0,1611668,110498
 signoff-release5,signoff,0.228,0.000,0.072,-,0,1611668,110498
 ci-1.4,ci,0.247,0.000,0.095,-,0,1611668,110498
+spares-trial1,cts,0.369,0.000,0.101,1,-,-,-
+spares-trial2,final,0.253,0.000,0.084,1,0,1637527,112938
+spares-trial3,final,0.305,0.000,0.084,1,0,1637529,112937
+signoff-full7,signoff,0.061,0.000,0.080,-,0,1637527,112938
