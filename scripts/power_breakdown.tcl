@@ -90,7 +90,7 @@ proc annotate {seconds nets} {
 
 # Toggle count of a net in the window, -1 when the SAIF lacks it
 proc toggles {net} {
-    if {$net eq ""} { return -1 }
+    if {$net eq "" || $net eq "NULL"} { return -1 }
     set name [get_full_name $net]
     if {![dict exists $::nets $name]} { return -1 }
     return [lindex [dict get $::nets $name] 2]
@@ -219,6 +219,8 @@ foreach flop $flops {
     set data_toggles -1
     foreach pin [get_pins -of_objects $flop] {
         set net [get_nets -quiet -of_objects $pin]
+        # A spare flop's outputs are open.
+        if {$net eq "" || $net eq "NULL"} continue
         set pin_name [get_property $pin lib_pin_name]
         if {$pin_name eq "CLK"} {
             set clock_toggles [toggles $net]
@@ -238,7 +240,7 @@ foreach flop $flops {
     foreach pin [get_pins -of_objects $flop] {
         if {[get_property $pin lib_pin_name] eq "CLK"} continue
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || ![dict exists $nets [get_full_name $net]]} continue
+        if {$net eq "" || $net eq "NULL" || ![dict exists $nets [get_full_name $net]]} continue
         lassign [dict get $nets [get_full_name $net]] low high
         set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.5}]
         sta::set_power_pin_activity $pin 0 $duty
