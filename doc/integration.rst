@@ -10,33 +10,37 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.4.
+views in the table below, which ``make views`` builds. This is release 1.5.
 
-Release 1.4 has the netlist, function, register map and port timing of
-release 1.3 in a smaller outline, derived so that the routed cells and
-SRAMs fill 62% of the core (section 7). It changes the LEF outline and the
-place of every pin of release 1.3, while the ports, their edges and their
-order stay those of release 1.3. A chip that placed release 1.3 must place
-release 1.4 again, and take its SDC, netlist, Liberty, SPEF and LEF
-together. Every power figure is measured on the workload with a trained
-gain table (its taps 1 to 3 and Q gains non-zero), as in release 1.3; the
-figures that release 1.2 published were measured on the reset table. The
-table below lists what changes for the chip.
+Release 1.5 is release 1.4 with spare cells in its base layers (section 9).
+It keeps the LEF outline, the place of every pin, the ports, their order,
+the function, the register map and the port budgets of release 1.4, so a
+chip that placed release 1.4 takes release 1.5 in its place without moving
+anything. Its netlists, Liberty models, SPEF and GDS are new, and the chip
+times the block again with them: the tree, the repair and the clock
+reference pin of the hand-off SDC have changed. Release 1.4 changed the
+LEF outline and every pin place of release 1.3, so a chip that placed
+release 1.3 must place release 1.5 again. Every power figure is measured on
+the workload with a trained gain table (its taps 1 to 3 and Q gains
+non-zero), as in releases 1.3 and 1.4; the figures that release 1.2
+published were measured on the reset table. The table below lists what
+changes for the chip.
 
-=================================  ========================  ========================  ========================
-Figure                             Release 1.2               Release 1.3               Release 1.4
-=================================  ========================  ========================  ========================
-Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82
-Pin places                         --                        those of release 1.2      all new (section 1)
-clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330
-clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945
-clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``
-                                   ``.tap[1]``               ``.u_w_entry[30]``        ``.sample[0]``
+=================================  ========================  ========================  ========================  ========================
+Figure                             Release 1.2               Release 1.3               Release 1.4               Release 1.5
+=================================  ========================  ========================  ========================  ========================
+Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82         2481.95 x 1772.82
+Pin places                         --                        those of release 1.2      all new (section 1)       those of release 1.4
+Spare cells                        --                        --                        --                        2,046 in 106 groups
+clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330            1.974 to 2.335
+clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945            0.792 to 0.925
+clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``          ``u_regs.u_tap[2]``
+                                   ``.tap[1]``               ``.u_w_entry[30]``        ``.sample[0]``            ``.value[3]``
                                    ``.operand_gain_i[0]``    ``.value[20]``            ``.row[20]``
-Full-load power, reset table (mW)  165.0                     --                        --
-Full-load power, trained (mW)      209.0                     171.0                     170.0
-Standard cells of that, trained    145.2                     107.2                     106.2
-=================================  ========================  ========================  ========================
+Full-load power, reset table (mW)  165.0                     --                        --                        --
+Full-load power, trained (mW)      209.0                     171.0                     170.0                     172.0
+Standard cells of that, trained    145.2                     107.2                     106.2                     108.2
+=================================  ========================  ========================  ========================  ========================
 
 =========  ====================================================
 View       Content
@@ -72,24 +76,25 @@ clock port plus this latency.
 ==========  ================================================  ==============  ==============
 Clock       Reference pin                                     Slow            Fast
 ==========  ================================================  ==============  ==============
-clk         ``u_gain_table.sample[0].row[20]`` clock pin      2.06 to 2.28    0.83 to 0.92
+clk         ``u_regs.u_tap[2].value[3]`` clock pin            1.92 to 2.12    0.78 to 0.86
                                                               ns              ns
-ring_clk    ``u_ring_node.access_address[10]`` clock pin      0.67 to 0.74    0.27 to 0.30
+ring_clk    ``u_ring_node.access_address[3]`` clock pin       0.75 to 0.83    0.30 to 0.33
                                                               ns              ns
 ==========  ================================================  ==============  ==============
 
 The procedure picks the pin nearest the mean arrival at both corners, so
 the hand-off files are written from a session with both corners loaded. In
 a session of one corner it picks by that corner alone, another pin. The
-sign-off command times one corner a session, and at the fast corner of
-release 1.4 it counted the port budgets from
-``u_lane[0].u_unit.tap[3].previous.carry_sample[10]``. Its worst ``func``
-setup slack there is 3.090 ns, where the hand-off files give 3.172 ns with
-the layout's own parasitics. The sign-off command also extracts its own
-parasitics, and at the slow corner its worst setup slack is 20 ps below
-the layout's (0.228 against 0.248 ns), so the share of the 82 ps that the
-pick causes was not measured for this release. Both figures lie over 3 ns
-above the limit.
+sign-off command times one corner a session, and in release 1.5 it counted
+the ``clk`` budgets from ``u_chip_mapper.data_length[2]`` at the slow
+corner and ``u_gain_table.tap[2].entries[118]`` at the fast one, and the
+``ring_clk`` budgets at the typical corner from a spare ring flop, which is
+a sink of that tree like the ring node's registers. Its worst ``func``
+setup slack at the fast corner is 3.245 ns, where the hand-off files give
+3.152 ns with the layout's own parasitics; at the slow corner 0.341 ns
+against 0.305 ns. The sign-off command also extracts its own parasitics, so
+the share of these differences that the pick causes was not measured. In
+release 1.4 the fast-corner figures were 3.090 and 3.172 ns.
 
 ``make check-views`` reads every view back as a chip would. It places the
 block from its LEF and both Liberty models in a test top and checks the
@@ -134,16 +139,16 @@ at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
 these feed points, at the full-load power below, by the sign-off command:
-0.144% (1.72 mV) on VDD and 0.068% (0.82 mV) on VSS in release 1.4, against
-0.065% and 0.073% in release 1.3. The worst VDD point lies at the east
-edge, among the converter registers 58 um beyond the last VDD strap of the
-narrower die (x = 2405.08 um). The 3% limit per rail applies to the block
+0.103% (1.24 mV) on VDD and 0.083% (1.00 mV) on VSS in release 1.5, against
+0.144% and 0.068% in release 1.4. The worst VDD point lies at the east
+edge, among the converter registers, the worst VSS point among repeaters
+below the output row. The 3% limit per rail applies to the block
 alone, so the chip's own drop down to the feed points must be budgeted
 separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in the sign-off run of release 1.4
-(run ``signoff-full6``), which simulates the workload on the final netlist
+come from the project's power check in the sign-off run of release 1.5
+(run ``signoff-full8``), which simulates the workload on the final netlist
 and evaluates each window with the extracted parasitics at the typical
 corner (1.20 V, 25 C). The workload's frame runs on a trained gain table
 (the bench cases' notes give how it is made). The windows are those that
@@ -155,19 +160,22 @@ a sum of groups.
 =========================  =====================  ==========  ==========  ==========
 Workload                   Window (ns)            Cells (mW)  SRAMs (mW)  Total (mW)
 =========================  =====================  ==========  ==========  ==========
-Idle, clock on, no frame   112,985 to 114,985     3.56        0.00        3.56
-Data part of a frame       119,343 to 127,451     23.00       0.00        23.00
-Full load, STS and         127,547 to 131,617     106.20      63.80       170.00
+Idle, clock on, no frame   112,985 to 114,985     5.27        0.00        5.27
+Data part of a frame       119,343 to 127,451     24.70       0.00        24.70
+Full load, STS and         127,547 to 131,617     108.20      63.80       172.00
 capture on
 =========================  =====================  ==========  ==========  ==========
 
-Idle is 3.3% and the data part 21.7% of the full load. Release 1.3 drew
-3.96, 23.40 and 171.0 mW on the same workload, 107.2 mW of it in standard
-cells.
+Idle is 4.9% and the data part 22.8% of the full load. Release 1.4 drew
+3.56, 23.00 and 170.0 mW on the same workload, 106.2 mW of it in standard
+cells. The spare flops' clocks run in every workload, which raises idle by
+1.7 mW: 0.72 mW at the spare flops' clock pins and 0.50 mW in the 88 clock
+buffers that serve only them, with the rest in shared buffers. The spare
+gates and ties draw leakage alone.
 
 The sign-off command's own power check, over the same full-load window,
-gave 169.9 mW, of which 63.8 mW in the SRAMs and 106.1 mW in standard
-cells (release 1.3: 170.3 and 106.5 mW).
+gave 171.6 mW, of which 63.8 mW in the SRAMs and 107.75 mW in standard
+cells (release 1.4: 169.9 and 106.1 mW).
 
 3 Clocks and resets
 ===================
@@ -180,19 +188,19 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full6`` of release 1.4. It is
-the same in both modes. The tree is built of ``sg13g2_buf_8`` above the leaves and
-``sg13g2_buf_4`` at them, from a trunk of three ``sg13g2_buf_16``, as in
-release 1.3, and reaches 9,888 sinks. In the smaller die its window lies up
-to 0.07 ns earlier than that of release 1.3 at the slow corner (1.979 to
-2.396 ns, skew 0.417 ns) and 0.02 ns earlier at the fast corner (0.795 to
-0.962 ns, skew 0.167 ns).
+with extracted parasitics in run ``signoff-full8`` of release 1.5. It is
+the same in both modes. The tree is built of ``sg13g2_buf_8`` above the
+leaves and ``sg13g2_buf_4`` at them, from a trunk of three
+``sg13g2_buf_16``, and reaches 9,994 sinks: release 1.4's 9,888 and the
+106 spare ``clk`` flops. Its window lies within 0.02 ns of release
+1.4's (1.965 to 2.330 ns at the slow corner, skew 0.365 ns; 0.787 to
+0.945 ns at the fast corner, skew 0.158 ns).
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.965                           2.330                            0.365
-Fast     0.787                           0.945                            0.158
+Slow     1.974                           2.335                            0.360
+Fast     0.792                           0.925                            0.133
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -221,7 +229,7 @@ rules of the interface specification (section 2.3).
 In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 up to 25 MHz. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 the ring node on
-``ring_clk``.
+``ring_clk``. The spare flops are in no chain; their state is never read.
 
 7 Area and outline
 ==================
@@ -263,25 +271,28 @@ stops with the utilization that it reaches.
 The routed layouts measure as follows, read from their DEF by
 ``scripts/check_outline.py`` with fill cells left out: release 1.0 from run
 ``signoff-full3``, release 1.1 from run ``signoff-eco1-full``, release 1.2
-from run ``signoff-full4``, release 1.3 from run ``signoff-full5`` and
-release 1.4 from run ``signoff-full6``.
+from run ``signoff-full4``, release 1.3 from run ``signoff-full5``,
+release 1.4 from run ``signoff-full6`` and release 1.5, spares included,
+from run ``signoff-full8``.
 
-==========================================  ==============  ==============  ==============  ==============  ==============
-Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4
-==========================================  ==============  ==============  ==============  ==============  ==============
-Die (um)                                    2603.66 x       2603.66 x       2577.20 x       2577.20 x       2481.95 x
-                                            1859.76         1859.76         1840.86         1840.86         1772.82
-Die area                                    4,842,183 um2   4,842,183 um2   4,744,264 um2   4,744,264 um2   4,400,051 um2
-Standard cells, taps included               112,996         113,370         111,888         111,132         110,498
-Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2   1,611,668 um2
-SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%          61.79%
-Die aspect                                  1.4000          1.4000          1.4000          1.4000          1.4000
-==========================================  ==============  ==============  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============  ==============  ==============
+Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4     Release 1.5
+==========================================  ==============  ==============  ==============  ==============  ==============  ==============
+Die (um)                                    2603.66 x       2603.66 x       2577.20 x       2577.20 x       2481.95 x       2481.95 x
+                                            1859.76         1859.76         1840.86         1840.86         1772.82         1772.82
+Die area                                    4,842,183 um2   4,842,183 um2   4,744,264 um2   4,744,264 um2   4,400,051 um2   4,400,051 um2
+Standard cells, taps included               112,996         113,370         111,888         111,132         110,498         112,937
+Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2   1,611,668 um2   1,637,529 um2
+SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
+Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%          61.79%          62.39%
+Die aspect                                  1.4000          1.4000          1.4000          1.4000          1.4000          1.4000
+==========================================  ==============  ==============  ==============  ==============  ==============  ==============
 
-Release 1.4 holds the netlist of release 1.3 in a die 7.3% smaller. The
-outline check holds utilization to 62% within one point and the die to
-1.4:1, and the die area stays within its goal of 4,843,000 um2.
+Release 1.4 holds the netlist of release 1.3 in a die 7.3% smaller, and
+release 1.5 adds 2,046 spare cells (23,845 um2) in the same die; without
+them its utilization is 61.84%. The outline check holds utilization to 62%
+within one point and the die to 1.4:1, and the die area stays within its
+goal, which from release 1.5 is release 1.4's die, at most 4,400,100 um2.
 
 
 8 Left to the chip
@@ -301,6 +312,9 @@ The following were not checked at the block and stay with the chip.
   TopMetal2 straps.
 * Hold and setup of the ports against the chip's own logic, which the
   hand-off SDC budgets from the block's side alone.
+* A metal-only fix on the spare cells. Release 1.5 makes it possible and
+  states how it is made (section 9); the fix itself, its sign-off and the
+  chip's own checks of the changed metal layers are a later release.
 
 
 9 Spare cells and metal-only fixes

@@ -685,12 +685,14 @@ rule; the spare check names any cell where one would have to be.
 Cost
 ----
 
-At release 1.5's first placement the plan gives 101 groups, 14 of them ring
-groups: 1,947 cells, 22,646 um2, and 115 spare flops (101 on ``clk`` and 14 on
-``ring_clk``), each a clock sink and a reset sink. The spares add about half a
-point to the utilization; the spare check prints it with and without them on
-the routed layout, and the outline check judges the sum. The flops lower the
-share of flops behind clock gates from 97.1% to about 96%.
+In release 1.5 the plan gives 106 groups, 16 of them ring groups: 2,046
+cells, 23,845 um2, and 122 spare flops (106 on ``clk`` and 16 on
+``ring_clk``), each a clock sink and a reset sink. The spares add 0.55
+points to the utilization (62.39% with them, 61.84% without), which the
+outline check judges as the sum. The flops lower the share of flops behind
+clock gates from 97.1% to 96.0%, and the spares cost 1.6 mW of standard-cell
+power at full load: the spare flops' clock pins and the clock buffers that
+serve them (integration notes, section 2; run ``signoff-full8``).
 
 Metal-only fix
 --------------
