@@ -67,3 +67,4 @@ spares-trial3,final,0.305,0.000,0.084,1,0,1637529,112937
 signoff-full7,signoff,0.061,0.000,0.080,-,0,1637527,112938
 signoff-full8,signoff,0.341,0.000,0.080,-,0,1637529,112937
 signoff-release6,signoff,0.341,0.000,0.080,-,0,1637529,112937
+ci-1.5,ci,0.305,0.000,0.084,1,0,1637529,112937
