@@ -144,7 +144,7 @@ The map is listed below. Reset values are for the defined fields.
 ==========  ==================  ====  ===========  =========================================
 Address     Name                Type  Reset        Fields
 ==========  ==================  ====  ===========  =========================================
-0x0000      ``ID``              RO    0x44500002   [31:16] 0x4450, [11:8] TAPS, [7:0] 0x02 (1.1)
+0x0000      ``ID``              RO    0x44500003   [31:16] 0x4450, [11:8] TAPS, [7:0] 0x03 (1.6)
                                       | TAPS<<8
 0x0010      ``PRE_LEN``         RW    0x040        [11:0] preamble symbols
 0x0011      ``PRE_CODE_POS``    RW    0            [30:0] code chips equal to +1
@@ -178,6 +178,10 @@ Release 1.1 adds ``CLIP_COUNT`` and changes the revision in ``ID[7:0]``
 from 0x01 to 0x02, so ``ID`` reads 0x44500402 at TAPS = 4. Table rows that
 release 1.1 adds or changes are marked (1.1).
 
+Release 1.6 adds the sticky flag ``STATUS.count_ready`` and changes the
+revision in ``ID[7:0]`` from 0x02 to 0x03, so ``ID`` reads 0x44500403 at
+TAPS = 4. Table rows that release 1.6 adds or changes are marked (1.6).
+
 Fields of ``UPDATE_SCALE`` and of table entries are two's complement. In the
 tables, ``a`` runs from 0 to ``16*TAPS - 1``, and addresses beyond are unused.
 ``d`` above 255 is not possible, since the field has 8 bits.
@@ -207,10 +211,15 @@ Bit   Name                  Kind    Meaning
 9     ``modem_underrun``    sticky  A frame was cut off for a missing modem word
 10    ``sts_underrun``      sticky  A frame was cut off for a missing STS word
 11    ``pass_done``         sticky  A pass ended with its commit
+12    ``count_ready``       sticky  ``CLIP_COUNT`` loaded, see 3.3 (1.6)
 ====  ====================  ======  ===========================================
 
 ``capture_valid`` is cleared by reset and when a capture is armed, and set when
 one completes.
+
+``count_ready`` tells firmware that polls ``STATUS`` that a frame has left the
+block and that ``CLIP_COUNT`` holds its count. It shows a frame that started
+and ended between two polls, which ``frame_active`` cannot.
 
 3.3 Clipped-sample count
 ------------------------
@@ -237,23 +246,32 @@ first word at ``S+10``.
 ``F+11`` of the next frame. A read performed from ``F+1`` to ``F+11``
 therefore still returns the count of the frame before.
 
+From release 1.6 every load of ``CLIP_COUNT`` also sets
+``STATUS.count_ready`` at the same edge ``F+11``, a load of 0 included. Once
+firmware has cleared the flag, a ``STATUS`` read that returns it as 1 was
+performed after a load, so a following read of ``CLIP_COUNT`` returns that
+load's count unless the load of another frame comes in between.
+
 The cases below follow from the same rule.
 
 * Frames back to back. A start may be accepted at the edge ``F`` of the frame
   before. The DAC word at ``F+10`` then holds the last samples of the earlier
   frame and the first samples of the later one. That word counts once, in the
   earlier frame's count, and the later frame's count begins with the word at
-  ``F+11``. A start accepted at ``F+1`` or later shares no word.
+  ``F+11``. A start accepted at ``F+1`` or later shares no word. Each frame
+  sets ``count_ready`` at its own load.
 * Underrun. A frame cut off by an underrun is counted the same way, its drain
   tail up to ``F+10`` included, since ``modem_busy`` falls one cycle after the
-  cut.
-* Main reset. The reset clears the running count and ``CLIP_COUNT``, so the
-  count of a frame in progress, or of one that has ended, is lost.
-  ``modem_busy`` falls at the first edge after the reset releases, and a load
-  of 0 follows 11 edges later. ``CLIP_COUNT`` reads 0 until the first frame
-  after the reset loads its count.
-* Ring reset. A ring reset alone leaves the running count and ``CLIP_COUNT``
-  unchanged.
+  cut. Its load sets ``count_ready`` like any other.
+* Main reset. The reset clears the running count, ``CLIP_COUNT`` and
+  ``count_ready``, so the count of a frame in progress, or of one that has
+  ended, is lost. ``modem_busy`` falls at the first edge after the reset
+  releases, and a load of 0 follows 11 edges later, about 14 edges after
+  ``rst_n`` rises. ``CLIP_COUNT`` reads 0 until the first frame after the
+  reset loads its count. The load of 0 sets ``count_ready`` before any ring
+  access can be performed (block specification, section 7.3).
+* Ring reset. A ring reset alone leaves the running count, ``CLIP_COUNT`` and
+  ``count_ready`` unchanged.
 
 The count needs no stop at all ones. The longest frame that the registers
 allow is set by ``PRE_LEN`` = 4095, ``STS_CFG.length`` = 255 and
@@ -308,4 +326,20 @@ flight                                 once, exactly as requested, if the main
                                        ``CLIP_COUNT`` loads (``F+11``) returns the
                                        whole previous count. A read performed at a
                                        later edge returns the whole new count. (1.1)
+``STATUS`` read against the setting    A read performed at ``F+11`` or before
+of ``count_ready``                     returns the flag as it was before
+                                       ``F+11``, as the ``CLIP_COUNT`` read
+                                       returns the previous count. A read
+                                       performed at ``F+12`` or later returns
+                                       it as 1. (1.6)
+Write of 1 to ``count_ready`` at the   The flag stays set, as every sticky flag
+edge that sets it                      of ``STATUS`` does. A write performed at
+                                       an earlier edge clears it until ``F+11``,
+                                       and one performed at ``F+12`` or later
+                                       clears it. (1.6)
+First ``STATUS`` read after a main     Returns ``count_ready`` as 1 with
+reset                                  ``CLIP_COUNT`` 0, because the load of 0
+                                       after the reset comes first. Firmware
+                                       clears the flag before the first frame.
+                                       (1.6)
 =====================================  =========================================

@@ -31,6 +31,11 @@ Release 1.1 adds a count of the DAC samples that the predistorter saturates,
 read as ``CLIP_COUNT``. What release 1.1 adds to a table is marked (1.1), and
 what release 1.2 changes (1.2).
 
+Release 1.6 is a metal-only fix of release 1.5. It adds the sticky flag
+``STATUS.count_ready``, set at every load of ``CLIP_COUNT``, and raises the
+revision in ``ID[7:0]`` to 0x03. What it adds or changes in a table is
+marked (1.6).
+
 2 Units
 =======
 
@@ -47,7 +52,7 @@ Module                 Clock     Function
 ``dpd_pulse_shaper``   clk       Polyphase interpolate-by-two FIR, eight samples per cycle
 ``dpd_gain_table``     clk       Active gain tables in flops, eight row-read ports
 ``dpd_lane`` (x8)      clk       Bin, operand isolation, products, sum, round, saturate
-``dpd_clip_counter``   clk       Clipped DAC samples of a frame, ``CLIP_COUNT`` (1.1)
+``dpd_clip_counter``   clk       Clipped DAC samples of a frame, ``CLIP_COUNT`` and its load strobe (1.6)
 ``dpd_capture``        clk       Output and feedback capture banks, write pipelines
 ``dpd_update``         clk       Working table, alignment, error, LMS update, transfers
 ``dpd_coef_store``     clk       Coefficient-set SRAM and set addressing
@@ -252,6 +257,8 @@ working table              one group an entry (update, ring write, transfers)
 capture banks              capture armed, writing or read
 update engine              pass or transfer in progress
 registers                  write strobe of the register
+``STATUS`` sticky flags    set condition of any flag, the ``CLIP_COUNT`` load
+                           included, or a write to ``STATUS`` (1.6)
 lane clip flag             shared with its lane's DAC word (1.1)
 frame end timer            ``modem_busy`` changed, or timer running (1.1)
 running clip count         count load, or any lane flag set (1.1)
@@ -448,12 +455,13 @@ Reset           Effect
                 is cut off and leaves that region undefined. The ring node
                 answers accesses with status refused, and an access in flight
                 is reported failed. The running clip count and
-                ``CLIP_COUNT`` to 0 (1.1).
+                ``CLIP_COUNT`` to 0 (1.1). ``STATUS.count_ready`` to 0, set
+                again by the load of 0 that follows the release (1.6).
 ``ring_rst_n``  Ring node to its reset state. ``ring_out_valid`` low, packets
                 in the node lost. An access already seen by the main domain
                 completes there exactly as requested. Otherwise it is not
                 performed. The running clip count and ``CLIP_COUNT`` are
-                kept (1.1).
+                kept (1.1), and so is ``STATUS.count_ready`` (1.6).
 ==============  ===============================================================
 
 ``modem_busy`` falls at the first edge after the main reset releases, and a
@@ -463,6 +471,18 @@ whose last byte arrives at the third ring edge after ``rst_n`` rises or later
 is performed, since the ring node's indicator needs two ring edges. After a
 ring reset, a packet may start at the third ring edge after ``ring_rst_n``
 rises.
+
+From release 1.6 the first ``STATUS`` read after a main reset returns
+``count_ready`` as 1, because the load of 0 comes before any access. The
+internal reset releases at the second clk edge after ``rst_n`` rises,
+``modem_busy`` falls at the third and ``CLIP_COUNT`` loads 11 edges later, at
+most 14 clk cycles (112.2 ns) after the rise. The ring node raises its first
+request at its third ring edge after the rise or later, at least 104.2 ns
+after it. ``dpd_regs`` performs the request at the third clk edge after it
+rises, behind its two-flop synchronizer, so at least 120.2 ns after the rise.
+The load therefore leads the first access by at least one clk cycle. The
+margin holds while the ring clock period exceeds six clk periods, that is
+with ``ring_clk`` below 20.8 MHz.
 
 An access in flight when the main reset asserts is reported failed, never
 performed later. The ring node reports failed whenever the indicator shows a
