@@ -379,7 +379,11 @@ def tied_pins(cell, plan):
     return list(cell["inputs"])
 
 
-def check_ties(netlist, plan, spares, report):
+def unrecorded(inst, taken):
+    return f", so {inst} is taken but not in the fix record" if taken is not None else ""
+
+
+def check_ties(netlist, plan, spares, report, taken=None):
     faults = []
     loose = plan.get("unconnected_inputs", {})
     tie_load_limit = plan["tie_loads"]
@@ -387,7 +391,7 @@ def check_ties(netlist, plan, spares, report):
     # like the gates, with its output open.
     ties = {inst for inst in spares if netlist.master(inst) == plan["tie_kind"][1]}
     tied = 0
-    for inst in sorted(set(spares) - ties):
+    for inst in sorted(set(spares) - ties - set(taken or ())):
         master = netlist.master(inst)
         for pin in tied_pins(netlist.cells[master], plan):
             net = netlist.pin_net.get((inst, pin))
@@ -396,12 +400,13 @@ def check_ties(netlist, plan, spares, report):
                     faults.append(f"{inst} {pin} is open")
                 continue
             if pin in loose.get(master, []):
-                faults.append(f"{inst} {pin} is on net {net}, not open")
+                faults.append(f"{inst} {pin} is on net {net}, not open{unrecorded(inst, taken)}")
                 continue
             source = netlist.driver(net)
             if source is None or source[0] not in ties or spares.get(source[0]) != spares[inst]:
                 shown = f"{source[0]} {source[1]}" if source else "no single driver"
-                faults.append(f"{inst} {pin} is on net {net} ({shown}), not on a tie cell of {spares[inst]}")
+                faults.append(f"{inst} {pin} is on net {net} ({shown}), not on a tie cell of {spares[inst]}"
+                              f"{unrecorded(inst, taken)}")
                 continue
             tied += 1
 
@@ -427,7 +432,7 @@ def check_ties(netlist, plan, spares, report):
     return not faults
 
 
-def check_outputs(netlist, plan, spares, report):
+def check_outputs(netlist, plan, spares, report, taken=None):
     faults = []
     open_outputs = 0
     for inst in sorted(spares):
@@ -437,16 +442,19 @@ def check_outputs(netlist, plan, spares, report):
         cell = netlist.cells[master]
         if "CLK" in cell["inputs"] and any(pin in cell["inputs"] for pin in SCAN_PINS):
             faults.append(f"{inst} is a {master}, which has scan pins")
+        if taken and inst in taken:
+            continue
         for pin in cell["outputs"]:
             net = netlist.pin_net.get((inst, pin))
             others = netlist.loads(net, (inst, pin)) if net else []
             if others:
                 inst_other, pin_other = others[0]
                 faults.append(f"{inst} {pin} drives net {net} with {len(others)} other pins, "
-                              f"{inst_other} {pin_other} first")
+                              f"{inst_other} {pin_other} first{unrecorded(inst, taken)}")
             else:
                 open_outputs += 1
-    report.line("outputs", f"{open_outputs} spare outputs open, tie cells aside")
+    report.line("outputs", f"{open_outputs} spare outputs open, tie cells{' and taken spares' if taken else ''} "
+                "aside")
     report.faults("outputs", faults)
     return not faults
 
@@ -509,7 +517,69 @@ def check_domains(netlist, record, plan, spares, memo, report):
     report.faults("domains", faults)
 
 
-def check_distances(netlist, record, plan, spares, memo, report):
+def check_taken(netlist, plan, spares, fix, taken, report):
+    faults = []
+    tie_master = plan["tie_kind"][1]
+
+    def on_tie(net, group):
+        source = netlist.driver(net) if net else None
+        return bool(source) and source[0] != "PIN" and netlist.master(source[0]) == tie_master \
+            and spares.get(source[0]) == group
+
+    matched = pins = 0
+    for inst in sorted(taken):
+        if inst not in spares:
+            continue
+        group = spares[inst]
+        cell = netlist.cells[netlist.master(inst)]
+        for pin, wanted in taken[inst]["pins"].items():
+            pins += 1
+            net = netlist.pin_net.get((inst, pin))
+            if net == wanted:
+                matched += 1
+            elif pin in cell["inputs"] and wanted is not None and on_tie(net, group) and not on_tie(wanted, group):
+                faults.append(f"{inst} {pin} is on tie net {net}, left on its ties, not on net {wanted} "
+                              "of the fix record")
+            else:
+                faults.append(f"{inst} {pin} is {'on net ' + net if net else 'open'}, not "
+                              f"{'on net ' + wanted if wanted else 'open'} as the fix record says")
+            if net and pin in cell["outputs"]:
+                others = [f"{other} {other_pin}" for other, other_pin in netlist.drivers.get(net, [])
+                          if (other, other_pin) != (inst, pin)]
+                if others:
+                    faults.append(f"{inst} {pin} shares net {net} with the driver {others[0]}")
+
+    groups = sorted({spares[inst] for inst in taken if inst in spares})
+    report.line("fix", f"{fix['fix']}, base DEF sha256 {fix['base_def_sha256'][:16]}...")
+    for inst in sorted(taken):
+        report.line("taken", f"{inst} ({taken[inst]['master']}): {taken[inst]['role']}")
+    report.line("taken pins", f"{len(taken)} spares taken in {len(groups)} "
+                f"group{'s' if len(groups) != 1 else ''} ({', '.join(groups)}), {matched} of {pins} pins "
+                "on the nets of the fix record")
+    report.faults("fix", faults)
+
+
+def rule_kinds(plan, cells):
+    """Kinds that a group must keep untaken to count for each distance rule."""
+    clock = plan["flop_pins"]["clock"]
+    flops = {kind for kind, master, _ in plan["group_kinds"] if clock in cells[master]["inputs"]}
+    kinds = [kind for kind, _, _ in plan["group_kinds"]]
+    ring = [kind for kind in kinds if kind not in flops] + [kind for kind, _, _ in plan["ring_kinds"]]
+    return {"radius_um": kinds, "control_radius_um": kinds, "ring_radius_um": ring}
+
+
+def groups_left(spares, taken, needed):
+    """Groups that count for each distance rule with the spares that the fix left."""
+    left = {}
+    for inst, group in spares.items():
+        kind = re.fullmatch(re.escape(group) + r"_([a-z0-9]+)_\d+", inst)
+        if kind and inst not in taken:
+            left.setdefault(group, set()).add(kind.group(1))
+    return {rule: {group for group, kinds in left.items() if kinds >= set(wanted)}
+            for rule, wanted in needed.items()}
+
+
+def check_distances(netlist, record, plan, spares, memo, report, taken=None):
     faults = []
     components, cells = netlist.components, netlist.cells
     groups = {group["name"]: group for group in record["groups"]}
@@ -564,6 +634,18 @@ def check_distances(netlist, record, plan, spares, memo, report):
     centres = np.array(boxes)
     ring_index = [index for index, group in enumerate(names) if groups[group]["ring"]]
 
+    # Groups left by the fix
+    counted = None
+    if taken is not None:
+        needed = rule_kinds(plan, cells)
+        counted = groups_left(spares, taken, needed)
+        kinds, ring_kinds = needed["radius_um"], needed["ring_radius_um"]
+        report.line("groups left", f"a group counts while each of its kinds {', '.join(kinds)} keeps an untaken "
+                    f"cell ({', '.join(kind for kind in ring_kinds if kind not in kinds)} in place of "
+                    f"{', '.join(kind for kind in kinds if kind not in ring_kinds)} for ring_radius_um): "
+                    f"{len(counted['radius_um'])} of {len(names)} groups, "
+                    f"{len(counted['ring_radius_um'])} of {len(ring_index)} ring groups")
+
     # Cells judged by each rule
     masters = re.compile(plan["register_masters"])
     control = [re.compile(pattern) for pattern in plan["control_registers"]]
@@ -612,13 +694,19 @@ def check_distances(netlist, record, plan, spares, memo, report):
             report.line(rule, f"no cell judged, limit {limit}")
             continue
         index = ring_index if rule == "ring_radius_um" else list(range(len(names)))
+        left = ""
+        if counted is not None:
+            index = [at for at in index if names[at] in counted[rule]]
+            left = f", {len(index)} groups left"
         if not index:
-            faults.append(f"{len(kept)} cells fall under {rule} but no ring group is placed")
+            faults.append(f"{len(kept)} cells fall under {rule} but no "
+                          f"{'ring group' if rule == 'ring_radius_um' else 'group'} "
+                          f"{'is placed' if counted is None else 'is left'}")
             continue
         distance, which = nearest(np.array([point for _, point in kept]), centres[index])
         worst = int(distance.argmax())
         report.line(rule, f"worst {distance[worst]:.1f} um, {kept[worst][0]} to {names[index[which[worst]]]}, "
-                    f"{len(kept)} cells, limit {limit}")
+                    f"{len(kept)} cells, limit {limit}{left}")
         beyond = np.nonzero(distance > limit + 1e-6)[0]
         for at in beyond[np.argsort(-distance[beyond])]:
             faults.append(f"{kept[at][0]} is {distance[at]:.1f} um from the nearest "
@@ -656,8 +744,60 @@ def figures(design, spares, areas, sites, report):
 # Main
 # ------------------------------------------------------------
 
+def read_fix(path, record, cells):
+    """The fix record, and its entry for each taken spare."""
+    try:
+        fix = json.loads(Path(path).read_text())
+    except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+        raise CannotRun(f"fix record {path} not read: {error}")
+    if not isinstance(fix, dict):
+        raise CannotRun(f"fix record {path} is not a JSON object")
+    for key in ("fix", "base_def_sha256", "taken"):
+        if key not in fix:
+            raise CannotRun(f"fix record {path} has no {key}")
+    if not isinstance(fix["fix"], str) or not isinstance(fix["base_def_sha256"], str):
+        raise CannotRun(f"fix record {path} gives fix or base_def_sha256 not as text")
+    if not isinstance(fix["taken"], list) or not fix["taken"]:
+        raise CannotRun(f"fix record {path} lists no taken spare")
+
+    planned = {cell["name"]: cell["master"] for group in record["groups"] for cell in group["cells"]}
+    taken = {}
+    for entry in fix["taken"]:
+        if not isinstance(entry, dict):
+            raise CannotRun(f"fix record entry not understood: {entry!r:.80}")
+        for key in ("cell", "master", "role", "pins"):
+            if key not in entry:
+                raise CannotRun(f"fix record entry {entry.get('cell', '(no cell)')} has no {key}")
+        inst = entry["cell"]
+        if inst not in planned:
+            raise CannotRun(f"fix record names {inst}, which is no spare of the insertion record")
+        if inst in taken:
+            raise CannotRun(f"fix record names {inst} twice")
+        master = planned[inst]
+        if master not in cells:
+            raise CannotRun(f"{inst} is a {master}, which is in no LEF")
+        if entry["master"] != master:
+            raise CannotRun(f"fix record gives {inst} as a {entry['master']}, the insertion record as a {master}")
+
+        # Every signal pin, each with a net or null
+        pins = entry["pins"]
+        if not isinstance(pins, dict):
+            raise CannotRun(f"fix record pins of {inst} are not an object")
+        signal = cells[master]["inputs"] + cells[master]["outputs"]
+        for pin, net in pins.items():
+            if pin not in signal:
+                raise CannotRun(f"fix record gives {inst} a pin {pin}, which {master} lacks")
+            if net is not None and not (isinstance(net, str) and net):
+                raise CannotRun(f"fix record gives {inst} {pin} the net {net!r}, not a name or null")
+        for pin in signal:
+            if pin not in pins:
+                raise CannotRun(f"fix record gives no net for {inst} {pin}")
+        taken[inst] = entry
+    return fix, taken
+
+
 def load(args):
-    for path in [args.record, args.plan] + args.lef:
+    for path in [args.record, args.plan] + args.lef + ([args.fix] if args.fix else []):
         if not Path(path).is_file():
             raise CannotRun(f"no file {path}")
     try:
@@ -676,7 +816,8 @@ def load(args):
     unknown = sorted({component["master"] for component in design["components"].values()} - set(cells))
     if unknown:
         raise CannotRun(f"masters in no LEF: {', '.join(unknown[:5])}")
-    return record, plan, sites, areas, cells, design
+    fix, taken = read_fix(args.fix, record, cells) if args.fix else (None, None)
+    return record, plan, sites, areas, cells, design, fix, taken
 
 
 def main():
@@ -686,11 +827,12 @@ def main():
     parser.add_argument("--plan", required=True, help="flow/spares.json")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF")
     parser.add_argument("--shown", type=int, default=20, help="faults printed for one rule, 0 for all")
+    parser.add_argument("--fix", help="record of a metal-only fix on this layout")
     args = parser.parse_args()
     start = time.time()
 
     try:
-        record, plan, sites, areas, cells, design = load(args)
+        record, plan, sites, areas, cells, design, fix, taken = load(args)
     except (OSError, CannotRun) as error:
         print(f"cannot run: {error}")
         print("SPARES FAIL")
@@ -706,17 +848,23 @@ def main():
         spares = check_places(design, record, plan, report)
         if not spares:
             raise CannotRun("no spare cell of the record is in the layout")
-        tied = check_ties(netlist, plan, spares, report)
-        open_ = check_outputs(netlist, plan, spares, report)
-        flop_masters = sorted({netlist.master(inst) for inst in spares
-                               if "CLK" in cells[netlist.master(inst)]["inputs"]})
-        if tied and open_:
+        if taken is not None:
+            check_taken(netlist, plan, spares, fix, taken, report)
+        tied = check_ties(netlist, plan, spares, report, taken)
+        open_ = check_outputs(netlist, plan, spares, report, taken)
+        flops = [inst for inst in spares if "CLK" in cells[netlist.master(inst)]["inputs"]]
+        flop_masters = sorted({netlist.master(inst) for inst in flops})
+        if not (tied and open_):
+            report.line("scan", "not shown, because a spare input or output fails above")
+        elif taken is None:
             report.line("scan", f"spare flops are {', '.join(flop_masters)} without scan pins, with D tied and "
                         "Q open, so no spare is on a scan chain")
         else:
-            report.line("scan", "not shown, because a spare input or output fails above")
+            untaken = sum(inst not in taken for inst in flops)
+            report.line("scan", f"spare flops are {', '.join(flop_masters)} without scan pins, so none is a scan "
+                        f"cell, and the {untaken} untaken ones have D tied and Q open")
         check_domains(netlist, record, plan, spares, memo, report)
-        check_distances(netlist, record, plan, spares, memo, report)
+        check_distances(netlist, record, plan, spares, memo, report, taken)
         figures(design, spares, areas, sites, report)
     except CannotRun as error:
         print(f"cannot run: {error}")

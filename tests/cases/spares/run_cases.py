@@ -3,8 +3,9 @@
 # run_cases.py  Spare check on damaged copies of a layout
 # ============================================================
 #
-#   python3 tests/cases/spares/run_cases.py DEF RECORD KIT OUT
+#   python3 tests/cases/spares/run_cases.py DEF RECORD KIT OUT [--fix FIX_RECORD]
 
+import argparse
 import json
 import re
 import subprocess
@@ -96,11 +97,13 @@ def logic_nets(design, netlist):
     raise CaseError("no plain logic net found")
 
 
-def group_move(design, cells, record, plan):
+def group_move(design, cells, record, plan, left=None):
     """A non-ring group whose move leaves some cell beyond the radius of every group, and its shift."""
     components = design["components"]
     members = {}
     for group in record["groups"]:
+        if left is not None and group["name"] not in left:
+            continue
         for cell in group["cells"]:
             members.setdefault(group["name"], []).append(cell["name"])
     names = sorted(members)
@@ -168,10 +171,11 @@ def group_move(design, cells, record, plan):
 # Running the check
 # ------------------------------------------------------------
 
-def run(def_file, record, lefs, log):
+def run(def_file, record, fix, lefs, log):
     start = time.time()
     result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--record", str(record),
-                             "--plan", str(PLAN), "--shown", "0"] + lefs, capture_output=True, text=True)
+                             "--plan", str(PLAN), "--shown", "0"] + lefs + (["--fix", str(fix)] if fix else []),
+                            capture_output=True, text=True)
     log.write_text(result.stdout + result.stderr)
     lines = result.stdout.splitlines()
     faults = {line for line in lines if line.startswith(("FAIL  ", "cannot run:"))}
@@ -183,10 +187,14 @@ def run(def_file, record, lefs, log):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("usage: run_cases.py DEF RECORD KIT OUT")
-        return 2
-    def_file, record_file, kit, out = (Path(argument) for argument in sys.argv[1:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", type=Path, help="final DEF")
+    parser.add_argument("record_file", type=Path, help="spares_plan.json of the run")
+    parser.add_argument("kit", type=Path, help="platform folder of the kit")
+    parser.add_argument("out", type=Path, help="folder for the logs and failed copies")
+    parser.add_argument("--fix", type=Path, help="record of the metal-only fix on the DEF")
+    args = parser.parse_args()
+    def_file, record_file, kit, out, fix_file = args.def_file, args.record_file, args.kit, args.out, args.fix
     out.mkdir(parents=True, exist_ok=True)
     lefs = []
     for name in ("sg13g2_stdcell.lef", f"{SRAM}.lef"):
@@ -202,13 +210,23 @@ def main():
     netlist = check_spares.Netlist(design, cells)
     scale = design["scale"]
 
-    group = next(group for group in record["groups"] if group["ring"])
+    # Spares of the fix, and the groups that still count for the distances
+    taken, left = {}, None
+    if fix_file:
+        _, taken = check_spares.read_fix(fix_file, record, cells)
+        spares = {cell["name"]: group["name"] for group in record["groups"] for cell in group["cells"]}
+        left = check_spares.groups_left(spares, taken, check_spares.rule_kinds(plan, cells))["radius_um"]
+        print(f"run_cases: {fix_file} takes {len(taken)} spares in "
+              f"{', '.join(sorted({spares[inst] for inst in taken}))}, {len(left)} groups left")
+
+    group = next(group for group in record["groups"]
+                 if group["ring"] and not any(cell["name"] in taken for cell in group["cells"]))
     base = group["name"]
     tie_nets = {tie: netlist.pin_net[(tie, "L_LO")] for tie in group["ties"]}
     lightest = min(tie_nets, key=lambda tie: (len(design["nets"][tie_nets[tie]]), tie))
     flop = f"{base}_flop_0"
     untie_net, output_net = logic_nets(design, netlist)
-    moved_group, dx, dy, orphans, worst = group_move(design, cells, record, plan)
+    moved_group, dx, dy, orphans, worst = group_move(design, cells, record, plan, left)
     print(f"run_cases: {base} damaged; {moved_group} moved by ({dx:.2f}, {dy:.2f}) um leaves {orphans} cells "
           f"beyond {plan['radius_um']} um, the farthest at {worst:.1f} um")
 
@@ -232,10 +250,29 @@ def main():
          "cannot run:", []),
     ]
 
+    # Cases of the fix
+    if fix_file:
+        unrecorded = next(inst for inst in taken if any(
+            pin in cells[netlist.master(inst)]["outputs"] and len(design["nets"].get(net, [])) > 1
+            for pin, net in taken[inst]["pins"].items()))
+        tie_of = {tuple(load): tie for entry in record["groups"] for tie, loads in entry["ties"].items()
+                  for load in loads}
+        tie_net = {tie: netlist.pin_net.get((tie, cells[netlist.master(tie)]["outputs"][0])) for tie in
+                   set(tie_of.values())}
+        restored, pin, tie = next((inst, pin, tie_net[tie_of[(inst, pin)]]) for inst in taken
+                                  for pin, net in taken[inst]["pins"].items()
+                                  if (inst, pin) in tie_of and net and net != tie_net[tie_of[(inst, pin)]]
+                                  and tie_net[tie_of[(inst, pin)]])
+        cases += [
+            ("unrecorded", "unrecorded", "fail", f"{unrecorded} is taken but not in the fix record", []),
+            ("left_on_ties", lambda t: add_pin(drop_pin(t, restored, pin), tie, restored, pin), "fail",
+             f"{restored} {pin} is on tie net {tie}, left on its ties", []),
+        ]
+
     baseline = set()
     failures = 0
     for case, damage, verdict, expected, allowed in cases:
-        case_def, case_record = def_file, record_file
+        case_def, case_record, case_fix = def_file, record_file, fix_file
         if damage == "missing":
             case_def = out / f"{case}.def"
             case_def.unlink(missing_ok=True)
@@ -252,11 +289,16 @@ def main():
                     cell["x"], cell["y"] = round(cell["x"] + dx, 3), round(cell["y"] + dy, 3)
             case_def.write_text(moved_text)
             case_record.write_text(json.dumps(moved_record, indent=1))
+        elif damage == "unrecorded":
+            case_fix = out / f"{case}.json"
+            cut = json.loads(fix_file.read_text())
+            cut["taken"] = [entry for entry in cut["taken"] if entry["cell"] != unrecorded]
+            case_fix.write_text(json.dumps(cut, indent=1))
         elif damage:
             case_def = out / f"{case}.def"
             case_def.write_text(damage(text))
 
-        got, faults, seconds = run(case_def, case_record, lefs, out / f"{case}.log")
+        got, faults, seconds = run(case_def, case_record, case_fix, lefs, out / f"{case}.log")
         if case == "clean":
             baseline = faults
         new = sorted(faults - baseline)
@@ -275,7 +317,7 @@ def main():
             print(f"{'':20s}{problem}")
         failures += bool(problems)
         if not problems:
-            for copy in {case_def, case_record} - {def_file, record_file}:
+            for copy in {case_def, case_record, case_fix} - {def_file, record_file, fix_file}:
                 copy.unlink(missing_ok=True)
 
     print("run_cases: " + ("FAIL" if failures else f"PASS, all {len(cases)} verdicts as expected"))
