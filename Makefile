@@ -438,28 +438,208 @@ $(FROZEN_START):
 	mv $@.part $@
 
 # ------------------------------------------------------------
+# Release 1.6: metal-only fix on release 1.5's base layers
+# ------------------------------------------------------------
+
+# Release 1.5's RTL, bench, model and scripts stay as they are. The
+# patches in eco/ are applied to a copy under build/eco2/src, whose model
+# must write every bench case folder again byte for byte. The fix itself
+# is a scripted stage on release 1.5's routed database, in a flow variant
+# of its own, and starts only if that database's final DEF carries the
+# committed hash of the signed-off release.
+ECO2_SRC      := build/eco2/src
+ECO2_VARIANT  := $(VARIANT)_eco2
+ECO2_STAMPS   := $(WORK)/stamps/$(ECO2_VARIANT)
+ECO2_SYNTH    := $(WORK)/synth/$(ECO2_VARIANT)
+ECO2_RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_SIGNOFF  := signoff/elmvale_dpd_eco2.toml
+ECO2_BASE     := eco/release_1.5_final_def.sha256
+ECO2_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO2_CASES    := workload pass delay collisions reset_main reset_ring reset_both underrun saturation store \
+                 clip_count clip_sequence params.hex
+ECO2_COPIED   := $(RTL_LIST) $(RTL_FILES) design.json $(wildcard tb/*.sv tb/models/*.sv model/*.py) \
+                 tests/run_bench.sh tests/reset_x/elmvale_dpd_reset_x_tb.sv scripts/check_reset_x.sh \
+                 tools/simulator.sh $(wildcard tests/power/*) scripts/check_power.py scripts/check_power.tcl \
+                 $(FUNC_SDC)
+ECO2_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
+                 PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
+ECO2_ENV       = PLATFORM_DIR=$(KIT) RESULTS_DIR=$(ECO2_RESULTS) REPORTS_DIR=$(ECO2_REPORTS) FLOW_HOOKS=flow \
+                 FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
+
+.PHONY: eco2-src eco2-synth eco2-base eco2
+$(ECO2_STAMPS)/src.key: FORCE
+	$(call key, sha256sum $(ECO2_PATCHES) $(ECO2_COPIED))
+
+$(ECO2_STAMPS)/rtl_synth.key: $(ECO2_STAMPS)/src.done FORCE
+	$(call key, cat $(ECO2_STAMPS)/src.key; sha256sum tools/synth.tcl tools/flow.mk $(FUNC_SDC); $(SYNTHESIS_STAMP))
+
+$(ECO2_STAMPS)/layout.key: $(STAMPS)/final.done FORCE
+	$(call key, cat $(STAMPS)/eco.key; sha256sum $(ECO2_BASE) flow/eco2.json flow/eco2_plan.py flow/eco2.tcl \
+	    $(ECO_INPUTS) flow/modes.tcl flow/report_timing.tcl flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC); \
+	    $(PNR_STAMP))
+
+# The patched copy, and the bench cases that its model writes, which
+# must equal the committed ones.
+eco2-src: $(ECO2_STAMPS)/src.done
+
+$(ECO2_STAMPS)/src.done: $(ECO2_STAMPS)/src.key
+	rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)/tests $(ECO2_SRC)/scripts $(ECO2_SRC)/tools $(ECO2_SRC)/constraints
+	cp -r rtl tb model $(ECO2_SRC)/
+	cp -r tests/run_bench.sh tests/reset_x tests/power $(ECO2_SRC)/tests/
+	cp scripts/check_reset_x.sh scripts/check_power.py scripts/check_power.tcl $(ECO2_SRC)/scripts/
+	cp tools/simulator.sh $(ECO2_SRC)/tools/
+	cp $(FUNC_SDC) $(ECO2_SRC)/constraints/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' -e 's|"tests/cases"|"$(ECO2_SRC)/tests/cases"|' \
+	    -e 's|"model/|"$(ECO2_SRC)/model/|' design.json > $(ECO2_SRC)/design.json
+	python3 $(ECO2_SRC)/model/make_cases.py --out $(ECO2_SRC)/tests/cases > $(ECO2_SRC)/make_cases.log
+	for case in $(ECO2_CASES); do diff -r -q tests/cases/$$case $(ECO2_SRC)/tests/cases/$$case || exit 1; done
+	@echo "eco2-src: the patched model writes the $(words $(ECO2_CASES)) bench case entries byte for byte"
+	@touch $@
+
+# The patched RTL's netlist: the functional reference of the fixed layout.
+eco2-synth: $(ECO2_STAMPS)/rtl_synth.done
+
+$(ECO2_STAMPS)/rtl_synth.done: $(ECO2_STAMPS)/rtl_synth.key
+	@mkdir -p $(ECO2_SYNTH) $(ECO2_RESULTS)
+	DESIGN_NAME=$(DESIGN) TAPS=$(TAPS) NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
+	SYNTH_RTL_FILES="$$(sed 's|^|$(ECO2_SRC)/|' $(ECO2_SRC)/rtl/files.f | tr '\n' ' ')" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(ECO2_SYNTH) SYNTH_NETLIST=$(ECO2_RESULTS)/1_2_yosys.v \
+	$(SYNTHESIS) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
+	@cat $(ECO2_SYNTH)/synth_counts.txt
+	@touch $@
+
+# Release 1.5's final DEF as this checkout rebuilds it, against the hash
+# of the signed-off layout. The fix starts from nothing else.
+eco2-base: $(STAMPS)/final.done
+	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
+
+# The fix on the routed database, then the final report and GDS of the
+# fix's variant. Release 1.5's spare record, scan chains and drop sources
+# hold for the fixed layout too.
+eco2: $(ECO2_STAMPS)/layout.done
+
+$(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.key
+	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	cp $(RESULTS)/spares_plan.json $(RESULTS)/elmvale_dpd.sources.toml $(ECO2_RESULTS)/
+	cp $(REPORTS)/scan_chains.txt $(ECO2_REPORTS)/
+	python3 flow/eco2_plan.py --change flow/eco2.json --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	    --spares $(RESULTS)/spares_plan.json --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef \
+	    --base-sha256 $$(cut -d' ' -f1 $(ECO2_BASE)) --tcl $(ECO2_RESULTS)/eco2_edits.tcl \
+	    --record $(ECO2_RESULTS)/eco2_record.json | tee $(ECO2_REPORTS)/eco2_plan.txt
+	rm -f $(ECO2_REPORTS)/eco2_drc.rpt
+	start=$$(date +%s); \
+	$(ECO2_ENV) ECO_START=$(RESULTS)/6_final ECO_EDITS_TCL=$(ECO2_RESULTS)/eco2_edits.tcl \
+	    $(PNR) flow/eco2.tcl > $(ECO2_LOGS)/eco2.log 2>&1 || { tail -20 $(ECO2_LOGS)/eco2.log; exit 1; }; \
+	echo "eco2.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(ECO2_REPORTS)/eco2_time.txt
+	@cat $(ECO2_REPORTS)/eco2.txt $(ECO2_REPORTS)/eco2_paths.txt
+	$(call router_clean,$(ECO2_REPORTS)/eco2_drc.rpt)
+	$(ECO2_FLOW) do-6_report
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_FLOW) do-gds
+	$(ECO2_ENV) TIMING_STAGE=6_final $(PNR) flow/report_timing.tcl > $(ECO2_LOGS)/6_final_timing.log 2>&1 \
+	    || { tail -20 $(ECO2_LOGS)/6_final_timing.log; exit 1; }
+	@head -8 $(ECO2_REPORTS)/6_final_timing.txt
+	cd $(ECO2_RESULTS) && sha256sum 6_final.def | tee $(ECO2_REPORTS)/6_final_def.sha256
+	cp $(ECO2_STAMPS)/layout.key $(ECO2_STAMPS)/eco.key
+	@touch $(ECO2_STAMPS)/final.done $(ECO2_STAMPS)/place.done $@
+
+# The project's checks on the fixed layout, run by the same targets with
+# the fix's results, reports, patched RTL and sign-off configuration. The
+# four-state reset check and the power check run the copy's scripts on
+# the patched RTL and bench. The floorplan check reads the final DEF,
+# since the fix keeps the placement.
+ECO2_CHECKS    := $(abspath build/checks/eco2)
+ECO2_ON_LAYOUT  = VARIANT=$(ECO2_VARIANT) STAMPS=$(ECO2_STAMPS) RESULTS=$(ECO2_RESULTS) SYNTH=$(ECO2_SYNTH) \
+                  REPORTS=$(ECO2_REPORTS) LOGS=$(ECO2_LOGS) RTL_LIST=$(ECO2_SRC)/rtl/files.f PLAN=$(PLAN) \
+                  CHECKS=$(ECO2_CHECKS) SIGNOFF=$(ECO2_SIGNOFF)
+ECO2_BUILT     := -o $(ECO2_STAMPS)/final.done -o $(ECO2_STAMPS)/place.done -o $(ECO2_STAMPS)/layout.done \
+                  -o $(ECO2_STAMPS)/src.done -o $(ECO2_STAMPS)/rtl_synth.done
+
+.PHONY: eco2-check-% eco2-check-reset-x eco2-check-power eco2-check-floorplan eco2-check-spares \
+        eco2-check-spares-cases eco2-views signoff-eco2-record
+eco2-check-%: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done
+	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) $*
+
+eco2-check-reset-x: $(ECO2_STAMPS)/src.done
+	cd $(ECO2_SRC) && RESET_X_OUT=$(ECO2_CHECKS)/reset_x scripts/check_reset_x.sh
+
+eco2-check-power: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/src.done
+	python3 $(ECO2_SRC)/scripts/check_power.py --netlist $(ECO2_RESULTS)/6_final.v --def $(ECO2_RESULTS)/6_final.def \
+	    --spef $(ECO2_RESULTS)/6_final.spef --out $(ECO2_CHECKS)/power
+
+eco2-check-floorplan: $(ECO2_STAMPS)/layout.done
+	python3 scripts/check_floorplan.py --def $(ECO2_RESULTS)/6_final.def --plan $(PLAN)/floorplan.json \
+	    --timing $(ECO2_REPORTS)/6_final_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
+
+eco2-check-spares: $(ECO2_STAMPS)/layout.done
+	python3 scripts/check_spares.py --def $(ECO2_RESULTS)/6_final.def --record $(ECO2_RESULTS)/spares_plan.json \
+	    --plan flow/spares.json --fix $(ECO2_RESULTS)/eco2_record.json $(LEFS)
+
+eco2-check-spares-cases: $(ECO2_STAMPS)/layout.done
+	python3 tests/cases/spares/run_cases.py $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/spares_plan.json $(KIT) \
+	    $(ECO2_CHECKS)/spares_cases --fix $(ECO2_RESULTS)/eco2_record.json
+
+eco2-views: $(ECO2_STAMPS)/layout.done
+	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) views
+
+ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
+                       eco2-check-equivalence eco2-check-check-views eco2-check-reset-x eco2-check-check-outline \
+                       eco2-check-check-tm2 eco2-check-check-gating eco2-check-floorplan eco2-check-check-slack \
+                       eco2-check-spares eco2-check-spares-cases check-unit-cells check-outline-cases \
+                       check-floorplan-cases
+
+# The whole sign-off of the fix's configuration with --record, beside
+# the project's checks on the fixed layout. Release 1.5's layout is the
+# fix's start and the frozen check's, so it is built and its hash checked
+# first.
+signoff-eco2-record: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(ECO2_STAMPS)/src.done
+	signoff run $(ECO2_SIGNOFF) --record -j $(SIGNOFF_JOBS)
+	scripts/report_paths.sh build/signoff/$(DESIGN)_eco2 $(ECO2_CHECKS)/paths
+	python3 scripts/summarize_paths.py $(ECO2_CHECKS)/paths > $(ECO2_CHECKS)/paths/summary.rst
+	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(DESIGN)_eco2/report.json'))['verdict'] != 'PASS')"
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
-# From a clean checkout this rebuilds every stage to the final GDS, then
-# runs the whole sign-off with --record beside the project's own checks,
-# two at a time, the longest first. Each prints one verdict line and
-# keeps its log under build/checks/final/logs. Only SIGNOFF PASS counts,
-# so an open item fails here though the command itself exits 0 for it.
+# From a clean checkout, make signoff rebuilds release 1.5's layout to
+# the final GDS, checks its hash, makes the fix of release 1.6 on it, and
+# runs the whole sign-off of the fix's configuration with --record beside
+# the project's own checks on the fixed layout, three at a time, the
+# longest first. make signoff-1.5 does the same for release 1.5 alone.
+# Each check prints one verdict line and keeps its log under its checks
+# folder. Only SIGNOFF PASS counts, so an open item fails here though the
+# command itself exits 0 for it.
 SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
                   check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases
 
-.PHONY: signoff signoff-record
-signoff: $(STAMPS)/final.done $(FROZEN_START)
-	@mkdir -p $(CHECKS)/logs
+.PHONY: signoff signoff-1.5 signoff-record
+signoff: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(ECO2_STAMPS)/src.done
+	@mkdir -p $(ECO2_CHECKS)/logs
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
+	$(MAKE) --no-print-directory -k -j 3 CHECKS=$(ECO2_CHECKS) 'BUILT=$(BUILT) $(ECO2_BUILT)' \
+	    $(addprefix verdict-,signoff-eco2-record $(ECO2_PROJECT_CHECKS)); \
 	status=$$?; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
 	test $$status -eq 0 || { echo "make signoff: FAIL"; exit 1; }; \
 	echo "make signoff: every check passed"
+
+signoff-1.5: $(STAMPS)/final.done $(FROZEN_START)
+	@mkdir -p $(CHECKS)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
+	status=$$?; \
+	echo "make signoff-1.5: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
+	test $$status -eq 0 || { echo "make signoff-1.5: FAIL"; exit 1; }; \
+	echo "make signoff-1.5: every check passed"
 
 # The ten worst setup and hold paths of each mode, read again from the
 # run's own database and parasitics for its record.
@@ -488,8 +668,13 @@ verdict-%:
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,frozen
 
+# Release 1.6's patched RTL, bench and model are checked the same way,
+# and its layout is made on release 1.5's after the hash check and held
+# to the frozen, spare and equivalence checks.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
+	$(MAKE) eco2-src
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco2_rtl
 	$(MAKE) final
 	$(MAKE) check-unit-cells
 	$(MAKE) check-unit-cells-cases
@@ -505,6 +690,13 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) frozen-start
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
+	$(MAKE) eco2
+	$(MAKE) eco2-synth
+	$(MAKE) eco2-check-spares
+	$(MAKE) eco2-check-spares-cases
+	$(MAKE) eco2-check-check-slack
+	$(MAKE) eco2-check-equivalence
+	signoff run $(ECO2_SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_eco2_layout
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)

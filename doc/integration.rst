@@ -357,3 +357,22 @@ A fix is a later release, made as follows (flow notes, "Metal-only fix"):
 For the chip, such a release changes only metal and via masks. The chip
 then takes the fix's netlist, Liberty, SPEF and GDS together, and times and
 checks the block again; its LEF outline and pins stay those of release 1.4.
+
+Release 1.6 is the first such fix. It changes metal and via layers only
+against release 1.5: every cell, fill and ties included, keeps its master,
+place and orientation, and the LEF is release 1.5's, so a chip that placed
+release 1.5 keeps it in place and takes new metal masks. The chip times the
+block again with release 1.6's Liberty views, SPEF and netlist. What
+firmware sees changes as follows (interface, sections 3.2 and 3.3):
+
+* ``STATUS`` bit 12, ``count_ready``, is set at every load of
+  ``CLIP_COUNT``, 11 edges after each fall of ``modem_busy``, and cleared by
+  writing 1 to it. The first read after a main reset returns it as 1 with
+  ``CLIP_COUNT`` 0, so firmware clears it before the first frame.
+* ``ID`` reads 0x44500403 at ``TAPS`` = 4 (revision 0x03).
+
+The fix takes eight spares of group ``spare_x471_y994``: both inverters,
+both NAND2, one NOR2, the OAI21, the MUX2 and the flop (block
+specification, section 11). The other 105 groups are untouched, and every
+standard cell is still within 200 um of a whole group and every control
+register within 100 um, so the next fix finds the same reach.

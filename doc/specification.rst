@@ -724,3 +724,165 @@ diodes or by jumpers, releases the held status of only the spares and tree
 nets that it touches, and stops on any added or moved cell. Its layout must
 pass the sign-off command's frozen check with the base layers kept. The
 integration notes (section 9) and the flow notes give the steps.
+
+11 Release 1.6 on the spares
+============================
+
+Release 1.6 is the first metal-only fix. It adds ``STATUS.count_ready`` and
+the ID revision 0x03 (section 1, interface sections 3.2 and 3.3) with eight
+spare cells of release 1.5, without a cell added, removed, resized or moved,
+so that wafers with release 1.5's base masks take it with new metal masks
+only. Its start is release 1.5's routed database as this checkout rebuilds
+it, and make checks the full hash of that database's final DEF against the
+hash of the signed-off layout before the fix is made. The change is kept as
+the requirements ask of an ECO: the RTL, bench and model changes are patches
+that make applies to a copy, and the layout change is the scripted stage
+``make eco2`` with its change list ``flow/eco2.json``. Folding the change
+into the RTL is a later release's work.
+
+11.1 Function in gates
+----------------------
+
+The patched RTL gives the new flag the next state below, where ``load`` is
+the clip counter's load strobe, ``write_status`` a performed write to
+``STATUS`` and ``wd12`` bit 12 of the held write data.
+
+    count_ready' = load | count_ready & ~(write_status & wd12)
+
+The release 1.5 netlist holds every term as a net of its own, so no decode is
+built from spare gates. The fix taps the nets in the first table below and
+wires the spares as the second describes.
+
+======================  ========================  ================================  ======
+Term                    Net of release 1.5        Driver                            Loads
+======================  ========================  ================================  ======
+``wd12``                ``_03980_``               ``access_write_data[12]`` flop    4 to 5
+``~write_status``       ``u_regs._01071_``        ``sg13g2_nand2_1``                5 to 6
+``~load``               ``u_clip_counter._030_``  ``sg13g2_inv_1``                  6 to 7
+``STATUS`` selected     ``u_regs._01069_``        ``sg13g2_inv_1``                  5 to 6
+``ID`` selected         ``u_regs._02249_``        ``sg13g2_and3_1``                 5 to 7
+======================  ========================  ================================  ======
+
+The spares taken all belong to group ``spare_x471_y994``, the group with
+every needed kind and the least wire to the taps and joins (about 1,150 um
+summed from the group's centre). The change list names it, with its reason:
+the group next by wire, ``spare_x442_y1013``, is the only one within 100 um of
+``u_regs.access_read_data[17]`` once ``spare_x471_y994`` is counted out, so
+taking it would leave that register 100.4 um from a group with every kind
+left, beyond the control rule of section 10 (run ``eco2-1.6``, trial 1).
+
+==================  =====================================================
+Spare               Connection
+==================  =====================================================
+``inv_0``           ``wd12`` inverted
+``nor2_0``          ``clear = ~(~write_status | ~wd12)``
+``o21ai_0``         ``~(~load & (~count_ready | clear))``, the next state
+``flop_0``          ``count_ready``, net ``u_regs.sticky[4]``. Its Q_N
+                    feeds ``o21ai_0``; clock and reset as placed.
+``mux2_0``          Read value bit 12: ``count_ready`` when ``STATUS`` is
+                    selected, the configuration registers' bit 12 otherwise
+``nand2_0``         ``ID`` selected, inverted (both inputs on the decode)
+``nand2_1``         Read value bit 0 and ``ID`` not selected, low true
+``inv_1``           Read value bit 0 with ``ID[0]`` = 1
+==================  =====================================================
+
+Left in the group are ``nor2_1``, ``xor2_0``, ``a21oi_0``, ``buf_0``,
+``dly_0``, ``diode_0``, ``tiehi_0`` and the ties. The fix takes every load of
+``tielo_0``, whose output stays on its own net with no load.
+
+The flop is release 1.5's free-running ``clk`` spare of the group, already a
+sink of the main clock tree and a load of the main reset tree one level above
+the leaves (section 10), so the fix changes neither tree. A set and a clear
+at the same edge leave the flag set, because the load term is an OR after the
+clear.
+
+11.2 Joins with the read-back
+-----------------------------
+
+The read-back into ``access_read_data`` holds the block's longest register
+paths, and bit 12 is the endpoint of review finding E-1 of release 1.5: a
+2 mm read from a feedback bank that the ECO of release 1.5 closed by sizing
+cells, which a metal-only fix cannot do. Both new terms therefore join on the
+register-value side of the last stage, away from the memory-return path and
+from the gain and working-table reads.
+
+- Bit 12. The last stage is ``a21o`` (register value and not memory return,
+  or the memory-return term). The register value comes from a ``nand3b`` whose
+  inverted input ``A_N`` carries bit 12 of the configuration registers
+  (``u_regs._03599_``). The fix moves that input to the mux. The configuration
+  value is 0 whenever ``STATUS`` is selected, because each of its terms is
+  gated by its own address, so the mux equals an OR of the new term. The
+  equivalence checks prove it.
+- Bit 0. The register value comes from a ``nand3`` whose input ``B``
+  (``u_regs._03959_``) is the inverted OR of the configuration registers'
+  bit 0. The fix ANDs it with ``ID`` not selected, so that the ID address
+  reads 1. The netlist has no net that is the inverted ID decode alone: the
+  nets that look so merge it with a ``CLIP_COUNT`` bit, as bit 1 of both
+  registers shares a gate. The fix therefore inverts the positive decode
+  with a spare NAND (run ``eco2-1.6``, trial 1).
+
+The stage checks that the cone of each joined net reaches no capture, store,
+gain-table or working-table register before it makes the fix.
+
+11.3 Route and timing
+---------------------
+
+The fix routes 20 nets again: its 9 new nets, the 5 tapped nets, the 2
+joined nets and the group's 4 tie nets, whose loads it takes. The table gives
+the routed length of the longest, with the flow's extraction (run
+``eco2-1.6``, trial 2).
+
+=========================  =========  ==========================================
+Net                        Length     Between
+=========================  =========  ==========================================
+``_03980_``                371.5 um   Ring node register, its loads and ``inv_0``
+``eco2_read_value_12``     299.3 um   ``mux2_0`` and the ``nand3b`` of bit 12
+``u_regs._02249_``         183.3 um   ``ID`` decode, its loads and ``nand2_0``
+``eco2_read_value_0``      163.9 um   ``inv_1`` and the ``nand3`` of bit 0
+``u_regs._03959_``         151.7 um   Bit 0's configuration value and ``nand2_1``
+``u_regs._01071_``         123.2 um   Write strobe and ``nor2_0``
+``u_regs._01069_``         117.6 um   ``STATUS`` decode and ``mux2_0``
+``u_clip_counter._030_``   99.3 um    Load strobe and ``o21ai_0``
+=========================  =========  ==========================================
+
+Slack of the changed endpoints in the trial, with the flow's extraction,
+follows. Setup is at the slow corner, hold at both.
+
+=================================  ========  ========  ==========  ==========
+Endpoint                           Layout    Setup     Hold slow   Hold fast
+=================================  ========  ========  ==========  ==========
+``access_read_data[12]``           1.5       0.541 ns  1.052 ns    0.356 ns
+``access_read_data[12]``           1.6       0.542 ns  1.052 ns    0.356 ns
+``access_read_data[0]``            1.5       0.871 ns  1.081 ns    0.374 ns
+``access_read_data[0]``            1.6       0.872 ns  1.109 ns    0.389 ns
+``flop_0`` data                    1.6       4.697 ns  0.366 ns    0.119 ns
+=================================  ========  ========  ==========  ==========
+
+The paths through the new read terms keep 4.8 ns of setup slack, so bits 12
+and 0 stay limited by their memory-return paths, which the fix leaves alone.
+The sign-off command's extraction reads those paths slower than the flow; its
+slack of the two bits is given in 11.5. The new flop's data input keeps
+0.119 ns of hold at the fast corner, so the group's delay cell is not
+needed. No antenna rule is broken, so the diode is not needed either.
+
+11.4 Scan and test
+------------------
+
+The spare flop is no scan flop and joins no chain. The flop and its
+next-state gates (``inv_0``, ``nor2_0``, ``o21ai_0``) are therefore not
+scan-tested: a stuck-at fault there is found by no scan pattern, and the
+``mux2_0`` input ``A1`` that the flop drives is controlled only through the
+functional reset. The read-back gates lie between scan flops and are
+covered by scan capture as the logic they join is. The function of all eight
+cells is tested by the bench on the patched RTL and by the equivalence
+proofs of the fixed netlist.
+
+11.5 Sign-off of the fix
+------------------------
+
+The fix has its own sign-off configuration, ``signoff/elmvale_dpd_eco2.toml``,
+with the specification's limits of release 1.5 unchanged, the patched copy as
+its design, the patched RTL's synthesis as the equivalence reference, and a
+frozen check whose start is release 1.5's final layout and which keeps the
+base layers, the ports, the pin shapes, the pin order and the outline. Its
+goals hold the added, removed, resized and moved cells to 0.

@@ -81,3 +81,19 @@ sta::redirect_file_end
 
 puts [format "worst %s slack %.4f ns at %s" $check \
           [get_property [lindex $chosen 0] slack] [get_full_name [get_property [lindex $chosen 0] endpoint]]]
+
+# ------------------------------------------------------------
+# Named endpoints
+# ------------------------------------------------------------
+
+# The worst slack at each pin of PATHS_ENDPOINTS, one line a pin.
+if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
+    set out [open $::env(PATHS_REPORT).endpoints w]
+    foreach pin $::env(PATHS_ENDPOINTS) {
+        set ends [find_timing_paths -path_delay $side -to [get_pins $pin] -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} { error "no $check path to $pin" }
+        set worst [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+        puts $out [format "%-48s %9.4f" $pin $worst]
+    }
+    close $out
+}

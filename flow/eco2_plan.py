@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+# ============================================================
+# eco2_plan.py  Spares and nets of the metal-only fix
+# ============================================================
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from pathlib import Path
+
+FANOUT = 8
+SUPPLY_PINS = ("VDD", "VSS")
+
+
+class PlanError(Exception):
+    pass
+
+
+# ------------------------------------------------------------
+# Netlist and layout
+# ------------------------------------------------------------
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    header, _, body = text.partition(");\n")
+    if not body:
+        raise PlanError(f"{path}: no module body")
+    cells = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", body, re.S | re.M):
+        master, inst, pins = match.groups()
+        connections = {pin: net.strip().lstrip("\\")
+                       for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        cells[inst.lstrip("\\")] = (master, connections)
+    if not cells:
+        raise PlanError(f"{path}: no cell instances")
+    return cells
+
+
+def read_pins(lef_paths):
+    pins = {}
+    for path in lef_paths:
+        text = Path(path).read_text()
+        for macro, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            found = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"\bUSE\s+(\w+)", pin_body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                found[pin] = direction.group(1) if direction else "INPUT"
+            pins[macro] = found
+    return pins
+
+
+def read_places(path):
+    text = Path(path).read_text()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
+                             text[start:end], re.M):
+        places[match.group(1).replace("\\", "")] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units or units.group(1) != "1000":
+        raise PlanError(f"{path}: expected 1000 database units a micron")
+    return places
+
+
+class Netlist:
+    def __init__(self, cells, pins):
+        self.cells = cells
+        self.pins = pins
+        self.drivers = {}
+        self.loads = {}
+        for inst, (master, connections) in cells.items():
+            directions = pins.get(master)
+            if directions is None:
+                raise PlanError(f"no LEF for {master} of {inst}")
+            for pin, net in connections.items():
+                if directions.get(pin) == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def net(self, inst, pin):
+        if inst not in self.cells:
+            raise PlanError(f"no cell {inst} in the netlist")
+        net = self.cells[inst][1].get(pin)
+        if net is None:
+            raise PlanError(f"{inst} {pin} is on no net")
+        return net
+
+    def sources(self, net):
+        """Registers, macros and ports that reach a net through gates."""
+        found, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.drivers.get(current)
+            if driver is None:
+                found.add(f"port {current}")
+                continue
+            inst = driver[0]
+            master, connections = self.cells[inst]
+            if "CLK" in connections or master.startswith("RM_") or "tie" in master:
+                found.add(inst)
+                continue
+            for pin, other in connections.items():
+                if self.pins[master].get(pin) != "OUTPUT":
+                    stack.append(other)
+        return found
+
+
+# ------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------
+
+def resolve(change, netlist):
+    taps = {}
+    for name, tap in change["taps"].items():
+        inst, pin = tap["driver"].rsplit("/", 1)
+        net = netlist.net(inst, pin)
+        if netlist.drivers.get(net) != (inst, pin):
+            raise PlanError(f"tap {name}: {inst} {pin} does not drive {net}")
+        taps[name] = net
+
+    joins = {}
+    for name, join in change["joins"].items():
+        inst = join["register"]
+        path = join["path"]
+        net = netlist.net(inst, path[0])
+        cells = [inst]
+        for pin in path[1:]:
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                raise PlanError(f"join {name}: {net} has no driver")
+            inst = driver[0]
+            cells.append(inst)
+            net = netlist.net(inst, pin)
+        reached = netlist.sources(net)
+        banned = sorted(source for source in reached
+                        if any(fnmatch.fnmatchcase(source, form) for form in change["return_path"]))
+        if banned:
+            raise PlanError(f"join {name}: {net} is reached from {banned[0]} and {len(banned) - 1} more "
+                            f"return-path registers")
+        joins[name] = {"net": net, "sink": (inst, path[-1]), "cells": cells, "sources": len(reached)}
+    return taps, joins
+
+
+def kind_of(cell_name, group_name):
+    match = re.fullmatch(re.escape(group_name) + r"_([a-z0-9]+)_(\d+)", cell_name)
+    return (match.group(1), int(match.group(2))) if match else (None, None)
+
+
+def choose_group(change, record, netlist, places, taps, joins):
+    needed = {}
+    for cell in change["cells"]:
+        needed[cell["kind"]] = needed.get(cell["kind"], 0) + 1
+
+    # The design pins that each new connection reaches, by place
+    points = []
+    for cell in change["cells"]:
+        for value in cell["pins"].values():
+            source, _, name = value.partition(":")
+            if source == "tap":
+                points.append(places[netlist.drivers[taps[name]][0]])
+            elif source == "join":
+                points.append(places[netlist.drivers[joins[name]["net"]][0]])
+    for name in change["sinks"]:
+        points.append(places[joins[name]["sink"][0]])
+
+    ranked = []
+    for group in record["groups"]:
+        kinds = {}
+        for cell in group["cells"]:
+            kind, index = kind_of(cell["name"], group["name"])
+            kinds.setdefault(kind, []).append((index, cell["name"], cell["master"]))
+        if any(len(kinds.get(kind, [])) < count for kind, count in needed.items()):
+            continue
+        x, y = group["centre"]
+        length = sum(abs(px - x) + abs(py - y) for px, py in points)
+        ranked.append((length, group["name"], group, kinds))
+    if not ranked:
+        raise PlanError("no spare group holds every kind that the fix needs")
+    ranked.sort(key=lambda entry: entry[:2])
+
+    # The change list names the group where the nearest one would leave a
+    # register beyond a distance rule of the spare plan.
+    wanted = change.get("group", {}).get("name")
+    for rank, (length, name, group, kinds) in enumerate(ranked, 1):
+        if wanted in (None, name):
+            return length, group, kinds, rank, [(entry[1], round(entry[0], 1)) for entry in ranked[:3]]
+    raise PlanError(f"group {wanted} is not a spare group with every kind that the fix needs")
+
+
+def build(change, record, netlist, places, base_sha):
+    taps, joins = resolve(change, netlist)
+    length, group, kinds, rank, nearest = choose_group(change, record, netlist, places, taps, joins)
+
+    taken = []
+    used = {kind: sorted(cells) for kind, cells in kinds.items()}
+    connects, creates = [], []
+    for cell in change["cells"]:
+        if not used[cell["kind"]]:
+            raise PlanError(f"{group['name']} has no {cell['kind']} left")
+        _, inst, master = used[cell["kind"]].pop(0)
+        if inst not in netlist.cells:
+            raise PlanError(f"spare {inst} of the record is missing from the netlist")
+        directions = netlist.pins[master]
+        before = netlist.cells[inst][1]
+        pins = {pin: before.get(pin) for pin in directions}
+        for pin, value in cell["pins"].items():
+            if pin not in directions:
+                raise PlanError(f"{inst} ({master}) has no pin {pin}")
+            source, _, name = value.partition(":")
+            if source == "tap":
+                net = taps[name]
+            elif source == "join":
+                net = joins[name]["net"]
+            elif source == "new":
+                net = name
+                if net in netlist.drivers or net in netlist.loads:
+                    raise PlanError(f"new net {net} is already in the netlist")
+                if net not in creates:
+                    creates.append(net)
+            else:
+                raise PlanError(f"{inst} {pin}: unknown source in {value}")
+            pins[pin] = net
+            connects.append((inst, pin, net))
+        taken.append({"cell": inst, "master": master, "role": cell["role"], "pins": pins})
+
+    moves = []
+    for name, value in change["sinks"].items():
+        source, _, net = value.partition(":")
+        if source != "new" or net not in creates:
+            raise PlanError(f"sink of {name} must be a new net of the fix, not {value}")
+        inst, pin = joins[name]["sink"]
+        moves.append((inst, pin, joins[name]["net"], net))
+
+    # Liberty's fanout limit on every design net that gains a load
+    fanout = {}
+    for inst, pin, net in connects:
+        if netlist.pins[netlist.cells[inst][0]][pin] == "OUTPUT" or net in creates:
+            continue
+        fanout[net] = fanout.get(net, len(netlist.loads.get(net, []))) + 1
+    for net, count in fanout.items():
+        if count > FANOUT:
+            raise PlanError(f"{net} would drive {count} pins, above {FANOUT}")
+
+    return {
+        "fix": change["fix"],
+        "base_def_sha256": base_sha,
+        "group": group["name"],
+        "group_centre": group["centre"],
+        "wire_estimate_um": round(length, 1),
+        "group_rank": rank,
+        "nearest_groups": nearest,
+        "taps": {name: {"net": net, "driver": change["taps"][name]["driver"],
+                        "loads_before": len(netlist.loads.get(net, [])),
+                        "loads_after": fanout.get(net, len(netlist.loads.get(net, [])))}
+                 for name, net in taps.items()},
+        "joins": {name: {"net": join["net"], "sink": "/".join(join["sink"]), "path": join["cells"],
+                         "cone_nets": join["sources"]}
+                  for name, join in joins.items()},
+        "taken": taken,
+    }, connects, creates, moves
+
+
+# ------------------------------------------------------------
+# Output
+# ------------------------------------------------------------
+
+def tcl_name(text):
+    return "{" + text + "}"
+
+
+def write_tcl(path, plan, connects, creates, moves):
+    lines = ["# Written by flow/eco2_plan.py from flow/eco2.json; edits of the metal-only fix", ""]
+    lines.append("set eco2_taken [list " + " ".join(tcl_name(cell["cell"]) for cell in plan["taken"]) + "]")
+    lines.append("set eco2_new_nets [list " + " ".join(tcl_name(net) for net in creates) + "]")
+    lines.append("set eco2_connects [list \\")
+    for inst, pin, net in connects:
+        lines.append(f"    [list {tcl_name(inst)} {pin} {tcl_name(net)}] \\")
+    lines.append("]")
+    lines.append("set eco2_moves [list \\")
+    for inst, pin, old, new in moves:
+        lines.append(f"    [list {tcl_name(inst)} {pin} {tcl_name(old)} {tcl_name(new)}] \\")
+    lines.append("]")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--change", required=True, help="flow/eco2.json")
+    parser.add_argument("--netlist", required=True, help="final netlist of the base")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the base")
+    parser.add_argument("--spares", required=True, help="spares_plan.json of the base")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--base-sha256", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--record", required=True)
+    args = parser.parse_args()
+
+    try:
+        change = json.loads(Path(args.change).read_text())
+        record = json.loads(Path(args.spares).read_text())
+        netlist = Netlist(read_netlist(args.netlist), read_pins(args.lef))
+        places = read_places(args.def_file)
+        plan, connects, creates, moves = build(change, record, netlist, places, args.base_sha256)
+    except (PlanError, KeyError, ValueError, OSError) as error:
+        print(f"eco2_plan: {error}", file=sys.stderr)
+        return 1
+
+    write_tcl(args.tcl, plan, connects, creates, moves)
+    Path(args.record).write_text(json.dumps(plan, indent=2) + "\n")
+    print(f"group {plan['group']} at {plan['group_centre']}, {len(plan['taken'])} spares, "
+          f"{len(creates)} new nets, about {plan['wire_estimate_um']} um of wire to the taps and sinks")
+    print(f"group {plan['group']} is number {plan['group_rank']} by wire; the nearest: {plan['nearest_groups']}")
+    for name, tap in plan["taps"].items():
+        print(f"tap  {name:16s} {tap['net']:28s} loads {tap['loads_before']} -> {tap['loads_after']}")
+    for name, join in plan["joins"].items():
+        print(f"join {name:16s} {join['net']:28s} at {join['sink']}, cone of {join['cone_nets']} sources")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
