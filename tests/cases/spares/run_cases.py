@@ -97,8 +97,8 @@ def logic_nets(design, netlist):
     raise CaseError("no plain logic net found")
 
 
-def group_move(design, cells, record, plan, left=None):
-    """A non-ring group whose move leaves some cell beyond the radius of every group, and its shift."""
+def spread(design, cells, record, plan, left=None):
+    """Group centres and the judged cells, with the control registers marked."""
     components = design["components"]
     members = {}
     for group in record["groups"]:
@@ -118,25 +118,30 @@ def group_move(design, cells, record, plan, left=None):
                           component["y"] + cell["height"]))
         centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                         (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
-    centres = np.array(centres)
 
     masters = re.compile(plan["register_masters"])
     control = [re.compile(pattern) for pattern in plan["control_registers"]]
-    points, is_control = [], []
+    judged, points, is_control = [], [], []
     for inst, component in components.items():
         master = component["master"]
         if inst.startswith("spare_") or cells[master]["class"][0] == "BLOCK" \
                 or master.startswith(("sg13g2_fill_", "sg13g2_decap_")) or component["x"] is None:
             continue
+        judged.append(inst)
         points.append(check_spares.centre(component, cells[master]))
         is_control.append(bool(masters.search(master)) and any(p.search(inst) for p in control))
-    points = np.array(points)
-    is_control = np.array(is_control)
+    return names, ring, np.array(centres), judged, np.array(points), np.array(is_control)
 
-    def table(where):
-        return np.abs(points[:, None, 0] - where[None, :, 0]) + np.abs(points[:, None, 1] - where[None, :, 1])
 
-    distance = table(centres)
+def table(points, where):
+    return np.abs(points[:, None, 0] - where[None, :, 0]) + np.abs(points[:, None, 1] - where[None, :, 1])
+
+
+def group_move(design, cells, record, plan, left=None):
+    """A non-ring group whose move leaves some cell beyond the radius of every group, and its shift."""
+    names, ring, centres, _, points, is_control = spread(design, cells, record, plan, left)
+
+    distance = table(points, centres)
     order = np.argsort(distance, axis=1)
     nearest, second = order[:, 0], order[:, 1]
     rows = np.arange(len(points))
@@ -159,12 +164,35 @@ def group_move(design, cells, record, plan, left=None):
         dy = round((centres[target, 1] - centres[index, 1] + above) / ROW_PAIR) * ROW_PAIR
         moved = centres.copy()
         moved[index] += (dx, dy)
-        after = table(moved).min(axis=1)
+        after = table(points, moved).min(axis=1)
         control_before = set(np.nonzero(is_control & (before > control_radius))[0])
         control_after = set(np.nonzero(is_control & (after > control_radius))[0])
         if after.max() > radius and control_after <= control_before:
             return names[index], dx, dy, int((after > radius).sum()), float(after.max())
     raise CaseError("no group whose move breaks the radius rule alone")
+
+
+def group_taken(design, cells, record, plan, left, taken):
+    """The group nearest the taken ones whose loss breaks the control distance rule and no other."""
+    names, ring, centres, judged, points, is_control = spread(design, cells, record, plan, left)
+    distance = table(points, centres)
+    order = np.argsort(distance, axis=1)
+    rows = np.arange(len(points))
+    nearest, second = order[:, 0], distance[rows, order[:, 1]]
+    fixed = np.array([group["centre"] for group in record["groups"]
+                      if any(cell["name"] in taken for cell in group["cells"])])
+    found = []
+    for index, group in enumerate(names):
+        mine = nearest == index
+        beyond = mine & is_control & (second > plan["control_radius_um"])
+        if group in ring or not beyond.any() or (mine & (second > plan["radius_um"])).any():
+            continue
+        gap = float(np.abs(fixed - centres[index]).sum(axis=1).min())
+        worst = int(np.nonzero(beyond)[0][second[beyond].argmax()])
+        found.append((gap, group, int(beyond.sum()), judged[worst], float(second[worst])))
+    if not found:
+        raise CaseError("no group whose loss breaks the control distance rule alone")
+    return min(found)[1:]
 
 
 # ------------------------------------------------------------
@@ -263,11 +291,53 @@ def main():
                                   for pin, net in taken[inst]["pins"].items()
                                   if (inst, pin) in tie_of and net and net != tie_net[tie_of[(inst, pin)]]
                                   and tie_net[tie_of[(inst, pin)]])
+
+        # A design input and a combinational output of the taken spares
+        clock_reset = (plan["flop_pins"]["clock"], plan["flop_pins"]["reset"])
+        rewired, rewired_pin, rewired_net = next(
+            (inst, pin, net) for inst in sorted(taken) for pin, net in sorted(taken[inst]["pins"].items())
+            if pin in cells[netlist.master(inst)]["inputs"] and pin not in clock_reset and net
+            and net not in tie_net.values())
+        shared, shared_pin = next(
+            (inst, pin) for inst in sorted(taken) if clock_reset[0] not in cells[netlist.master(inst)]["inputs"]
+            for pin, net in sorted(taken[inst]["pins"].items()) if pin in cells[netlist.master(inst)]["outputs"]
+            and net)
+        also, lost, farthest, far = group_taken(design, cells, record, plan, left, taken)
+        print(f"run_cases: {also} taken as well leaves {lost} control registers beyond "
+              f"{plan['control_radius_um']} um, the farthest {farthest} at {far:.1f} um")
+
+        def drop_entry(fix):
+            fix["taken"] = [entry for entry in fix["taken"] if entry["cell"] != unrecorded]
+
+        def share_entry(fix):
+            entry = next(entry for entry in fix["taken"] if entry["cell"] == shared)
+            entry["pins"][shared_pin] = output_net
+
+        def take_group(fix):
+            for entry in record["groups"]:
+                if entry["name"] != also:
+                    continue
+                for cell in entry["cells"]:
+                    inst, master = cell["name"], cell["master"]
+                    fix["taken"].append({
+                        "cell": inst, "master": master, "role": "whole group taken",
+                        "pins": {pin: netlist.pin_net.get((inst, pin))
+                                 for pin in cells[master]["inputs"] + cells[master]["outputs"]}})
+
+        fix_edits = {"unrecorded": drop_entry, "output_shared": share_entry, "distance_taken": take_group}
         cases += [
-            ("unrecorded", "unrecorded", "fail", f"{unrecorded} is taken but not in the fix record", []),
+            ("unrecorded", None, "fail", f"{unrecorded} is taken but not in the fix record", []),
             ("left_on_ties", lambda t: add_pin(drop_pin(t, restored, pin), tie, restored, pin), "fail",
              f"{restored} {pin} is on tie net {tie}, left on its ties", []),
+            ("wrong_net", lambda t: add_pin(drop_pin(t, rewired, rewired_pin), untie_net, rewired, rewired_pin),
+             "fail", f"{rewired} {rewired_pin} is on net {untie_net}, not on net {rewired_net} as the fix record",
+             []),
+            ("output_shared", lambda t: add_pin(drop_pin(t, shared, shared_pin), output_net, shared, shared_pin),
+             "fail", f"{shared} {shared_pin} shares net {output_net} with the driver", []),
+            ("distance_taken", None, "fail", "(control_radius_um)", []),
         ]
+    else:
+        fix_edits = {}
 
     baseline = set()
     failures = 0
@@ -289,14 +359,14 @@ def main():
                     cell["x"], cell["y"] = round(cell["x"] + dx, 3), round(cell["y"] + dy, 3)
             case_def.write_text(moved_text)
             case_record.write_text(json.dumps(moved_record, indent=1))
-        elif damage == "unrecorded":
-            case_fix = out / f"{case}.json"
-            cut = json.loads(fix_file.read_text())
-            cut["taken"] = [entry for entry in cut["taken"] if entry["cell"] != unrecorded]
-            case_fix.write_text(json.dumps(cut, indent=1))
         elif damage:
             case_def = out / f"{case}.def"
             case_def.write_text(damage(text))
+        if case in fix_edits:
+            case_fix = out / f"{case}.json"
+            edited = json.loads(fix_file.read_text())
+            fix_edits[case](edited)
+            case_fix.write_text(json.dumps(edited, indent=1))
 
         got, faults, seconds = run(case_def, case_record, case_fix, lefs, out / f"{case}.log")
         if case == "clean":
