@@ -456,6 +456,7 @@ ECO2_REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
 ECO2_LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
 ECO2_SIGNOFF  := signoff/elmvale_dpd_eco2.toml
 ECO2_BASE     := eco/release_1.5_final_def.sha256
+ECO2_KIT      := eco/release_1.5_kit.sha256
 ECO2_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO2_CASES    := workload pass delay collisions reset_main reset_ring reset_both underrun saturation store \
                  clip_count clip_sequence params.hex
@@ -477,7 +478,7 @@ $(ECO2_STAMPS)/rtl_synth.key: $(ECO2_STAMPS)/src.done FORCE
 	$(call key, cat $(ECO2_STAMPS)/src.key; sha256sum tools/synth.tcl tools/flow.mk $(FUNC_SDC); $(SYNTHESIS_STAMP))
 
 $(ECO2_STAMPS)/layout.key: $(STAMPS)/final.done FORCE
-	$(call key, cat $(STAMPS)/eco.key; sha256sum $(ECO2_BASE) flow/eco2.json flow/eco2_plan.py flow/eco2.tcl \
+	$(call key, cat $(STAMPS)/eco.key; sha256sum $(ECO2_BASE) $(ECO2_KIT) flow/eco2.json flow/eco2_plan.py flow/eco2.tcl \
 	    $(ECO_INPUTS) flow/modes.tcl flow/report_timing.tcl flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC); \
 	    $(PNR_STAMP))
 
@@ -514,9 +515,12 @@ $(ECO2_STAMPS)/rtl_synth.done: $(ECO2_STAMPS)/rtl_synth.key
 	@touch $@
 
 # Release 1.5's final DEF as this checkout rebuilds it, against the hash
-# of the signed-off layout. The fix starts from nothing else.
+# of the signed-off layout, and the kit's cell and SRAM layouts and
+# abstracts against those of that build, since the base layers of the GDS
+# come from them. The fix starts from nothing else.
 eco2-base: $(STAMPS)/final.done
 	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
+	cd $(KIT) && sha256sum -c $(CURDIR)/$(ECO2_KIT)
 
 # The fix on the routed database, then the final report and GDS of the
 # fix's variant. Release 1.5's spare record, scan chains and drop sources
@@ -525,12 +529,13 @@ eco2: $(ECO2_STAMPS)/layout.done
 
 $(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.key
 	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
+	cd $(KIT) && sha256sum -c $(CURDIR)/$(ECO2_KIT)
 	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
 	cp $(RESULTS)/spares_plan.json $(RESULTS)/elmvale_dpd.sources.toml $(ECO2_RESULTS)/
 	cp $(REPORTS)/scan_chains.txt $(ECO2_REPORTS)/
 	python3 flow/eco2_plan.py --change flow/eco2.json --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
 	    --spares $(RESULTS)/spares_plan.json --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef \
-	    --base-sha256 $$(cut -d' ' -f1 $(ECO2_BASE)) --tcl $(ECO2_RESULTS)/eco2_edits.tcl \
+	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --base-sha256 $$(cut -d' ' -f1 $(ECO2_BASE)) --tcl $(ECO2_RESULTS)/eco2_edits.tcl \
 	    --record $(ECO2_RESULTS)/eco2_record.json | tee $(ECO2_REPORTS)/eco2_plan.txt
 	rm -f $(ECO2_REPORTS)/eco2_drc.rpt
 	start=$$(date +%s); \
@@ -562,7 +567,7 @@ ECO2_BUILT     := -o $(ECO2_STAMPS)/final.done -o $(ECO2_STAMPS)/place.done -o $
                   -o $(ECO2_STAMPS)/src.done -o $(ECO2_STAMPS)/rtl_synth.done
 
 .PHONY: eco2-check-% eco2-check-reset-x eco2-check-power eco2-check-floorplan eco2-check-spares \
-        eco2-check-spares-cases eco2-views signoff-eco2-record
+        eco2-check-spares-cases eco2-plan-cases eco2-views signoff-eco2-record
 eco2-check-%: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done
 	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) $*
 
@@ -585,14 +590,18 @@ eco2-check-spares-cases: $(ECO2_STAMPS)/layout.done
 	python3 tests/cases/spares/run_cases.py $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/spares_plan.json $(KIT) \
 	    $(ECO2_CHECKS)/spares_cases --fix $(ECO2_RESULTS)/eco2_record.json
 
+# Damaged change lists, on each of which the planner must stop.
+eco2-plan-cases: $(STAMPS)/final.done
+	python3 tests/cases/eco2/run_cases.py $(RESULTS) $(KIT) $(ECO2_CHECKS)/plan_cases
+
 eco2-views: $(ECO2_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) views
 
 ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
                        eco2-check-equivalence eco2-check-check-views eco2-check-reset-x eco2-check-check-outline \
                        eco2-check-check-tm2 eco2-check-check-gating eco2-check-floorplan eco2-check-check-slack \
-                       eco2-check-spares eco2-check-spares-cases check-unit-cells check-outline-cases \
-                       check-floorplan-cases
+                       eco2-check-spares eco2-check-spares-cases eco2-plan-cases check-unit-cells \
+                       check-outline-cases check-floorplan-cases
 
 # The whole sign-off of the fix's configuration with --record, beside
 # the project's checks on the fixed layout. Release 1.5's layout is the
@@ -690,6 +699,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) frozen-start
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
+	$(MAKE) eco2-plan-cases
 	$(MAKE) eco2
 	$(MAKE) eco2-synth
 	$(MAKE) eco2-check-spares

@@ -101,11 +101,13 @@ foreach name $eco2_taken {
     [find_inst $name] setDoNotTouch 0
 }
 
+# A bracket in a new name is part of the name, as in the synthesized
+# register nets, and not a bus index.
 foreach name $eco2_new_nets {
     if {[$block findNet $name] ne "NULL"} {
         utl::error FLW 983 "ECO 2: net $name is already in the design."
     }
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [string map {[ {\[} ] {\]}} $name]
 }
 
 foreach move $eco2_moves {

@@ -9,8 +9,12 @@ import re
 import sys
 from pathlib import Path
 
+import numpy as np
+
 FANOUT = 8
-SUPPLY_PINS = ("VDD", "VSS")
+# A tap's cone is evaluated for every value of its sources up to this
+# many bits.
+MOST_SOURCE_BITS = 22
 
 
 class PlanError(Exception):
@@ -51,6 +55,30 @@ def read_pins(lef_paths):
                 found[pin] = direction.group(1) if direction else "INPUT"
             pins[macro] = found
     return pins
+
+
+def read_functions(path):
+    """Output functions of every cell of a Liberty file, as numpy code."""
+    text = Path(path).read_text()
+    functions = {}
+    starts = [match for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)]
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        found = {}
+        for pin in re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body, re.M):
+            head = body[pin.end():pin.end() + 4000]
+            head = re.split(r"^\s*pin\s*\(", head, maxsplit=1, flags=re.M)[0]
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]+)\"", head)
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", head)
+            if function and direction and direction.group(1) == "output":
+                code = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                code = re.sub(r"\b([A-Za-z_]\w*)\b", r"value['\1']", code)
+                found[pin.group(1)] = compile(code, f"{match.group(1)}/{pin.group(1)}", "eval")
+        functions[match.group(1)] = found
+    if not functions:
+        raise PlanError(f"{path}: no cell with a function")
+    return functions
 
 
 def read_places(path):
@@ -115,17 +143,97 @@ class Netlist:
 
 
 # ------------------------------------------------------------
+# Tap functions
+# ------------------------------------------------------------
+
+def input_bits(netlist, spec):
+    """Registers of one named input, least significant bit first."""
+    if "[*]" not in spec:
+        if spec not in netlist.cells:
+            raise PlanError(f"no register {spec}")
+        return [spec]
+    form = re.escape(spec).replace(r"\[\*\]", r"\[(\d+)\]")
+    bits = {}
+    for inst in netlist.cells:
+        match = re.fullmatch(form, inst)
+        if match:
+            bits[int(match.group(1))] = inst
+    if not bits or sorted(bits) != list(range(len(bits))):
+        raise PlanError(f"{spec} names no whole bus of registers")
+    return [bits[index] for index in range(len(bits))]
+
+
+def check_function(name, tap, net, netlist, functions):
+    """The tap's net against its stated function, for every value of its
+    sources; a source that the function does not name stops the plan."""
+    inputs = {key: input_bits(netlist, spec) for key, spec in tap["inputs"].items()}
+    registers = [inst for bits in inputs.values() for inst in bits]
+    sources = netlist.sources(net)
+    unnamed = sorted(sources - set(registers))
+    if unnamed:
+        raise PlanError(f"tap {name}: {net} is reached from {unnamed[0]}, which its function does not name"
+                        + (f", and {len(unnamed) - 1} more" if len(unnamed) > 1 else ""))
+    if len(registers) > MOST_SOURCE_BITS:
+        raise PlanError(f"tap {name}: {len(registers)} source bits, more than {MOST_SOURCE_BITS}")
+
+    vectors = np.arange(1 << len(registers), dtype=np.int64)
+    value = {}
+    for index, inst in enumerate(registers):
+        q = netlist.cells[inst][1].get("Q")
+        if q is None:
+            raise PlanError(f"tap {name}: {inst} has no Q")
+        value[q] = ((vectors >> index) & 1).astype(bool)
+
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in value:
+            stack.pop()
+            continue
+        inst, pin = netlist.drivers[current]
+        master, connections = netlist.cells[inst]
+        pending = [other for other_pin, other in connections.items()
+                   if netlist.pins[master].get(other_pin) != "OUTPUT" and other not in value]
+        if pending:
+            stack.extend(pending)
+            continue
+        arguments = {other_pin: value[other] for other_pin, other in connections.items()
+                     if netlist.pins[master].get(other_pin) != "OUTPUT"}
+        if pin not in functions.get(master, {}):
+            raise PlanError(f"tap {name}: no function for {master} {pin}")
+        value[current] = np.asarray(eval(functions[master][pin], {}, {"value": arguments}), dtype=bool)
+        stack.pop()
+
+    names = {}
+    offset = 0
+    for key, bits in inputs.items():
+        word = np.zeros_like(vectors)
+        for bit in range(len(bits)):
+            word |= ((vectors >> (offset + bit)) & 1) << bit
+        names[key] = word
+        offset += len(bits)
+    wanted = (np.asarray(eval(tap["function"], {}, names)).astype(np.int64) & 1).astype(bool)
+    wrong = np.flatnonzero(wanted != value[net])
+    if wrong.size:
+        example = {key: int(word[wrong[0]]) for key, word in names.items()}
+        raise PlanError(f"tap {name}: {net} differs from {tap['function']} at {wrong.size} of "
+                        f"{vectors.size} values, for example {example}")
+    return len(registers)
+
+
+# ------------------------------------------------------------
 # Plan
 # ------------------------------------------------------------
 
-def resolve(change, netlist):
-    taps = {}
+def resolve(change, netlist, functions):
+    taps, checked = {}, {}
     for name, tap in change["taps"].items():
         inst, pin = tap["driver"].rsplit("/", 1)
         net = netlist.net(inst, pin)
         if netlist.drivers.get(net) != (inst, pin):
             raise PlanError(f"tap {name}: {inst} {pin} does not drive {net}")
         taps[name] = net
+        checked[name] = check_function(name, tap, net, netlist, functions)
 
     joins = {}
     for name, join in change["joins"].items():
@@ -147,7 +255,7 @@ def resolve(change, netlist):
             raise PlanError(f"join {name}: {net} is reached from {banned[0]} and {len(banned) - 1} more "
                             f"return-path registers")
         joins[name] = {"net": net, "sink": (inst, path[-1]), "cells": cells, "sources": len(reached)}
-    return taps, joins
+    return taps, joins, checked
 
 
 def kind_of(cell_name, group_name):
@@ -196,8 +304,8 @@ def choose_group(change, record, netlist, places, taps, joins):
     raise PlanError(f"group {wanted} is not a spare group with every kind that the fix needs")
 
 
-def build(change, record, netlist, places, base_sha):
-    taps, joins = resolve(change, netlist)
+def build(change, record, netlist, functions, places, base_sha):
+    taps, joins, checked = resolve(change, netlist, functions)
     length, group, kinds, rank, nearest = choose_group(change, record, netlist, places, taps, joins)
 
     taken = []
@@ -259,6 +367,7 @@ def build(change, record, netlist, places, base_sha):
         "group_rank": rank,
         "nearest_groups": nearest,
         "taps": {name: {"net": net, "driver": change["taps"][name]["driver"],
+                        "function": change["taps"][name]["function"], "source_bits": checked[name],
                         "loads_before": len(netlist.loads.get(net, [])),
                         "loads_after": fanout.get(net, len(netlist.loads.get(net, [])))}
                  for name, net in taps.items()},
@@ -299,6 +408,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the base")
     parser.add_argument("--spares", required=True, help="spares_plan.json of the base")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True, help="cell Liberty, for the taps' functions")
     parser.add_argument("--base-sha256", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--record", required=True)
@@ -308,9 +418,10 @@ def main():
         change = json.loads(Path(args.change).read_text())
         record = json.loads(Path(args.spares).read_text())
         netlist = Netlist(read_netlist(args.netlist), read_pins(args.lef))
+        functions = read_functions(args.liberty)
         places = read_places(args.def_file)
-        plan, connects, creates, moves = build(change, record, netlist, places, args.base_sha256)
-    except (PlanError, KeyError, ValueError, OSError) as error:
+        plan, connects, creates, moves = build(change, record, netlist, functions, places, args.base_sha256)
+    except (PlanError, KeyError, ValueError, OSError, SyntaxError, NameError) as error:
         print(f"eco2_plan: {error}", file=sys.stderr)
         return 1
 
@@ -320,7 +431,8 @@ def main():
           f"{len(creates)} new nets, about {plan['wire_estimate_um']} um of wire to the taps and sinks")
     print(f"group {plan['group']} is number {plan['group_rank']} by wire; the nearest: {plan['nearest_groups']}")
     for name, tap in plan["taps"].items():
-        print(f"tap  {name:16s} {tap['net']:28s} loads {tap['loads_before']} -> {tap['loads_after']}")
+        print(f"tap  {name:16s} {tap['net']:28s} loads {tap['loads_before']} -> {tap['loads_after']}, "
+              f"equal to {tap['function']} over all {1 << tap['source_bits']} values of its sources")
     for name, join in plan["joins"].items():
         print(f"join {name:16s} {join['net']:28s} at {join['sink']}, cone of {join['cone_nets']} sources")
     return 0

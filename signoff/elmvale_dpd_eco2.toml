@@ -142,3 +142,9 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The fix routes again the 20 nets that gain or lose a pin (specification
+# 11.3); the router may move a few neighbours beside them.
+[[goal]]
+figure = "nets_rerouted"
+max    = 25
