@@ -558,9 +558,12 @@ $(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.key
 # the fix's results, reports, patched RTL and sign-off configuration. The
 # four-state reset check and the power check run the copy's scripts on
 # the patched RTL and bench. The floorplan check reads the final DEF,
-# since the fix keeps the placement.
+# since the fix keeps the placement. The equivalence check proves the
+# fixed netlist against the patched RTL with release 1.5's synthesis
+# stages as its hints, since that netlist is release 1.5's with the fix
+# wired in: a proof in about two minutes.
 ECO2_CHECKS    := $(abspath build/checks/eco2)
-ECO2_ON_LAYOUT  = VARIANT=$(ECO2_VARIANT) STAMPS=$(ECO2_STAMPS) RESULTS=$(ECO2_RESULTS) SYNTH=$(ECO2_SYNTH) \
+ECO2_ON_LAYOUT  = VARIANT=$(ECO2_VARIANT) STAMPS=$(ECO2_STAMPS) RESULTS=$(ECO2_RESULTS) \
                   REPORTS=$(ECO2_REPORTS) LOGS=$(ECO2_LOGS) RTL_LIST=$(ECO2_SRC)/rtl/files.f PLAN=$(PLAN) \
                   CHECKS=$(ECO2_CHECKS) SIGNOFF=$(ECO2_SIGNOFF)
 ECO2_BUILT     := -o $(ECO2_STAMPS)/final.done -o $(ECO2_STAMPS)/place.done -o $(ECO2_STAMPS)/layout.done \
@@ -677,13 +680,14 @@ verdict-%:
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,frozen
 
-# Release 1.6's patched RTL, bench and model are checked the same way,
-# and its layout is made on release 1.5's after the hash check and held
-# to the frozen, spare and equivalence checks.
+# Release 1.6's patched RTL, bench and model are checked the same way but
+# for the mutants, which its full sign-off draws, and its layout is made
+# on release 1.5's after the hash check and held to the frozen, spare,
+# equivalence and layout checks.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 	$(MAKE) eco2-src
-	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco2_rtl
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/ci_eco2_rtl
 	$(MAKE) final
 	$(MAKE) check-unit-cells
 	$(MAKE) check-unit-cells-cases

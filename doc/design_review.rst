@@ -922,3 +922,151 @@ Cases that showed no fault in the first trial, at the clock-tree stage:
      - medium
      - The ECO repairs setup up to 0.3 ns on the flow's extraction. Five cells were sized up, and sign-off reads +0.341 ns.
      - Run ``spares-trial3``; sign-off ``slack``
+
+8 Release 1.6 review: a metal-only fix on the spares
+====================================================
+
+8.1 Scope
+---------
+
+Release 1.6 sets ``STATUS.count_ready`` and the ID revision 0x03 with spare
+cells of release 1.5, in metal alone (specification, section 11). A
+reviewer with no part in the fix read the requirements, the change, the
+interface (sections 3.2, 3.3 and the collisions), the specification
+(sections 7.3, 10 and 11), the change list, the planner, the layout stage,
+the Makefile's release 1.6 section, the fix's sign-off configuration, the
+RTL and model patches, the committed hash, and the sign-off command's notes
+on frozen layouts, equivalence and ECOs. The first two trials of the fix
+(run ``eco2-1.6``) were routed before the review, each in under a minute;
+the reviewer read both, with their reports and the first sign-off tries,
+and worked the cases below from the netlists in Python, with the kit's cell
+functions, from a comparison of the DEF files and of the GDS files in
+KLayout, and from the stage's own timing reports. No timing session, make
+target or sign-off run was started by the reviewer. The cases M-1 to M-5
+were raised when release 1.6 was defined; T-1 was found by the spare check
+on the first trial and Q-1 by the project's equivalence check; G-1 to G-7
+are the reviewer's.
+
+Cases that showed no fault on the second trial:
+
+- A set and a clear at one edge: the flop's next state is exactly
+  ``load | q & ~(write_status & wd12)``, so the flag stays set. The write
+  strobe, the ``STATUS`` decode and the load strobe were checked over every
+  value of their sources.
+- The equivalence form: the spare flop shares its reset root with the other
+  sticky flags, and its free-running clock needs no invariant against the
+  RTL's clock gate, since with the gate off the next state is q.
+- The first read after a main reset: the load lands at clk edge 14, at most
+  112.2 ns after ``rst_n`` rises, and the first access is performed at least
+  120.2 ns after it, so that read returns ``count_ready`` 1 and
+  ``CLIP_COUNT`` 0.
+- Frames back to back, an underrun frame and a frame with a count of 0 each
+  set the flag once, at their own load; a read at the setting edge returns
+  the old value.
+- Hold at the new flop at the fast corner: its own loop is the worst path
+  at 0.119 ns, the path from the request synchronizer has 0.672 ns, and
+  ``ring_clk`` paths into it have only the 16 ns maximum delay.
+- The joins: the memory-return terms, the E-1 path among them, enter the
+  last stage of bits 12 and 0 on other inputs than the joins, and bit 12's
+  configuration value is 0 at the ``STATUS`` address for all 512 values of
+  its other sources.
+- The base layers: all 255,511 components of the DEF, fill included, and its
+  pins and die area match the rebuilt release 1.5; in the GDS all 223 cell
+  definitions and every top-level cell instance match, and only 138 via
+  instances (Via1 to Via4) differ. The stage's own comparison and the frozen
+  check would both catch a moved filler, a resized tie or a changed
+  orientation.
+- Release 1.5's RTL, bench, model, constraints and main sign-off
+  configuration are unchanged, and the fix's limits equal release 1.5's.
+
+8.2 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A fix made on a start rebuilt by the same flow that it is compared with cannot show that the start is the signed-off base: a tool or kit change that moves one cell passes ``[frozen]``, and the metal masks would not fit release 1.5's wafers.
+     - high
+     - ``eco/release_1.5_final_def.sha256`` holds the full hash of release 1.5's final DEF (runs ``signoff-full8`` and ``ci-1.5``), and make stops before the fix unless the rebuilt DEF matches. The GDS merge writes a new file each run, so the GDS is not hashed (see G-4).
+     - ``make eco2-base``, the first step of ``make eco2`` in ``make signoff`` and ``.ci/run``
+   * - M-2
+     - The load of 0 that follows every main reset sets the flag before the first ring access can reach the registers, so no access sees the reset's clear, and a flag named for a frame would read 1 with no frame.
+     - medium
+     - The flag is ``count_ready``, set at every load of ``CLIP_COUNT``; the first read after a main reset returns 1 with ``CLIP_COUNT`` 0 (specification 7.3 gives the margin, which holds with ``ring_clk`` below 20.8 MHz).
+     - The patched bench's ``reset_main`` and ``clip_sequence`` runs
+   * - M-3
+     - Every ``STATUS`` read of the bench is masked to bits 0 to 11, so no existing check would see bit 12.
+     - medium
+     - The bench patch widens those masks to bit 12 with the bench's own ``count_ready``, runs ``check_sticky`` to bit 12 and sets ``check_id``; its commit lists every changed line. On release 1.5's RTL all twelve runs fail, each on the ID or bit 12.
+     - The patched bench; the bench patch's commit
+   * - M-4
+     - Edits in place to ``rtl/``, ``tb/``, ``model/`` and the main configuration break the requirements' rule for ECOs and leave no checkout that rebuilds release 1.5 if the fix misses.
+     - medium
+     - Patches in ``eco/`` applied to a copy, a configuration of its own (``signoff/elmvale_dpd_eco2.toml``), release 1.5's sources unchanged; ``make signoff-1.5`` still signs release 1.5 off.
+     - ``make signoff`` building release 1.5 first; ``signoff lock``
+   * - M-5
+     - A term joined at the data pin of ``access_read_data[12]`` adds a size-1 gate and a weak wire to the E-1 path, which a metal-only fix cannot resize.
+     - medium
+     - Both terms join on the register-value side of the last stage, and the planner stops on a join whose cone reaches a capture, store, gain-table or working-table register. Section 11 gives the sign-off slack of bits 12 and 0 before and after.
+     - The planner's ``memory_join`` case; the fix's sign-off ``slack``
+   * - T-1
+     - The first trial took group ``spare_x442_y1013``, the nearest by wire; with its flop, mux, OAI and both inverters taken, ``u_regs.access_read_data[17]`` lay 100.4 um from a group with every kind left, beyond the 100 um control rule.
+     - medium
+     - The fix takes ``spare_x471_y994``, and the change list names it with its reason. The worst control register now lies 86.5 um from a whole group.
+     - Spare check with the fix record; the ``distance_taken`` case
+   * - G-1
+     - In the first trial a ``CLIP_COUNT`` read of 2 returned 3 (6 returned 7): the ID tap ``u_regs._02250_`` is also low at 0x0036 when ``clip_count[1]`` is 1, because bit 1 of ``ID`` and of ``CLIP_COUNT`` share a gate. A search over random addresses had named it the inverted ID decode. The sign-off command's ``equiv`` failed on ``access_read_data[0]``; its ``rtl`` check passed, since that point rested on random cycles.
+     - high
+     - The fix inverts the pure decode ``u_regs._02249_`` with a spare NAND, and the second trial passes ``equiv`` and ``rtl``.
+     - Sign-off ``equiv`` and ``rtl``; ``eco2-check-equivalence``; the planner's ``merged_decode`` case
+   * - G-2
+     - The planner checked a tap by its driver alone, never by its meaning, so G-1 passed the plan, the route, the frozen and the spare checks and showed only in the equivalence proof after the route.
+     - medium
+     - Each tap in the change list states its function over named registers, and the planner evaluates the tap's net over every value of its sources (up to 2^20) and stops on a source that the function does not name or on any differing value.
+     - ``make eco2-plan-cases`` (``merged_decode``, ``wrong_function``)
+   * - G-3
+     - The new net ``u_regs.sticky[4]`` was made with bare brackets, so the netlist declared a bus ``\u_regs.sticky [4:0]`` whose bits 0 to 3 were undriven and printed like the real ``\u_regs.sticky[0]`` to ``[3]``. The sign-off command's equivalence checks paired the flop only because the bus bit prints as the synthesized name.
+     - low
+     - The stage makes new nets with escaped brackets, as the synthesized register nets are named. The flop's net is now ``u_regs.count_ready``, the patched RTL's register (Q-1).
+     - Sign-off ``structure`` and ``equiv``; ``eco2-check-equivalence``
+   * - G-4
+     - The hash covers the final DEF alone; neither it nor ``base_layers`` covers the kit's cell and SRAM layouts, so a kit update that redraws a cell's base layers would pass both.
+     - low
+     - ``eco/release_1.5_kit.sha256`` holds the hashes of the kit's technology, cell and SRAM LEF and of the cell and SRAM GDS, which make checks with the DEF's before the fix.
+     - ``make eco2-base``
+   * - G-5
+     - The plan promised sign-off slack of bits 12 and 0 and gave none, and stated 4.8 ns of slack through the new read terms where the trial's report gives 4.044 ns on bit 0.
+     - low
+     - Section 11.5 gives the sign-off slack before and after from the fix's sign-off run; 11.3 states 4.0 ns.
+     - The fix's sign-off ``slack`` and ``scripts/report_paths.sh``
+   * - G-6
+     - The specification cited run ``eco2-1.6``, which had no record.
+     - low
+     - ``runs/eco2-1.6.rst`` records both trials, with the first trial's equivalence failure.
+     - Review of the record
+   * - Q-1
+     - The project's equivalence proof of the second and third trials against the patched RTL ran 14 to 17 minutes without an answer, with hints from either synthesis and with clock gates taken as enables, while the sign-off command's ``equiv`` passed in one to four minutes. The patched RTL held ``count_ready`` as a fifth bit behind the status clock gate, whose enable then took the load too, where the layout holds it on a free-running spare flop and leaves the gate as release 1.5 built it.
+     - medium
+     - The patched RTL holds ``count_ready`` as a register of its own on the free clock, with the same next state; the status gate and bits 8 to 11 are release 1.5's. The proof then took two minutes with release 1.5's synthesis as its hints.
+     - ``eco2-check-equivalence``
+   * - G-7
+     - Three fault paths of the spare check's ``--fix`` were never seen to fail: a taken pin on a wrong design net, a taken output on a net that another cell drives, and a distance rule broken by the spares taken.
+     - low
+     - Cases ``wrong_net``, ``output_shared`` and ``distance_taken`` join the spare check's fix cases.
+     - ``make eco2-check-spares-cases``
+
+8.3 Not checked by the review
+-----------------------------
+
+The reviewer did not judge the sign-off command's own extraction of the
+fixed layout (slack, hold, crossings, DRC, LVS, antennas), power, the scan
+shift, the CI run time with the fix added, or the bench patch line by line;
+the fix's sign-off run and the project's checks on the fixed layout cover
+them (runs ``signoff-eco2-full`` and ``signoff-eco2-release``).

@@ -257,8 +257,10 @@ working table              one group an entry (update, ring write, transfers)
 capture banks              capture armed, writing or read
 update engine              pass or transfer in progress
 registers                  write strobe of the register
-``STATUS`` sticky flags    set condition of any flag, the ``CLIP_COUNT`` load
-                           included, or a write to ``STATUS`` (1.6)
+``STATUS`` sticky flags    set condition of a flag of bits 8 to 11, or a write
+                           to ``STATUS``
+``STATUS.count_ready``     none, it runs on the free clock like the spare flop
+                           that holds it (1.6)
 lane clip flag             shared with its lane's DAC word (1.1)
 frame end timer            ``modem_busy`` changed, or timer running (1.1)
 running clip count         count load, or any lane flag set (1.1)
@@ -777,7 +779,7 @@ Spare               Connection
 ``inv_0``           ``wd12`` inverted
 ``nor2_0``          ``clear = ~(~write_status | ~wd12)``
 ``o21ai_0``         ``~(~load & (~count_ready | clear))``, the next state
-``flop_0``          ``count_ready``, net ``u_regs.sticky[4]``. Its Q_N
+``flop_0``          ``count_ready``, net ``u_regs.count_ready``. Its Q_N
                     feeds ``o21ai_0``; clock and reset as placed.
 ``mux2_0``          Read value bit 12: ``count_ready`` when ``STATUS`` is
                     selected, the configuration registers' bit 12 otherwise
@@ -858,10 +860,11 @@ Endpoint                           Layout    Setup     Hold slow   Hold fast
 ``flop_0`` data                    1.6       4.697 ns  0.366 ns    0.119 ns
 =================================  ========  ========  ==========  ==========
 
-The paths through the new read terms keep 4.8 ns of setup slack, so bits 12
-and 0 stay limited by their memory-return paths, which the fix leaves alone.
-The sign-off command's extraction reads those paths slower than the flow; its
-slack of the two bits is given in 11.5. The new flop's data input keeps
+The paths through the new read terms keep at least 4.0 ns of setup slack,
+so bits 12 and 0 stay limited by their memory-return paths, which the fix
+leaves alone.
+The sign-off command's extraction reads those paths slower than the flow;
+11.5 gives its slack of the two bits. The new flop's data input keeps
 0.119 ns of hold at the fast corner, so the group's delay cell is not
 needed. No antenna rule is broken, so the diode is not needed either.
 
@@ -886,3 +889,21 @@ its design, the patched RTL's synthesis as the equivalence reference, and a
 frozen check whose start is release 1.5's final layout and which keeps the
 base layers, the ports, the pin shapes, the pin order and the outline. Its
 goals hold the added, removed, resized and moved cells to 0.
+
+The sign-off command's own extraction gives the slack below at the two
+joined bits and at the new flop, before the fix (run ``signoff-full8``) and
+after it (the fix's sign-off run), read with ``scripts/report_paths.sh``.
+
+=================================  ========  ==========  ==========
+Endpoint                           Layout    Setup slow  Hold fast
+=================================  ========  ==========  ==========
+``access_read_data[12]``           1.5       0.350 ns    0.340 ns
+``access_read_data[12]``           1.6       0.350 ns    0.340 ns
+``access_read_data[0]``            1.5       0.764 ns    0.369 ns
+``access_read_data[0]``            1.6       0.765 ns    0.385 ns
+``flop_0`` data                    1.6       4.710 ns    0.118 ns
+=================================  ========  ==========  ==========
+
+Bit 12 keeps the slack that the ECO of release 1.5 gave the E-1 path, and
+the block's worst setup path stays the read-back of a gain-table entry into
+``access_read_data[19]`` at 0.341 ns, as in release 1.5.

@@ -1,6 +1,5 @@
-diff -ru a/rtl/dpd_clip_counter.sv b/rtl/dpd_clip_counter.sv
---- a/rtl/dpd_clip_counter.sv	2026-12-25 23:15:56.815599949 +0000
-+++ b/rtl/dpd_clip_counter.sv	2026-12-25 23:16:01.087555060 +0000
+--- a/rtl/dpd_clip_counter.sv
++++ b/rtl/dpd_clip_counter.sv
 @@ -7,7 +7,8 @@
    input  logic        test_enable,
    input  logic [7:0]  clipped,
@@ -23,9 +22,8 @@ diff -ru a/rtl/dpd_clip_counter.sv b/rtl/dpd_clip_counter.sv
  
    dpd_clock_gate u_tail_gate (
      .clk         (clk),
-diff -ru a/rtl/dpd_regs.sv b/rtl/dpd_regs.sv
---- a/rtl/dpd_regs.sv	2026-12-25 23:15:56.816179105 +0000
-+++ b/rtl/dpd_regs.sv	2026-12-25 23:16:01.087935433 +0000
+--- a/rtl/dpd_regs.sv
++++ b/rtl/dpd_regs.sv
 @@ -69,6 +69,7 @@
    input  logic                     pass_done,
    input  logic [31:0]              pass_cycles,
@@ -43,36 +41,43 @@ diff -ru a/rtl/dpd_regs.sv b/rtl/dpd_regs.sv
  
    // ------------------------------------------------------------
    // Handshake
-@@ -474,12 +475,12 @@
+@@ -477,6 +478,7 @@
+   logic [3:0] sticky;
+   logic [3:0] sticky_set;
+   logic [3:0] sticky_clear;
++  logic       count_ready;
+ 
+   assign sticky_set   = {pass_done, sts_underrun, modem_underrun, perform & refuse};
+   assign sticky_clear = write_status ? access_write_data[11:8] : 4'd0;
+@@ -496,6 +498,17 @@
+     end
+   end
+ 
++  // The fifth sticky flag is held on the free-running clock rather than
++  // behind the status gate, as the spare flop that carries it in the
++  // layout is. A set and a clear at one edge leave it set.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      count_ready <= 1'b0;
++    end else begin
++      count_ready <= count_loaded | (count_ready & ~(write_status & access_write_data[12]));
++    end
++  end
++
    // ------------------------------------------------------------
- 
-   logic       status_clk;
--  logic [3:0] sticky;
--  logic [3:0] sticky_set;
--  logic [3:0] sticky_clear;
-+  logic [4:0] sticky;
-+  logic [4:0] sticky_set;
-+  logic [4:0] sticky_clear;
- 
--  assign sticky_set   = {pass_done, sts_underrun, modem_underrun, perform & refuse};
--  assign sticky_clear = write_status ? access_write_data[11:8] : 4'd0;
-+  assign sticky_set   = {count_loaded, pass_done, sts_underrun, modem_underrun, perform & refuse};
-+  assign sticky_clear = write_status ? access_write_data[12:8] : 5'd0;
- 
-   dpd_clock_gate u_status_gate (
-     .clk         (clk),
-@@ -533,7 +534,7 @@
+   // Read data
+   // ------------------------------------------------------------
+@@ -533,7 +546,7 @@
          ADDRESS_STS_CFG:        register_value[8:0] = {cfg_sts_position, cfg_sts_len};
          ADDRESS_UPDATE_CFG:     register_value[19:0] = {cfg_set, cfg_d, 4'd0, cfg_k};
          ADDRESS_UPDATE_SCALE:   register_value[27:0] = {cfg_scale_q, 4'd0, cfg_scale_i};
 -        ADDRESS_STATUS:         register_value[11:0] = {sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
-+        ADDRESS_STATUS:         register_value[12:0] = {sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
++        ADDRESS_STATUS:         register_value[12:0] = {count_ready, sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
          ADDRESS_PASS_CYCLES:    register_value = pass_cycles;
          ADDRESS_CLIP_COUNT:     register_value[23:0] = clip_count;
          ADDRESS_CAP_ADDR:       register_value[12:0] = cap_address;
-diff -ru a/rtl/elmvale_dpd.sv b/rtl/elmvale_dpd.sv
---- a/rtl/elmvale_dpd.sv	2026-12-25 23:15:56.816546073 +0000
-+++ b/rtl/elmvale_dpd.sv	2026-12-25 23:16:05.824161794 +0000
+--- a/rtl/elmvale_dpd.sv
++++ b/rtl/elmvale_dpd.sv
 @@ -149,6 +149,7 @@
    logic                  pass_done;
    logic [31:0]           pass_cycles;
