@@ -570,7 +570,7 @@ ECO2_BUILT     := -o $(ECO2_STAMPS)/final.done -o $(ECO2_STAMPS)/place.done -o $
                   -o $(ECO2_STAMPS)/src.done -o $(ECO2_STAMPS)/rtl_synth.done
 
 .PHONY: eco2-check-% eco2-check-reset-x eco2-check-power eco2-check-floorplan eco2-check-spares \
-        eco2-check-spares-cases eco2-plan-cases eco2-views signoff-eco2-record
+        eco2-check-spares-cases eco2-plan-cases eco2-mutants eco2-views signoff-eco2-record
 eco2-check-%: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done
 	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) $*
 
@@ -593,6 +593,11 @@ eco2-check-spares-cases: $(ECO2_STAMPS)/layout.done
 	python3 tests/cases/spares/run_cases.py $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/spares_plan.json $(KIT) \
 	    $(ECO2_CHECKS)/spares_cases --fix $(ECO2_RESULTS)/eco2_record.json
 
+# Mutants of the lines that release 1.6 adds to the RTL, each of which
+# the patched bench must kill, about 14 minutes on two jobs.
+eco2-mutants: $(ECO2_STAMPS)/src.done
+	tests/mutants/eco2/run.sh -j 2 -b $(abspath build/checks/eco2/mutants) $(ECO2_SRC)
+
 # Damaged change lists, on each of which the planner must stop.
 eco2-plan-cases: $(STAMPS)/final.done
 	python3 tests/cases/eco2/run_cases.py $(RESULTS) $(KIT) $(ECO2_CHECKS)/plan_cases
@@ -600,7 +605,7 @@ eco2-plan-cases: $(STAMPS)/final.done
 eco2-views: $(ECO2_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) views
 
-ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
+ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-mutants eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
                        eco2-check-equivalence eco2-check-check-views eco2-check-reset-x eco2-check-check-outline \
                        eco2-check-check-tm2 eco2-check-check-gating eco2-check-floorplan eco2-check-check-slack \
                        eco2-check-spares eco2-check-spares-cases eco2-plan-cases check-unit-cells \
