@@ -268,8 +268,10 @@ The cases below follow from the same rule.
   ended, is lost. ``modem_busy`` falls at the first edge after the reset
   releases, and a load of 0 follows 11 edges later, about 14 edges after
   ``rst_n`` rises. ``CLIP_COUNT`` reads 0 until the first frame after the
-  reset loads its count. The load of 0 sets ``count_ready`` before any ring
-  access can be performed (block specification, section 7.3).
+  reset loads its count. With ``clk`` running, the load of 0 sets
+  ``count_ready`` before any ring access can be performed (block
+  specification, section 7.3). A read performed before that load, which
+  only a ``clk`` held after the reset allows, returns the flag as 0.
 * Ring reset. A ring reset alone leaves the running count, ``CLIP_COUNT`` and
   ``count_ready`` unchanged.
 
@@ -338,8 +340,8 @@ edge that sets it                      of ``STATUS`` does. A write performed at
                                        and one performed at ``F+12`` or later
                                        clears it. (1.6)
 First ``STATUS`` read after a main     Returns ``count_ready`` as 1 with
-reset                                  ``CLIP_COUNT`` 0, because the load of 0
-                                       after the reset comes first. Firmware
-                                       clears the flag before the first frame.
-                                       (1.6)
+reset                                  ``CLIP_COUNT`` 0, because with ``clk``
+                                       running the load of 0 after the reset
+                                       comes first. Firmware clears the flag
+                                       before the first frame. (1.6)
 =====================================  =========================================

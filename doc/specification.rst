@@ -483,8 +483,10 @@ request at its third ring edge after the rise or later, at least 104.2 ns
 after it. ``dpd_regs`` performs the request at the third clk edge after it
 rises, behind its two-flop synchronizer, so at least 120.2 ns after the rise.
 The load therefore leads the first access by at least one clk cycle. The
-margin holds while the ring clock period exceeds six clk periods, that is
-with ``ring_clk`` below 20.8 MHz.
+margin holds while ``clk`` runs and the ring clock period exceeds six clk
+periods, that is with ``ring_clk`` below 20.8 MHz. A read performed while
+``clk`` is held after the release, before the load, returns the reset
+value 0; the bench reads it so.
 
 An access in flight when the main reset asserts is reported failed, never
 performed later. The ring node reports failed whenever the indicator shows a

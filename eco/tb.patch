@@ -156,7 +156,15 @@
      // armed capture
      reg_write(REG_CAPTURE, 3);
      refused_write(REG_CAPTURE, 3, "capture arm while armed");
-@@ -1328,10 +1411,23 @@
+@@ -1286,6 +1369,7 @@
+     longint      first;
+     longint      strobe_edge;
+     longint      ready_cycle;
++    longint      read_edge;
+     int          id;
+     int          status;
+     int          outcome;
+@@ -1328,10 +1412,45 @@
      join
      if (status != DONE) fail($sformatf("first access after the main reset: status %0d", status));
      expect_read(REG_PRE_LEN, 32'h123, "write at the first access after the reset");
@@ -178,10 +186,32 @@
 +    expect_read(REG_CLIP_COUNT, 32'h0, "CLIP_COUNT after a main reset, read after STATUS");
 +    apply_registers("setup.hex");
 +
++    // STATUS read performed before the drain's load. clk is held low
++    // from the edge after the busy fall until the packet's last byte is
++    // in, so the read is performed before F+11 and must see the reset
++    // value of count_ready.
++    main_reset_pulse(400.0);
++    while (cycle < main_release_edge + 2) @(negedge clk);
++    clk_paused = 1'b1;
++    first = next_packet_edge();
++    if (edge_distance(request_time(first), clk_edge_ns, clk_period) < 1.0) first++;
++    ring_schedule(NODE, 8'h02, REG_STATUS, 32'hFFFF_FFFF, first, 8, id);
++    while (ring_cycle < first + 7) @(negedge ring_clk);
++    clk_paused = 1'b0;
++    @(negedge clk);
++    read_edge = perform_edge(first);
++    if (read_edge >= count_load_edge) fail("STATUS read with clk held after a main reset: performed after the load");
++    ring_collect(id, first, 8'h02, 32'hFFFF_FFFF, status, data);
++    if (status != DONE) fail($sformatf("STATUS read with clk held after a main reset: status %0d", status));
++    check_ready_at(data, read_edge, "STATUS read with clk held after a main reset");
++    wait_main_ready();
++    expect_count_ready("count_ready after the drain's load, clk held after a main reset");
++    apply_registers("setup.hex");
++
      // reset in mid-pass
      apply_registers("regs1.hex");
      capture_frame(3, 32'h0, "frame for the cut pass");
-@@ -1340,7 +1436,7 @@
+@@ -1340,7 +1459,7 @@
      expect_status(32'h1 << ST_PASS_RUNNING, 32'h1 << ST_PASS_RUNNING, "pass before the reset");
      main_reset_pulse(400.0);
      wait_main_ready();
@@ -190,7 +220,7 @@
      check_reset_values("registers after a reset in mid-pass");
  
      // reset in mid-access, write and read
-@@ -1507,7 +1603,7 @@
+@@ -1507,7 +1626,7 @@
      reg_read(REG_COMMAND, data, COMMAND_SAVE | (5 << 8));
      read_store_word(32 * 5, store_new);
      if (store_new !== store_old) fail("store word changed by a read of COMMAND holding a save");
@@ -199,7 +229,7 @@
  
      main_reset_pulse(400.0);
      wait_main_ready();
-@@ -1611,6 +1707,8 @@
+@@ -1611,6 +1730,8 @@
  
      // ring reset swept across a capture arm, which must act at most once
      for (int offset = -3; offset <= 12; offset++) begin
@@ -208,7 +238,7 @@
        first = next_packet_edge();
        ring_schedule(NODE, 8'h01, REG_CAPTURE, 32'h3, first, 8, id);
        while (ring_cycle < first + 7 + offset - 1) @(negedge ring_clk);
-@@ -1624,6 +1722,8 @@
+@@ -1624,6 +1745,8 @@
        written = status;
        ring_collect(read_id, read_first, 8'h02, 32'h0, status, data);
        if (status != DONE) fail($sformatf("STATUS read at the first cycle after a ring reset: status %0d", status));
@@ -217,7 +247,7 @@
        if (written == DONE && !data[ST_CAPTURE_ARMED])
          fail($sformatf("arm answered done at offset %0d was not performed", offset));
        if (data[ST_REFUSED]) fail($sformatf("capture arm at ring reset offset %0d acted twice", offset));
-@@ -1645,7 +1745,7 @@
+@@ -1645,7 +1768,7 @@
      int          status;
  
      check_reset_values("registers after both resets from a random start");
@@ -226,7 +256,7 @@
  
      // the first frame after a reset from a random start
      apply_registers("setup.hex");
-@@ -1721,25 +1821,27 @@
+@@ -1721,25 +1844,27 @@
  
    task automatic run_underrun();
      int outcome;
@@ -257,7 +287,7 @@
  
      // clean frame, with a strobe during it that must be ignored
      apply_registers("regs2.hex");
-@@ -1750,16 +1852,26 @@
+@@ -1750,16 +1875,26 @@
      @(negedge clk);
      modem_start = 1'b0;
      finish_frame("clean frame after underruns", outcome);
@@ -287,7 +317,7 @@
    endtask
  
    // ------------------------------------------------------------
-@@ -1889,12 +2001,49 @@
+@@ -1889,12 +2024,49 @@
      finish_frame(what, outcome);
    endtask
  
@@ -337,7 +367,7 @@
      apply_registers("gains.hex");
      command(COMMAND_COMMIT, 0);
      wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of the clipping gains");
-@@ -1902,17 +2051,21 @@
+@@ -1902,17 +2074,21 @@
      run_frame(1, "clips from the first word to the drain tail");
      apply_registers("regs2.hex");
      run_frame(2, "STS underrun with clips after the cut");
@@ -360,7 +390,7 @@
  
      previous = info[INFO_CLIP_COUNT];
      apply_registers("regs5.hex");
-@@ -1923,6 +2076,15 @@
+@@ -1923,6 +2099,15 @@
      read_at_fall(6, REG_CLIP_COUNT, 12, "CLIP_COUNT read an edge after its load", data);
      if (data !== info[INFO_CLIP_COUNT])
        fail($sformatf("CLIP_COUNT read an edge after its load: %0d, the new count is %0d", data, info[INFO_CLIP_COUNT]));
@@ -376,7 +406,7 @@
    endtask
  
    // ------------------------------------------------------------
-@@ -1934,6 +2096,12 @@
+@@ -1934,6 +2119,12 @@
      logic [31:0] data;
      logic [31:0] previous;
      int          outcome;
@@ -389,7 +419,7 @@
  
      apply_registers("setup.hex");
      apply_registers("gains.hex");
-@@ -1951,8 +2119,20 @@
+@@ -1951,8 +2142,20 @@
        chain_fall[chain_frames]  = chain[chain_frames][63:32];
        chain_frames++;
      end
@@ -410,7 +440,7 @@
      fork
        for (int i = 1; i < chain_frames; i++) begin
          while (cycle < frame_start + chain_start[i] - 1) @(negedge clk);
-@@ -1968,6 +2148,11 @@
+@@ -1968,6 +2171,11 @@
              fail($sformatf("CLIP_COUNT of frame %0d of the sequence: %0d, model %0d", i - 1, data, chain[i - 1][31:0]));
            if (cycle >= frame_start + chain_fall[i] + 11)
              fail($sformatf("count of frame %0d was not read during the next frame", i - 1));
@@ -422,7 +452,7 @@
          end
          if (i < chain_frames - 1) begin
            apply_registers($sformatf("next%0d.hex", i + 1));
-@@ -1975,8 +2160,17 @@
+@@ -1975,8 +2183,17 @@
              fail($sformatf("registers of frame %0d of the sequence written after its start", i + 1));
          end
        end
@@ -440,7 +470,7 @@
      chain_frames = 0;
  
      // ring reset alone in mid-frame
-@@ -1991,6 +2185,8 @@
+@@ -1991,6 +2208,8 @@
      if (data !== previous)
        fail($sformatf("CLIP_COUNT %0d after a ring reset in mid-frame, the last count is %0d", data, previous));
      if (cycle >= frame_start + info[INFO_BUSY_FALL] + 11) fail("read after the ring reset came after the load");
@@ -449,7 +479,7 @@
      finish_frame("frame across a ring reset", outcome);
  
      // main reset in mid-frame
-@@ -2000,8 +2196,10 @@
+@@ -2000,8 +2219,10 @@
      start_frame();
      while (cycle < frame_start + 200) @(negedge clk);
      expect_read(REG_CLIP_COUNT, previous, "CLIP_COUNT in mid-frame before a main reset");
@@ -460,7 +490,7 @@
      expect_read(REG_CLIP_COUNT, 32'h0, "CLIP_COUNT after a main reset in mid-frame");
      #(2000.0);
      expect_read(REG_CLIP_COUNT, 32'h0, "CLIP_COUNT 2 us after a main reset in mid-frame");
-@@ -2017,7 +2215,7 @@
+@@ -2017,7 +2238,7 @@
      $readmemh({cases_root, "/params.hex"}, case_taps);
      reg_read(REG_ID, id_value);
      taps = id_value[11:8];
