@@ -605,6 +605,10 @@ eco2-plan-cases: $(STAMPS)/final.done
 eco2-views: $(ECO2_STAMPS)/layout.done
 	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) views
 
+# The read-data bits that the fix joins, whose sign-off slack the record
+# gives beside the new flop's.
+ECO2_JOINED := u_regs.access_read_data[12]$$_DFF_P_/D u_regs.access_read_data[0]$$_DFF_P_/D
+
 ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-mutants eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
                        eco2-check-equivalence eco2-check-check-views eco2-check-reset-x eco2-check-check-outline \
                        eco2-check-check-tm2 eco2-check-check-gating eco2-check-floorplan eco2-check-check-slack \
@@ -617,7 +621,9 @@ ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-mutants eco2-check-power ec
 # first.
 signoff-eco2-record: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(ECO2_STAMPS)/src.done
 	signoff run $(ECO2_SIGNOFF) --record -j $(SIGNOFF_JOBS)
-	scripts/report_paths.sh build/signoff/$(DESIGN)_eco2 $(ECO2_CHECKS)/paths
+	flop=$$(python3 -c "import json, sys; print(*[cell['cell'] for cell in json.load(open(sys.argv[1]))['taken'] \
+	    if cell['master'].startswith('sg13g2_dfrbp')])" $(ECO2_RESULTS)/eco2_record.json); \
+	PATHS_ENDPOINTS='$(ECO2_JOINED)'" $$flop/D" scripts/report_paths.sh build/signoff/$(DESIGN)_eco2 $(ECO2_CHECKS)/paths
 	python3 scripts/summarize_paths.py $(ECO2_CHECKS)/paths > $(ECO2_CHECKS)/paths/summary.rst
 	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(DESIGN)_eco2/report.json'))['verdict'] != 'PASS')"
 
