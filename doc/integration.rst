@@ -10,7 +10,15 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.5.
+views in the table below, which ``make views`` builds. This is release 1.6.
+
+Release 1.6 is release 1.5 with a metal-only fix on its spare cells
+(section 9): ``STATUS`` bit 12, ``count_ready``, and ID revision 0x03. It
+changes metal and via layers only, and keeps release 1.5's LEF, so a chip
+that placed release 1.5 keeps it in place, takes new metal masks, and times
+the block again with release 1.6's Liberty, SPEF and netlist. The clock tree,
+its insertion delays and the clock reference pins of the hand-off SDC are
+release 1.5's.
 
 Release 1.5 is release 1.4 with spare cells in its base layers (section 9).
 It keeps the LEF outline, the place of every pin, the ports, their order,
@@ -26,21 +34,21 @@ non-zero), as in releases 1.3 and 1.4; the figures that release 1.2
 published were measured on the reset table. The table below lists what
 changes for the chip.
 
-=================================  ========================  ========================  ========================  ========================
-Figure                             Release 1.2               Release 1.3               Release 1.4               Release 1.5
-=================================  ========================  ========================  ========================  ========================
-Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82         2481.95 x 1772.82
-Pin places                         --                        those of release 1.2      all new (section 1)       those of release 1.4
-Spare cells                        --                        --                        --                        2,046 in 106 groups
-clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330            1.974 to 2.335
-clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945            0.792 to 0.925
-clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``          ``u_regs.u_tap[2]``
+=================================  ========================  ========================  ========================  ========================  ========================
+Figure                             Release 1.2               Release 1.3               Release 1.4               Release 1.5               Release 1.6
+=================================  ========================  ========================  ========================  ========================  ========================
+Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82         2481.95 x 1772.82         2481.95 x 1772.82
+Pin places                         --                        those of release 1.2      all new (section 1)       those of release 1.4      those of release 1.5
+Spare cells                        --                        --                        --                        2,046 in 106 groups       2,038 free, 8 taken
+clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330            1.974 to 2.335            as release 1.5
+clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945            0.792 to 0.925            as release 1.5
+clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``          ``u_regs.u_tap[2]``       as release 1.5
                                    ``.tap[1]``               ``.u_w_entry[30]``        ``.sample[0]``            ``.value[3]``
                                    ``.operand_gain_i[0]``    ``.value[20]``            ``.row[20]``
-Full-load power, reset table (mW)  165.0                     --                        --                        --
-Full-load power, trained (mW)      209.0                     171.0                     170.0                     172.0
-Standard cells of that, trained    145.2                     107.2                     106.2                     108.2
-=================================  ========================  ========================  ========================  ========================
+Full-load power, reset table (mW)  165.0                     --                        --                        --                        --
+Full-load power, trained (mW)      209.0                     171.0                     170.0                     172.0                     172.0
+Standard cells of that, trained    145.2                     107.2                     106.2                     108.2                     108.2
+=================================  ========================  ========================  ========================  ========================  ========================
 
 =========  ====================================================
 View       Content

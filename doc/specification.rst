@@ -833,24 +833,39 @@ gain-table or working-table register before it makes the fix.
 
 The fix routes 20 nets again: its 9 new nets, the 5 tapped nets, the 2
 joined nets and the group's 4 tie nets, whose loads it takes. The table gives
-the routed length of the longest, with the flow's extraction (run
-``eco2-1.6``, trial 2).
+the routed length of each, with the pins that it joins after the fix (run
+``signoff-eco2-full``, the layout stage's report).
 
-=========================  =========  ==========================================
-Net                        Length     Between
-=========================  =========  ==========================================
-``_03980_``                371.5 um   Ring node register, its loads and ``inv_0``
-``eco2_read_value_12``     299.3 um   ``mux2_0`` and the ``nand3b`` of bit 12
-``u_regs._02249_``         183.3 um   ``ID`` decode, its loads and ``nand2_0``
-``eco2_read_value_0``      163.9 um   ``inv_1`` and the ``nand3`` of bit 0
-``u_regs._03959_``         151.7 um   Bit 0's configuration value and ``nand2_1``
-``u_regs._01071_``         123.2 um   Write strobe and ``nor2_0``
-``u_regs._01069_``         117.6 um   ``STATUS`` decode and ``mux2_0``
-``u_clip_counter._030_``   99.3 um    Load strobe and ``o21ai_0``
-=========================  =========  ==========================================
+================================  =====  =========  ==========================================
+Net                               Pins   Length     Between
+================================  =====  =========  ==========================================
+``_03980_``                       6      371.5 um   Ring node register, its loads and ``inv_0``
+``eco2_read_value_12``            2      299.3 um   ``mux2_0`` and the ``nand3b`` of bit 12
+``u_regs._02249_``                8      183.3 um   ``ID`` decode, its loads and ``nand2_0``
+``eco2_read_value_0``             2      163.9 um   ``inv_1`` and the ``nand3`` of bit 0
+``u_regs._03959_``                2      151.7 um   Bit 0's configuration value and ``nand2_1``
+``u_regs._01071_``                7      123.2 um   Write strobe, its loads and ``nor2_0``
+``u_regs._01069_``                7      117.6 um   ``STATUS`` decode, its loads and ``mux2_0``
+``u_clip_counter._030_``          8      99.3 um    Load strobe, its loads and ``o21ai_0``
+``u_regs._03599_``                2      27.9 um    Bit 12's configuration value and ``mux2_0``
+``spare_x471_y994_tielo_3_net``   3      24.0 um    Tie of ``buf_0`` and ``dly_0``
+``eco2_count_ready_next``         2      18.5 um    ``o21ai_0`` and the flop's data pin
+``spare_x471_y994_tielo_1_net``   5      17.5 um    Tie of ``xor2_0`` and ``nor2_1``
+``spare_x471_y994_tielo_2_net``   4      15.4 um    Tie of ``a21oi_0``
+``u_regs.count_ready``            2      12.7 um    Flop Q and ``mux2_0``
+``eco2_read_value_0_n``           2      9.4 um     ``nand2_1`` and ``inv_1``
+``eco2_write_data_12_n``          2      7.8 um     ``inv_0`` and ``nor2_0``
+``eco2_count_ready_clear``        2      7.1 um     ``nor2_0`` and ``o21ai_0``
+``eco2_count_ready_n``            2      6.0 um     Flop Q_N and ``o21ai_0``
+``eco2_id_select_n``              2      5.9 um     ``nand2_0`` and ``nand2_1``
+``spare_x471_y994_tielo_0_net``   1      0.0 um     ``tielo_0`` alone, every load taken
+================================  =====  =========  ==========================================
 
-Slack of the changed endpoints in the trial, with the flow's extraction,
-follows. Setup is at the slow corner, hold at both.
+The router also moved the wires of one neighbour, ``u_regs._00070_``, so the
+frozen check counts 21 nets routed again.
+
+Slack of the changed endpoints with the flow's extraction follows. Setup
+is at the slow corner, hold at both.
 
 =================================  ========  ========  ==========  ==========
 Endpoint                           Layout    Setup     Hold slow   Hold fast
@@ -894,7 +909,7 @@ goals hold the added, removed, resized and moved cells to 0.
 
 The sign-off command's own extraction gives the slack below at the two
 joined bits and at the new flop, before the fix (run ``signoff-full8``) and
-after it (the fix's sign-off run), read with ``scripts/report_paths.sh``.
+after it (run ``signoff-eco2-full``), read with ``scripts/report_paths.sh``.
 
 =================================  ========  ==========  ==========
 Endpoint                           Layout    Setup slow  Hold fast

@@ -68,3 +68,8 @@ signoff-full7,signoff,0.061,0.000,0.080,-,0,1637527,112938
 signoff-full8,signoff,0.341,0.000,0.080,-,0,1637529,112937
 signoff-release6,signoff,0.341,0.000,0.080,-,0,1637529,112937
 ci-1.5,ci,0.305,0.000,0.084,1,0,1637529,112937
+eco2-trial1,eco,0.305,0.000,0.084,-,0,1637529,112937
+eco2-trial2,eco,0.305,0.000,0.084,-,0,1637529,112937
+eco2-trial3,eco,0.305,0.000,0.084,-,0,1637529,112937
+eco2-trial4,eco,0.305,0.000,0.084,-,0,1637529,112937
+signoff-eco2-full,signoff,0.341,0.000,0.080,-,0,1637529,112937
