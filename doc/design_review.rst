@@ -944,8 +944,8 @@ functions, from a comparison of the DEF files and of the GDS files in
 KLayout, and from the stage's own timing reports. No timing session, make
 target or sign-off run was started by the reviewer. The cases M-1 to M-5
 were raised when release 1.6 was defined; T-1 was found by the spare check
-on the first trial and Q-1 by the project's equivalence check; G-1 to G-7
-are the reviewer's.
+on the first trial, Q-1 by the project's equivalence check and Q-2 by a
+probe of the stage with a damaged edit list; G-1 to G-7 are the reviewer's.
 
 Cases that showed no fault on the second trial:
 
@@ -1056,6 +1056,11 @@ Cases that showed no fault on the second trial:
      - medium
      - The patched RTL holds ``count_ready`` as a register of its own on the free clock, with the same next state; the status gate and bits 8 to 11 are release 1.5's. The proof then took two minutes with release 1.5's synthesis as its hints.
      - ``eco2-check-equivalence``
+   * - Q-2
+     - The stage took its snapshot of the base layers after it had sourced the edit list, so an edit list that moved a cell itself passed: a fill cell moved by one site in a damaged copy of the list left the stage at exit 0.
+     - medium
+     - The snapshot is taken right after the start database is read, before any other command. The damaged list now stops the stage with ``FLW-0987`` naming the fill cell; the fixed layout is unchanged byte for byte (DEF sha256 43666959...).
+     - Run ``eco2-1.6`` (the damaged edit list); the frozen check of the fix's sign-off
    * - G-7
      - Three fault paths of the spare check's ``--fix`` were never seen to fail: a taken pin on a wrong design net, a taken output on a net that another cell drives, and a distance rule broken by the spares taken.
      - low

@@ -9,17 +9,6 @@ set reports $::env(REPORTS_DIR)
 source $::env(FLOW_HOOKS)/libraries.tcl
 read_db $start.odb
 
-set ::clock_tree_built 1
-source $::env(FLOW_HOOKS)/modes.tcl
-source $::env(FLOW_HOOKS)/parasitics.tcl
-read_modes
-source $kit/setRC.tcl
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-source $::env(ECO_EDITS_TCL)
-
 # ------------------------------------------------------------
 # Base layers before
 # ------------------------------------------------------------
@@ -34,6 +23,24 @@ proc ::base_layers {} {
     }
     return $cells
 }
+
+# Taken before anything else runs, the edits included.
+set standing [base_layers]
+
+set ::clock_tree_built 1
+source $::env(FLOW_HOOKS)/modes.tcl
+source $::env(FLOW_HOOKS)/parasitics.tcl
+read_modes
+source $kit/setRC.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+source $::env(ECO_EDITS_TCL)
+
+# ------------------------------------------------------------
+# Timing before
+# ------------------------------------------------------------
 
 proc ::figures {} {
     dict create \
@@ -82,7 +89,6 @@ foreach scene [sta::scenes] {
 }
 set before [figures]
 utl::info FLW 982 "Release 1.5: [dict map {key value} $before { format %.3f $value }]"
-set standing [base_layers]
 
 # The read-data bits that the fix joins, before it
 set watched [list {u_regs.access_read_data[12]$_DFF_P_/D} {u_regs.access_read_data[0]$_DFF_P_/D}]

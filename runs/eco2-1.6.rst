@@ -131,6 +131,34 @@ with the new name ended in under two minutes:
 The layout of trial 4 differs from trial 3 only by net names (DEF sha256
 43666959...). Its sign-off is run ``signoff-eco2-full``.
 
+Checks seen to fail
+===================
+
+The hash step of ``make eco2`` on a copy of the hash file with its first
+digit changed::
+
+    6_final.def: FAILED
+    sha256sum: WARNING: 1 computed checksum did NOT match
+
+The planner on the damaged change lists of ``make eco2-plan-cases``: each
+of five stopped with its own message, the first trial's ID tap among them::
+
+    eco2_plan: tap id_select: u_regs._02250_ is reached from
+    u_clip_counter.clip_count[1]$_DFFE_PP0P_, which its function does not name
+
+The stage on a copy of trial 4's edit list with one more line, which moves
+the fill cell ``FILLER_0_101`` by one site. As committed at 61678b7 the
+stage took its base-layer snapshot after sourcing the edit list and ended
+at exit 0 (design review, Q-2). With the snapshot taken right after the
+start database is read it stops::
+
+    [ERROR FLW-0987] ECO 2 changed the base layers: 1 cells, {FILLER_0_101
+    from sg13g2_fill_8 58560 11340 R0 PLACED to sg13g2_fill_8 59040 11340
+    R0 PLACED}
+
+and the undamaged stage writes the same fixed DEF as before (sha256
+43666959...).
+
 Not run in these trials: power, drop, DRC, LVS, the strict antenna check,
 the views, the scan shift and gate-level simulation; the fix's full
 sign-off runs them.
