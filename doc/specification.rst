@@ -754,8 +754,12 @@ the clip counter's load strobe, ``write_status`` a performed write to
     count_ready' = load | count_ready & ~(write_status & wd12)
 
 The release 1.5 netlist holds every term as a net of its own, so no decode is
-built from spare gates. The fix taps the nets in the first table below and
-wires the spares as the second describes.
+built from spare gates; only the ID decode is inverted by one. The fix taps
+the nets in the first table below and wires the spares as the second
+describes. Before it makes the fix, the stage proves each tapped net equal
+to the term that the change list states for it, over every value of the
+registers that reach the net (up to 2^20 values), and stops on any other
+source.
 
 ======================  ========================  ================================  ======
 Term                    Net of release 1.5        Driver                            Loads
@@ -770,10 +774,10 @@ Term                    Net of release 1.5        Driver                        
 The spares taken all belong to group ``spare_x471_y994``, the group with
 every needed kind and the least wire to the taps and joins (about 1,150 um
 summed from the group's centre). The change list names it, with its reason:
-the group next by wire, ``spare_x442_y1013``, is the only one within 100 um of
-``u_regs.access_read_data[17]`` once ``spare_x471_y994`` is counted out, so
-taking it would leave that register 100.4 um from a group with every kind
-left, beyond the control rule of section 10 (run ``eco2-1.6``, trial 1).
+the group next by wire, ``spare_x442_y1013``, is the only group within
+100 um of ``u_regs.access_read_data[17]``, so taking it would leave that
+register 100.4 um from a group with every kind left, beyond the control rule
+of section 10 (run ``eco2-1.6``, trial 1).
 
 ==================  =====================================================
 Spare               Connection
@@ -892,10 +896,12 @@ The spare flop is no scan flop and joins no chain. The flop and its
 next-state gates (``inv_0``, ``nor2_0``, ``o21ai_0``) are therefore not
 scan-tested: a stuck-at fault there is found by no scan pattern, and the
 ``mux2_0`` input ``A1`` that the flop drives is controlled only through the
-functional reset. The read-back gates lie between scan flops and are
-covered by scan capture as the logic they join is. The function of all eight
-cells is tested by the bench on the patched RTL and by the equivalence
-proofs of the fixed netlist.
+functional reset. The read-back gates (``mux2_0``, ``nand2_0``, ``nand2_1``, ``inv_1``) lie
+between scan flops, as the logic that they join does, so scan capture can
+reach them; the project runs no test-pattern generation, so their coverage
+is not measured. The function of all eight cells is tested by the bench on
+the patched RTL, by sixteen mutants of the patch's lines, and by the
+equivalence proofs of the fixed netlist.
 
 11.5 Sign-off of the fix
 ------------------------
@@ -905,7 +911,9 @@ with the specification's limits of release 1.5 unchanged, the patched copy as
 its design, the patched RTL's synthesis as the equivalence reference, and a
 frozen check whose start is release 1.5's final layout and which keeps the
 base layers, the ports, the pin shapes, the pin order and the outline. Its
-goals hold the added, removed, resized and moved cells to 0.
+goals hold the added, removed, resized and moved cells to 0, and the nets
+routed again to 25: the fix's 20 and a few neighbours that the router may
+move (21 in run ``signoff-eco2-full``).
 
 The sign-off command's own extraction gives the slack below at the two
 joined bits and at the new flop, before the fix (run ``signoff-full8``) and
