@@ -953,9 +953,11 @@ Cases that showed no fault on the second trial:
   ``load | q & ~(write_status & wd12)``, so the flag stays set. The write
   strobe, the ``STATUS`` decode and the load strobe were checked over every
   value of their sources.
-- The equivalence form: the spare flop shares its reset root with the other
-  sticky flags, and its free-running clock needs no invariant against the
-  RTL's clock gate, since with the gate off the next state is q.
+- The equivalence form, with the flag then a fifth bit behind the status
+  clock gate in the patched RTL: the spare flop shares its reset root with
+  the other sticky flags, and its free-running clock needs no invariant
+  against the gate, since with the gate off the next state is q. The
+  project's proof still found no answer in that form (Q-1).
 - The first read after a main reset: the load lands at clk edge 14, at most
   112.2 ns after ``rst_n`` rises, and the first access is performed at least
   120.2 ns after it, so that read returns ``count_ready`` 1 and
