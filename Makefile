@@ -725,5 +725,7 @@ ci:
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
+	rm -rf $(WORK)/*/*/$(DESIGN)/$(ECO2_VARIANT) $(ECO2_STAMPS) $(ECO2_SYNTH) $(ECO2_SRC) \
+	    $(WORK)/equivalence/$(ECO2_VARIANT)
 
 FORCE:
