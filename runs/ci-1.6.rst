@@ -53,3 +53,9 @@ The fixed DEF is byte for byte that of run ``signoff-eco2-full`` (sha256
 43666959...), and the rebuilt release 1.5 that of ``signoff-full8`` (sha256
 0947bb80...). The run took 32 minutes against the 30 that CI aims at, with
 the patched copy's mutants left to ``make signoff``.
+
+A second ``.ci/run`` in a fresh clone of commit b1de0f4, whose fix stage
+takes its base-layer snapshot before the edit list runs (design review,
+Q-2), passed in 28 minutes with nothing else running, and wrote the same
+fixed DEF (sha256 43666959...) and the same rebuilt release 1.5 (sha256
+0947bb80...).
