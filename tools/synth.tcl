@@ -52,6 +52,15 @@ set_timing_derate -late 1.10 -cell_delay
 # An always-enabled gate would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The revision's tie pairs keep both cells, their names and the bit nets,
+# so that a metal-only fix can move a bit between the cells of its pair;
+# the revision is never folded into the read-back logic.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie* && full_name =~ *u_revision*"]
+if {[llength $revision_ties] != 16} {
+    error "found [llength $revision_ties] revision tie cells, not 16"
+}
+set_dont_touch $revision_ties
+
 # ------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------
