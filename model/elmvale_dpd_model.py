@@ -17,7 +17,7 @@ PIPELINE_CYCLES = 8
 START_TO_CHIP = 2
 START_TO_DAC = START_TO_CHIP + PIPELINE_CYCLES
 ONE = 0x400
-ID_REVISION = 0x02
+ID_REVISION = 0x03
 CLIP_DRAIN_CYCLES = 10
 CLIP_COUNT_MASK = (1 << 24) - 1
 
@@ -70,6 +70,8 @@ STATUS_REFUSED = 1 << 8
 STATUS_MODEM_UNDERRUN = 1 << 9
 STATUS_STS_UNDERRUN = 1 << 10
 STATUS_PASS_DONE = 1 << 11
+STATUS_COUNT_READY = 1 << 12
+STATUS_STICKY = 0x1F00
 
 RESET_VALUES = {
     REG_PRE_LEN: 0x040,
@@ -360,7 +362,8 @@ def word_clips(flags):
 # ------------------------------------------------------------
 
 class ClipCounter:
-    """CLIP_COUNT and its frame-end timer, advanced one clk edge a call."""
+    """CLIP_COUNT, STATUS.count_ready and the frame-end timer, advanced
+    one clk edge a call."""
 
     def __init__(self, busy=0):
         self.busy = busy
@@ -369,10 +372,12 @@ class ClipCounter:
         self.tail = 0
         self.total = 0
         self.count = 0
+        self.count_ready = 0
 
-    def edge(self, busy, clipped):
+    def edge(self, busy, clipped, clear=False):
         """One edge. busy is modem_busy and clipped the clipped lanes of
-        the DAC word, both as loaded at this edge."""
+        the DAC word, both as loaded at this edge. clear is a write of 1
+        to STATUS.count_ready performed at this edge."""
         frame_end = self.busy_seen and not self.busy
         load = self.tail == CLIP_DRAIN_CYCLES
         if load:
@@ -388,6 +393,9 @@ class ClipCounter:
         self.busy = busy
         self.clipped = clipped
 
+        # A load and a clear at the same edge leave the flag set
+        self.count_ready = int(load or (self.count_ready and not clear))
+
 
 def clip_timeline(busy, clips, counter=None):
     """CLIP_COUNT after every edge, from modem_busy and the clipped
@@ -398,6 +406,17 @@ def clip_timeline(busy, clips, counter=None):
         counter.edge(busy[edge], clips[edge])
         counts.append(counter.count)
     return counts
+
+
+def ready_timeline(busy, clips, clears=(), counter=None):
+    """STATUS.count_ready after every edge, with a write of 1 to it
+    performed at each edge in clears."""
+    counter = counter or ClipCounter()
+    flags = []
+    for edge in range(len(busy)):
+        counter.edge(busy[edge], clips[edge], edge in clears)
+        flags.append(counter.count_ready)
+    return flags
 
 
 def frame_timeline(starts, falls, clips, edges):
@@ -570,7 +589,9 @@ class ElmvaleDpd:
         self.capture_valid = False
         self.capture_z = None
         self.capture_f = None
-        self.status = 0
+        # The drain after the reset loads CLIP_COUNT with 0 before a ring
+        # access can be performed, so the first STATUS read has count_ready.
+        self.status = STATUS_COUNT_READY
 
     # registers
     def write(self, address, data):
@@ -579,6 +600,8 @@ class ElmvaleDpd:
         elif address == REG_CAPTURE:
             self.capture_armed = (data & 3, data >> 16 & 0xFFFF)
             self.capture_valid = False
+        elif address == REG_STATUS:
+            self.status &= ~(data & STATUS_STICKY)
         elif address in FIELD_MASKS:
             self.registers[address] = data & FIELD_MASKS[address]
 
@@ -622,6 +645,7 @@ class ElmvaleDpd:
         load = busy_fall + CLIP_DRAIN_CYCLES + 1
         busy, clipped = frame_timeline([0], [busy_fall], clips, load + 1)
         clip_count = clip_timeline(busy, clipped)[load]
+        self.status |= STATUS_COUNT_READY
         return FrameResult(config, chips, samples, words, obs, list(self.active),
                            cut_cycle, busy_fall, error_rise, capture, clips, clip_count)
 
@@ -650,6 +674,7 @@ class ElmvaleDpd:
         busy, clipped = frame_timeline(starts, falls, clips, edges)
         counts = clip_timeline(busy, clipped)
         loads = [fall + CLIP_DRAIN_CYCLES + 1 for fall in falls]
+        self.status |= STATUS_COUNT_READY
         return {"starts": starts, "falls": falls, "dac": words, "clips": clips,
                 "counts": [counts[load] for load in loads]}
 

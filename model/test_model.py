@@ -281,8 +281,8 @@ class Store(unittest.TestCase):
 
 class ClipCount(unittest.TestCase):
     def test_identity_revision(self):
-        self.assertEqual(m.id_value(4), 0x44500402)
-        self.assertEqual(m.id_value(2) & 0xFF, 0x02)
+        self.assertEqual(m.id_value(4), 0x44500403)
+        self.assertEqual(m.id_value(2) & 0xFF, 0x03)
 
     def test_clip_is_the_sum_not_z(self):
         table = m.identity_table()
@@ -362,6 +362,53 @@ class ClipCount(unittest.TestCase):
         # modem_busy high in reset, low from the first edge after it
         counts = m.clip_timeline([0] * 20, [0] * 20, m.ClipCounter(busy=1))
         self.assertEqual(counts, [0] * 20)
+
+    def test_count_ready_at_the_load(self):
+        busy, clips = m.frame_timeline([0], [20], [1] * 40, 40)
+        flags = m.ready_timeline(busy, clips)
+        self.assertEqual(flags, [0] * 31 + [1] * 9)
+
+    def test_count_ready_set_wins_over_clear(self):
+        busy, clips = m.frame_timeline([0], [20], [0] * 40, 40)
+        self.assertEqual(m.ready_timeline(busy, clips, {31})[31:], [1] * 9)
+        self.assertEqual(m.ready_timeline(busy, clips, {32})[30:], [0, 1] + [0] * 8)
+        self.assertEqual(m.ready_timeline(busy, clips, {30})[29:32], [0, 0, 1])
+
+    def test_count_ready_after_reset(self):
+        flags = m.ready_timeline([0] * 20, [0] * 20, counter=m.ClipCounter(busy=1))
+        self.assertEqual(flags, [0] * 11 + [1] * 9)
+        block = m.ElmvaleDpd()
+        self.assertEqual(block.status, m.STATUS_COUNT_READY)
+        block.write(m.REG_STATUS, m.STATUS_PASS_DONE)
+        self.assertEqual(block.status, m.STATUS_COUNT_READY)
+        block.write(m.REG_STATUS, 0xFFFFFFFF)
+        self.assertEqual(block.status, 0)
+        block.reset()
+        self.assertEqual(block.status, m.STATUS_COUNT_READY)
+
+    def test_count_ready_once_a_frame(self):
+        # a clear at every edge leaves the flag set only at the loads
+        block = m.ElmvaleDpd()
+        config = m.FrameConfig(pre_len=1, pre_code_pos=0x7FFFFFFF, sfd_cfg=0x5555)
+        chain = block.frames_back_to_back([(config, [], [])] * 3, [0, 1])
+        falls = chain["falls"]
+        edges = falls[-1] + m.CLIP_DRAIN_CYCLES + 4
+        busy, clips = m.frame_timeline(chain["starts"], falls, chain["clips"], edges)
+        flags = m.ready_timeline(busy, clips, set(range(edges)))
+        loads = [edge for edge in range(edges) if flags[edge]]
+        self.assertEqual(loads, [fall + m.CLIP_DRAIN_CYCLES + 1 for fall in falls])
+
+    def test_frame_sets_count_ready(self):
+        block = m.ElmvaleDpd()
+        block.write(m.REG_STATUS, m.STATUS_COUNT_READY)
+        block.write(m.REG_PRE_LEN, 1)
+        result = block.frame([], [], m.AmplifierModel())
+        self.assertEqual(result.clip_count, 0)
+        self.assertEqual(block.status, m.STATUS_COUNT_READY)
+        block.write(m.REG_STATUS, m.STATUS_COUNT_READY)
+        block.write(m.REG_STS_CFG, 1)
+        block.frame([], [0] * 128, m.AmplifierModel(), cut_cycle=31 + 248 + 5)
+        self.assertEqual(block.status, m.STATUS_COUNT_READY)
 
     def test_longest_frame_fits(self):
         config = m.FrameConfig(pre_len=4095, sts_length=255, data_len=4095)

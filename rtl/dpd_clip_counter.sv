@@ -7,7 +7,8 @@ module dpd_clip_counter (
   input  logic        test_enable,
   input  logic [7:0]  clipped,
   input  logic        modem_busy,
-  output logic [23:0] clip_count
+  output logic [23:0] clip_count,
+  output logic        count_loaded
 );
 
   // ------------------------------------------------------------
@@ -23,8 +24,9 @@ module dpd_clip_counter (
   // The last DAC word of a frame is loaded 10 edges after modem_busy
   // falls. The count is taken at the edge after, while the lanes still
   // show that word's flags.
-  assign frame_end = busy_seen & ~modem_busy;
-  assign load      = tail == 4'd10;
+  assign frame_end    = busy_seen & ~modem_busy;
+  assign load         = tail == 4'd10;
+  assign count_loaded = load;
 
   dpd_clock_gate u_tail_gate (
     .clk         (clk),

@@ -69,6 +69,7 @@ module dpd_regs #(
   input  logic                     pass_done,
   input  logic [31:0]              pass_cycles,
   input  logic [23:0]              clip_count,
+  input  logic                     count_loaded,
   input  logic [TAPS*16*24-1:0]    g_table
 );
 
@@ -103,7 +104,22 @@ module dpd_regs #(
   localparam logic [3:0] COMMAND_LOAD   = 4'd3;
   localparam logic [3:0] COMMAND_SAVE   = 4'd4;
 
-  localparam logic [31:0] ID_VALUE = 32'h44500002 | (32'(TAPS) << 8);
+  // ID[31:8] is fixed by the block and TAPS; ID[7:0] is the revision,
+  // read from the tie pairs of u_revision so that a metal-only fix can
+  // change it at the pairs alone.
+  localparam logic [7:0]  REVISION    = 8'h03;
+  localparam logic [23:0] ID_PREFIX   = 24'h445000 | 24'(TAPS);
+
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  dpd_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {ID_PREFIX, revision};
 
   // ------------------------------------------------------------
   // Handshake
@@ -477,6 +493,7 @@ module dpd_regs #(
   logic [3:0] sticky;
   logic [3:0] sticky_set;
   logic [3:0] sticky_clear;
+  logic       count_ready;
 
   assign sticky_set   = {pass_done, sts_underrun, modem_underrun, perform & refuse};
   assign sticky_clear = write_status ? access_write_data[11:8] : 4'd0;
@@ -493,6 +510,18 @@ module dpd_regs #(
       sticky <= '0;
     end else begin
       sticky <= sticky_set | (sticky & ~sticky_clear);
+    end
+  end
+
+  // The fifth sticky flag is held on the free-running clock rather than
+  // behind the status gate, where the equivalence proof against the
+  // spare-cell form of release 1.6 found no answer. A set and a clear at
+  // one edge leave it set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_ready <= 1'b0;
+    end else begin
+      count_ready <= count_loaded | (count_ready & ~(write_status & access_write_data[12]));
     end
   end
 
@@ -523,7 +552,7 @@ module dpd_regs #(
       register_value[9:0] = taps[10*access_address[3:0] +: 10];
     end else begin
       case (access_address)
-        ADDRESS_ID:             register_value = ID_VALUE;
+        ADDRESS_ID:             register_value = id_value;
         ADDRESS_PRE_LEN:        register_value[11:0] = cfg_pre_len;
         ADDRESS_PRE_CODE_POS:   register_value[30:0] = cfg_pre_code_pos;
         ADDRESS_PRE_CODE_NEG:   register_value[30:0] = cfg_pre_code_neg;
@@ -533,7 +562,7 @@ module dpd_regs #(
         ADDRESS_STS_CFG:        register_value[8:0] = {cfg_sts_position, cfg_sts_len};
         ADDRESS_UPDATE_CFG:     register_value[19:0] = {cfg_set, cfg_d, 4'd0, cfg_k};
         ADDRESS_UPDATE_SCALE:   register_value[27:0] = {cfg_scale_q, 4'd0, cfg_scale_i};
-        ADDRESS_STATUS:         register_value[11:0] = {sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
+        ADDRESS_STATUS:         register_value[12:0] = {count_ready, sticky, 1'b0, commit_waiting, transfer_running, pass_running, capture_valid, capture_writing, capture_armed, modem_busy};
         ADDRESS_PASS_CYCLES:    register_value = pass_cycles;
         ADDRESS_CLIP_COUNT:     register_value[23:0] = clip_count;
         ADDRESS_CAP_ADDR:       register_value[12:0] = cap_address;

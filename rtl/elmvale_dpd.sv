@@ -149,6 +149,7 @@ module elmvale_dpd #(
   logic                  pass_done;
   logic [31:0]           pass_cycles;
   logic [23:0]           clip_count;
+  logic                  count_loaded;
   logic [TABLE_BITS-1:0] g_table;
   logic [TABLE_BITS-1:0] w_table;
 
@@ -212,6 +213,7 @@ module elmvale_dpd #(
     .pass_done            (pass_done),
     .pass_cycles          (pass_cycles),
     .clip_count           (clip_count),
+    .count_loaded         (count_loaded),
     .g_table              (g_table)
   );
 
@@ -313,12 +315,13 @@ module elmvale_dpd #(
   );
 
   dpd_clip_counter u_clip_counter (
-    .clk         (clk),
-    .rst_n       (main_reset_n),
-    .test_enable (test_enable),
-    .clipped     (clipped),
-    .modem_busy  (modem_busy),
-    .clip_count  (clip_count)
+    .clk          (clk),
+    .rst_n        (main_reset_n),
+    .test_enable  (test_enable),
+    .clipped      (clipped),
+    .modem_busy   (modem_busy),
+    .clip_count   (clip_count),
+    .count_loaded (count_loaded)
   );
 
   // ------------------------------------------------------------

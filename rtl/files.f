@@ -8,6 +8,7 @@ rtl/dpd_pulse_shaper.sv
 rtl/dpd_chip_mapper.sv
 rtl/dpd_capture.sv
 rtl/dpd_ring_node.sv
+rtl/dpd_revision.sv
 rtl/dpd_regs.sv
 rtl/dpd_update.sv
 rtl/dpd_coef_store.sv

@@ -18,6 +18,7 @@ simulate_four_state "$out" elmvale_dpd_reset_x_tb "$@" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.sv \
+  tb/models/sg13g2_tie.sv \
   tests/reset_x/elmvale_dpd_reset_x_tb.sv > "$out/sim.log" 2>&1 || true
 
 grep -E "unknown|RESET X" "$out/sim.log" || true

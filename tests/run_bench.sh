@@ -61,6 +61,7 @@ verilator --binary --timing -j 4 "${optimize[@]}" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.sv \
+  tb/models/sg13g2_tie.sv \
   tb/elmvale_dpd_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 [[ $build_only -eq 0 ]] || exit 0
 
