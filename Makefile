@@ -69,9 +69,9 @@ define router_clean
 endef
 
 SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/pre_floorplan.tcl flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_INPUTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+PLACE_INPUTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/revision.tcl \
                     flow/spares_plan.py flow/spares.json flow/place_repair.tcl flow/reset_tree.tcl \
                     flow/report_timing.tcl flow/timing_report.tcl flow/modes.tcl flow/power_sources.py
 CTS_INPUTS       := flow/clock_tree.tcl flow/clock_leaves.tcl flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -338,6 +338,15 @@ check-spares: $(STAMPS)/final.done
 	python3 scripts/check_spares.py --def $(RESULTS)/6_final.def --record $(RESULTS)/spares_plan.json \
 	    --plan flow/spares.json $(LEFS)
 
+# The revision's tie pairs, each side by side, fixed, with its bit on one
+# cell, and the damaged copies that the check must reject.
+.PHONY: check-revision check-revision-cases
+check-revision: $(STAMPS)/final.done
+	python3 scripts/check_revision.py --def $(RESULTS)/6_final.def --lef $(KIT)/lef/sg13g2_stdcell.lef --revision 0x03
+
+check-revision-cases: $(STAMPS)/final.done
+	python3 tests/cases/revision/run_cases.py $(RESULTS)/6_final.def $(KIT) $(CHECKS)/revision_cases
+
 # Damaged copies of the final layout, each of which the spare check must
 # reject for its own fault. The copies are written under the output folder.
 check-spares-cases: $(STAMPS)/final.done
@@ -413,7 +422,7 @@ congestion: $(STAMPS)/cts.done
 # Start of the frozen check
 # ------------------------------------------------------------
 
-# Release 1.5 keeps the ports, pin shapes, pin order and outline of
+# The layout keeps the ports, pin shapes, pin order and outline of
 # release 1.4. The sign-off command's [frozen] check compares the final
 # layout with release 1.4's floorplan, which this rebuilds from release
 # 1.4's own commit in a folder of its own: synthesis and the floorplan
@@ -631,38 +640,27 @@ signoff-eco2-record: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(
 # Sign-off
 # ------------------------------------------------------------
 
-# From a clean checkout, make signoff rebuilds release 1.5's layout to
-# the final GDS, checks its hash, makes the fix of release 1.6 on it, and
-# runs the whole sign-off of the fix's configuration with --record beside
-# the project's own checks on the fixed layout, three at a time, the
-# longest first. make signoff-1.5 does the same for release 1.5 alone.
-# Each check prints one verdict line and keeps its log under its checks
-# folder. Only SIGNOFF PASS counts, so an open item fails here though the
-# command itself exits 0 for it.
+# From a clean checkout, make signoff builds the layout to the final GDS
+# and runs the whole sign-off with --record beside the project's own
+# checks, three at a time, the longest first. Each check prints one
+# verdict line and keeps its log under its checks folder. Only SIGNOFF
+# PASS counts, so an open item fails here though the command itself exits
+# 0 for it.
 SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
-                  check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases
+                  check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases \
+                  check-revision check-revision-cases
 
-.PHONY: signoff signoff-1.5 signoff-record
-signoff: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(ECO2_STAMPS)/src.done
-	@mkdir -p $(ECO2_CHECKS)/logs
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 CHECKS=$(ECO2_CHECKS) 'BUILT=$(BUILT) $(ECO2_BUILT)' \
-	    $(addprefix verdict-,signoff-eco2-record $(ECO2_PROJECT_CHECKS)); \
-	status=$$?; \
-	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
-	test $$status -eq 0 || { echo "make signoff: FAIL"; exit 1; }; \
-	echo "make signoff: every check passed"
-
-signoff-1.5: $(STAMPS)/final.done $(FROZEN_START)
+.PHONY: signoff signoff-record
+signoff: $(STAMPS)/final.done $(FROZEN_START)
 	@mkdir -p $(CHECKS)/logs
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
 	status=$$?; \
-	echo "make signoff-1.5: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
-	test $$status -eq 0 || { echo "make signoff-1.5: FAIL"; exit 1; }; \
-	echo "make signoff-1.5: every check passed"
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the flow"; \
+	test $$status -eq 0 || { echo "make signoff: FAIL"; exit 1; }; \
+	echo "make signoff: every check passed"
 
 # The ten worst setup and hold paths of each mode, read again from the
 # run's own database and parasitics for its record.
@@ -691,14 +689,8 @@ verdict-%:
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,frozen
 
-# Release 1.6's patched RTL, bench and model are checked the same way but
-# for the mutants, which its full sign-off draws, and its layout is made
-# on release 1.5's after the hash check and held to the frozen, spare,
-# equivalence and layout checks.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
-	$(MAKE) eco2-src
-	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/ci_eco2_rtl
 	$(MAKE) final
 	$(MAKE) check-unit-cells
 	$(MAKE) check-unit-cells-cases
@@ -710,22 +702,14 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-spares
 	$(MAKE) check-spares-cases
+	$(MAKE) check-revision
+	$(MAKE) check-revision-cases
 	$(MAKE) check-slack
 	$(MAKE) equivalence
 	$(MAKE) frozen-start
 	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
-	$(MAKE) eco2-plan-cases
-	$(MAKE) eco2
-	$(MAKE) eco2-synth
-	$(MAKE) eco2-check-spares
-	$(MAKE) eco2-check-spares-cases
-	$(MAKE) eco2-check-check-slack
-	$(MAKE) eco2-check-equivalence
-	signoff run $(ECO2_SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_eco2_layout
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
-	rm -rf $(WORK)/*/*/$(DESIGN)/$(ECO2_VARIANT) $(ECO2_STAMPS) $(ECO2_SYNTH) $(ECO2_SRC) \
-	    $(WORK)/equivalence/$(ECO2_VARIANT)
 
 FORCE:

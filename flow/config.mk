@@ -46,6 +46,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The SRAMs' halos are hard blockages from macros.tcl, deep on the pin
 # edge only; the macro placer adds none of its own.
 export MACRO_PLACE_HALO    = 0 0
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
