@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 BITS   = 8
+REACH  = 20.0     # um, pair centre to the centre of the gate it feeds
 PREFIX = "u_regs.u_revision.u_bit"
 OUTPUT = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 SIDE   = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
@@ -21,18 +22,18 @@ class RevisionError(Exception):
 # LEF and DEF reading
 # ------------------------------------------------------------
 
-def read_widths(paths):
-    widths = {}
+def read_sizes(paths):
+    sizes = {}
     for path in paths:
         text = Path(path).read_text()
         for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
-                widths[name] = float(size.group(1))
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
     for master in SIDE.values():
-        if master not in widths:
+        if master not in sizes:
             raise RevisionError(f"no size for {master} in the LEF files")
-    return widths
+    return sizes
 
 
 def section(text, name, path):
@@ -82,7 +83,14 @@ def read_def(path):
 # Pairs
 # ------------------------------------------------------------
 
-def check_pairs(components, nets, pins, widths, revision):
+def centre(cell, sizes):
+    width, height = sizes[cell["master"]]
+    if cell["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return cell["x"] + width / 2, cell["y"] + height / 2
+
+
+def check_pairs(components, nets, pins, sizes, revision):
     rows = []
     value = 0
     for bit in range(BITS):
@@ -100,7 +108,7 @@ def check_pairs(components, nets, pins, widths, revision):
 
         high, low = cells["high"][1], cells["low"][1]
         abutted = (high["y"] == low["y"] and high["orient"] == low["orient"]
-                   and abs(high["x"] + widths[SIDE["high"]] - low["x"]) < 1e-6)
+                   and abs(high["x"] + sizes[SIDE["high"]][0] - low["x"]) < 1e-6)
         if not abutted:
             raise RevisionError(f"bit {bit}: the pair is not side by side (high at {high['x']:.3f} {high['y']:.3f} "
                                 f"{high['orient']}, low at {low['x']:.3f} {low['y']:.3f} {low['orient']})")
@@ -117,10 +125,17 @@ def check_pairs(components, nets, pins, widths, revision):
         if len(loads) != 1 or loads[0][0] == "PIN":
             raise RevisionError(f"bit {bit}: net {net} has {len(loads)} loads, not one gate pin")
         load = components.get(loads[0][0])
-        if load is None or load["x"] is None:
-            raise RevisionError(f"bit {bit}: load {loads[0][0]} is not a placed cell")
+        if load is None or load["x"] is None or load["master"] not in sizes:
+            raise RevisionError(f"bit {bit}: load {loads[0][0]} is not a placed cell of the LEF files")
+        if load["master"] in SIDE.values():
+            raise RevisionError(f"bit {bit}: net {net} feeds the tie cell {loads[0][0]}")
         value |= (side == "high") << bit
-        distance = abs(load["x"] - high["x"]) + abs(load["y"] - high["y"])
+        high_x, high_y = centre(high, sizes)
+        low_x, low_y = centre(low, sizes)
+        load_x, load_y = centre(load, sizes)
+        distance = abs(load_x - (high_x + low_x) / 2) + abs(load_y - (high_y + low_y) / 2)
+        if distance > REACH:
+            raise RevisionError(f"bit {bit}: the pair lies {distance:.1f} um from {loads[0][0]}, beyond {REACH:.0f} um")
         rows.append((bit, side, net, f"{loads[0][0]}/{loads[0][1]}", high["x"], high["y"], distance))
 
     if revision is not None and value != revision:
@@ -136,9 +151,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        widths = read_widths(args.lef)
+        sizes = read_sizes(args.lef)
         components, nets, pins = read_def(args.def_path)
-        value, rows = check_pairs(components, nets, pins, widths, args.revision)
+        value, rows = check_pairs(components, nets, pins, sizes, args.revision)
     except (RevisionError, OSError) as error:
         print(f"revision check: FAIL: {error}")
         return 1

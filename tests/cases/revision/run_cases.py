@@ -16,6 +16,13 @@ def move_low(text):
     return re.sub(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + 4800}", text, count=1)
 
 
+def pair_far(text):
+    for side, master in (("high", "tiehi"), ("low", "tielo")):
+        pattern = rf"(- u_regs\.u_revision\.u_bit3_{side} sg13g2_{master} \+ FIXED \( )(-?\d+)"
+        text = re.sub(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + 300000}", text, count=1)
+    return text
+
+
 def unfix_high(text):
     pattern = r"(- u_regs\.u_revision\.u_bit5_high sg13g2_tiehi \+ )FIXED"
     return re.sub(pattern, r"\1PLACED", text, count=1)
@@ -41,6 +48,7 @@ def wrong_master(text):
 CASES = [
     ("clean",        None,         [],                   "PASS"),
     ("moved_low",    move_low,     [],                   "bit 3: the pair is not side by side"),
+    ("pair_far",     pair_far,     [],                   "bit 3: the pair lies 302.8 um"),
     ("unfixed_high", unfix_high,   [],                   "u_bit5_high is PLACED, not FIXED"),
     ("removed_low",  remove_low,   [],                   "u_bit6_low is missing"),
     ("both_drive",   both_drive,   [],                   "bit 0: 2 cells of the pair drive a load"),
