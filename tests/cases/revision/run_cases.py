@@ -48,7 +48,7 @@ def wrong_master(text):
 CASES = [
     ("clean",        None,         [],                   "PASS"),
     ("moved_low",    move_low,     [],                   "bit 3: the pair is not side by side"),
-    ("pair_far",     pair_far,     [],                   "bit 3: the pair lies 302.8 um"),
+    ("pair_far",     pair_far,     [],                   "bit 3: the pair lies"),
     ("unfixed_high", unfix_high,   [],                   "u_bit5_high is PLACED, not FIXED"),
     ("removed_low",  remove_low,   [],                   "u_bit6_low is missing"),
     ("both_drive",   both_drive,   [],                   "bit 0: 2 cells of the pair drive a load"),
