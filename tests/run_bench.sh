@@ -77,7 +77,7 @@ for name in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$build/obj/elmvale_dpd_tb" ${plusargs[$name]} +period_ns=$period_ns > "$log" 2>&1 || true
   wall=$(echo "$(date +%s.%N) - $start" | bc)
-  sim=$(grep -o 'NOTE [a-z_]*: [0-9]* ring accesses, [0-9]* clk cycles, [0-9.]* us' "$log" | awk '{print $(NF-1)}')
+  sim=$(grep -o 'NOTE [a-z_]*: [0-9]* ring accesses, [0-9]* clk cycles, [0-9.]* us' "$log" | awk '{print $(NF-1)}' || true)
   if [[ $(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1) == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
     result=pass
   else

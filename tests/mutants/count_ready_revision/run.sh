@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================
-# run.sh  Bench runs against mutants of the patched RTL
+# run.sh  Bench runs against mutants of release 1.6's lines
 # ============================================================
 set -euo pipefail
 
@@ -8,8 +8,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 usage() {
-  echo "usage: tests/mutants/eco2/run.sh [-b BUILD] [-j JOBS] [-m MUTANTS] [-r \"RUN ...\"] [SOURCE]"
-  echo "SOURCE is the patched copy, build/eco2/src by default"
+  echo "usage: tests/mutants/count_ready_revision/run.sh [-b BUILD] [-j JOBS] [-m MUTANTS] [-r \"RUN ...\"] [SOURCE]"
+  echo "SOURCE holds rtl/, tb/ and the bench cases, the checkout by default"
 }
 
 absolute() {
@@ -19,11 +19,11 @@ absolute() {
   esac
 }
 
-build=$root/build/checks/eco2/mutants
+build=$root/build/checks/mutants/count_ready_revision
 jobs=4
 list=$here/mutants.tsv
 runs="clip_count clip_sequence collisions reset_main reset_ring underrun workload"
-source=$root/build/eco2/src
+source=$root
 while [[ $# -gt 0 ]]; do
   case $1 in
     -b)        build=$(absolute "$2"); shift 2 ;;
@@ -39,7 +39,7 @@ done
 cd "$root"
 
 fail() {
-  echo "MUTANTS ECO2 FAIL: $1"
+  echo "MUTANTS FAIL: $1"
   exit 1
 }
 
@@ -54,6 +54,7 @@ for path in rtl/files.f tests/run_bench.sh tests/cases/params.hex tb/elmvale_dpd
   [[ -e $source/$path ]] || fail "$source has no $path"
 done
 [[ -f $list ]] || fail "no mutant list $list"
+[[ -x $root/tests/fold/prove.sh ]] || fail "no fold proof in $root/tests/fold"
 
 names=()
 declare -A files finds replaces
@@ -87,7 +88,10 @@ mutate() {
   mkdir -p "$work"
   verdict() { echo "$1 $(( SECONDS - start )) ${2:-}" > "$work/verdict"; }
 
-  cp -r "$source" "$work/src"
+  mkdir -p "$work/src/tests"
+  cp -r "$source/rtl" "$source/tb" "$work/src/"
+  cp "$source/tests/run_bench.sh" "$work/src/tests/"
+  ln -s "$source/tests/cases" "$work/src/tests/cases"
   chmod -R u+w "$work/src"
 
   # Edit
@@ -136,8 +140,19 @@ EOF
     verdict "not-run" "see $work/bench.out"
   elif [[ $status -ne 0 && -n $failed ]]; then
     verdict "killed" "$failed"
-  elif [[ $status -eq 0 && -z $failed ]]; then
+  elif [[ $status -eq 0 && -z $failed && $name == original ]]; then
     verdict "survived"
+  elif [[ $status -eq 0 && -z $failed ]]; then
+    # A mutant that every run passes goes to the fold proof, which kills
+    # it with a difference or a tie pair fault (exit 1) and nothing else.
+    status=0
+    "$root/tests/fold/prove.sh" -b "$work/fold" -r "$build/release_1.6" "$work/src" > "$work/fold.out" 2>&1 \
+      || status=$?
+    if [[ $status -eq 1 ]]; then
+      verdict "killed" "fold proof: $(cat "$work/fold/verdict")"
+    else
+      verdict "survived" "fold proof exit $status"
+    fi
   else
     verdict "not-run" "exit $status, see $work/bench.out"
   fi
@@ -149,9 +164,12 @@ EOF
 # ------------------------------------------------------------
 
 # The unmutated copy runs first as the control, because a verdict
-# means nothing unless that copy passes every run.
+# means nothing unless that copy passes every run and the fold proof.
+# That proof also makes the copy of release 1.6 that the others share.
 mkdir -p "$build"
 start=$SECONDS
+"$root/tests/fold/prove.sh" -b "$build/original_fold" -r "$build/release_1.6" "$source" > "$build/original_fold.out" 2>&1 \
+  || fail "the fold proof fails on the unmutated copy, see $build/original_fold.out"
 echo "mutants: ${#names[@]} from $list, $jobs at a time"
 echo "source:  $source"
 echo "runs:    $runs"
@@ -172,9 +190,10 @@ wait
 # ------------------------------------------------------------
 
 killed=0
+by_proof=0
 survived=0
 broken=0
-printf "%-14s %-12s %7s  %s\n" mutant verdict wall_s runs
+printf "%-16s %-12s %7s  %s\n" mutant verdict wall_s runs
 for name in original "${names[@]}"; do
   result=missing wall= detail=
   if [[ -s $build/$name/verdict ]]; then
@@ -183,11 +202,12 @@ for name in original "${names[@]}"; do
   if [[ $name == original ]]; then
     [[ $result == survived ]] && result=passed
   fi
-  printf "%-14s %-12s %7s  %s\n" "$name" "$result" "${wall:--}" "${detail:-}"
+  printf "%-16s %-12s %7s  %s\n" "$name" "$result" "${wall:--}" "${detail:-}"
   case $name:$result in
     original:passed) ;;
     original:*)      broken=$(( broken + 1 )) ;;
-    *:killed)        killed=$(( killed + 1 )) ;;
+    *:killed)        killed=$(( killed + 1 ))
+                     if [[ $detail == "fold proof:"* ]]; then by_proof=$(( by_proof + 1 )); fi ;;
     *:survived)      survived=$(( survived + 1 )) ;;
     *)               broken=$(( broken + 1 )) ;;
   esac
@@ -196,7 +216,7 @@ echo "wall time: $(( SECONDS - start )) s"
 
 total=${#names[@]}
 if [[ $killed -eq $total && $broken -eq 0 ]]; then
-  echo "MUTANTS ECO2 PASS: $killed of $total killed"
+  echo "MUTANTS PASS: $killed of $total killed, $(( killed - by_proof )) by the bench and $by_proof by the fold proof"
 else
   fail "$killed of $total killed, $survived survived, $broken not applied, built or run (the control included)"
 fi
