@@ -388,6 +388,23 @@ prove-mutants:
 prove-release:
 	tests/release_proofs/prove.sh -j 4 -b $(abspath build/checks/release_proofs)
 
+# The folded RTL against release 1.6's patched RTL, rebuilt from git:
+# dpd_regs register by register, every other RTL file byte for byte,
+# in about 20 s.
+.PHONY: prove-fold prove-fold-cases mutants-count-ready-revision
+prove-fold:
+	tests/fold/prove.sh -t $(TAPS) -b $(abspath build/checks/fold)
+
+# The same proof on the committed RTL and on five damaged copies, each of
+# which must end with its own verdict.
+prove-fold-cases:
+	tests/fold/cases.sh -t $(TAPS) -b $(abspath build/checks/fold_cases)
+
+# Mutants of the count_ready and revision lines in rtl/, each killed by
+# the bench or, where every run passes, by the fold proof.
+mutants-count-ready-revision:
+	tests/mutants/count_ready_revision/run.sh -j 3 -b $(abspath build/checks/mutants/count_ready_revision)
+
 # Pictures of the floorplan, the placement and the final layout, drawn
 # from their DEF. The README shows a copy of the last.
 images: $(STAMPS)/final.done
@@ -447,194 +464,173 @@ $(FROZEN_START):
 	mv $@.part $@
 
 # ------------------------------------------------------------
-# Release 1.6: metal-only fix on release 1.5's base layers
+# Hash of the released layout
 # ------------------------------------------------------------
 
-# Release 1.5's RTL, bench, model and scripts stay as they are. The
-# patches in eco/ are applied to a copy under build/eco2/src, whose model
-# must write every bench case folder again byte for byte. The fix itself
-# is a scripted stage on release 1.5's routed database, in a flow variant
-# of its own, and starts only if that database's final DEF carries the
-# committed hash of the signed-off release.
-ECO2_SRC      := build/eco2/src
-ECO2_VARIANT  := $(VARIANT)_eco2
-ECO2_STAMPS   := $(WORK)/stamps/$(ECO2_VARIANT)
-ECO2_SYNTH    := $(WORK)/synth/$(ECO2_VARIANT)
-ECO2_RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
-ECO2_REPORTS  := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
-ECO2_LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO2_VARIANT)
-ECO2_SIGNOFF  := signoff/elmvale_dpd_eco2.toml
-ECO2_BASE     := eco/release_1.5_final_def.sha256
-ECO2_KIT      := eco/release_1.5_kit.sha256
-ECO2_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch
-ECO2_CASES    := workload pass delay collisions reset_main reset_ring reset_both underrun saturation store \
-                 clip_count clip_sequence params.hex
-ECO2_COPIED   := $(RTL_LIST) $(RTL_FILES) design.json $(wildcard tb/*.sv tb/models/*.sv model/*.py) \
-                 tests/run_bench.sh tests/reset_x/elmvale_dpd_reset_x_tb.sv scripts/check_reset_x.sh \
-                 tools/simulator.sh $(wildcard tests/power/*) scripts/check_power.py scripts/check_power.tcl \
-                 $(FUNC_SDC)
-ECO2_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
-                 PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
-ECO2_ENV       = PLATFORM_DIR=$(KIT) RESULTS_DIR=$(ECO2_RESULTS) REPORTS_DIR=$(ECO2_REPORTS) FLOW_HOOKS=flow \
-                 FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
+# The full hash of release 1.7's final DEF, the start of a later
+# metal-only fix. The layout rebuilds to it byte for byte from this
+# checkout, and the trials below start only from a layout that has it.
+RELEASE_HASH := signoff/elmvale_dpd_final_def.sha256
 
-.PHONY: eco2-src eco2-synth eco2-base eco2
-$(ECO2_STAMPS)/src.key: FORCE
-	$(call key, sha256sum $(ECO2_PATCHES) $(ECO2_COPIED))
+.PHONY: check-final-hash
+check-final-hash: $(STAMPS)/final.done
+	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(RELEASE_HASH)
 
-$(ECO2_STAMPS)/rtl_synth.key: $(ECO2_STAMPS)/src.done FORCE
-	$(call key, cat $(ECO2_STAMPS)/src.key; sha256sum tools/synth.tcl tools/flow.mk $(FUNC_SDC); $(SYNTHESIS_STAMP))
+# ------------------------------------------------------------
+# Metal-only fix
+# ------------------------------------------------------------
 
-$(ECO2_STAMPS)/layout.key: $(STAMPS)/final.done FORCE
-	$(call key, cat $(STAMPS)/eco.key; sha256sum $(ECO2_BASE) $(ECO2_KIT) flow/eco2.json flow/eco2_plan.py flow/eco2.tcl \
-	    $(ECO_INPUTS) flow/modes.tcl flow/report_timing.tcl flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC); \
-	    $(PNR_STAMP))
+# A fix on a routed database with the spare cells and the revision pairs
+# alone, made by
+#     make metal-fix FIX=CHANGE.json BASE_HASH=FILE [FIX_START=FOLDER] [FIX_VARIANT=NAME]
+# FIX_START holds the final layout (6_final.odb, .def, .v and both SPEF
+# corners) and its spare record, by default the results of this build.
+# The planner stops unless the start DEF has the sha256 of BASE_HASH, a
+# line as sha256sum writes it. The fix is made in a flow variant of its
+# own, whose final report and GDS merge follow.
+FIX         ?=
+BASE_HASH   ?= $(RELEASE_HASH)
+FIX_START   ?= $(RESULTS)
+FIX_VARIANT ?= $(VARIANT)_fix
+FIX_RESULTS  = $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(FIX_VARIANT)
+FIX_REPORTS  = $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(FIX_VARIANT)
+FIX_LOGS     = $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FIX_VARIANT)
+FIX_CHECKS  := $(abspath build/checks/metal_fix)
+FIX_INPUTS  := flow/metal_fix_plan.py flow/metal_fix.tcl $(ECO_INPUTS) flow/modes.tcl flow/report_timing.tcl \
+               flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FIX_COPIED  := 6_final.odb 6_final.def 6_final.v 6_final_slow.spef 6_final_fast.spef spares_plan.json \
+               $(DESIGN).sources.toml
+FIX_LEFS    := --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef
+FIX_ENV      = PLATFORM_DIR=$(KIT) RESULTS_DIR=$(FIX_RESULTS) REPORTS_DIR=$(FIX_REPORTS) FLOW_HOOKS=flow \
+               FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
+FIX_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(FIX_VARIANT) \
+               PLAN_DIR=$(PLAN) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-# The patched copy, and the bench cases that its model writes, which
-# must equal the committed ones.
-eco2-src: $(ECO2_STAMPS)/src.done
+# A trial copies the final layout of this build into its variant's
+# start folder, with the hash of the DEF that it copied, and runs the fix
+# there on four threads.
+define fix_trial
+	rm -rf $(1)
+	@mkdir -p $(1)
+	cd $(RESULTS) && sha256sum 6_final.def > $(1)/6_final_def.sha256
+	cp $(addprefix $(RESULTS)/,$(FIX_COPIED)) $(1)/
+	$(MAKE) --no-print-directory metal-fix THREADS=4 FIX=$(2) BASE_HASH=$(3) FIX_START=$(1) FIX_VARIANT=$(4)
+endef
 
-$(ECO2_STAMPS)/src.done: $(ECO2_STAMPS)/src.key
-	rm -rf $(ECO2_SRC)
-	@mkdir -p $(ECO2_SRC)/tests $(ECO2_SRC)/scripts $(ECO2_SRC)/tools $(ECO2_SRC)/constraints
-	cp -r rtl tb model $(ECO2_SRC)/
-	cp -r tests/run_bench.sh tests/reset_x tests/power $(ECO2_SRC)/tests/
-	cp scripts/check_reset_x.sh scripts/check_power.py scripts/check_power.tcl $(ECO2_SRC)/scripts/
-	cp tools/simulator.sh $(ECO2_SRC)/tools/
-	cp $(FUNC_SDC) $(ECO2_SRC)/constraints/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	sed -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' -e 's|"tests/cases"|"$(ECO2_SRC)/tests/cases"|' \
-	    -e 's|"model/|"$(ECO2_SRC)/model/|' design.json > $(ECO2_SRC)/design.json
-	python3 $(ECO2_SRC)/model/make_cases.py --out $(ECO2_SRC)/tests/cases > $(ECO2_SRC)/make_cases.log
-	for case in $(ECO2_CASES); do diff -r -q tests/cases/$$case $(ECO2_SRC)/tests/cases/$$case || exit 1; done
-	@echo "eco2-src: the patched model writes the $(words $(ECO2_CASES)) bench case entries byte for byte"
-	@touch $@
-
-# The patched RTL's netlist: the functional reference of the fixed layout.
-eco2-synth: $(ECO2_STAMPS)/rtl_synth.done
-
-$(ECO2_STAMPS)/rtl_synth.done: $(ECO2_STAMPS)/rtl_synth.key
-	@mkdir -p $(ECO2_SYNTH) $(ECO2_RESULTS)
-	DESIGN_NAME=$(DESIGN) TAPS=$(TAPS) NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
-	SYNTH_RTL_FILES="$$(sed 's|^|$(ECO2_SRC)/|' $(ECO2_SRC)/rtl/files.f | tr '\n' ' ')" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(ECO2_SYNTH) SYNTH_NETLIST=$(ECO2_RESULTS)/1_2_yosys.v \
-	$(SYNTHESIS) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
-	@cat $(ECO2_SYNTH)/synth_counts.txt
-	@touch $@
-
-# Release 1.5's final DEF as this checkout rebuilds it, against the hash
-# of the signed-off layout, and the kit's cell and SRAM layouts and
-# abstracts against those of that build, since the base layers of the GDS
-# come from them. The fix starts from nothing else.
-eco2-base: $(STAMPS)/final.done
-	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
-	cd $(KIT) && sha256sum -c $(CURDIR)/$(ECO2_KIT)
-
-# The fix on the routed database, then the final report and GDS of the
-# fix's variant. Release 1.5's spare record, scan chains and drop sources
-# hold for the fixed layout too.
-eco2: $(ECO2_STAMPS)/layout.done
-
-$(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.key
-	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(ECO2_BASE)
-	cd $(KIT) && sha256sum -c $(CURDIR)/$(ECO2_KIT)
-	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
-	cp $(RESULTS)/spares_plan.json $(RESULTS)/elmvale_dpd.sources.toml $(ECO2_RESULTS)/
-	cp $(REPORTS)/scan_chains.txt $(ECO2_REPORTS)/
-	python3 flow/eco2_plan.py --change flow/eco2.json --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
-	    --spares $(RESULTS)/spares_plan.json --lef $(KIT)/lef/sg13g2_stdcell.lef --lef $(KIT)/lef/$(SRAM).lef \
-	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --base-sha256 $$(cut -d' ' -f1 $(ECO2_BASE)) --tcl $(ECO2_RESULTS)/eco2_edits.tcl \
-	    --record $(ECO2_RESULTS)/eco2_record.json | tee $(ECO2_REPORTS)/eco2_plan.txt
-	rm -f $(ECO2_REPORTS)/eco2_drc.rpt
+.PHONY: metal-fix metal-fix-cases revision-trial spare-trial spare-trial-check spare-trial-cases
+metal-fix: $(if $(filter $(RESULTS),$(FIX_START)),$(STAMPS)/final.done)
+	@test -f "$(FIX)" || { echo "metal-fix: FIX='$(FIX)' names no change list"; exit 1; }
+	@test -f "$(BASE_HASH)" || { echo "metal-fix: BASE_HASH='$(BASE_HASH)' names no hash file of the start DEF"; exit 1; }
+	@test "$(FIX_VARIANT)" != "$(VARIANT)" -a "$(abspath $(FIX_START))" != "$(FIX_RESULTS)" \
+	    || { echo "metal-fix: the fix's variant may be neither the base variant nor the start"; exit 1; }
+	@mkdir -p $(FIX_RESULTS) $(FIX_REPORTS) $(FIX_LOGS)
+	rm -f $(FIX_RESULTS)/6_* $(FIX_RESULTS)/metal_fix_* $(FIX_REPORTS)/6_* $(FIX_REPORTS)/metal_fix_*
+	cp $(FIX_START)/spares_plan.json $(FIX_START)/$(DESIGN).sources.toml $(FIX_RESULTS)/
+	python3 flow/metal_fix_plan.py --change $(FIX) --netlist $(FIX_START)/6_final.v --def $(FIX_START)/6_final.def \
+	    --spares $(FIX_START)/spares_plan.json $(FIX_LEFS) --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --base-hash $(BASE_HASH) --tcl $(FIX_RESULTS)/metal_fix_edits.tcl --record $(FIX_RESULTS)/metal_fix_record.json \
+	    > $(FIX_REPORTS)/metal_fix_plan.txt 2>&1 || { cat $(FIX_REPORTS)/metal_fix_plan.txt; exit 1; }
+	@cat $(FIX_REPORTS)/metal_fix_plan.txt
 	start=$$(date +%s); \
-	$(ECO2_ENV) ECO_START=$(RESULTS)/6_final ECO_EDITS_TCL=$(ECO2_RESULTS)/eco2_edits.tcl \
-	    $(PNR) flow/eco2.tcl > $(ECO2_LOGS)/eco2.log 2>&1 || { tail -20 $(ECO2_LOGS)/eco2.log; exit 1; }; \
-	echo "eco2.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(ECO2_REPORTS)/eco2_time.txt
-	@cat $(ECO2_REPORTS)/eco2.txt $(ECO2_REPORTS)/eco2_paths.txt
-	$(call router_clean,$(ECO2_REPORTS)/eco2_drc.rpt)
-	$(ECO2_FLOW) do-6_report
-	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
-	$(ECO2_FLOW) do-gds
-	$(ECO2_ENV) TIMING_STAGE=6_final $(PNR) flow/report_timing.tcl > $(ECO2_LOGS)/6_final_timing.log 2>&1 \
-	    || { tail -20 $(ECO2_LOGS)/6_final_timing.log; exit 1; }
-	@head -8 $(ECO2_REPORTS)/6_final_timing.txt
-	cd $(ECO2_RESULTS) && sha256sum 6_final.def | tee $(ECO2_REPORTS)/6_final_def.sha256
-	cp $(ECO2_STAMPS)/layout.key $(ECO2_STAMPS)/eco.key
-	@touch $(ECO2_STAMPS)/final.done $(ECO2_STAMPS)/place.done $@
+	$(FIX_ENV) FIX_START=$(FIX_START)/6_final FIX_EDITS=$(FIX_RESULTS)/metal_fix_edits.tcl \
+	    $(PNR) flow/metal_fix.tcl > $(FIX_LOGS)/metal_fix.log 2>&1 || { tail -20 $(FIX_LOGS)/metal_fix.log; exit 1; }; \
+	echo "metal_fix.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(FIX_REPORTS)/metal_fix_time.txt
+	@cat $(FIX_REPORTS)/metal_fix_base_layers.txt $(FIX_REPORTS)/metal_fix.txt
+	$(call router_clean,$(FIX_REPORTS)/metal_fix_drc.rpt)
+	$(FIX_FLOW) do-6_report
+	cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc
+	$(FIX_FLOW) do-gds
+	$(FIX_ENV) TIMING_STAGE=6_final $(PNR) flow/report_timing.tcl > $(FIX_LOGS)/6_final_timing.log 2>&1 \
+	    || { tail -20 $(FIX_LOGS)/6_final_timing.log; exit 1; }
+	@head -8 $(FIX_REPORTS)/6_final_timing.txt
+	cd $(FIX_RESULTS) && sha256sum 6_final.def | tee $(FIX_REPORTS)/6_final_def.sha256
 
-# The project's checks on the fixed layout, run by the same targets with
-# the fix's results, reports, patched RTL and sign-off configuration. The
-# four-state reset check and the power check run the copy's scripts on
-# the patched RTL and bench. The floorplan check reads the final DEF,
-# since the fix keeps the placement. The equivalence check proves the
-# fixed netlist against the patched RTL with release 1.5's synthesis
-# stages as its hints, since that netlist is release 1.5's with the fix
-# wired in: a proof in about two minutes.
-ECO2_CHECKS    := $(abspath build/checks/eco2)
-ECO2_ON_LAYOUT  = VARIANT=$(ECO2_VARIANT) STAMPS=$(ECO2_STAMPS) RESULTS=$(ECO2_RESULTS) \
-                  REPORTS=$(ECO2_REPORTS) LOGS=$(ECO2_LOGS) RTL_LIST=$(ECO2_SRC)/rtl/files.f PLAN=$(PLAN) \
-                  CHECKS=$(ECO2_CHECKS) SIGNOFF=$(ECO2_SIGNOFF)
-ECO2_BUILT     := -o $(ECO2_STAMPS)/final.done -o $(ECO2_STAMPS)/place.done -o $(ECO2_STAMPS)/layout.done \
-                  -o $(ECO2_STAMPS)/src.done -o $(ECO2_STAMPS)/rtl_synth.done
+# Damaged change lists and start layouts, on each of which the planner
+# must stop with its own message, beside the clean ones.
+metal-fix-cases: $(STAMPS)/final.done
+	python3 tests/cases/metal_fix/run_cases.py $(RESULTS) $(KIT) $(FIX_CHECKS)/plan_cases
 
-.PHONY: eco2-check-% eco2-check-reset-x eco2-check-power eco2-check-floorplan eco2-check-spares \
-        eco2-check-spares-cases eco2-plan-cases eco2-mutants eco2-views signoff-eco2-record
-eco2-check-%: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done
-	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) $*
+# The revision trial: ID[7:0] moved from 0x03 to 0x04 on a copy of the
+# final layout (bits 0 and 1 to their low cells, bit 2 to its high cell),
+# the sign-off command's frozen check with the base layers kept, the pair
+# check at 0x04, the spare check and its cases with the fix record, and
+# the ID read over the ring from the start and the fixed netlists, each of
+# which must give its own value. About five minutes, two of them the
+# frozen check.
+TRIAL_VARIANT   := $(VARIANT)_trial
+TRIAL_RESULTS   := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(TRIAL_VARIANT)
+TRIAL_START     := $(TRIAL_RESULTS)/start
+TRIAL_BASE_HASH ?= $(RELEASE_HASH)
+TRIAL_CHECKS    := $(FIX_CHECKS)/revision_trial
+TRIAL_SIGNOFF   := signoff/elmvale_dpd_trial.toml
+TRIAL_OUT       := build/signoff/revision_trial
+ID_PREFIX       := 4450$(shell printf %02x $(TAPS))
 
-eco2-check-reset-x: $(ECO2_STAMPS)/src.done
-	cd $(ECO2_SRC) && RESET_X_OUT=$(ECO2_CHECKS)/reset_x scripts/check_reset_x.sh
+# The limits file's goals need figures that only a whole run measures, so
+# the frozen check runs alone and its figures are held to the trial's own
+# goals here.
+define TRIAL_GOALS
+import json, sys, tomllib
+report = json.load(open(sys.argv[1]))
+goals = tomllib.load(open(sys.argv[2], 'rb'))['goal']
+frozen = report['checks'].get('frozen', {}).get('status')
+misses = [goal['figure'] for goal in goals if report['figures'].get(goal['figure'], goal['max'] + 1) > goal['max']]
+print(f'frozen check {frozen}; ' + ', '.join(f'{goal["figure"]} {report["figures"].get(goal["figure"])} '
+                                           f'(max {goal["max"]})' for goal in goals))
+figures = {'cells_added', 'cells_removed', 'cells_resized', 'cells_moved', 'nets_rerouted'}
+sys.exit(frozen != 'pass' or bool(misses) or {goal['figure'] for goal in goals} != figures)
+endef
+export TRIAL_GOALS
 
-eco2-check-power: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/src.done
-	python3 $(ECO2_SRC)/scripts/check_power.py --netlist $(ECO2_RESULTS)/6_final.v --def $(ECO2_RESULTS)/6_final.def \
-	    --spef $(ECO2_RESULTS)/6_final.spef --out $(ECO2_CHECKS)/power
+revision-trial: $(STAMPS)/final.done
+	rm -rf $(TRIAL_CHECKS)
+	@mkdir -p $(TRIAL_CHECKS)
+	$(call fix_trial,$(TRIAL_START),tests/cases/metal_fix/revision_0x04.json,$(TRIAL_BASE_HASH),$(TRIAL_VARIANT))
+	signoff run $(TRIAL_SIGNOFF) --only frozen --out $(TRIAL_OUT) > $(TRIAL_CHECKS)/signoff.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(TRIAL_CHECKS)/signoff.log; test $$status -eq 0
+	python3 -c "$$TRIAL_GOALS" $(TRIAL_OUT)/report.json $(TRIAL_SIGNOFF)
+	python3 scripts/check_revision.py --def $(TRIAL_RESULTS)/6_final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	    --revision 0x04 > $(TRIAL_CHECKS)/revision.log || { cat $(TRIAL_CHECKS)/revision.log; exit 1; }
+	@tail -1 $(TRIAL_CHECKS)/revision.log
+	python3 scripts/check_spares.py --def $(TRIAL_RESULTS)/6_final.def --record $(TRIAL_RESULTS)/spares_plan.json \
+	    --plan flow/spares.json --fix $(TRIAL_RESULTS)/metal_fix_record.json $(LEFS) > $(TRIAL_CHECKS)/spares.log \
+	    || { cat $(TRIAL_CHECKS)/spares.log; exit 1; }
+	@grep -E "^(fix|revision|SPARES)" $(TRIAL_CHECKS)/spares.log
+	python3 tests/cases/spares/run_cases.py $(TRIAL_RESULTS)/6_final.def $(TRIAL_RESULTS)/spares_plan.json $(KIT) \
+	    $(TRIAL_CHECKS)/spares_cases --fix $(TRIAL_RESULTS)/metal_fix_record.json > $(TRIAL_CHECKS)/spares_cases.log \
+	    || { cat $(TRIAL_CHECKS)/spares_cases.log; exit 1; }
+	@grep -E "^(revision_undone|run_cases: (PASS|FAIL))" $(TRIAL_CHECKS)/spares_cases.log
+	ID_OUT=$(TRIAL_CHECKS)/id_start scripts/check_id.sh $(TRIAL_START)/6_final.v $(ID_PREFIX)03
+	ID_OUT=$(TRIAL_CHECKS)/id_fixed scripts/check_id.sh $(TRIAL_RESULTS)/6_final.v $(ID_PREFIX)04
 
-eco2-check-floorplan: $(ECO2_STAMPS)/layout.done
-	python3 scripts/check_floorplan.py --def $(ECO2_RESULTS)/6_final.def --plan $(PLAN)/floorplan.json \
-	    --timing $(ECO2_REPORTS)/6_final_timing.txt --cells-lef $(KIT)/lef/sg13g2_stdcell.lef
+# The spare trial: a small change list of release 1.7 on one spare group,
+# made on a copy of the final layout, for the spare check with a fix
+# record and its damaged cases. The change inverts a control register
+# bit and gates it with the ID decode into the group's flop, whose output
+# stays open, and buffers one read-back term in place, so that the
+# function of the block is unchanged.
+SPARE_VARIANT := $(VARIANT)_spare_trial
+SPARE_RESULTS := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_STAMPS  := $(WORK)/stamps/$(SPARE_VARIANT)
+SPARE_CHANGE  := tests/cases/metal_fix/spare_trial.json
 
-eco2-check-spares: $(ECO2_STAMPS)/layout.done
-	python3 scripts/check_spares.py --def $(ECO2_RESULTS)/6_final.def --record $(ECO2_RESULTS)/spares_plan.json \
-	    --plan flow/spares.json --fix $(ECO2_RESULTS)/eco2_record.json $(LEFS)
+$(SPARE_STAMPS)/layout.key: $(STAMPS)/final.done FORCE
+	$(call key, cat $(STAMPS)/eco.key; sha256sum $(SPARE_CHANGE) $(FIX_INPUTS) $(RELEASE_HASH); $(PNR_STAMP))
 
-eco2-check-spares-cases: $(ECO2_STAMPS)/layout.done
-	python3 tests/cases/spares/run_cases.py $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/spares_plan.json $(KIT) \
-	    $(ECO2_CHECKS)/spares_cases --fix $(ECO2_RESULTS)/eco2_record.json
+spare-trial: $(SPARE_STAMPS)/layout.done
 
-# Mutants of the lines that release 1.6 adds to the RTL, each of which
-# the patched bench must kill, about 14 minutes on two jobs.
-eco2-mutants: $(ECO2_STAMPS)/src.done
-	tests/mutants/eco2/run.sh -j 2 -b $(abspath build/checks/eco2/mutants) $(ECO2_SRC)
+$(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.key
+	$(call fix_trial,$(SPARE_RESULTS)/start,$(SPARE_CHANGE),$(RELEASE_HASH),$(SPARE_VARIANT))
+	@touch $@
 
-# Damaged change lists, on each of which the planner must stop.
-eco2-plan-cases: $(STAMPS)/final.done
-	python3 tests/cases/eco2/run_cases.py $(RESULTS) $(KIT) $(ECO2_CHECKS)/plan_cases
+spare-trial-check: $(SPARE_STAMPS)/layout.done
+	python3 scripts/check_spares.py --def $(SPARE_RESULTS)/6_final.def --record $(SPARE_RESULTS)/spares_plan.json \
+	    --plan flow/spares.json --fix $(SPARE_RESULTS)/metal_fix_record.json $(LEFS)
 
-eco2-views: $(ECO2_STAMPS)/layout.done
-	$(MAKE) --no-print-directory $(ECO2_BUILT) $(ECO2_ON_LAYOUT) views
-
-# The read-data bits that the fix joins, whose sign-off slack the record
-# gives beside the new flop's.
-ECO2_JOINED := u_regs.access_read_data[12]$$_DFF_P_/D u_regs.access_read_data[0]$$_DFF_P_/D
-
-ECO2_PROJECT_CHECKS := eco2-check-check-antenna eco2-mutants eco2-check-power eco2-check-check-scan eco2-check-check-clock-tree \
-                       eco2-check-equivalence eco2-check-check-views eco2-check-reset-x eco2-check-check-outline \
-                       eco2-check-check-tm2 eco2-check-check-gating eco2-check-floorplan eco2-check-check-slack \
-                       eco2-check-spares eco2-check-spares-cases eco2-plan-cases check-unit-cells \
-                       check-outline-cases check-floorplan-cases
-
-# The whole sign-off of the fix's configuration with --record, beside
-# the project's checks on the fixed layout. Release 1.5's layout is the
-# fix's start and the frozen check's, so it is built and its hash checked
-# first.
-signoff-eco2-record: $(ECO2_STAMPS)/layout.done $(ECO2_STAMPS)/rtl_synth.done $(ECO2_STAMPS)/src.done
-	signoff run $(ECO2_SIGNOFF) --record -j $(SIGNOFF_JOBS)
-	flop=$$(python3 -c "import json, sys; print(*[cell['cell'] for cell in json.load(open(sys.argv[1]))['taken'] \
-	    if cell['master'].startswith('sg13g2_dfrbp')])" $(ECO2_RESULTS)/eco2_record.json); \
-	PATHS_ENDPOINTS='$(ECO2_JOINED)'" $$flop/D" scripts/report_paths.sh build/signoff/$(DESIGN)_eco2 $(ECO2_CHECKS)/paths
-	python3 scripts/summarize_paths.py $(ECO2_CHECKS)/paths > $(ECO2_CHECKS)/paths/summary.rst
-	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$(DESIGN)_eco2/report.json'))['verdict'] != 'PASS')"
+spare-trial-cases: $(SPARE_STAMPS)/layout.done
+	python3 tests/cases/spares/run_cases.py $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/spares_plan.json $(KIT) \
+	    $(FIX_CHECKS)/spares_cases --fix $(SPARE_RESULTS)/metal_fix_record.json
 
 # ------------------------------------------------------------
 # Sign-off
@@ -650,10 +646,11 @@ SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
                   check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases \
-                  check-revision check-revision-cases
+                  check-revision check-revision-cases prove-fold-cases mutants-count-ready-revision \
+                  check-final-hash revision-trial metal-fix-cases spare-trial-check spare-trial-cases
 
 .PHONY: signoff signoff-record
-signoff: $(STAMPS)/final.done $(FROZEN_START)
+signoff: $(STAMPS)/final.done $(FROZEN_START) $(SPARE_STAMPS)/layout.done
 	@mkdir -p $(CHECKS)/logs
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix verdict-,signoff-record $(PROJECT_CHECKS)); \
@@ -672,7 +669,7 @@ signoff-record: $(STAMPS)/final.done $(FROZEN_START)
 
 # The flow is built before the checks start, so they take its stamps as
 # they are and never race to recompute them.
-BUILT := -o $(STAMPS)/final.done -o $(STAMPS)/place.done
+BUILT := -o $(STAMPS)/final.done -o $(STAMPS)/place.done -o $(SPARE_STAMPS)/layout.done
 
 verdict-%:
 	@start=$$(date +%s); \
@@ -691,6 +688,8 @@ LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,e
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
+	$(MAKE) prove-fold-cases
+	$(MAKE) mutants-count-ready-revision
 	$(MAKE) final
 	$(MAKE) check-unit-cells
 	$(MAKE) check-unit-cells-cases
@@ -704,6 +703,11 @@ ci:
 	$(MAKE) check-spares-cases
 	$(MAKE) check-revision
 	$(MAKE) check-revision-cases
+	$(MAKE) check-final-hash
+	$(MAKE) metal-fix-cases
+	$(MAKE) spare-trial
+	$(MAKE) spare-trial-check
+	$(MAKE) spare-trial-cases
 	$(MAKE) check-slack
 	$(MAKE) equivalence
 	$(MAKE) frozen-start
@@ -711,5 +715,7 @@ ci:
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
+	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT)_fix $(WORK)/*/*/$(DESIGN)/$(TRIAL_VARIANT) \
+	    $(WORK)/*/*/$(DESIGN)/$(SPARE_VARIANT) $(SPARE_STAMPS) build/checks/metal_fix build/signoff/revision_trial
 
 FORCE:

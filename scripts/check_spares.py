@@ -25,6 +25,7 @@ TRACE_DEPTH = 64
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
            "MY": "FN", "MX": "FS", "MXR90": "FE", "MYR90": "FW"}
 RULES = ("group_extent_um", "radius_um", "control_radius_um", "ring_radius_um")
+REVISION_KEYS = ("bit", "from", "from_pin", "to", "to_pin", "bit_net", "idle_net")
 
 
 class CannotRun(Exception):
@@ -559,6 +560,29 @@ def check_taken(netlist, plan, spares, fix, taken, report):
     report.faults("fix", faults)
 
 
+def check_revision(netlist, fix, report):
+    """Each moved revision bit on the cell that the fix record gives, the other cell idle."""
+    faults = []
+    moves = fix["revision"]["moves"]
+    for move in moves:
+        bit, target, source = move["bit"], (move["to"], move["to_pin"]), (move["from"], move["from_pin"])
+        net = netlist.pin_net.get(target)
+        if net != move["bit_net"]:
+            faults.append(f"revision bit {bit}: {' '.join(target)} is {'on net ' + net if net else 'open'}, "
+                          f"not on the bit net {move['bit_net']}")
+        elif len(netlist.loads(net, target)) != 1:
+            faults.append(f"revision bit {bit}: net {net} reaches {len(netlist.loads(net, target))} pins, not one")
+        old = netlist.pin_net.get(source)
+        others = netlist.loads(old, source) if old else []
+        if others:
+            faults.append(f"revision bit {bit}: {' '.join(source)} still drives net {old} with {len(others)} "
+                          f"other pins, {others[0][0]} {others[0][1]} first")
+    report.line("revision", f"{fix['revision'].get('before')} -> {fix['revision'].get('after')}, bits "
+                f"{', '.join(str(move['bit']) for move in moves)} moved, "
+                f"{len(moves) - len({fault.split(':')[0] for fault in faults})} as the fix record says")
+    report.faults("revision", faults)
+
+
 def rule_kinds(plan, cells):
     """Kinds that a group must keep untaken to count for each distance rule."""
     clock = plan["flop_pins"]["clock"]
@@ -744,6 +768,19 @@ def figures(design, spares, areas, sites, report):
 # Main
 # ------------------------------------------------------------
 
+def read_revision(fix, path):
+    """Revision moves of the fix record, if it has any."""
+    revision = fix.get("revision")
+    if revision is None:
+        return []
+    if not isinstance(revision, dict) or not isinstance(revision.get("moves"), list) or not revision["moves"]:
+        raise CannotRun(f"fix record {path} gives a revision without a list of moves")
+    for move in revision["moves"]:
+        if not isinstance(move, dict) or any(key not in move for key in REVISION_KEYS):
+            raise CannotRun(f"fix record revision move not understood: {move!r:.80}")
+    return revision["moves"]
+
+
 def read_fix(path, record, cells):
     """The fix record, and its entry for each taken spare."""
     try:
@@ -757,8 +794,9 @@ def read_fix(path, record, cells):
             raise CannotRun(f"fix record {path} has no {key}")
     if not isinstance(fix["fix"], str) or not isinstance(fix["base_def_sha256"], str):
         raise CannotRun(f"fix record {path} gives fix or base_def_sha256 not as text")
-    if not isinstance(fix["taken"], list) or not fix["taken"]:
-        raise CannotRun(f"fix record {path} lists no taken spare")
+    moves = read_revision(fix, path)
+    if not isinstance(fix["taken"], list) or not (fix["taken"] or moves):
+        raise CannotRun(f"fix record {path} lists no taken spare and no revision move")
 
     planned = {cell["name"]: cell["master"] for group in record["groups"] for cell in group["cells"]}
     taken = {}
@@ -850,6 +888,8 @@ def main():
             raise CannotRun("no spare cell of the record is in the layout")
         if taken is not None:
             check_taken(netlist, plan, spares, fix, taken, report)
+            if fix.get("revision"):
+                check_revision(netlist, fix, report)
         tied = check_ties(netlist, plan, spares, report, taken)
         open_ = check_outputs(netlist, plan, spares, report, taken)
         flops = [inst for inst in spares if "CLK" in cells[netlist.master(inst)]["inputs"]]

@@ -239,13 +239,14 @@ def main():
     scale = design["scale"]
 
     # Spares of the fix, and the groups that still count for the distances
-    taken, left = {}, None
+    fix, taken, left = {}, {}, None
     if fix_file:
-        _, taken = check_spares.read_fix(fix_file, record, cells)
+        fix, taken = check_spares.read_fix(fix_file, record, cells)
         spares = {cell["name"]: group["name"] for group in record["groups"] for cell in group["cells"]}
         left = check_spares.groups_left(spares, taken, check_spares.rule_kinds(plan, cells))["radius_um"]
         print(f"run_cases: {fix_file} takes {len(taken)} spares in "
-              f"{', '.join(sorted({spares[inst] for inst in taken}))}, {len(left)} groups left")
+              f"{', '.join(sorted({spares[inst] for inst in taken})) or 'no group'}, {len(left)} groups left, "
+              f"and moves {len(fix.get('revision', {}).get('moves', []))} revision bits")
 
     group = next(group for group in record["groups"]
                  if group["ring"] and not any(cell["name"] in taken for cell in group["cells"]))
@@ -279,7 +280,8 @@ def main():
     ]
 
     # Cases of the fix
-    if fix_file:
+    fix_edits = {}
+    if taken:
         unrecorded = next(inst for inst in taken if any(
             pin in cells[netlist.master(inst)]["outputs"] and len(design["nets"].get(net, [])) > 1
             for pin, net in taken[inst]["pins"].items()))
@@ -336,8 +338,20 @@ def main():
              "fail", f"{shared} {shared_pin} shares net {output_net} with the driver", []),
             ("distance_taken", None, "fail", "(control_radius_um)", []),
         ]
-    else:
-        fix_edits = {}
+
+    # A revision bit put back on the cell that drove it before the fix
+    if fix.get("revision"):
+        move = fix["revision"]["moves"][0]
+        bit, source, target = move["bit"], (move["from"], move["from_pin"]), (move["to"], move["to_pin"])
+
+        def undo(text):
+            text = drop_pin(drop_pin(text, *target), *source)
+            text = add_pin(text, move["bit_net"], *source)
+            return add_pin(text, move["idle_net"], *target) if move["idle_net"] else text
+
+        cases.append(("revision_undone", undo, "fail",
+                      f"revision bit {bit}: {' '.join(target)} is on net {move['idle_net']}, not on the bit net "
+                      f"{move['bit_net']}", [f"revision bit {bit}: "]))
 
     baseline = set()
     failures = 0
@@ -381,7 +395,7 @@ def main():
             if not any(fragment in line for fragment in [expected] + allowed if fragment):
                 problems.append(f"unrelated fault: {line}")
         shown = next((line for line in new if expected and expected in line), new[0] if new else "no new fault")
-        print(f"{case:14s} {'ok  ' if not problems else 'FAIL'}  {got}, {len(new)} new faults, {seconds:5.1f} s: "
+        print(f"{case:16s} {'ok  ' if not problems else 'FAIL'}  {got}, {len(new)} new faults, {seconds:5.1f} s: "
               f"{shown}")
         for problem in problems[:5]:
             print(f"{'':20s}{problem}")

@@ -1,40 +1,34 @@
 # ============================================================
-# elmvale_dpd_eco2.toml  Sign-off of release 1.6, a metal-only fix
+# elmvale_dpd_trial.toml  Frozen check of the revision trial
 # ============================================================
 
-# The patched RTL, bench and model stand in build/eco2/src, which make
-# eco2-src writes from the patches in eco/. The layout is release 1.5's
-# routed database with the fix made on its spare cells (make eco2).
-include = ["signoff/elmvale_dpd_eco2.limits.toml", "signoff/elmvale_dpd.sources.toml"]
-design  = "build/eco2/src/design.json"
+# The revision trial of make revision-trial: release 1.7's routed
+# database copied into a variant of its own, with ID[7:0] moved to 0x04
+# at the revision pairs by the metal-only fix alone. Only the frozen check
+# is run on it; the rest of the file follows elmvale_dpd.toml so that
+# the same layout reads the same way.
+include = ["signoff/elmvale_dpd.limits.toml", "signoff/elmvale_dpd.sources.toml"]
+design  = "$design"
 
 [vars]
-results = "build/elmvale_dpd/results/ihp-sg13g2/elmvale_dpd/taps4"
-eco     = "build/elmvale_dpd/results/ihp-sg13g2/elmvale_dpd/taps4_eco2"
+design = "design.json"
+trial  = "build/elmvale_dpd/results/ihp-sg13g2/elmvale_dpd/taps4_trial"
+start  = "$trial/start"
 
-# The functional reference of the fixed layout is the patched RTL's own
-# synthesis.
 [files]
-synth = "$eco/1_2_yosys.v"
-def   = "$eco/6_final.def"
-gds   = "$eco/6_final.gds"
+def   = "$trial/6_final.def"
+gds   = "$trial/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Power and the static drop are taken over the workload run's full-load
-# window (STS with capture on), the worst of its three workloads, rather
-# than over the whole run with its set-up and idle time.
 [power]
 from_ns = "full_start_ns"
 to_ns   = "full_end_ns"
 
-# The drop analysis feeds the grid where the chip's TopMetal2 straps cross
-# the block's TopMetal1 straps; release 1.5's placement writes those
-# points, and the fix keeps its grid.
 [[rebuilt]]
 committed = "signoff/elmvale_dpd.sources.toml"
-built     = "$results/elmvale_dpd.sources.toml"
+built     = "$trial/elmvale_dpd.sources.toml"
 
 # ------------------------------------------------------------
 # Modes
@@ -102,30 +96,16 @@ text   = ["test_mode ?"]
 reason = "the reset bypass is used only in scan test, which the functional bench does not enter; the scan shift simulation runs it"
 
 # ------------------------------------------------------------
-# Release goals
+# Metal-only change on release 1.7
 # ------------------------------------------------------------
 
-# Standard-cell power of the full-load window at the typical corner, the
-# SRAMs and pads left out, so that the goal follows the cells that the
-# flow builds.
-[[goal]]
-figure = "cell_power_mw"
-value  = "power_mw - macro_power_mw - pad_power_mw"
-max    = 110.0
-
-# ------------------------------------------------------------
-# Metal-only fix on release 1.5
-# ------------------------------------------------------------
-
-# The start is release 1.5's final layout as this checkout rebuilds it,
-# which make checks against the committed hash of the signed-off layout
-# before the fix is made. Every cell, fill and ties included, keeps its
-# master, place and orientation, and so do the ports, pin shapes, pin
-# order and outline, so that the fix changes metal and via layers only.
+# The start is the copy of the routed database that the trial was made
+# on. Every cell, fill and ties included, keeps its master, place and
+# orientation, and so do the ports, pin shapes, pin order and outline.
 [frozen]
-start  = "$results/6_final.def"
+start  = "$start/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 sets STATUS bit 12 and the ID revision with release 1.5's spare cells in metal alone"
+reason = "the revision trial moves three bit nets between the cells of their tie pairs in metal alone"
 
 [[goal]]
 figure = "cells_added"
@@ -143,8 +123,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The fix routes again the 20 nets that gain or lose a pin (specification
-# 11.3); the router may move a few neighbours beside them.
+# Each moved bit routes its bit net and the idle net of its pair again;
+# the router may move a few neighbours beside them.
 [[goal]]
 figure = "nets_rerouted"
-max    = 25
+max    = 10

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================
-# eco2_plan.py  Spares and nets of the metal-only fix
+# metal_fix_plan.py  Edits of a metal-only fix, checked first
 # ============================================================
 import argparse
 import fnmatch
+import hashlib
 import json
 import re
 import sys
@@ -15,6 +16,10 @@ FANOUT = 8
 # A tap's cone is evaluated for every value of its sources up to this
 # many bits.
 MOST_SOURCE_BITS = 22
+
+REVISION_BITS = 8
+REVISION_CELL = "u_regs.u_revision.u_bit{bit}_{level}"
+REVISION_MASTERS = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
 
 
 class PlanError(Exception):
@@ -41,8 +46,9 @@ def read_netlist(path):
     return cells
 
 
-def read_pins(lef_paths):
-    pins = {}
+def read_macros(lef_paths):
+    """Signal pin directions and size of every macro."""
+    pins, sizes = {}, {}
     for path in lef_paths:
         text = Path(path).read_text()
         for macro, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
@@ -54,7 +60,10 @@ def read_pins(lef_paths):
                     continue
                 found[pin] = direction.group(1) if direction else "INPUT"
             pins[macro] = found
-    return pins
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[macro] = (float(size.group(1)), float(size.group(2)))
+    return pins, sizes
 
 
 def read_functions(path):
@@ -81,18 +90,33 @@ def read_functions(path):
     return functions
 
 
-def read_places(path):
+def read_components(path):
+    """Place, status and orientation of every placed component, in um."""
     text = Path(path).read_text()
-    start = text.index("\nCOMPONENTS ")
-    end = text.index("\nEND COMPONENTS", start)
-    places = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
-                             text[start:end], re.M):
-        places[match.group(1).replace("\\", "")] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units or units.group(1) != "1000":
         raise PlanError(f"{path}: expected 1000 database units a micron")
-    return places
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)",
+                             text[start:end], re.M):
+        components[match.group(1).replace("\\", "")] = {
+            "master": match.group(2), "status": match.group(3),
+            "x": int(match.group(4)) / 1000.0, "y": int(match.group(5)) / 1000.0, "orient": match.group(6)}
+    return components
+
+
+def check_base(def_path, hash_path):
+    """The start DEF against the sha256 that the hash file holds."""
+    fields = Path(hash_path).read_text().split()
+    if not fields or not re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+        raise PlanError(f"{hash_path} holds no sha256")
+    digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()
+    if digest != fields[0]:
+        raise PlanError(f"start DEF {def_path} has sha256 {digest[:16]}..., which does not match "
+                        f"{fields[0][:16]}... of {hash_path}")
+    return digest
 
 
 class Netlist:
@@ -118,6 +142,13 @@ class Netlist:
         if net is None:
             raise PlanError(f"{inst} {pin} is on no net")
         return net
+
+    def output(self, inst):
+        master, connections = self.cells[inst]
+        outputs = [pin for pin, direction in self.pins[master].items() if direction == "OUTPUT"]
+        if len(outputs) != 1:
+            raise PlanError(f"{inst} ({master}) has {len(outputs)} outputs, not one")
+        return outputs[0], connections.get(outputs[0])
 
     def sources(self, net):
         """Registers, macros and ports that reach a net through gates."""
@@ -222,12 +253,12 @@ def check_function(name, tap, net, netlist, functions):
 
 
 # ------------------------------------------------------------
-# Plan
+# Spares
 # ------------------------------------------------------------
 
 def resolve(change, netlist, functions):
     taps, checked = {}, {}
-    for name, tap in change["taps"].items():
+    for name, tap in change.get("taps", {}).items():
         inst, pin = tap["driver"].rsplit("/", 1)
         net = netlist.net(inst, pin)
         if netlist.drivers.get(net) != (inst, pin):
@@ -236,7 +267,7 @@ def resolve(change, netlist, functions):
         checked[name] = check_function(name, tap, net, netlist, functions)
 
     joins = {}
-    for name, join in change["joins"].items():
+    for name, join in change.get("joins", {}).items():
         inst = join["register"]
         path = join["path"]
         net = netlist.net(inst, path[0])
@@ -250,7 +281,7 @@ def resolve(change, netlist, functions):
             net = netlist.net(inst, pin)
         reached = netlist.sources(net)
         banned = sorted(source for source in reached
-                        if any(fnmatch.fnmatchcase(source, form) for form in change["return_path"]))
+                        if any(fnmatch.fnmatchcase(source, form) for form in change.get("return_path", [])))
         if banned:
             raise PlanError(f"join {name}: {net} is reached from {banned[0]} and {len(banned) - 1} more "
                             f"return-path registers")
@@ -263,22 +294,28 @@ def kind_of(cell_name, group_name):
     return (match.group(1), int(match.group(2))) if match else (None, None)
 
 
-def choose_group(change, record, netlist, places, taps, joins):
+def choose_group(change, record, netlist, components, taps, joins):
     needed = {}
     for cell in change["cells"]:
         needed[cell["kind"]] = needed.get(cell["kind"], 0) + 1
 
-    # The design pins that each new connection reaches, by place
+    # Design pins that the new connections reach
+    def place(inst):
+        component = components.get(inst)
+        if component is None:
+            raise PlanError(f"{inst} is not placed in the DEF")
+        return component["x"], component["y"]
+
     points = []
     for cell in change["cells"]:
         for value in cell["pins"].values():
             source, _, name = value.partition(":")
             if source == "tap":
-                points.append(places[netlist.drivers[taps[name]][0]])
+                points.append(place(netlist.drivers[taps[name]][0]))
             elif source == "join":
-                points.append(places[netlist.drivers[joins[name]["net"]][0]])
-    for name in change["sinks"]:
-        points.append(places[joins[name]["sink"][0]])
+                points.append(place(netlist.drivers[joins[name]["net"]][0]))
+    for name in change.get("sinks", {}):
+        points.append(place(joins[name]["sink"][0]))
 
     ranked = []
     for group in record["groups"]:
@@ -295,7 +332,7 @@ def choose_group(change, record, netlist, places, taps, joins):
         raise PlanError("no spare group holds every kind that the fix needs")
     ranked.sort(key=lambda entry: entry[:2])
 
-    # The change list names the group where the nearest one would leave a
+    # A change list names its group where the nearest one would leave a
     # register beyond a distance rule of the spare plan.
     wanted = change.get("group", {}).get("name")
     for rank, (length, name, group, kinds) in enumerate(ranked, 1):
@@ -304,9 +341,13 @@ def choose_group(change, record, netlist, places, taps, joins):
     raise PlanError(f"group {wanted} is not a spare group with every kind that the fix needs")
 
 
-def build(change, record, netlist, functions, places, base_sha):
+def plan_spares(change, record, netlist, functions, components):
     taps, joins, checked = resolve(change, netlist, functions)
-    length, group, kinds, rank, nearest = choose_group(change, record, netlist, places, taps, joins)
+    if not change.get("cells"):
+        if taps or joins or change.get("sinks"):
+            raise PlanError("taps, joins or sinks are given but no spare cell")
+        return {"group": None, "taps": {}, "joins": {}, "taken": []}, [], [], []
+    length, group, kinds, rank, nearest = choose_group(change, record, netlist, components, taps, joins)
 
     taken = []
     used = {kind: sorted(cells) for kind, cells in kinds.items()}
@@ -341,7 +382,7 @@ def build(change, record, netlist, functions, places, base_sha):
         taken.append({"cell": inst, "master": master, "role": cell["role"], "pins": pins})
 
     moves = []
-    for name, value in change["sinks"].items():
+    for name, value in change.get("sinks", {}).items():
         source, _, net = value.partition(":")
         if source != "new" or net not in creates:
             raise PlanError(f"sink of {name} must be a new net of the fix, not {value}")
@@ -358,9 +399,7 @@ def build(change, record, netlist, functions, places, base_sha):
         if count > FANOUT:
             raise PlanError(f"{net} would drive {count} pins, above {FANOUT}")
 
-    return {
-        "fix": change["fix"],
-        "base_def_sha256": base_sha,
+    plan = {
         "group": group["name"],
         "group_centre": group["centre"],
         "wire_estimate_um": round(length, 1),
@@ -375,7 +414,112 @@ def build(change, record, netlist, functions, places, base_sha):
                          "cone_nets": join["sources"]}
                   for name, join in joins.items()},
         "taken": taken,
-    }, connects, creates, moves
+    }
+    return plan, connects, creates, moves
+
+
+# ------------------------------------------------------------
+# Revision pairs
+# ------------------------------------------------------------
+
+def revision_pair(netlist, components, sizes, bit):
+    """Both cells of a bit's pair, checked, and the level that drives the bit."""
+    if isinstance(bit, bool) or not isinstance(bit, int) or not 0 <= bit < REVISION_BITS:
+        raise PlanError(f"revision bit {bit!r} is not a bit of ID[{REVISION_BITS - 1}:0]")
+    pair = {}
+    for level, master in REVISION_MASTERS.items():
+        inst = REVISION_CELL.format(bit=bit, level=level)
+        if inst not in netlist.cells:
+            raise PlanError(f"revision bit {bit}: no cell {inst} in the netlist")
+        if netlist.cells[inst][0] != master:
+            raise PlanError(f"revision bit {bit}: {inst} is a {netlist.cells[inst][0]}, not a {master}")
+        component = components.get(inst)
+        if component is None:
+            raise PlanError(f"revision bit {bit}: {inst} is not placed in the DEF")
+        if component["status"] != "FIXED":
+            raise PlanError(f"revision bit {bit}: {inst} is {component['status']}, not FIXED")
+        pin, net = netlist.output(inst)
+        pair[level] = {"cell": inst, "pin": pin, "net": net, "loads": netlist.loads.get(net, []) if net else [],
+                       **component}
+
+    high, low = pair["high"], pair["low"]
+    abutted = high["y"] == low["y"] and high["orient"] == low["orient"] \
+        and abs(high["x"] + sizes[REVISION_MASTERS["high"]][0] - low["x"]) < 5e-4
+    if not abutted:
+        raise PlanError(f"revision bit {bit}: {high['cell']} at ({high['x']}, {high['y']}) {high['orient']} and "
+                        f"{low['cell']} at ({low['x']}, {low['y']}) {low['orient']} are not abutted, "
+                        "high on the left")
+
+    driving = [level for level, cell in pair.items() if cell["loads"]]
+    if len(driving) != 1:
+        raise PlanError(f"revision bit {bit}: {len(driving)} cells of the pair drive a load, not one")
+    level = driving[0]
+    if len(pair[level]["loads"]) != 1:
+        raise PlanError(f"revision bit {bit}: net {pair[level]['net']} has {len(pair[level]['loads'])} loads, "
+                        "not one")
+    return level, pair
+
+
+def revision_value(netlist):
+    """ID[7:0] as the netlist gives it, or None where a bit is unclear."""
+    value = 0
+    for bit in range(REVISION_BITS):
+        levels = []
+        for level in REVISION_MASTERS:
+            inst = REVISION_CELL.format(bit=bit, level=level)
+            if inst in netlist.cells:
+                net = netlist.cells[inst][1].get(netlist.output(inst)[0])
+                if net and netlist.loads.get(net):
+                    levels.append(level)
+        if len(levels) != 1:
+            return None
+        value |= (levels[0] == "high") << bit
+    return value
+
+
+def plan_revision(change, netlist, components, sizes):
+    entries = change.get("revision", [])
+    if isinstance(entries, dict):
+        entries = [entries]
+    wanted = change.get("revision_value")
+    if wanted is not None and entries:
+        raise PlanError("a change list gives revision or revision_value, not both")
+    if wanted is None and not entries:
+        return None, []
+
+    before = revision_value(netlist)
+    if wanted is not None:
+        try:
+            value = int(wanted, 0) if isinstance(wanted, str) else int(wanted)
+        except ValueError:
+            raise PlanError(f"revision_value {wanted!r} is not a number")
+        if not 0 <= value < 1 << REVISION_BITS:
+            raise PlanError(f"revision_value {wanted!r} does not fit ID[{REVISION_BITS - 1}:0]")
+        if before is None:
+            raise PlanError("the revision of the netlist cannot be read: a bit has no single driving cell")
+        if value == before:
+            raise PlanError(f"the revision is 0x{value:02x} already")
+        entries = [{"bit": bit, "to": "high" if value >> bit & 1 else "low"}
+                   for bit in range(REVISION_BITS) if (value ^ before) >> bit & 1]
+
+    moves, after = [], before
+    for entry in entries:
+        bit, target = entry.get("bit"), entry.get("to")
+        if target not in REVISION_MASTERS:
+            raise PlanError(f"revision bit {bit}: 'to' is {target!r}, not high or low")
+        if any(move["bit"] == bit for move in moves):
+            raise PlanError(f"revision bit {bit} is moved twice")
+        level, pair = revision_pair(netlist, components, sizes, bit)
+        if level == target:
+            raise PlanError(f"revision bit {bit}: {pair[target]['cell']} drives the bit already")
+        source, load = pair[level], pair[level]["loads"][0]
+        moves.append({"bit": bit, "from": source["cell"], "from_pin": source["pin"],
+                      "to": pair[target]["cell"], "to_pin": pair[target]["pin"],
+                      "bit_net": source["net"], "idle_net": pair[target]["net"], "load": "/".join(load)})
+        if after is not None:
+            after ^= 1 << bit
+    shown = [None if value is None else f"0x{value:02x}" for value in (before, after)]
+    return {"before": shown[0], "after": shown[1], "moves": moves}, moves
 
 
 # ------------------------------------------------------------
@@ -386,55 +530,83 @@ def tcl_name(text):
     return "{" + text + "}"
 
 
-def write_tcl(path, plan, connects, creates, moves):
-    lines = ["# Written by flow/eco2_plan.py from flow/eco2.json; edits of the metal-only fix", ""]
-    lines.append("set eco2_taken [list " + " ".join(tcl_name(cell["cell"]) for cell in plan["taken"]) + "]")
-    lines.append("set eco2_new_nets [list " + " ".join(tcl_name(net) for net in creates) + "]")
-    lines.append("set eco2_connects [list \\")
-    for inst, pin, net in connects:
-        lines.append(f"    [list {tcl_name(inst)} {pin} {tcl_name(net)}] \\")
+def tcl_list(name, rows):
+    lines = [f"set {name} [list \\"]
+    for row in rows:
+        lines.append("    [list " + " ".join(tcl_name(str(item)) for item in row) + "] \\")
     lines.append("]")
-    lines.append("set eco2_moves [list \\")
-    for inst, pin, old, new in moves:
-        lines.append(f"    [list {tcl_name(inst)} {pin} {tcl_name(old)} {tcl_name(new)}] \\")
-    lines.append("]")
+    return lines
+
+
+def write_tcl(path, plan, connects, creates, moves, revision, watched, flops):
+    lines = [f"# Edits of the metal-only fix: {plan['fix']}", ""]
+    lines.append("set fix_taken [list " + " ".join(tcl_name(cell["cell"]) for cell in plan["taken"]) + "]")
+    lines.append("set fix_new_nets [list " + " ".join(tcl_name(net) for net in creates) + "]")
+    lines += tcl_list("fix_connects", connects)
+    lines += tcl_list("fix_moves", moves)
+    lines += tcl_list("fix_revision", [(move["bit"], move["from"], move["from_pin"], move["to"], move["to_pin"],
+                                        move["bit_net"], move["idle_net"] or "") for move in revision])
+    lines.append("set fix_watched [list " + " ".join(tcl_name(pin) for pin in watched) + "]")
+    lines.append("set fix_flops [list " + " ".join(tcl_name(pin) for pin in flops) + "]")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--change", required=True, help="flow/eco2.json")
-    parser.add_argument("--netlist", required=True, help="final netlist of the base")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the base")
-    parser.add_argument("--spares", required=True, help="spares_plan.json of the base")
+    parser.add_argument("--change", required=True, help="change list of the fix (JSON)")
+    parser.add_argument("--netlist", required=True, help="final netlist of the start")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the start")
+    parser.add_argument("--spares", required=True, help="spares_plan.json of the start")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True, help="cell Liberty, for the taps' functions")
-    parser.add_argument("--base-sha256", required=True)
+    parser.add_argument("--base-hash", required=True, help="sha256sum line of the start DEF")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
 
     try:
+        base_sha = check_base(args.def_file, args.base_hash)
         change = json.loads(Path(args.change).read_text())
+        if not isinstance(change.get("fix"), str) or not change["fix"]:
+            raise PlanError(f"{args.change} gives no title under fix")
         record = json.loads(Path(args.spares).read_text())
-        netlist = Netlist(read_netlist(args.netlist), read_pins(args.lef))
+        pins, sizes = read_macros(args.lef)
+        netlist = Netlist(read_netlist(args.netlist), pins)
         functions = read_functions(args.liberty)
-        places = read_places(args.def_file)
-        plan, connects, creates, moves = build(change, record, netlist, functions, places, args.base_sha256)
-    except (PlanError, KeyError, ValueError, OSError, SyntaxError, NameError) as error:
-        print(f"eco2_plan: {error}", file=sys.stderr)
+        components = read_components(args.def_file)
+        spares, connects, creates, moves = plan_spares(change, record, netlist, functions, components)
+        revision, revision_moves = plan_revision(change, netlist, components, sizes)
+        if not spares["taken"] and not revision_moves:
+            raise PlanError(f"{args.change} takes no spare and moves no revision bit")
+    except (PlanError, KeyError, ValueError, TypeError, OSError, SyntaxError, NameError) as error:
+        print(f"metal_fix_plan: {error}", file=sys.stderr)
         return 1
 
-    write_tcl(args.tcl, plan, connects, creates, moves)
+    plan = {"fix": change["fix"], "base_def_sha256": base_sha, **spares}
+    if revision:
+        plan["revision"] = revision
+    watched = [f"{join['register']}/{join['path'][0]}" for join in change.get("joins", {}).values()]
+    flops = [f"{cell['cell']}/D" for cell in plan["taken"] if "D" in cell["pins"] and "CLK" in cell["pins"]]
+    write_tcl(args.tcl, plan, connects, creates, moves, revision_moves, watched, flops)
     Path(args.record).write_text(json.dumps(plan, indent=2) + "\n")
-    print(f"group {plan['group']} at {plan['group_centre']}, {len(plan['taken'])} spares, "
-          f"{len(creates)} new nets, about {plan['wire_estimate_um']} um of wire to the taps and sinks")
-    print(f"group {plan['group']} is number {plan['group_rank']} by wire; the nearest: {plan['nearest_groups']}")
+
+    print(f"start DEF sha256 {base_sha[:16]}... matches {args.base_hash}")
+    if plan["taken"]:
+        print(f"group {plan['group']} at {plan['group_centre']}, {len(plan['taken'])} spares, "
+              f"{len(creates)} new nets, about {plan['wire_estimate_um']} um of wire to the taps and sinks")
+        print(f"group {plan['group']} is number {plan['group_rank']} by wire; the nearest: {plan['nearest_groups']}")
     for name, tap in plan["taps"].items():
         print(f"tap  {name:16s} {tap['net']:28s} loads {tap['loads_before']} -> {tap['loads_after']}, "
               f"equal to {tap['function']} over all {1 << tap['source_bits']} values of its sources")
     for name, join in plan["joins"].items():
         print(f"join {name:16s} {join['net']:28s} at {join['sink']}, cone of {join['cone_nets']} sources")
+    if revision:
+        count = len(revision_moves)
+        print(f"revision {revision['before']} -> {revision['after']}, {count} bit{'s' if count != 1 else ''} moved, "
+              "no spare")
+        for move in revision_moves:
+            print(f"bit  {move['bit']}  net {move['bit_net']} to {move['load']} moves from {move['from']} to "
+                  f"{move['to']}, net {move['idle_net']} the other way")
     return 0
 
 

@@ -1,8 +1,8 @@
 # ============================================================
-# eco2.tcl  Metal-only fix on release 1.5's routed layout
+# metal_fix.tcl  Metal-only fix on a routed layout
 # ============================================================
 
-set start   $::env(ECO_START)
+set start   $::env(FIX_START)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
@@ -18,7 +18,7 @@ read_db $start.odb
 proc ::base_layers {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
             [$inst getOrient] [$inst getPlacementStatus]]
     }
     return $cells
@@ -33,10 +33,9 @@ source $::env(FLOW_HOOKS)/parasitics.tcl
 read_modes
 source $kit/setRC.tcl
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
-source $::env(ECO_EDITS_TCL)
+source $::env(FIX_EDITS)
 
 # ------------------------------------------------------------
 # Timing before
@@ -53,14 +52,19 @@ proc ::figures {} {
 
 proc ::find_net {name} {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 980 "ECO 2: no net $name in the routed design." }
+    if {$net eq "NULL"} { utl::error FLW 980 "Metal fix: no net $name in the routed design." }
     return $net
 }
 
 proc ::find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 981 "ECO 2: no cell $name in the routed design." }
+    if {$inst eq "NULL"} { utl::error FLW 981 "Metal fix: no cell $name in the routed design." }
     return $inst
+}
+
+proc ::net_name {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
 # The worst slack at a pin in one scene, setup (max) or hold (min)
@@ -70,7 +74,7 @@ proc ::pin_slack {pin scene delay} {
     set text [sta::redirect_string_end]
     set slacks [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] { set value }]
     if {![llength $slacks]} {
-        utl::error FLW 990 "ECO 2: no $delay path to $pin in $scene."
+        utl::error FLW 990 "Metal fix: no $delay path to $pin in $scene."
     }
     return [tcl::mathfunc::min {*}$slacks]
 }
@@ -88,11 +92,8 @@ foreach scene [sta::scenes] {
     read_spef -corner [$scene name] ${start}_$corner.spef
 }
 set before [figures]
-utl::info FLW 982 "Release 1.5: [dict map {key value} $before { format %.3f $value }]"
-
-# The read-data bits that the fix joins, before it
-set watched [list {u_regs.access_read_data[12]$_DFF_P_/D} {u_regs.access_read_data[0]$_DFF_P_/D}]
-set watched_before [pin_slacks $watched]
+utl::info FLW 982 "Start: [dict map {key value} $before { format %.3f $value }]"
+set watched_before [pin_slacks $fix_watched]
 
 # ------------------------------------------------------------
 # Connections
@@ -101,26 +102,26 @@ set watched_before [pin_slacks $watched]
 global_route -start_incremental
 
 # The spares and the nets that gain or lose a pin lose their held status,
-# and only those. The spare flop keeps its clock and reset wires.
+# and only those. A spare flop keeps its clock and reset wires.
 set touched {}
-foreach name $eco2_taken {
+foreach name $fix_taken {
     [find_inst $name] setDoNotTouch 0
 }
 
 # A bracket in a new name is part of the name, as in the synthesized
 # register nets, and not a bus index.
-foreach name $eco2_new_nets {
+foreach name $fix_new_nets {
     if {[$block findNet $name] ne "NULL"} {
-        utl::error FLW 983 "ECO 2: net $name is already in the design."
+        utl::error FLW 983 "Metal fix: net $name is already in the design."
     }
     odb::dbNet_create $block [string map {[ {\[} ] {\]}} $name]
 }
 
-foreach move $eco2_moves {
+foreach move $fix_moves {
     lassign $move inst_name pin old new
     set iterm [[find_inst $inst_name] findITerm $pin]
-    if {[[$iterm getNet] getName] ne $old} {
-        utl::error FLW 984 "ECO 2: $inst_name $pin is on [[$iterm getNet] getName], not $old."
+    if {[net_name $iterm] ne $old} {
+        utl::error FLW 984 "Metal fix: $inst_name $pin is on [net_name $iterm], not $old."
     }
     set net [find_net $old]
     $net setDoNotTouch 0
@@ -129,10 +130,10 @@ foreach move $eco2_moves {
     $iterm connect [find_net $new]
 }
 
-foreach connect $eco2_connects {
+foreach connect $fix_connects {
     lassign $connect inst_name pin net_name
     set iterm [[find_inst $inst_name] findITerm $pin]
-    if {$iterm eq "NULL"} { utl::error FLW 985 "ECO 2: $inst_name has no pin $pin." }
+    if {$iterm eq "NULL"} { utl::error FLW 985 "Metal fix: $inst_name has no pin $pin." }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
@@ -145,6 +146,43 @@ foreach connect $eco2_connects {
     $iterm connect $net
 }
 
+# Revision bits
+# Each bit net moves to the other cell of its pair and the idle net takes
+# its place, so both cells keep a net. The pair is released for the move
+# alone and held again at once, because the next fix needs it held.
+foreach move $fix_revision {
+    lassign $move bit from from_pin to to_pin bit_net idle_net
+    set source [find_inst $from]
+    set target [find_inst $to]
+    set net [find_net $bit_net]
+    set held [list $source $target $net]
+    if {$idle_net ne ""} {
+        lappend held [find_net $idle_net]
+    }
+    foreach object $held {
+        if {![$object isDoNotTouch]} {
+            utl::error FLW 991 "Metal fix: [$object getName] of revision bit $bit is not held."
+        }
+    }
+    set source_iterm [$source findITerm $from_pin]
+    set target_iterm [$target findITerm $to_pin]
+    if {[net_name $source_iterm] ne $bit_net || [net_name $target_iterm] ne $idle_net} {
+        utl::error FLW 992 "Metal fix: revision bit $bit is on [net_name $source_iterm] and\
+            [net_name $target_iterm], not $bit_net and $idle_net."
+    }
+
+    foreach object $held { $object setDoNotTouch 0 }
+    $source_iterm disconnect
+    if {$idle_net ne ""} {
+        $target_iterm disconnect
+        $source_iterm connect [find_net $idle_net]
+        dict set touched $idle_net [find_net $idle_net]
+    }
+    $target_iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
+    dict set touched $bit_net $net
+}
+
 # Wires of every net that gained or lost a pin are taken up, and global
 # routing then routes them again.
 dict for {name net} $touched {
@@ -155,7 +193,7 @@ dict for {name net} $touched {
 utl::info FLW 986 "[dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
+detailed_route -output_drc $reports/metal_fix_drc.rpt -verbose 1
 global_connect
 
 # ------------------------------------------------------------
@@ -163,23 +201,60 @@ global_connect
 # ------------------------------------------------------------
 
 set now [base_layers]
+set counts [dict create added 0 removed 0 resized 0 moved 0 status 0]
 set changed {}
 dict for {name cell} $standing {
     if {![dict exists $now $name]} {
+        dict incr counts removed
         lappend changed "$name removed"
-    } elseif {[dict get $now $name] ne $cell} {
-        lappend changed "$name from $cell to [dict get $now $name]"
+        continue
     }
+    set after [dict get $now $name]
+    if {$after eq $cell} continue
+    lassign $cell master place orient status
+    lassign $after new_master new_place new_orient new_status
+    if {$new_master ne $master} { dict incr counts resized }
+    if {$new_place ne $place || $new_orient ne $orient} { dict incr counts moved }
+    if {$new_status ne $status} { dict incr counts status }
+    lappend changed "$name from $cell to $after"
 }
 dict for {name cell} $now {
     if {![dict exists $standing $name]} {
+        dict incr counts added
         lappend changed "$name added"
     }
 }
-if {[llength $changed]} {
-    utl::error FLW 987 "ECO 2 changed the base layers: [llength $changed] cells, [lrange $changed 0 4]"
+
+set out [open $reports/metal_fix_base_layers.txt w]
+puts $out [format "%-10s %8d" cells [dict size $now]]
+dict for {key value} $counts {
+    puts $out [format "%-10s %8d" $key $value]
 }
-utl::info FLW 988 "Base layers unchanged: [dict size $now] cells."
+close $out
+if {[llength $changed]} {
+    utl::error FLW 987 "The metal fix changed the base layers: [llength $changed] cells, [lrange $changed 0 4]"
+}
+utl::info FLW 988 "Base layers unchanged: [dict size $now] cells, none added, removed, resized or moved."
+
+# Revision nets after the move
+set out [open $reports/metal_fix_revision.txt w]
+puts $out [format "%-4s %-32s %-24s %-24s %5s" bit driver net load pins]
+foreach move $fix_revision {
+    lassign $move bit from from_pin to to_pin bit_net idle_net
+    set net [find_net $bit_net]
+    set iterms [$net getITerms]
+    set driver ""
+    set loads {}
+    foreach iterm $iterms {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} { set driver $name } else { lappend loads $name }
+    }
+    if {$driver ne "$to/$to_pin" || [llength $loads] != 1} {
+        utl::error FLW 993 "Metal fix: revision bit $bit net $bit_net is driven by '$driver' with loads $loads."
+    }
+    puts $out [format "%-4d %-32s %-24s %-24s %5d" $bit $driver $bit_net [lindex $loads 0] [llength $iterms]]
+}
+close $out
 
 # ------------------------------------------------------------
 # Result
@@ -189,8 +264,8 @@ read_routed_parasitics $results/6_1_fill
 set after [figures]
 utl::info FLW 989 "After the fix: [dict map {key value} $after { format %.3f $value }]"
 
-set out [open $reports/eco2.txt w]
-puts $out [format "%-12s %10s %10s" figure "1.5" fix]
+set out [open $reports/metal_fix.txt w]
+puts $out [format "%-12s %10s %10s" figure start fix]
 dict for {key value} $before {
     puts $out [format "%-12s %10.3f %10.3f" $key $value [dict get $after $key]]
 }
@@ -199,7 +274,7 @@ close $out
 
 # Routed length and pins of each net that the fix routed again
 set dbu [$block getDbUnitsPerMicron]
-set out [open $reports/eco2_nets_routed.txt w]
+set out [open $reports/metal_fix_nets_routed.txt w]
 puts $out [format "%-36s %5s %10s" net pins length_um]
 foreach name [lsort [dict keys $touched]] {
     set net [find_net $name]
@@ -209,30 +284,28 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $out
 
-# Slack at the joined bits and at the new flop, setup at the slow
-# corner and hold at both, and the paths through each new net
-set flop [lindex $eco2_taken [lsearch -glob $eco2_taken *_flop_*]]
-set watched_after [pin_slacks [list {*}$watched $flop/D]]
-set out [open $reports/eco2_paths.txt w]
+# Slack at the joined registers and the taken flops, setup at the slow
+# corner and hold at both, and the paths through each new net. A taken
+# flop has no data path before the fix, its data pin being on a tie.
+set watched_after [pin_slacks [concat $fix_watched $fix_flops]]
+set out [open $reports/metal_fix_paths.txt w]
 puts $out [format "%-40s %-6s %9s %9s %9s" endpoint layout setup hold_slow hold_fast]
 dict for {pin slacks} $watched_before {
-    puts $out [format "%-40s %-6s %9.3f %9.3f %9.3f" $pin "1.5" {*}$slacks]
+    puts $out [format "%-40s %-6s %9.3f %9.3f %9.3f" $pin start {*}$slacks]
 }
 dict for {pin slacks} $watched_after {
     puts $out [format "%-40s %-6s %9.3f %9.3f %9.3f" $pin fix {*}$slacks]
 }
 close $out
-file delete -force $reports/eco2_nets.txt
-foreach net $eco2_new_nets {
+set out [open $reports/metal_fix_nets.txt w]
+foreach net $fix_new_nets {
     foreach {scene delay} {slow max slow min fast min} {
         sta::redirect_string_begin
         report_checks -path_delay $delay -scenes $scene -through [get_nets $net] -digits 3 -fields {cap slew}
-        set text [sta::redirect_string_end]
-        set out [open $reports/eco2_nets.txt a]
-        puts $out "# $net, $delay at $scene\n$text"
-        close $out
+        puts $out "# $net, $delay at $scene\n[sta::redirect_string_end]"
     }
 }
+close $out
 
 write_db $results/6_1_fill.odb
 write_sdc $results/6_1_fill.sdc
