@@ -518,7 +518,7 @@ define fix_trial
 	$(MAKE) --no-print-directory metal-fix THREADS=4 FIX=$(2) BASE_HASH=$(3) FIX_START=$(1) FIX_VARIANT=$(4)
 endef
 
-.PHONY: metal-fix metal-fix-cases revision-trial spare-trial spare-trial-check spare-trial-cases
+.PHONY: metal-fix metal-fix-cases revision-trial revision-trial-all spare-trial spare-trial-check spare-trial-cases
 metal-fix: $(if $(filter $(RESULTS),$(FIX_START)),$(STAMPS)/final.done)
 	@test -f "$(FIX)" || { echo "metal-fix: FIX='$(FIX)' names no change list"; exit 1; }
 	@test -f "$(BASE_HASH)" || { echo "metal-fix: BASE_HASH='$(BASE_HASH)' names no hash file of the start DEF"; exit 1; }
@@ -537,6 +537,7 @@ metal-fix: $(if $(filter $(RESULTS),$(FIX_START)),$(STAMPS)/final.done)
 	    $(PNR) flow/metal_fix.tcl > $(FIX_LOGS)/metal_fix.log 2>&1 || { tail -20 $(FIX_LOGS)/metal_fix.log; exit 1; }; \
 	echo "metal_fix.tcl: $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(FIX_REPORTS)/metal_fix_time.txt
 	@cat $(FIX_REPORTS)/metal_fix_base_layers.txt $(FIX_REPORTS)/metal_fix.txt
+	@grep -E "FLW-099[45]" $(FIX_LOGS)/metal_fix.log
 	$(call router_clean,$(FIX_REPORTS)/metal_fix_drc.rpt)
 	$(FIX_FLOW) do-6_report
 	cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc
@@ -587,7 +588,7 @@ revision-trial: $(STAMPS)/final.done
 	rm -rf $(TRIAL_CHECKS)
 	@mkdir -p $(TRIAL_CHECKS)
 	$(call fix_trial,$(TRIAL_START),tests/cases/metal_fix/revision_0x04.json,$(TRIAL_BASE_HASH),$(TRIAL_VARIANT))
-	signoff run $(TRIAL_SIGNOFF) --only frozen --out $(TRIAL_OUT) > $(TRIAL_CHECKS)/signoff.log 2>&1; \
+	signoff run $(TRIAL_SIGNOFF) --only frozen -j 4 --out $(TRIAL_OUT) > $(TRIAL_CHECKS)/signoff.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(TRIAL_CHECKS)/signoff.log; test $$status -eq 0
 	python3 -c "$$TRIAL_GOALS" $(TRIAL_OUT)/report.json $(TRIAL_SIGNOFF)
 	python3 scripts/check_revision.py --def $(TRIAL_RESULTS)/6_final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
@@ -603,6 +604,39 @@ revision-trial: $(STAMPS)/final.done
 	@grep -E "^(revision_undone|run_cases: (PASS|FAIL))" $(TRIAL_CHECKS)/spares_cases.log
 	ID_OUT=$(TRIAL_CHECKS)/id_start scripts/check_id.sh $(TRIAL_START)/6_final.v $(ID_PREFIX)03
 	ID_OUT=$(TRIAL_CHECKS)/id_fixed scripts/check_id.sh $(TRIAL_RESULTS)/6_final.v $(ID_PREFIX)04
+
+# The revision trial of every pair: ID[7:0] from 0x03 to 0xFC on a copy
+# of the final layout, with the frozen check, the pair check at 0xFC and
+# the ID read of the fixed netlist. Moving all eight bits lets the router
+# move neighbouring wires, clock leaves among them, so the clock tree is
+# checked on the fixed copy and its own parasitics whenever the stage's
+# wire report holds a clock net. The trial configuration is read with
+# this variant in place of the revision trial's.
+TRIAL_ALL_VARIANT := $(VARIANT)_trial_all
+TRIAL_ALL_RESULTS := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(TRIAL_ALL_VARIANT)
+TRIAL_ALL_WIRES   := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(TRIAL_ALL_VARIANT)/metal_fix_wires.txt
+TRIAL_ALL_CHECKS  := $(FIX_CHECKS)/revision_trial_all
+TRIAL_ALL_OUT     := build/signoff/revision_trial_all
+
+revision-trial-all: $(STAMPS)/final.done
+	rm -rf $(TRIAL_ALL_CHECKS)
+	@mkdir -p $(TRIAL_ALL_CHECKS)
+	$(call fix_trial,$(TRIAL_ALL_RESULTS)/start,tests/cases/metal_fix/revision_0xfc.json,$(TRIAL_BASE_HASH),$(TRIAL_ALL_VARIANT))
+	signoff run $(TRIAL_SIGNOFF) -D trial=$(TRIAL_ALL_RESULTS) --only frozen -j 4 --out $(TRIAL_ALL_OUT) \
+	    > $(TRIAL_ALL_CHECKS)/signoff.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(TRIAL_ALL_CHECKS)/signoff.log; test $$status -eq 0
+	python3 -c "$$TRIAL_GOALS" $(TRIAL_ALL_OUT)/report.json $(TRIAL_SIGNOFF)
+	python3 scripts/check_revision.py --def $(TRIAL_ALL_RESULTS)/6_final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	    --revision 0xfc > $(TRIAL_ALL_CHECKS)/revision.log || { cat $(TRIAL_ALL_CHECKS)/revision.log; exit 1; }
+	@tail -1 $(TRIAL_ALL_CHECKS)/revision.log
+	ID_OUT=$(TRIAL_ALL_CHECKS)/id_fixed scripts/check_id.sh $(TRIAL_ALL_RESULTS)/6_final.v $(ID_PREFIX)fc
+	@test -s $(TRIAL_ALL_WIRES) || { echo "revision-trial-all: no wire report $(TRIAL_ALL_WIRES)"; exit 1; }
+	if awk 'NR > 1 && $$2 == "clock" { found = 1 } END { exit !found }' $(TRIAL_ALL_WIRES); then \
+	    CLOCK_TREE_OUT=$(TRIAL_ALL_CHECKS)/clock_tree scripts/check_clock_tree.sh $(TRIAL_ALL_RESULTS)/6_final.def \
+	        $(TRIAL_ALL_RESULTS)/6_final_slow.spef $(TRIAL_ALL_RESULTS)/6_final_fast.spef; \
+	else \
+	    echo "clock tree check not run: the fix moved no clock wire"; \
+	fi
 
 # The spare trial: a small change list of release 1.7 on one spare group,
 # made on a copy of the final layout, for the spare check with a fix
@@ -647,7 +681,8 @@ PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivale
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
                   check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases \
                   check-revision check-revision-cases prove-fold-cases mutants-count-ready-revision \
-                  check-final-hash revision-trial metal-fix-cases spare-trial-check spare-trial-cases
+                  check-final-hash revision-trial revision-trial-all metal-fix-cases spare-trial-check \
+                  spare-trial-cases
 
 .PHONY: signoff signoff-record
 signoff: $(STAMPS)/final.done $(FROZEN_START) $(SPARE_STAMPS)/layout.done
@@ -716,6 +751,7 @@ ci:
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT)_fix $(WORK)/*/*/$(DESIGN)/$(TRIAL_VARIANT) \
-	    $(WORK)/*/*/$(DESIGN)/$(SPARE_VARIANT) $(SPARE_STAMPS) build/checks/metal_fix build/signoff/revision_trial
+	    $(WORK)/*/*/$(DESIGN)/$(SPARE_VARIANT) $(SPARE_STAMPS) build/checks/metal_fix build/signoff/revision_trial \
+	    $(WORK)/*/*/$(DESIGN)/$(TRIAL_ALL_VARIANT) build/signoff/revision_trial_all
 
 FORCE:

@@ -27,6 +27,38 @@ proc ::base_layers {} {
 # Taken before anything else runs, the edits included.
 set standing [base_layers]
 
+# ------------------------------------------------------------
+# Wires before
+# ------------------------------------------------------------
+
+# Every routed net as its wire length and its sorted shapes, so that a
+# net the router rewrote in another order but the same place is equal.
+proc ::wires {} {
+    set walk [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes {}
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend shapes [list [$via getName] [$shape xMin] [$shape yMin]]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax]]
+            }
+        }
+        dict set wires [$net getName] [list [$wire getLength] [lsort $shapes]]
+    }
+    return $wires
+}
+
+set wires_before [wires]
+
 set ::clock_tree_built 1
 source $::env(FLOW_HOOKS)/modes.tcl
 source $::env(FLOW_HOOKS)/parasitics.tcl
@@ -257,6 +289,113 @@ foreach move $fix_revision {
 close $out
 
 # ------------------------------------------------------------
+# Wires after
+# ------------------------------------------------------------
+
+# Every net whose wire differs from the start, named by the fix or moved
+# by the router beside it, with the layers of its new wire and those of
+# the shapes that were taken up or added.
+set wires_after [wires]
+set rewired {}
+foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
+    set old_wire [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+    set new_wire [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : ""}]
+    if {$old_wire ne $new_wire} {
+        lappend rewired $name
+    }
+}
+
+# A clock net is on the clock tree or on a register's clock pin.
+set clock_nets {}
+foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+    dict set clock_nets [string map {\\ {}} [get_full_name $net]] 1
+}
+
+# Layers of a list of shapes by number, the cut layers for a via
+set layers_of {}
+proc ::shape_layers {shapes} {
+    global layers_of
+    set tech [ord::get_db_tech]
+    set found {}
+    foreach item $shapes {
+        set name [lindex $item 0]
+        if {![dict exists $layers_of $name]} {
+            set layer [$tech findLayer $name]
+            if {$layer ne "NULL"} {
+                dict set layers_of $name [list [$layer getNumber] $name]
+            } else {
+                set via [$tech findVia $name]
+                if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $name] }
+                set cuts {}
+                foreach box [$via getBoxes] {
+                    set cut [$box getTechLayer]
+                    if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+                        lappend cuts [$cut getNumber] [$cut getName]
+                    }
+                }
+                dict set layers_of $name $cuts
+            }
+        }
+        set found [dict merge $found [dict get $layers_of $name]]
+    }
+    return $found
+}
+
+proc ::layer_names {layers {separator ,}} {
+    set names [lmap number [lsort -integer [dict keys $layers]] { dict get $layers $number }]
+    return [expr {[llength $names] ? [join $names $separator] : "none"}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tally [dict create named 0 neighbour 0 clock 0]
+set clocks_moved {}
+set layers_changed {}
+set out [open $reports/metal_fix_wires.txt w]
+puts $out [format "%-40s %-6s %-9s %9s %9s  %-32s %s" net use fix before_um after_um layers changed]
+foreach name $rewired {
+    set net [$block findNet $name]
+    set clock [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"
+                     || [dict exists $clock_nets [string map {\\ {}} $name]]}]
+    set named [dict exists $touched $name]
+
+    set lengths {}
+    set shapes {}
+    foreach snapshot [list $wires_before $wires_after] {
+        lassign [expr {[dict exists $snapshot $name] ? [dict get $snapshot $name] : {0 {}}}] length items
+        lappend lengths [expr {$length / double($dbu)}]
+        lappend shapes $items
+    }
+    lassign $shapes old_shapes new_shapes
+    set moved {}
+    foreach item $old_shapes {
+        if {$item ni $new_shapes} { lappend moved $item }
+    }
+    foreach item $new_shapes {
+        if {$item ni $old_shapes} { lappend moved $item }
+    }
+    set changed [shape_layers $moved]
+    set layers_changed [dict merge $layers_changed $changed]
+
+    dict incr tally [expr {$named ? "named" : "neighbour"}]
+    if {$clock} {
+        dict incr tally clock
+        lappend clocks_moved $name
+    }
+    puts $out [format "%-40s %-6s %-9s %9.1f %9.1f  %-32s %s" $name [expr {$clock ? "clock" : "signal"}] \
+        [expr {$named ? "named" : "neighbour"}] {*}$lengths [layer_names [shape_layers $new_shapes]] \
+        [layer_names $changed]]
+}
+close $out
+
+utl::info FLW 994 "Wires of [llength $rewired] nets changed ([dict get $tally named] named by the fix,\
+    [dict get $tally neighbour] beside them, [dict get $tally clock] clock) on [layer_names $layers_changed {, }]."
+if {[llength $clocks_moved]} {
+    set noun [expr {[llength $clocks_moved] == 1 ? "net" : "nets"}]
+    utl::warn FLW 995 "The fix moved the wires of clock $noun [join $clocks_moved {, }], so the clock tree\
+        must be checked again on the fixed layout."
+}
+
+# ------------------------------------------------------------
 # Result
 # ------------------------------------------------------------
 
@@ -273,7 +412,6 @@ puts $out [format "%-12s %10d" nets [dict size $touched]]
 close $out
 
 # Routed length and pins of each net that the fix routed again
-set dbu [$block getDbUnitsPerMicron]
 set out [open $reports/metal_fix_nets_routed.txt w]
 puts $out [format "%-36s %5s %10s" net pins length_um]
 foreach name [lsort [dict keys $touched]] {

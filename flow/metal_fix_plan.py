@@ -90,6 +90,20 @@ def read_functions(path):
     return functions
 
 
+def constant_outputs(functions):
+    """Outputs whose Liberty function is a constant, as a tie cell's, by
+    master and pin."""
+    constants = {}
+    for master, pins in functions.items():
+        for pin, code in pins.items():
+            try:
+                level = eval(code, {}, {"value": {}})
+            except KeyError:
+                continue
+            constants.setdefault(master, {})[pin] = bool(level)
+    return constants
+
+
 def read_components(path):
     """Place, status and orientation of every placed component, in um."""
     text = Path(path).read_text()
@@ -120,9 +134,10 @@ def check_base(def_path, hash_path):
 
 
 class Netlist:
-    def __init__(self, cells, pins):
+    def __init__(self, cells, pins, constants):
         self.cells = cells
         self.pins = pins
+        self.constants = constants
         self.drivers = {}
         self.loads = {}
         for inst, (master, connections) in cells.items():
@@ -150,8 +165,17 @@ class Netlist:
             raise PlanError(f"{inst} ({master}) has {len(outputs)} outputs, not one")
         return outputs[0], connections.get(outputs[0])
 
+    def constant(self, net):
+        """The level of a net that a tie cell drives, or None."""
+        driver = self.drivers.get(net)
+        if driver is None:
+            return None
+        inst, pin = driver
+        return self.constants.get(self.cells[inst][0], {}).get(pin)
+
     def sources(self, net):
-        """Registers, macros and ports that reach a net through gates."""
+        """Registers, macros and ports that reach a net through gates.
+        Tie cells give constants and are no sources."""
         found, seen, stack = set(), set(), [net]
         while stack:
             current = stack.pop()
@@ -161,6 +185,8 @@ class Netlist:
             driver = self.drivers.get(current)
             if driver is None:
                 found.add(f"port {current}")
+                continue
+            if self.constant(current) is not None:
                 continue
             inst = driver[0]
             master, connections = self.cells[inst]
@@ -215,6 +241,7 @@ def check_function(name, tap, net, netlist, functions):
             raise PlanError(f"tap {name}: {inst} has no Q")
         value[q] = ((vectors >> index) & 1).astype(bool)
 
+    ties = []
     stack = [net]
     while stack:
         current = stack[-1]
@@ -222,6 +249,12 @@ def check_function(name, tap, net, netlist, functions):
             stack.pop()
             continue
         inst, pin = netlist.drivers[current]
+        level = netlist.constant(current)
+        if level is not None:
+            value[current] = np.full_like(vectors, level, dtype=bool)
+            ties.append(inst)
+            stack.pop()
+            continue
         master, connections = netlist.cells[inst]
         pending = [other for other_pin, other in connections.items()
                    if netlist.pins[master].get(other_pin) != "OUTPUT" and other not in value]
@@ -249,7 +282,7 @@ def check_function(name, tap, net, netlist, functions):
         example = {key: int(word[wrong[0]]) for key, word in names.items()}
         raise PlanError(f"tap {name}: {net} differs from {tap['function']} at {wrong.size} of "
                         f"{vectors.size} values, for example {example}")
-    return len(registers)
+    return len(registers), sorted(ties)
 
 
 # ------------------------------------------------------------
@@ -406,7 +439,8 @@ def plan_spares(change, record, netlist, functions, components):
         "group_rank": rank,
         "nearest_groups": nearest,
         "taps": {name: {"net": net, "driver": change["taps"][name]["driver"],
-                        "function": change["taps"][name]["function"], "source_bits": checked[name],
+                        "function": change["taps"][name]["function"], "source_bits": checked[name][0],
+                        "tie_cells": checked[name][1],
                         "loads_before": len(netlist.loads.get(net, [])),
                         "loads_after": fanout.get(net, len(netlist.loads.get(net, [])))}
                  for name, net in taps.items()},
@@ -571,8 +605,8 @@ def main():
             raise PlanError(f"{args.change} gives no title under fix")
         record = json.loads(Path(args.spares).read_text())
         pins, sizes = read_macros(args.lef)
-        netlist = Netlist(read_netlist(args.netlist), pins)
         functions = read_functions(args.liberty)
+        netlist = Netlist(read_netlist(args.netlist), pins, constant_outputs(functions))
         components = read_components(args.def_file)
         spares, connects, creates, moves = plan_spares(change, record, netlist, functions, components)
         revision, revision_moves = plan_revision(change, netlist, components, sizes)
@@ -596,8 +630,10 @@ def main():
               f"{len(creates)} new nets, about {plan['wire_estimate_um']} um of wire to the taps and sinks")
         print(f"group {plan['group']} is number {plan['group_rank']} by wire; the nearest: {plan['nearest_groups']}")
     for name, tap in plan["taps"].items():
+        ties = tap["tie_cells"]
         print(f"tap  {name:16s} {tap['net']:28s} loads {tap['loads_before']} -> {tap['loads_after']}, "
-              f"equal to {tap['function']} over all {1 << tap['source_bits']} values of its sources")
+              f"equal to {tap['function']} over all {1 << tap['source_bits']} values of its sources"
+              + (f", with {', '.join(ties)} as {'a constant' if len(ties) == 1 else 'constants'}" if ties else ""))
     for name, join in plan["joins"].items():
         print(f"join {name:16s} {join['net']:28s} at {join['sink']}, cone of {join['cone_nets']} sources")
     if revision:

@@ -2,9 +2,10 @@
 # elmvale_dpd_trial.toml  Frozen check of the revision trial
 # ============================================================
 
-# The revision trial of make revision-trial: release 1.7's routed
-# database copied into a variant of its own, with ID[7:0] moved to 0x04
-# at the revision pairs by the metal-only fix alone. Only the frozen check
+# The revision trials of make revision-trial and revision-trial-all:
+# release 1.7's routed database copied into a variant of its own, with
+# ID[7:0] moved to 0x04 or 0xFC at the revision pairs by the metal-only
+# fix alone. Only the frozen check
 # is run on it; the rest of the file follows elmvale_dpd.toml so that
 # the same layout reads the same way.
 include = ["signoff/elmvale_dpd.limits.toml", "signoff/elmvale_dpd.sources.toml"]
@@ -105,7 +106,7 @@ reason = "the reset bypass is used only in scan test, which the functional bench
 [frozen]
 start  = "$start/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the revision trial moves three bit nets between the cells of their tie pairs in metal alone"
+reason = "a revision trial moves bit nets between the cells of their tie pairs in metal alone"
 
 [[goal]]
 figure = "cells_added"
@@ -123,8 +124,9 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Each moved bit routes its bit net and the idle net of its pair again;
-# the router may move a few neighbours beside them.
+# Each moved bit routes its bit net again, and the router may move a few
+# neighbours beside the pairs: two when all eight bits move, ten nets in
+# all. The bound leaves room for as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 20

@@ -19,6 +19,9 @@ ROOT = HERE.parents[2]
 PLANNER = ROOT / "flow" / "metal_fix_plan.py"
 SPARE_TRIAL = HERE / "spare_trial.json"
 REVISION_TRIAL = HERE / "revision_0x04.json"
+READ_BACK = "u_regs._05313_/Y"
+READ_BACK_INPUTS = {"address": "u_ring_node.access_address[*]$_DFFE_PP_",
+                    "clip": "u_clip_counter.clip_count[0]$_DFFE_PP0P_"}
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SITE_DBU = 480
 
@@ -31,12 +34,14 @@ class CaseError(Exception):
 # Edits
 # ------------------------------------------------------------
 
-def tap(driver=None, function=None, name="id_select"):
+def tap(driver=None, function=None, inputs=None, name="id_select"):
     def edit(change):
         if driver:
             change["taps"][name]["driver"] = driver
         if function:
             change["taps"][name]["function"] = function
+        if inputs:
+            change["taps"][name]["inputs"] = inputs
     return edit
 
 
@@ -102,8 +107,13 @@ def hash_of(path):
 # (fail)
 CASES = [
     ("clean", SPARE_TRIAL, None, None, None, "pass", "group spare_x246_y1004 at"),
-    ("merged_decode", SPARE_TRIAL, tap("u_regs._05313_/Y", "~(address == 0x0000)"), None, None, "fail",
+    ("merged_decode", SPARE_TRIAL, tap(READ_BACK, "~(address == 0x0000)"), None, None, "fail",
      "which its function does not name"),
+    ("tie_constant", SPARE_TRIAL,
+     tap(READ_BACK, "~((address == 0x0000) | ((address == 0x0036) & clip))", READ_BACK_INPUTS), None, None,
+     "pass", "with u_regs.u_revision.u_bit0_high as a constant"),
+    ("tie_level", SPARE_TRIAL, tap(READ_BACK, "~((address == 0x0036) & clip)", READ_BACK_INPUTS), None, None,
+     "fail", "differs from ~((address == 0x0036) & clip) at 2 of 131072 values"),
     ("wrong_function", SPARE_TRIAL, tap(function="address == 0x0001"), None, None, "fail",
      "differs from address == 0x0001"),
     ("not_driver", SPARE_TRIAL, tap("u_regs._05312_/A"), None, None, "fail", "does not drive"),
