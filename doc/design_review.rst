@@ -1077,3 +1077,149 @@ fixed layout (slack, hold, crossings, DRC, LVS, antennas), power, the scan
 shift, the CI run time with the fix added, or the bench patch line by line;
 the fix's sign-off run and the project's checks on the fixed layout cover
 them (runs ``signoff-eco2-full`` and ``signoff-eco2-release``).
+
+9 Release 1.7 review: the fold and the revision pairs
+=====================================================
+
+9.1 Scope
+---------
+
+Release 1.7 folds release 1.6's function into the RTL, bench and model,
+builds ``ID[7:0]`` from pairs of tie cells that a metal-only fix can
+rewire, and lays the block out anew as a drop-in for release 1.6
+(specification, section 12). A reviewer with no part in the work read the
+requirements, the interface, the specification and the release's request,
+and then the fold in the working tree: the RTL and its file lists, the
+bench and the tie models, the synthesis hold, the floorplan hook, the
+placement of the pairs, the pair check and its cases, the metal-only fix
+tooling and the revision trial as they stood, the fold proof and the
+mutants. The first layout of the fold had been routed when the review
+began (four minutes for the whole flow), so the reviewer read its netlists,
+DEF files and reports stage by stage, ran the project's scripts and the
+sign-off command's ``lvs`` on it, and made one more trial of its own on a
+copy: a fix that moved all eight revision bits. The cases B-1 to B-5 were
+raised when the release was defined; R-1 to R-9 are the reviewer's.
+
+Cases that showed no fault:
+
+- The pairing of the flag: the folded ``count_ready`` has the patched RTL's
+  clock, reset and next state, and the module proof pairs it by name. The
+  project's equivalence check proved the first layout's netlist equal to
+  the folded RTL, tie cells included, in about a minute.
+- The revision cells through the flow: the same sixteen names stand in the
+  synthesized netlist, the floorplan, the placement, the final DEF and the
+  final netlist. Each bit net runs from one tie cell to one read-back gate
+  and each idle output net has one pin. The hook runs before the floorplan
+  step's removal of dead logic (none removed) and before the tie repair,
+  which added 51 tie-low and 1,361 tie-high cells elsewhere. Placement
+  repair removed 1,129 other tie cells and none of the pairs, whose fixed
+  places in the placed DEF equal those of the final DEF. The router's DRC
+  reports are empty, the fill leaves the pairs alone, and ``lvs`` passed 10
+  of 10 items with the idle outputs open.
+- The trial's frozen check: the move of three bits to 0x04 kept the base
+  layers, with 0 cells changed and 3 nets routed again, and the ID read
+  gives 0x44500403 before and 0x44500404 after.
+- Scan: ``count_ready`` is a scan flop on the free clock and the main reset
+  tree, at place 255 of chain 9. The chains stay within their balance limit
+  (1.04 against 1.10) and shift in the scan check.
+- Spares with every group whole: the spare check passes with no record of a
+  fix. Spares are known by their ``spare_x`` names, so no revision tie can be
+  taken for one. The pairs are placed after the groups and keep clear of
+  them, about 40 um from the nearest group.
+- The lock check passes, the bench is the locked bench byte for byte, and the
+  sign-off command's ``design``, ``bench`` and ``coverage`` pass on the folded
+  RTL, as does the four-state reset check. The model equals release 1.6's
+  patched model and both file lists name ``dpd_revision.sv``.
+
+9.2 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - The floorplan step repairs tie fanout before the project's hook: it gives every load a new tie cell beside it and removes the original, and placement repair merges tie cells (release 1.5's review saw 1,133 design tie cells go). Tie cells held only through synthesis come out renamed and merged, a pair's idle cell is left without a load or removed, and a later move of a bit has no pair to use.
+     - high
+     - The cells and bit nets are held from the floorplan step's first command (``flow/pre_floorplan.tcl``, ``PRE_FLOORPLAN_TCL``), fixed beside their gates after global placement, and checked on the final layout.
+     - ``make check-revision`` and its eight damaged cases; ``make revision-trial``
+   * - B-2
+     - Copying the locked bench in alone leaves CI red: on release 1.5's RTL every run fails on ``ID`` and bit 12, the bench patch no longer applies, and the fix's configuration includes limits that have left the specification.
+     - medium
+     - The bench lands in the same commit as the folded RTL and model (5d791fe), and ``make ci`` drops release 1.6's steps in the same landing.
+     - ``.ci/run`` of that landing
+   * - B-3
+     - With ``count_ready`` as a fifth sticky bit behind ``u_status_gate``, the project's proof against a free-clock flag ran 14 to 17 minutes with no answer (review 8, Q-1).
+     - medium
+     - The folded RTL keeps ``u_regs.count_ready`` on the ungated ``clk`` with the patched RTL's next state and reset.
+     - ``make prove-fold-cases``; ``tests/fold`` proves ``dpd_regs`` in about 20 s
+   * - B-4
+     - The kept fix tooling had nothing to run on at the head: its cases named release 1.5's nets, the spare check's fix-record cases stop with no spare taken, and the planner could not state a tie-pair move.
+     - medium
+     - The planner also takes a revision-bit move, and its cases and the spare check's fix-record cases run on committed test change lists for release 1.7's netlist, applied only to copies (``tests/cases/metal_fix``).
+     - ``make metal-fix-cases``, ``spare-trial-check`` and ``spare-trial-cases`` in ``make ci``
+   * - B-5
+     - After the lock change, ``make signoff`` at 61678b7 fails its lock check, since that commit's bench and limits are not the specification's.
+     - medium
+     - Release 1.6 stays signed off by its recorded runs; its commit rebuilds it to its committed DEF hash, and its sign-off is not run again.
+     - Run ``rebuild-1.6`` (DEF 43666959..., byte for byte)
+   * - R-1
+     - The trial moved three of the eight pairs. A fix that moved all eight (0x03 to 0xFC) routed every pair with 0 router violations and 0 cells changed, but the router also moved a clock leaf net beside bit 7's pair and one signal net. The stage's report listed the 16 nets it named and neither neighbour.
+     - medium
+     - The stage lists every net whose wiring changed, with its layers, and marks clock nets and nets the fix did not name; a moved clock wire prints a warning to check the clock tree again. A trial of all eight bits is recorded.
+     - ``make revision-trial-all``; run ``revision-trial``
+   * - R-2
+     - The pair check printed a pair moved 300 um from its gate and passed.
+     - medium
+     - The check measures from the pair's centre to the gate's centre on the final layout and fails beyond 20 um.
+     - ``make check-revision-cases`` (``pair_far``)
+   * - R-3
+     - ``make signoff`` and ``make ci`` did not yet run the trial, the planner cases, the spare trial, the fold proof or the new mutants.
+     - medium
+     - ``make signoff`` runs all of them; ``make ci`` runs all but the revision trial, which takes about five minutes with a sign-off frozen check.
+     - The verdict lines of ``make signoff``; ``.ci/run``
+   * - R-4
+     - A bit change touches Via1 to Metal3, not Via1 and Metal2 alone: four bits of the all-bits trial took Via2 and Metal3.
+     - low
+     - Specification 12.3 states Metal1 to Metal3 with Via1 and Via2, and the stage writes the layers of each net it routed again.
+     - The stage's net report
+   * - R-5
+     - The tie-low constant at B1 of each read-back gate disables the gate's arc from B2, so the ``ID`` paths of bits 2 to 7 are untimed in release 1.7. A later fix that sets such a bit makes a path that the base's sign-off never timed.
+     - low
+     - Specification 12.3 states it; such a fix times the path in its own sign-off. Bits 0 and 1 keep more than 8 ns of slack, and moving all eight bits left the block's worst setup and hold slack unchanged in the flow's timing.
+     - The fix's own sign-off timing
+   * - R-6
+     - The planner refused a tap whose cone passes through a tie cell, so no read-back term of ``ID[7:0]`` could be tapped.
+     - low
+     - The planner takes tie cells as the constants of their Liberty functions.
+     - A planner case with such a tap in ``make metal-fix-cases``
+   * - R-7
+     - The specification still said kit cells stand only in three wrappers and gave release 1.5's spare cost, section 11 said the fold was later work and 11.4 that the flag's flop joins no chain, the interface cited a section 12 that did not exist, and the integration notes still said release 1.6.
+     - low
+     - Specification sections 1, 2, 10, 11 and 12, the interface and the integration notes give release 1.7's facts, with the spare figures of its layout.
+     - Review of the documents
+   * - R-8
+     - The trial's start hash was written from the DEF that it had just copied, so it could never fail.
+     - low
+     - ``signoff/elmvale_dpd_final_def.sha256`` holds release 1.7's final DEF hash; ``check-final-hash`` holds the rebuilt layout to it, and both trials take it as their base hash.
+     - ``make check-final-hash`` in ``make ci`` and ``make signoff``; it failed on a damaged hash file
+   * - R-9
+     - The fold proof's cases damaged the revision, the clear term and the pairs, but not the flag's reset or clock.
+     - low
+     - Cases ``reset_1`` and ``gated_clock``; both end as differs at ``access_read_data[12]``.
+     - ``make prove-fold-cases``
+
+9.3 Not checked by the review
+-----------------------------
+
+The reviewer did not judge the DRC decks, antennas, the static drop, power,
+the sign-off command's timing at every corner and mode, the gate-level
+simulation, the mutant runs, the spare trial, the frozen check against
+release 1.4's floorplan, the hand-off views or the rebuild of 61678b7, nor
+the DRC, LVS or timing of the trial layouts. The sign-off runs of release
+1.7 and run ``rebuild-1.6`` cover the layout's part of these.

@@ -10,7 +10,19 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.6.
+views in the table below, which ``make views`` builds. This is release 1.7.
+
+Release 1.7 is the next full-layer base. It has release 1.6's function,
+register map and ``ID`` (0x44500403), with the function now in its own RTL,
+and it is laid out anew: every layer of the GDS changes against release
+1.6, while the LEF outline, the ports, the pin shapes and places and the
+pin order stay those of release 1.4, as in releases 1.5 and 1.6. A chip
+that placed release 1.6 takes release 1.7 in its place without moving
+anything, with a new mask set, and times the block again with release
+1.7's Liberty views, SPEF and netlist; the clock tree, its insertion delays
+and the clock reference pins of the hand-off SDC are new. The revision
+field ``ID[7:0]`` is set in metal at eight pairs of tie cells (section 9),
+and every spare group is whole again.
 
 Release 1.6 is release 1.5 with a metal-only fix on its spare cells
 (section 9): ``STATUS`` bit 12, ``count_ready``, and ID revision 0x03. It
@@ -34,21 +46,23 @@ non-zero), as in releases 1.3 and 1.4; the figures that release 1.2
 published were measured on the reset table. The table below lists what
 changes for the chip.
 
-=================================  ========================  ========================  ========================  ========================  ========================
-Figure                             Release 1.2               Release 1.3               Release 1.4               Release 1.5               Release 1.6
-=================================  ========================  ========================  ========================  ========================  ========================
-Die (um)                           2577.20 x 1840.86         2577.20 x 1840.86         2481.95 x 1772.82         2481.95 x 1772.82         2481.95 x 1772.82
-Pin places                         --                        those of release 1.2      all new (section 1)       those of release 1.4      those of release 1.5
-Spare cells                        --                        --                        --                        2,046 in 106 groups       2,038 free, 8 taken
-clk insertion delay, slow (ns)     1.930 to 2.269            1.979 to 2.396            1.965 to 2.330            1.974 to 2.335            as release 1.5
-clk insertion delay, fast (ns)     0.777 to 0.890            0.795 to 0.962            0.787 to 0.945            0.792 to 0.925            as release 1.5
-clk reference pin of the SDC       ``u_lane[1].u_unit``      ``u_update``              ``u_gain_table``          ``u_regs.u_tap[2]``       as release 1.5
-                                   ``.tap[1]``               ``.u_w_entry[30]``        ``.sample[0]``            ``.value[3]``
-                                   ``.operand_gain_i[0]``    ``.value[20]``            ``.row[20]``
-Full-load power, reset table (mW)  165.0                     --                        --                        --                        --
-Full-load power, trained (mW)      209.0                     171.0                     170.0                     172.0                     172.0
-Standard cells of that, trained    145.2                     107.2                     106.2                     108.2                     108.2
-=================================  ========================  ========================  ========================  ========================  ========================
+=================================  ========================  ========================  ========================  ========================
+Figure                             Release 1.4               Release 1.5               Release 1.6               Release 1.7
+=================================  ========================  ========================  ========================  ========================
+Die (um)                           2481.95 x 1772.82         2481.95 x 1772.82         2481.95 x 1772.82         2481.95 x 1772.82
+Pin places                         all new (section 1)       those of release 1.4      those of release 1.5      those of release 1.6
+Layers changed                     all                       all                       metal and vias            all
+Spare cells                        --                        2,046 in 106 groups       2,038 free, 8 taken       2,016 in 104 groups
+clk insertion delay, slow (ns)     1.965 to 2.330            1.974 to 2.335            as release 1.5            2.027 to 2.393
+clk insertion delay, fast (ns)     0.787 to 0.945            0.792 to 0.925            as release 1.5            0.806 to 0.948
+clk reference pin of the SDC       ``u_gain_table``          ``u_regs.u_tap[2]``       as release 1.5            ``u_regs.u_tap[1]``
+                                   ``.sample[0]``            ``.value[3]``                                       ``.value[0]``
+                                   ``.row[20]``
+Full-load power, trained (mW)      170.0                     172.0                     172.0                     173.0
+Standard cells of that, trained    106.2                     108.2                     108.2                     109.2
+=================================  ========================  ========================  ========================  ========================
+
+Earlier releases are listed in the release history.
 
 =========  ====================================================
 View       Content
@@ -84,25 +98,25 @@ clock port plus this latency.
 ==========  ================================================  ==============  ==============
 Clock       Reference pin                                     Slow            Fast
 ==========  ================================================  ==============  ==============
-clk         ``u_regs.u_tap[2].value[3]`` clock pin            1.92 to 2.12    0.78 to 0.86
+clk         ``u_regs.u_tap[1].value[0]`` clock pin            2.01 to 2.22    0.80 to 0.89
                                                               ns              ns
-ring_clk    ``u_ring_node.access_address[3]`` clock pin       0.75 to 0.83    0.30 to 0.33
+ring_clk    ``u_ring_node.access_address[14]`` clock pin      0.64 to 0.71    0.25 to 0.28
                                                               ns              ns
 ==========  ================================================  ==============  ==============
 
 The procedure picks the pin nearest the mean arrival at both corners, so
 the hand-off files are written from a session with both corners loaded. In
 a session of one corner it picks by that corner alone, another pin. The
-sign-off command times one corner a session, and in release 1.5 it counted
-the ``clk`` budgets from ``u_chip_mapper.data_length[2]`` at the slow
-corner and ``u_gain_table.tap[2].entries[118]`` at the fast one, and the
-``ring_clk`` budgets at the typical corner from a spare ring flop, which is
-a sink of that tree like the ring node's registers. Its worst ``func``
-setup slack at the fast corner is 3.245 ns, where the hand-off files give
-3.152 ns with the layout's own parasitics; at the slow corner 0.341 ns
-against 0.305 ns. The sign-off command also extracts its own parasitics, so
-the share of these differences that the pick causes was not measured. In
-release 1.4 the fast-corner figures were 3.090 and 3.172 ns.
+sign-off command times one corner a session, and in release 1.7 it counted
+the ``clk`` budgets from ``u_lane[5].u_unit.result_q[3]`` at the slow
+corner and ``u_lane[1].u_unit.tap[0].delay2_sample[0]`` at the fast one,
+and the ``ring_clk`` budgets from ``u_ring_node.stage_data[8][7]`` and
+``u_ring_node.stage_valid[4]``. Its worst ``func`` setup slack at the fast
+corner is 3.060 ns, where the hand-off files give 3.144 ns with the
+layout's own parasitics; at the slow corner 0.168 ns against 0.287 ns. The
+sign-off command also extracts its own parasitics, so the share of these
+differences that the pick causes was not measured. In release 1.5 the
+fast-corner figures were 3.245 and 3.152 ns.
 
 ``make check-views`` reads every view back as a chip would. It places the
 block from its LEF and both Liberty models in a test top and checks the
@@ -147,16 +161,16 @@ at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
 these feed points, at the full-load power below, by the sign-off command:
-0.103% (1.24 mV) on VDD and 0.083% (1.00 mV) on VSS in release 1.5, against
-0.144% and 0.068% in release 1.4. The worst VDD point lies at the east
+0.177% (2.13 mV) on VDD and 0.088% (1.06 mV) on VSS in release 1.7, against
+0.103% and 0.083% in releases 1.5 and 1.6. The worst VDD point lies at the east
 edge, among the converter registers, the worst VSS point among repeaters
 below the output row. The 3% limit per rail applies to the block
 alone, so the chip's own drop down to the feed points must be budgeted
 separately.
 
 The table gives the block's power in its three workloads. The figures
-come from the project's power check in the sign-off run of release 1.5
-(run ``signoff-full8``), which simulates the workload on the final netlist
+come from the project's power check in the sign-off run of release 1.7
+(run ``signoff-full9``), which simulates the workload on the final netlist
 and evaluates each window with the extracted parasitics at the typical
 corner (1.20 V, 25 C). The workload's frame runs on a trained gain table
 (the bench cases' notes give how it is made). The windows are those that
@@ -168,22 +182,22 @@ a sum of groups.
 =========================  =====================  ==========  ==========  ==========
 Workload                   Window (ns)            Cells (mW)  SRAMs (mW)  Total (mW)
 =========================  =====================  ==========  ==========  ==========
-Idle, clock on, no frame   112,985 to 114,985     5.27        0.00        5.27
-Data part of a frame       119,343 to 127,451     24.70       0.00        24.70
-Full load, STS and         127,547 to 131,617     108.20      63.80       172.00
+Idle, clock on, no frame   112,985 to 114,985     5.49        0.00        5.49
+Data part of a frame       119,343 to 127,451     25.10       0.00        25.10
+Full load, STS and         127,547 to 131,617     109.20      63.80       173.00
 capture on
 =========================  =====================  ==========  ==========  ==========
 
-Idle is 4.9% and the data part 22.8% of the full load. Release 1.4 drew
-3.56, 23.00 and 170.0 mW on the same workload, 106.2 mW of it in standard
-cells. The spare flops' clocks run in every workload, which raises idle by
+Idle is 5.0% and the data part 23.0% of the full load. Release 1.5, which
+release 1.6 kept, drew 5.27, 24.70 and 172.0 mW on the same workload,
+108.2 mW of it in standard cells. The spare flops' clocks run in every workload, which raises idle by
 1.7 mW: 0.72 mW at the spare flops' clock pins and 0.50 mW in the 88 clock
 buffers that serve only them, with the rest in shared buffers. The spare
 gates and ties draw leakage alone.
 
 The sign-off command's own power check, over the same full-load window,
-gave 171.6 mW, of which 63.8 mW in the SRAMs and 107.75 mW in standard
-cells (release 1.4: 169.9 and 106.1 mW).
+gave 172.7 mW, of which 63.8 mW in the SRAMs and 108.88 mW in standard
+cells (releases 1.5 and 1.6: 171.6 and 107.75 mW).
 
 3 Clocks and resets
 ===================
@@ -196,19 +210,20 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full8`` of release 1.5. It is
+with extracted parasitics in run ``signoff-full9`` of release 1.7. It is
 the same in both modes. The tree is built of ``sg13g2_buf_8`` above the
 leaves and ``sg13g2_buf_4`` at them, from a trunk of three
-``sg13g2_buf_16``, and reaches 9,994 sinks: release 1.4's 9,888 and the
-106 spare ``clk`` flops. Its window lies within 0.02 ns of release
-1.4's (1.965 to 2.330 ns at the slow corner, skew 0.365 ns; 0.787 to
-0.945 ns at the fast corner, skew 0.158 ns).
+``sg13g2_buf_16``, and reaches 9,993 sinks: 9,889 registers and clock
+gates of the design, ``count_ready`` among them, and the 104 spare ``clk``
+flops. Its window lies 0.05 to 0.06 ns later than release 1.6's (1.974 to
+2.335 ns at the slow corner, skew 0.360 ns; 0.792 to 0.925 ns at the fast
+corner, skew 0.133 ns).
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     1.974                           2.335                            0.360
-Fast     0.792                           0.925                            0.133
+Slow     2.027                           2.393                            0.366
+Fast     0.806                           0.948                            0.142
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -238,6 +253,7 @@ In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
 up to 25 MHz. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 the ring node on
 ``ring_clk``. The spare flops are in no chain; their state is never read.
+From release 1.7 the ``count_ready`` flag is a scan flop of chain 9.
 
 7 Area and outline
 ==================
@@ -346,7 +362,14 @@ sink of its domain's clock tree and reset tree, in no scan chain. Each is
 named ``spare_x<X>_y<Y>_<kind>_<n>``, with the group's centre in um. Every
 standard cell lies within 200 um of a group, and every control register
 (ring node, register block, mapper, update sequencer, capture control)
-within 100 um. ``doc/images/elmvale_dpd_spares.png`` shows the groups.
+within 100 um.
+
+The picture below shows the groups over release 1.7's final layout, with the
+groups in blue, the ring groups in red, the control registers in yellow and
+each group's 100 um reach in green.
+
+.. image:: images/elmvale_dpd_spares.png
+   :width: 480
 
 A fix is a later release, made as follows (flow notes, "Metal-only fix"):
 
@@ -384,3 +407,14 @@ both NAND2, one NOR2, the OAI21, the MUX2 and the flop (block
 specification, section 11). The other 105 groups are untouched, and every
 standard cell is still within 200 um of a whole group and every control
 register within 100 um, so the next fix finds the same reach.
+
+Release 1.7 builds on release 1.6's function with every group whole: 104
+groups, 20 of them ring groups, placed anew by the plan. Its revision field
+needs no spare: each bit of ``ID[7:0]`` has a tie-high and a tie-low cell,
+abutted and fixed within 20 um of the read-back gate that the bit feeds,
+with the bit's net on the cell of its value. A later fix changes a bit by
+moving that net to the other cell of the pair, in Metal1 to Metal3 and
+Via1 and Via2 beside the pair (block specification, section 12.3). The
+project's revision trial, which sets the revision to 0x04 on a copy of the
+routed database, keeps every cell and passes the frozen check with the base
+layers kept.

@@ -182,6 +182,11 @@ Release 1.6 adds the sticky flag ``STATUS.count_ready`` and changes the
 revision in ``ID[7:0]`` from 0x02 to 0x03, so ``ID`` reads 0x44500403 at
 TAPS = 4. Table rows that release 1.6 adds or changes are marked (1.6).
 
+Release 1.7 keeps release 1.6's function and register map. Its ``ID[7:0]``
+is set in metal at eight pairs of tie cells (specification section 12), so a
+later metal-only fix can change the revision without spare cells. It reads
+0x03 as in release 1.6.
+
 Fields of ``UPDATE_SCALE`` and of table entries are two's complement. In the
 tables, ``a`` runs from 0 to ``16*TAPS - 1``, and addresses beyond are unused.
 ``d`` above 255 is not possible, since the field has 8 bits.

@@ -36,11 +36,17 @@ Release 1.6 is a metal-only fix of release 1.5. It adds the sticky flag
 revision in ``ID[7:0]`` to 0x03. What it adds or changes in a table is
 marked (1.6).
 
+Release 1.7 carries release 1.6's function in its own RTL and is laid out
+anew as a drop-in for release 1.6, with the same outline, ports and pins.
+Its revision field ``ID[7:0]`` is set in metal at pairs of tie cells, so a
+later metal-only fix can change it without spare cells (section 12).
+
 2 Units
 =======
 
 The block contains the units in the table below. Each is one module in one
-file. Kit cells appear only inside the three wrappers.
+file. Kit cells appear only inside the three wrappers and the revision
+field.
 
 =====================  ========  ==============================================================
 Module                 Clock     Function
@@ -60,6 +66,7 @@ Module                 Clock     Function
 ``dpd_clock_gate``     any       Clock-gate wrapper around ``sg13g2_slgcp_1``
 ``dpd_sync``           any       Two-flop synchronizer
 ``dpd_reset_sync``     any       Reset synchronizer with test bypass
+``dpd_revision``       --        ``ID[7:0]`` from eight pairs of tie cells (1.7)
 =====================  ========  ==============================================================
 
 3 Frame format
@@ -718,6 +725,11 @@ clock gates from 97.1% to 96.0%, and the spares cost 1.6 mW of standard-cell
 power at full load: the spare flops' clock pins and the clock buffers that
 serve them (integration notes, section 2; run ``signoff-full8``).
 
+Release 1.7's placement gives the plan 104 groups, 20 of them ring groups:
+2,016 cells, 23,653 um2, and 124 spare flops (104 on ``clk`` and 20 on
+``ring_clk``). The utilization is 62.63% with the spares and 62.08%
+without, and 95.9% of the flops are behind clock gates (section 12.5).
+
 Metal-only fix
 --------------
 
@@ -741,8 +753,10 @@ it, and make checks the full hash of that database's final DEF against the
 hash of the signed-off layout before the fix is made. The change is kept as
 the requirements ask of an ECO: the RTL, bench and model changes are patches
 that make applies to a copy, and the layout change is the scripted stage
-``make eco2`` with its change list ``flow/eco2.json``. Folding the change
-into the RTL is a later release's work.
+``make eco2`` with its change list ``flow/eco2.json``. These files stand at
+commit 61678b7, which rebuilds the fixed layout to its signed-off DEF
+(section 12.8). Release 1.7 folds the change into the RTL (section 12),
+so this section is the record of the fix as it was made.
 
 11.1 Function in gates
 ----------------------
@@ -892,7 +906,7 @@ needed. No antenna rule is broken, so the diode is not needed either.
 11.4 Scan and test
 ------------------
 
-The spare flop is no scan flop and joins no chain. The flop and its
+In release 1.6 the spare flop is no scan flop and joins no chain. The flop and its
 next-state gates (``inv_0``, ``nor2_0``, ``o21ai_0``) are therefore not
 scan-tested: a stuck-at fault there is found by no scan pattern, and the
 ``mux2_0`` input ``A1`` that the flop drives is controlled only through the
@@ -901,7 +915,8 @@ between scan flops, as the logic that they join does, so scan capture can
 reach them; the project runs no test-pattern generation, so their coverage
 is not measured. The function of all eight cells is tested by the bench on
 the patched RTL, by sixteen mutants of the patch's lines, and by the
-equivalence proofs of the fixed netlist.
+equivalence proofs of the fixed netlist. In release 1.7 the flag's flop is
+an ordinary scan flop of the block (section 12.4).
 
 11.5 Sign-off of the fix
 ------------------------
@@ -932,3 +947,195 @@ Endpoint                           Layout    Setup slow  Hold fast
 Bit 12 keeps the slack that the ECO of release 1.5 gave the E-1 path, and
 the block's worst setup path stays the read-back of a gain-table entry into
 ``access_read_data[19]`` at 0.341 ns, as in release 1.5.
+
+12 Release 1.7, the new base
+============================
+
+Release 1.7 is the next full-layer base. It carries release 1.6's function
+in its own RTL, bench and model and is laid out anew from that RTL, as a
+drop-in for release 1.6: the outline, the ports, the pin shapes and the pin
+order are release 1.4's, as in releases 1.5 and 1.6, and every other layer
+is new. Every spare group of section 10 is whole again, and the revision
+field is built so that a later metal-only fix changes it in metal alone.
+
+12.1 Function
+-------------
+
+``STATUS.count_ready`` and ``ID`` behave as in release 1.6 (interface
+sections 3.2 and 3.3), and ``ID`` reads 0x44500403 at TAPS = 4. The flag is
+the register ``u_regs.count_ready`` on the ungated ``clk`` with the next
+state of section 11.1 and the main reset, as in release 1.6's patched RTL.
+Behind the status clock gate, as a fifth sticky bit, the proof against the
+patched RTL found no answer in 14 to 17 minutes (design review, Q-1).
+
+``tests/fold/prove.sh`` proves the folded RTL equal to release 1.6's patched
+RTL at TAPS = 4, which it rebuilds from commit 61678b7: every RTL file but
+``dpd_regs.sv`` and ``dpd_revision.sv`` must match byte for byte, and
+``dpd_regs`` is proved register by register, ``count_ready`` included, in
+about 20 s. The revision is read as its value, 0x03, with each bit taken
+from one cell of its pair. The proof fails on a copy with revision 0x04 and
+on one whose clear wins over the set (``make prove-fold-cases``).
+
+12.2 Revision field
+-------------------
+
+``ID[7:0]`` comes from ``dpd_revision``, which holds for each bit a
+``sg13g2_tiehi`` ``u_regs.u_revision.u_bit<n>_high`` and a ``sg13g2_tielo``
+``u_regs.u_revision.u_bit<n>_low``. The bit's net leaves the cell of its
+value, and the other cell's output is left open. Synthesis keeps the
+sixteen cells and does not fold the revision into the read-back logic, so
+each bit is one input of one read-back gate.
+
+The flow's floorplan step repairs tie fanout before the project's floorplan
+hook runs: it gives every load a tie cell of its own and removes the
+original, and placement repair merges tie cells. The pairs are therefore
+held from the floorplan step's first command (``flow/pre_floorplan.tcl``),
+cells and bit nets alike, and keep their names to the final layout. After
+the first global placement ``flow/revision.tcl`` abuts each pair, high then
+low, on the free sites nearest the gate its bit feeds, and fixes it. The
+table below gives the pairs on the final layout, with the distance from the
+pair's centre to the gate's centre (``make check-revision``, which fails
+beyond 20 um).
+
+===  =====  ========================  ==============  ========
+Bit  Value  Read-back gate and pin    Bit net         Distance
+===  =====  ========================  ==============  ========
+0    1      ``u_regs._05313_/B1``     ``_00221_``     3.4 um
+1    1      ``u_regs._05334_/B1``     ``_00226_``     4.7 um
+2    0      ``u_regs._05354_/B1``     ``_00227_``     3.8 um
+3    0      ``u_regs._05374_/B1``     ``_00228_``     4.7 um
+4    0      ``u_regs._05377_/B1``     ``_00229_``     4.7 um
+5    0      ``u_regs._05396_/B1``     ``_00230_``     4.7 um
+6    0      ``u_regs._05418_/B1``     ``_00231_``     3.4 um
+7    0      ``u_regs._05441_/B1``     ``_00232_``     6.7 um
+===  =====  ========================  ==============  ========
+
+Each gate is a read-back gate of ``u_regs`` whose output reaches
+``access_read_data[n]``. The check also finds each pair side by side and
+fixed, with its bit on one cell, and fails on eight damaged copies of the
+layout but the clean one (``make check-revision-cases``).
+
+12.3 Changing a revision bit
+----------------------------
+
+A metal-only fix changes a bit by moving its net from the output pin of one
+cell of the pair to the other's, 1.92 um away, and nothing else. The tie
+cells' pins are on Metal1, so the change touches Metal1 at the two pins,
+Via1 and Metal2 near the pair, and for some bits Via2 and Metal3, where the
+router takes the new segment up a layer. The router may move a wire of a
+neighbouring net beside the pair; in a trial that moved all eight bits, a
+clock leaf net and one signal net moved, so a fix that moves a clock wire
+is checked again with the clock tree check. No spare cell is used.
+
+The read-back gates see a constant at B1, so static timing disables the
+gate's arc from B2 for every bit at 0 and finds no path through those
+gates into ``ID``: the paths of bits 2 to 7 are untimed in release 1.7, and
+a later fix that sets one of them times that path in its own sign-off.
+The paths of bits 0 and 1 keep more than 8 ns of setup slack.
+
+12.4 Scan and reset
+-------------------
+
+``u_regs.count_ready`` is an ordinary register of the block. It becomes a
+scan flop (``sg13g2_sdfrbpq_1``) in the scan swap, joins chain 9 in the
+stitch, and takes its reset from the main reset tree. The sixteen chains
+hold 10,126 scan flops, one more than release 1.6's 10,125, and
+``make check-scan`` shifts all sixteen. Release 1.6's spare flop and its
+next-state gates, which no chain reached (section 11.4), are spares again.
+
+12.5 Layout
+-----------
+
+The whole flow runs from the folded RTL with the settings of release 1.5.
+The spare plan of section 10 holds with every group untaken. The main
+configuration's frozen check keeps the ports, the pin shapes, the pin order
+and the outline against release 1.4's floorplan, as in release 1.5. The
+table below gives the sign-off figures against release 1.6's.
+
+=====================================  ==============  ==================  ==================
+Figure                                 Limit           Release 1.6         Release 1.7
+=====================================  ==============  ==================  ==================
+Setup slack, ``func``, slow corner     0 or more       +0.341 ns           +0.168 ns
+Setup slack, ``shift``, slow corner    0 or more       +3.139 ns           +2.266 ns
+Hold slack, fast corner                0 or more       +0.080 ns           +0.082 ns
+``clk`` insertion, slow corner         2.7 ns at most  1.974 to 2.335 ns   2.027 to 2.393 ns
+``clk`` skew, slow and fast corner     0.6 ns at most  0.360, 0.133 ns     0.366, 0.142 ns
+Clock-pin slew, typical corner         150 ps at most  --                  87 ps
+Standard-cell power, full load         110.0 mW        107.75 mW           108.88 mW
+Idle and data share of it              15%, 45%        4.9%, 22.8%         5.0%, 23.0%
+Flops behind clock gates               90% at least    96.0%               95.9%
+Static drop, VDD and VSS               3% each         0.103%, 0.083%      0.177%, 0.088%
+Samples per cycle, latency, spread     8, 13, 0        8, 8, 0             8, 8, 0
+Utilization with the spares            62% +/- 1       62.39%              62.63%
+Die area                               4,400,100 um2   4,400,051 um2       4,400,051 um2
+Placed standard cells                  --              112,937             114,873
+Scan flops in the chains               --              10,125              10,126
+Spare cells untaken                    --              2,038 of 2,046      2,016 of 2,016
+DRC, LVS, antennas, TopMetal2          clean           clean               clean
+=====================================  ==============  ==================  ==================
+
+The worst ``func`` setup path is the read-back of a gain-table entry
+(``u_gain_table.tap[2].entries[372]``) into ``u_regs.access_read_data[12]``,
+the bit that now also carries ``count_ready``; in release 1.6 it was the
+same read-back into bit 19. The setup margin is 0.173 ns smaller and still
+positive at every corner and in both modes. The new placement took 1,936
+more standard cells than release 1.5's (98,796 synthesized against 98,375,
+and more repair buffers), and 1.13 mW more standard-cell power, within the
+limit. The drop on VDD rose to 0.177%, far below 3%.
+
+12.6 Revision trials
+--------------------
+
+Two trials change the revision on copies of the routed database with the
+metal-only fix procedure alone (``make revision-trial`` and
+``revision-trial-all``, flow notes "Metal-only fix", run
+``revision-trial``). Each starts only from a layout whose final DEF has the
+committed hash of release 1.7 (``signoff/elmvale_dpd_final_def.sha256``),
+and both run in ``make signoff``. The table below gives their results.
+
+==================================  ==================  ==================
+Figure                              0x03 to 0x04        0x03 to 0xFC
+==================================  ==================  ==================
+Bits moved                          0, 1, 2             all eight
+Spare cells taken                   0                   0
+Cells added, removed, resized,      0                   0
+moved (stage and frozen check)
+Nets routed again (frozen check)    3                   10
+Neighbours moved by the router      none                2, one a clock leaf
+``ID`` read over the ring           0x44500404          0x445004FC
+==================================  ==================  ==================
+
+Both pass the sign-off command's frozen check with the base layers, ports,
+pins, pin order and outline kept (``signoff/elmvale_dpd_trial.toml``, at
+most 20 nets routed again), the pair check at the new value, and a
+gate-level read of ``ID`` over the ring from the fixed netlist. The 0x04
+trial also passes the spare check with its fix record and its cases. Where
+a clock wire moves, as in the trial of all eight bits, the clock tree check
+runs on the fixed copy with its own parasitics; it gave the start's
+insertion delay and skew to the picosecond. A fix of the revision is still
+a release of its own, with its own sign-off: the trials show that the
+procedure needs neither a spare nor a base-layer change.
+
+12.7 Sign-off
+-------------
+
+Release 1.7 is signed off by run ``signoff-full9``, ``make signoff`` from a
+clean checkout of the release's commit, which ended in SIGNOFF PASS with
+every project check passing, the revision trials among them, and by run
+``signoff-release7``, ``--release`` on the same checkout. The final DEF's
+full sha256 is committed as ``signoff/elmvale_dpd_final_def.sha256``
+(8a733bc8...), the start of a later metal-only fix, and ``make
+check-final-hash`` holds every rebuild to it. ``.ci/run`` from a fresh
+clone rebuilds the layout to the same hash (run ``ci-1.7``).
+
+12.8 Release 1.6 at its commit
+------------------------------
+
+Release 1.6's change list, patches, base hashes, sign-off configuration and
+make targets have left the head. Release 1.6 stays signed off by runs
+``signoff-eco2-full`` and ``signoff-eco2-release``, and is not signed off
+again, since the specification's bench and limits have changed since. A
+checkout of commit 61678b7 rebuilds it with ``make final`` and
+``make eco2`` to its committed DEF hash (43666959...), byte for byte (run
+``rebuild-1.6``). Releases 1.0 to 1.5 are kept the same way, each by its own
+commit (release history).
