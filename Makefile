@@ -388,6 +388,19 @@ prove-mutants:
 prove-release:
 	tests/release_proofs/prove.sh -j 4 -b $(abspath build/checks/release_proofs)
 
+# The model writes every bench case folder again, which must equal the
+# committed folders byte for byte.
+MODEL_CASES := workload pass delay collisions reset_main reset_ring reset_both underrun saturation store \
+               clip_count clip_sequence params.hex
+
+.PHONY: check-model-cases
+check-model-cases:
+	rm -rf $(CHECKS)/model_cases
+	@mkdir -p $(CHECKS)/model_cases
+	python3 model/make_cases.py --out $(CHECKS)/model_cases/cases > $(CHECKS)/model_cases/make_cases.log
+	for case in $(MODEL_CASES); do diff -r -q tests/cases/$$case $(CHECKS)/model_cases/cases/$$case || exit 1; done
+	@echo "check-model-cases: the model writes the $(words $(MODEL_CASES)) bench case entries byte for byte"
+
 # The folded RTL against release 1.6's patched RTL, rebuilt from git:
 # dpd_regs register by register, every other RTL file byte for byte,
 # in about 20 s.
@@ -723,6 +736,7 @@ LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,e
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
+	$(MAKE) check-model-cases
 	$(MAKE) prove-fold-cases
 	$(MAKE) mutants-count-ready-revision
 	$(MAKE) final
