@@ -738,7 +738,10 @@ ties, and wires them in metal on the routed database. It closes its own hold
 with the groups' delay cells and buffers, and its antennas with the groups'
 diodes or by jumpers, releases the held status of only the spares and tree
 nets that it touches, and stops on any added or moved cell. Its layout must
-pass the sign-off command's frozen check with the base layers kept. The
+pass the sign-off command's frozen check with the base layers kept. From
+release 1.7 the procedure is ``make metal-fix``, which takes the fix's
+change list and the hash of the start layout as arguments and also moves
+revision bits between the cells of their pairs (section 12.3). The
 integration notes (section 9) and the flow notes give the steps.
 
 11 Release 1.6 on the spares
