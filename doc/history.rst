@@ -28,7 +28,7 @@ Release  Commit      Change                                      Sign-off runs
 1.5      2606e24     Spare cells in the base layers              ``signoff-full8``, ``signoff-release6``
 1.6      61678b7     ``STATUS`` bit 12, ID revision 0x03, as a   ``signoff-eco2-full``, ``signoff-eco2-release``
                      metal-only fix on release 1.5's spares
-1.7      174247a     Release 1.6 folded into the RTL, revision   ``signoff-full9``
+1.7      174247a     Release 1.6 folded into the RTL, revision   ``signoff-full9``, ``signoff-release7``
                      field in tie cells, new full-layer layout
 =======  ==========  ==========================================  =============================================
 
@@ -154,7 +154,7 @@ laid out again in every layer. It keeps release 1.6's outline, ports, pin
 shapes and pin order, so a chip that placed release 1.6 takes release 1.7 in
 its place, with a full mask set and new views. Release 1.6's patches, change
 list, sign-off configuration and make targets are no longer in the head. Its
-sign-off run is ``signoff-full9``, and its fold and
+sign-off runs are ``signoff-full9`` and ``signoff-release7``, and its fold and
 trials are described in the block specification, section 12.
 
 
@@ -182,7 +182,8 @@ Release  Commit      Commands                         Compared with             
                                                       2ecb616a75500464286672612017a78b4b6bf64b
 1.6      61678b7     ``make final``, then             ``signoff-eco2-full``, 436669594656811ae41b      ``ci-1.6``
                      ``make eco2``                    36e0171d17c129af9b010648c2341c3a6d6d0667038c
-1.7      174247a     ``make final``                   ``signoff-full9``, 8a733bc83f15ceb05cee685c      ``signoff-full9``
+1.7      174247a     ``make final``                   ``signoff-full9``, 8a733bc83f15ceb05cee685c      ``signoff-full9``,
+                                                                                                       ``ci-1.7``
                                                       9edbdff868b1c6b3e5ee6c5a1f6f016a4d61a389
 =======  ==========  ===============================  ===============================================  ====================
 

@@ -78,3 +78,5 @@ ci-1.6,ci,0.305,0.000,0.084,-,0,1637529,112937
 layout-1.7,final,0.286,0.000,0.096,5,0,1647950,114873
 signoff-full9,signoff,0.168,0.000,0.082,-,0,1647954,114873
 signoff-prerun-1.7,signoff,0.168,0.000,0.082,-,0,1647954,114873
+signoff-release7,signoff,0.168,0.000,0.082,-,0,1647954,114873
+ci-1.7,ci,0.286,0.000,0.096,5,0,1647950,114873
