@@ -65,9 +65,15 @@ set_dont_touch $revision_ties
 # Synthesis
 # ------------------------------------------------------------
 
-# The inner stages guide the equivalence check and leave the netlist as
-# it is.
-synthesize -effort medium -stages $reports/stages
+# Power has the weight of area (-power 1), judged on the workload's own
+# activity at the top's ports from the RTL run that make writes before
+# this step. gatesyn runs the design on it and estimates glitches, and
+# picks the structures of the lanes' products and sums by what switches.
+# Clock gating that the weight would turn on finds no gate cell, since
+# the kit's gates are barred above. The inner stages guide the
+# equivalence check and leave the netlist as it is.
+read_activity -scope elmvale_dpd_power_tb/bench/dut $::env(SYNTH_ACTIVITY)
+synthesize -effort medium -power 1 -stages $reports/stages
 
 report_results                > $reports/synth_results.txt
 report_cell_usage -flat       > $reports/synth_cells.txt
