@@ -68,7 +68,8 @@ define router_clean
 	@count=$$(grep -c . $(1)); echo "$(notdir $(1)): $$count router violations"; test $$count -eq 0
 endef
 
-SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC)
+ACTIVITY         := flow/activity.vcd.gz
+SYNTH_INPUTS     := $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(FUNC_SDC) $(ACTIVITY)
 FLOORPLAN_INPUTS := flow/config.mk flow/pre_floorplan.tcl flow/floorplan.py flow/tracks.tcl flow/macros.tcl flow/pins.tcl \
                     flow/scan_swap.tcl flow/regions.tcl flow/post_floorplan.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_INPUTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/revision.tcl \
@@ -108,6 +109,29 @@ $(STAMPS)/early.key: $(STAMPS)/place.done FORCE
 # Synthesis
 # ------------------------------------------------------------
 
+# Synthesis weighs power on the workload's activity at the block's ports,
+# kept in flow/activity.vcd.gz so that the layout depends on the RTL and
+# that file alone. make activity writes it from the RTL bench's workload
+# run, and check-activity fails when a new run would differ from it.
+ACTIVITY_WORK := $(WORK)/activity
+
+define activity_run
+	@mkdir -p $(ACTIVITY_WORK)
+	bash -c 'source tools/simulator.sh && simulate_four_state $(ACTIVITY_WORK) elmvale_dpd_power_tb -DFUNCTIONAL \
+	    -f tests/power/rtl_bench.f +test=workload +dump_file=$(ACTIVITY_WORK)/activity.vcd +dump_from_ns=0 \
+	    +dump_to_ns=165000' > $(ACTIVITY_WORK)/activity.log 2>&1 || { tail -20 $(ACTIVITY_WORK)/activity.log; exit 1; }
+	@grep -qx "BENCH PASS" $(ACTIVITY_WORK)/activity.log || { echo "the workload run does not pass"; exit 1; }
+	python3 scripts/activity_file.py $(ACTIVITY_WORK)/activity.vcd $(1)
+endef
+
+.PHONY: activity check-activity
+activity:
+	$(call activity_run,$(ACTIVITY))
+
+check-activity:
+	$(call activity_run,$(ACTIVITY_WORK)/activity.vcd.gz)
+	cmp $(ACTIVITY_WORK)/activity.vcd.gz $(ACTIVITY) || { echo "$(ACTIVITY) is out of date: make activity"; exit 1; }
+
 synth: $(STAMPS)/synth.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -115,7 +139,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@mkdir -p $(SYNTH) $(RESULTS)
 	DESIGN_NAME=$(DESIGN) TAPS=$(TAPS) NUM_CORES=$(THREADS) PLATFORM_DIR=$(KIT) \
 	SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(SYNTH) \
-	SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+	SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SYNTH_ACTIVITY=$(ACTIVITY) \
 	$(SYNTHESIS) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
@@ -362,6 +386,36 @@ check-power: $(STAMPS)/final.done
 	python3 scripts/check_power.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
 	    --spef $(RESULTS)/6_final.spef --out $(CHECKS)/power
 
+# Power with glitches counted: the layout's typical-corner SDF drives one
+# timed workload run from reset through the three windows, beside a
+# zero-delay run of the same netlist and windows. The power check runs
+# again in the same folder, for the zero-delay figures to match. Outside
+# CI; make signoff runs it.
+define power_timed
+	@mkdir -p $(3)
+	python3 scripts/check_power.py --netlist $(RESULTS)/$(1).v --def $(RESULTS)/$(1).def \
+	    $(if $(2),--spef $(2)) --out $(3)/windows
+	PLATFORM_DIR=$(KIT) SDF_DEF=$(RESULTS)/$(1).def SDF_SPEF=$(2) SDF_SDC=$(FUNC_SDC) SDF_OUT=$(3)/$(1)_typ.sdf \
+	    $(PNR) tools/write_sdf.tcl > $(3)/sdf.log 2>&1 || { tail -20 $(3)/sdf.log; exit 1; }
+	python3 scripts/check_power_timed.py --netlist $(RESULTS)/$(1).v --def $(RESULTS)/$(1).def \
+	    $(if $(2),--spef $(2)) --sdf $(3)/$(1)_typ.sdf --reference $(3)/windows --out $(3)
+endef
+
+.PHONY: check-power-timed check-power-timed-cases power-cts-timed
+check-power-timed: $(STAMPS)/final.done
+	$(call power_timed,6_final,$(RESULTS)/6_final.spef,$(CHECKS)/power_timed)
+
+# Damaged copies of the final layout's SDF, one without a cell, one without
+# the SRAMs and one without typical values, which the timed run's checks
+# must each refuse, and the clean file, which they must accept.
+check-power-timed-cases: $(STAMPS)/final.done
+	@mkdir -p $(CHECKS)/power_timed_cases
+	PLATFORM_DIR=$(KIT) SDF_DEF=$(RESULTS)/6_final.def SDF_SPEF=$(RESULTS)/6_final.spef SDF_SDC=$(FUNC_SDC) \
+	    SDF_OUT=$(CHECKS)/power_timed_cases/6_final_typ.sdf $(PNR) tools/write_sdf.tcl \
+	    > $(CHECKS)/power_timed_cases/sdf.log 2>&1 || { tail -20 $(CHECKS)/power_timed_cases/sdf.log; exit 1; }
+	python3 tests/power/timed_cases.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+	    --sdf $(CHECKS)/power_timed_cases/6_final_typ.sdf --out $(CHECKS)/power_timed_cases
+
 # Power of the clock tree stage, with wires estimated from the placement,
 # which judges each power recovery step before routing. The breakdown
 # splits the full-load window by group, unit, tree level and flop activity.
@@ -374,6 +428,11 @@ power-cts: $(STAMPS)/cts.done
 	python3 scripts/check_power.py --netlist $(RESULTS)/4_cts.v --def $(RESULTS)/4_cts.def --out $(CTS_CHECKS)/power
 	python3 scripts/power_breakdown.py --netlist $(RESULTS)/4_cts.v --def $(RESULTS)/4_cts.def \
 	    --saif $(CTS_CHECKS)/power/full.saif --reference $(CTS_CHECKS)/power/full.json --out $(CTS_CHECKS)/breakdown
+
+power-cts-timed: $(STAMPS)/cts.done
+	NETLIST_FROM=$(RESULTS)/4_cts.odb NETLIST_TO=$(RESULTS)/4_cts.v $(PNR) flow/write_netlist.tcl \
+	    > $(LOGS)/4_cts_netlist.log 2>&1 || { tail -20 $(LOGS)/4_cts_netlist.log; exit 1; }
+	$(call power_timed,4_cts,,$(CTS_CHECKS)/power_timed)
 
 # Equivalence of each surviving mutant with the frozen RTL, about 16
 # minutes, most of it mutant 107. Outside CI and make signoff.
@@ -419,15 +478,73 @@ mutants-count-ready-revision:
 	tests/mutants/count_ready_revision/run.sh -j 3 -b $(abspath build/checks/mutants/count_ready_revision)
 
 # Pictures of the floorplan, the placement and the final layout, drawn
-# from their DEF. The README shows a copy of the last.
+# from their DEF at full size into the reports. The README shows a small
+# copy of the last, drawn 800 pixels wide in the same session and reduced
+# to 64 colours by PICTURE_PALETTE, which also writes into it the DEF's
+# hash and what made it.
+PICTURE_WIDTH   := 800
+PICTURE_COLOURS := 64
+
+define picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(RESULTS)/$(1).def \
+	    PICTURE_PNG=$(REPORTS)/images/$(1).png PICTURE_RESOLUTION=2.0 $(2) \
+	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(LOGS)/$(1)_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_picture.log; exit 1; }
+endef
+
+# Median cut of the colours that the PPM holds, each pixel to the
+# nearest mean, written as an indexed PNG.
+define PICTURE_PALETTE
+import hashlib, struct, sys, zlib
+import numpy
+
+ppm, colours, layout, png = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
+kind, size, depth, data = open(ppm, 'rb').read().split(b'\n', 3)
+if kind != b'P6' or depth != b'255':
+    sys.exit(f'{ppm}: not an 8-bit binary PPM')
+width, height = map(int, size.split())
+found, where, counts = numpy.unique(numpy.frombuffer(data, numpy.uint8).reshape(-1, 3), axis=0,
+                                    return_inverse=True, return_counts=True)
+found = found.astype(float)
+
+boxes = [numpy.arange(len(found))]
+while len(boxes) < colours:
+    spans = [numpy.ptp(found[box], axis=0) for box in boxes]
+    scores = [span.max() * counts[box].sum() ** 0.5 for span, box in zip(spans, boxes)]
+    pick = int(numpy.argmax(scores))
+    if scores[pick] == 0:
+        break
+    box = boxes.pop(pick)
+    box = box[numpy.argsort(found[box, spans[pick].argmax()], kind='stable')]
+    total = numpy.cumsum(counts[box])
+    cut = min(max(int(numpy.searchsorted(total, total[-1] / 2)) + 1, 1), len(box) - 1)
+    boxes += [box[:cut], box[cut:]]
+palette = numpy.array([numpy.average(found[box], axis=0, weights=counts[box]) for box in boxes])
+nearest = numpy.concatenate([((found[start:start + 4096, None] - palette) ** 2).sum(axis=2).argmin(axis=1)
+                             for start in range(0, len(found), 4096)])
+rows = numpy.hstack([numpy.zeros((height, 1), numpy.uint8),
+                     nearest[where.reshape(-1)].reshape(height, width).astype(numpy.uint8)])
+
+def chunk(name, body):
+    return struct.pack('>I', len(body)) + name + body + struct.pack('>I', zlib.crc32(name + body))
+
+digest = hashlib.sha256(open(layout, 'rb').read()).hexdigest()
+note = f'Generated by make images with flow/picture.tcl from a final DEF of sha256 {digest}'
+open(png, 'wb').write(b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 3, 0, 0, 0))
+                      + chunk(b'PLTE', numpy.rint(palette).astype(numpy.uint8).tobytes())
+                      + chunk(b'tEXt', b'Comment\0' + note.encode())
+                      + chunk(b'IDAT', zlib.compress(rows.tobytes(), 9)) + chunk(b'IEND', b''))
+print(f'{png}: {width} x {height}, {len(palette)} colours, {len(found)} before')
+endef
+export PICTURE_PALETTE
+
 images: $(STAMPS)/final.done
 	@mkdir -p $(REPORTS)/images
-	for stage in 2_floorplan 3_place 6_final; do \
-	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_DEF=$(RESULTS)/$$stage.def \
-	    PICTURE_PNG=$(REPORTS)/images/$$stage.png PICTURE_RESOLUTION=2.0 \
-	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(LOGS)/$${stage}_picture.log 2>&1 || exit 1; \
-	done
-	cp $(REPORTS)/images/6_final.png doc/images/elmvale_dpd_final.png
+	$(call picture,2_floorplan)
+	$(call picture,3_place)
+	$(call picture,6_final,PICTURE_SMALL=$(REPORTS)/images/6_final_small.ppm PICTURE_SMALL_WIDTH=$(PICTURE_WIDTH))
+	python3 -c "$$PICTURE_PALETTE" $(REPORTS)/images/6_final_small.ppm $(PICTURE_COLOURS) $(RESULTS)/6_final.def \
+	    doc/images/elmvale_dpd_final.png
 
 # The spare groups over the final layout, with the control registers and
 # the 100 um reach of each group. The README shows it.
@@ -651,29 +768,38 @@ revision-trial-all: $(STAMPS)/final.done
 	    echo "clock tree check not run: the fix moved no clock wire"; \
 	fi
 
-# The spare trial: a small change list of release 1.7 on one spare group,
-# made on a copy of the final layout, for the spare check with a fix
-# record and its damaged cases. The change inverts a control register
-# bit and gates it with the ID decode into the group's flop, whose output
-# stays open, and buffers one read-back term in place, so that the
-# function of the block is unchanged.
-SPARE_VARIANT := $(VARIANT)_spare_trial
-SPARE_RESULTS := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(SPARE_VARIANT)
-SPARE_STAMPS  := $(WORK)/stamps/$(SPARE_VARIANT)
-SPARE_CHANGE  := tests/cases/metal_fix/spare_trial.json
+# The spare trial: a small change list on one spare group, made on a
+# copy of the final layout, for the spare check with a fix record and its
+# damaged cases. The change inverts a control register bit and gates it
+# with the ID decode into the group's flop, whose clock gate it opens and
+# whose output stays open, and buffers one read-back term in place, so
+# that the function of the block is unchanged. The start must have the
+# released hash. A layout that is not signed off yet is tried against the
+# hash of its own copy, which the trial writes as 6_final_def.sha256 in
+# its start folder and SPARE_BASE_HASH can name.
+SPARE_VARIANT   := $(VARIANT)_spare_trial
+SPARE_RESULTS   := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_STAMPS    := $(WORK)/stamps/$(SPARE_VARIANT)
+SPARE_CHANGE    := tests/cases/metal_fix/spare_trial.json
+SPARE_BASE_HASH ?= $(RELEASE_HASH)
 
 $(SPARE_STAMPS)/layout.key: $(STAMPS)/final.done FORCE
-	$(call key, cat $(STAMPS)/eco.key; sha256sum $(SPARE_CHANGE) $(FIX_INPUTS) $(RELEASE_HASH); $(PNR_STAMP))
+	$(call key, cat $(STAMPS)/eco.key; sha256sum $(SPARE_CHANGE) $(FIX_INPUTS) $(RELEASE_HASH); \
+	    echo $(SPARE_BASE_HASH); $(PNR_STAMP))
 
 spare-trial: $(SPARE_STAMPS)/layout.done
 
 $(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.key
-	$(call fix_trial,$(SPARE_RESULTS)/start,$(SPARE_CHANGE),$(RELEASE_HASH),$(SPARE_VARIANT))
+	$(call fix_trial,$(SPARE_RESULTS)/start,$(SPARE_CHANGE),$(SPARE_BASE_HASH),$(SPARE_VARIANT))
 	@touch $@
 
+# The trial opens the gate of the flop that it takes, which then joins
+# the tree's sinks, so the clock tree check runs on the copy too.
 spare-trial-check: $(SPARE_STAMPS)/layout.done
 	python3 scripts/check_spares.py --def $(SPARE_RESULTS)/6_final.def --record $(SPARE_RESULTS)/spares_plan.json \
 	    --plan flow/spares.json --fix $(SPARE_RESULTS)/metal_fix_record.json $(LEFS)
+	CLOCK_TREE_OUT=$(FIX_CHECKS)/spare_clock_tree scripts/check_clock_tree.sh $(SPARE_RESULTS)/6_final.def \
+	    $(SPARE_RESULTS)/6_final_slow.spef $(SPARE_RESULTS)/6_final_fast.spef
 
 spare-trial-cases: $(SPARE_STAMPS)/layout.done
 	python3 tests/cases/spares/run_cases.py $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/spares_plan.json $(KIT) \
@@ -690,7 +816,7 @@ spare-trial-cases: $(SPARE_STAMPS)/layout.done
 # PASS counts, so an open item fails here though the command itself exits
 # 0 for it.
 SIGNOFF_JOBS   ?= 8
-PROJECT_CHECKS := check-antenna check-power check-scan check-clock-tree equivalence check-views \
+PROJECT_CHECKS := check-antenna check-power check-power-timed check-power-timed-cases check-activity check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
                   check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases \
                   check-revision check-revision-cases prove-fold-cases mutants-count-ready-revision \
@@ -733,34 +859,76 @@ verdict-%:
 # constraints and slack in CI, with its own folder; the rows of
 # signoff/pending are the only misses it lets pass.
 LAYOUT_CHECKS := rebuilt,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,frozen
+CI_LOGS       := $(abspath build/ci)
+
+# Three lanes share the machine's 15 threads, and each runs its jobs in
+# order. The flow lane keeps 8 threads, as the final DEF's hash needs, for
+# the flow and the layout checks after it. The RTL lane has 4 for the
+# sign-off command's RTL checks, the fold cases, the scan shift and the
+# spare trial, and the mutant lane 3 for the mutants. The one-thread
+# checks are shared between the two, so that all three lanes end at about
+# the same time. The layout checks of the side lanes wait for the flow.
+CI_FLOW_LANE     := final check-final-hash early equivalence frozen-start ci-layout
+CI_RTL_LANE      := ci-rtl check-model-cases prove-fold-cases check-activity
+CI_RTL_LAYOUT    := check-scan spare-trial spare-trial-check spare-trial-cases metal-fix-cases check-revision-cases
+CI_MUTANT_LANE   := mutants-count-ready-revision
+CI_MUTANT_LAYOUT := check-unit-cells check-unit-cells-cases check-floorplan check-floorplan-cases check-outline \
+                    check-outline-cases check-spares check-spares-cases check-revision check-slack
+CI_JOBS := $(CI_FLOW_LANE) $(CI_RTL_LANE) $(CI_RTL_LAYOUT) $(CI_MUTANT_LANE) $(CI_MUTANT_LAYOUT)
+
+.PHONY: ci-rtl ci-layout
+ci-rtl:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_rtl
+
+ci-layout: $(STAMPS)/final.done $(FROZEN_START)
+	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) -j $(THREADS) --out build/signoff/ci_layout
+
+# Lane order
+ci_lane = $(if $(word 2,$(1)),$(eval ci-job-$(word 2,$(1)): | ci-job-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_lane,$(CI_FLOW_LANE))
+$(call ci_lane,$(CI_RTL_LANE) $(CI_RTL_LAYOUT))
+$(call ci_lane,$(CI_MUTANT_LANE) $(CI_MUTANT_LAYOUT))
+$(addprefix ci-job-,$(firstword $(CI_RTL_LAYOUT)) $(firstword $(CI_MUTANT_LAYOUT))): | ci-job-$(firstword $(CI_FLOW_LANE))
+
+# Each job runs in a make of its own without the lanes' job slots, so
+# that the flow's make and those that the checks start keep their steps
+# in order as they do alone. The flow's stamps are taken as built, which
+# keeps jobs side by side from writing the same stage key. The flow prints
+# as it runs; every other job writes its log under build/ci, which is
+# printed if the job fails.
+CI_MAKE   = MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(MAKE)
+CI_BUILT := -o $(STAMPS)/synth.done -o $(STAMPS)/place.done -o $(STAMPS)/final.done
+
+define ci_verdict
+printf "ci: %-30s %s %5d s  %s\n" $(@:ci-job-%=%) $$verdict $$(( $$(date +%s) - start )) "$(1)" | tee -a $(CI_LOGS)/verdicts.txt
+endef
+
+ci-job-final:
+	@start=$$(date +%s); \
+	if $(CI_MAKE) final; then verdict=PASS; else verdict=FAIL; fi; \
+	$(call ci_verdict,$(THREADS) threads); \
+	test $$verdict = PASS
+
+ci-job-%:
+	@start=$$(date +%s); \
+	if $(CI_MAKE) $(CI_BUILT) $* > $(CI_LOGS)/$*.log 2>&1; then \
+	    verdict=PASS; $(call ci_verdict,$$(grep . $(CI_LOGS)/$*.log | tail -1 | cut -c1-80)); \
+	else \
+	    verdict=FAIL; $(call ci_verdict,$(CI_LOGS)/$*.log); \
+	    cat $(CI_LOGS)/$*.log; echo "ci: end of $*.log"; exit 1; \
+	fi
 
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
-	$(MAKE) check-model-cases
-	$(MAKE) prove-fold-cases
-	$(MAKE) mutants-count-ready-revision
-	$(MAKE) final
-	$(MAKE) check-unit-cells
-	$(MAKE) check-unit-cells-cases
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-cases
-	$(MAKE) check-outline
-	$(MAKE) check-outline-cases
-	$(MAKE) check-scan
-	$(MAKE) check-spares
-	$(MAKE) check-spares-cases
-	$(MAKE) check-revision
-	$(MAKE) check-revision-cases
-	$(MAKE) check-final-hash
-	$(MAKE) metal-fix-cases
-	$(MAKE) spare-trial
-	$(MAKE) spare-trial-check
-	$(MAKE) spare-trial-cases
-	$(MAKE) check-slack
-	$(MAKE) equivalence
-	$(MAKE) frozen-start
-	signoff run $(SIGNOFF) --only $(LAYOUT_CHECKS) --out build/signoff/ci_layout
+	rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/verdicts.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 $(addprefix ci-job-,$(CI_JOBS)); \
+	status=$$?; \
+	passed=$$(awk '$$3 == "PASS"' $(CI_LOGS)/verdicts.txt | wc -l); \
+	failed=$$(awk '$$3 == "FAIL"' $(CI_LOGS)/verdicts.txt | wc -l); \
+	echo "make ci: $$(( ($$(date +%s) - start) / 60 )) min, $(words $(CI_JOBS)) jobs"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_JOBS)) - passed - failed )) skipped"; \
+	test $$status -eq 0 -a $$passed -eq $(words $(CI_JOBS))
 
 clean:
 	rm -rf $(WORK)/*/*/$(DESIGN)/$(VARIANT) $(STAMPS) $(SYNTH) $(PLAN) $(WORK)/equivalence/$(VARIANT)

@@ -329,8 +329,13 @@ def kind_of(cell_name, group_name):
 
 def choose_group(change, record, netlist, components, taps, joins):
     needed = {}
+    gate = record.get("clock_gate")
     for cell in change["cells"]:
         needed[cell["kind"]] = needed.get(cell["kind"], 0) + 1
+        if gate and cell["kind"] in gate["flops"]:
+            needed[gate["kind"]] = needed.get(gate["kind"], 0) + 1
+            if "enable" not in cell:
+                needed[gate["enable_tie"]] = needed.get(gate["enable_tie"], 0) + 1
 
     # Design pins that the new connections reach
     def place(inst):
@@ -379,40 +384,84 @@ def plan_spares(change, record, netlist, functions, components):
     if not change.get("cells"):
         if taps or joins or change.get("sinks"):
             raise PlanError("taps, joins or sinks are given but no spare cell")
-        return {"group": None, "taps": {}, "joins": {}, "taken": []}, [], [], []
+        return {"group": None, "taps": {}, "joins": {}, "taken": [], "opened": []}, [], [], []
     length, group, kinds, rank, nearest = choose_group(change, record, netlist, components, taps, joins)
 
     taken = []
     used = {kind: sorted(cells) for kind, cells in kinds.items()}
     connects, creates = [], []
-    for cell in change["cells"]:
-        if not used[cell["kind"]]:
-            raise PlanError(f"{group['name']} has no {cell['kind']} left")
-        _, inst, master = used[cell["kind"]].pop(0)
+
+    def resolve_net(inst, pin, value):
+        source, _, name = value.partition(":")
+        if source == "tap":
+            return taps[name]
+        if source == "join":
+            return joins[name]["net"]
+        if source == "new":
+            if name in netlist.drivers or name in netlist.loads:
+                raise PlanError(f"new net {name} is already in the netlist")
+            if name not in creates:
+                creates.append(name)
+            return name
+        raise PlanError(f"{inst} {pin}: unknown source in {value}")
+
+    def take(kind):
+        if not used.get(kind):
+            raise PlanError(f"{group['name']} has no {kind} left")
+        _, inst, master = used[kind].pop(0)
         if inst not in netlist.cells:
             raise PlanError(f"spare {inst} of the record is missing from the netlist")
-        directions = netlist.pins[master]
         before = netlist.cells[inst][1]
-        pins = {pin: before.get(pin) for pin in directions}
+        return inst, master, {pin: before.get(pin) for pin in netlist.pins[master]}
+
+    gates = {flop: (name, entry) for name, entry in group.get("gates", {}).items() for flop in entry["flops"]}
+    gate_plan = record.get("clock_gate")
+    opened = []
+    for cell in change["cells"]:
+        inst, master, pins = take(cell["kind"])
         for pin, value in cell["pins"].items():
-            if pin not in directions:
+            if pin not in netlist.pins[master]:
                 raise PlanError(f"{inst} ({master}) has no pin {pin}")
-            source, _, name = value.partition(":")
-            if source == "tap":
-                net = taps[name]
-            elif source == "join":
-                net = joins[name]["net"]
-            elif source == "new":
-                net = name
-                if net in netlist.drivers or net in netlist.loads:
-                    raise PlanError(f"new net {net} is already in the netlist")
-                if net not in creates:
-                    creates.append(net)
-            else:
-                raise PlanError(f"{inst} {pin}: unknown source in {value}")
-            pins[pin] = net
-            connects.append((inst, pin, net))
+            pins[pin] = resolve_net(inst, pin, value)
+            connects.append((inst, pin, pins[pin]))
         taken.append({"cell": inst, "master": master, "role": cell["role"], "pins": pins})
+        if "enable" in cell and inst not in gates:
+            raise PlanError(f"{inst} is behind no clock gate, so its enable cannot be given")
+
+        # A taken flop's clock gate is opened: its enable leaves the tie-low
+        # for a tie-high of the group, or for the net that the change names.
+        if inst in gates:
+            gate, entry = gates[inst]
+            gate_pins = gate_plan["pins"]
+            if any(item["cell"] == gate for item in taken):
+                raise PlanError(f"{gate} opens for {inst} and is taken again")
+            master_gate = netlist.cells.get(gate, (None,))[0]
+            if master_gate is None:
+                raise PlanError(f"clock gate {gate} of the record is missing from the netlist")
+            before = netlist.cells[gate][1]
+            if netlist.constant(before.get(gate_pins["enable"])) is not False:
+                raise PlanError(f"{gate} {gate_pins['enable']} is not on a tie-low, so {gate} is open already")
+            if "enable" in cell:
+                enable = resolve_net(gate, gate_pins["enable"], cell["enable"])
+                source = f"net {enable}"
+            else:
+                tie, tie_master, tie_pins = take(gate_plan["enable_tie"])
+                output, _ = netlist.output(tie)
+                enable = f"{gate}_enable"
+                if enable in netlist.drivers or enable in netlist.loads:
+                    raise PlanError(f"new net {enable} is already in the netlist")
+                creates.append(enable)
+                tie_pins[output] = enable
+                connects.append((tie, output, enable))
+                taken.append({"cell": tie, "master": tie_master, "role": f"enable of {gate}", "pins": tie_pins})
+                source = tie
+            gate_after = {pin: before.get(pin) for pin in netlist.pins[master_gate]}
+            gate_after[gate_pins["enable"]] = enable
+            connects.append((gate, gate_pins["enable"], enable))
+            taken.append({"cell": gate, "master": master_gate, "role": f"clock gate of {inst}, opened by {source}",
+                          "pins": gate_after})
+            opened.append({"gate": gate, "flop": inst, "enable": enable, "by": source,
+                           "checked": "enable" in cell})
 
     moves = []
     for name, value in change.get("sinks", {}).items():
@@ -448,6 +497,7 @@ def plan_spares(change, record, netlist, functions, components):
                          "cone_nets": join["sources"]}
                   for name, join in joins.items()},
         "taken": taken,
+        "opened": opened,
     }
     return plan, connects, creates, moves
 
@@ -620,7 +670,10 @@ def main():
     if revision:
         plan["revision"] = revision
     watched = [f"{join['register']}/{join['path'][0]}" for join in change.get("joins", {}).values()]
+    # A gate opened by a design net has a clock gating check at its enable.
     flops = [f"{cell['cell']}/D" for cell in plan["taken"] if "D" in cell["pins"] and "CLK" in cell["pins"]]
+    flops += [f"{entry['gate']}/{record['clock_gate']['pins']['enable']}" for entry in plan["opened"]
+              if entry["checked"]]
     write_tcl(args.tcl, plan, connects, creates, moves, revision_moves, watched, flops)
     Path(args.record).write_text(json.dumps(plan, indent=2) + "\n")
 
@@ -636,6 +689,9 @@ def main():
               + (f", with {', '.join(ties)} as {'a constant' if len(ties) == 1 else 'constants'}" if ties else ""))
     for name, join in plan["joins"].items():
         print(f"join {name:16s} {join['net']:28s} at {join['sink']}, cone of {join['cone_nets']} sources")
+    for entry in plan["opened"]:
+        print(f"gate {entry['gate']} opened for {entry['flop']}: {entry['enable']} from {entry['by']} on its "
+              f"enable, in place of its tie-low")
     if revision:
         count = len(revision_moves)
         print(f"revision {revision['before']} -> {revision['after']}, {count} bit{'s' if count != 1 else ''} moved, "

@@ -31,7 +31,12 @@ source $::env(FLOW_HOOKS)/reset_tree.tcl
 # in the update engine was left on minimum cells at -2.0 ns after the
 # resizer, so setup is repaired here once, before legalization, with
 # 0.1 ns in hand for what legalization costs. Hold waits for the tree.
+# Ahead of it, every wire over 500 um gets repeaters: the read-back's
+# choice of a gain-table entry crosses the die, and it was left on
+# minimum gates that drove 100 to 200 fF of wire in 1.1 to 1.9 ns each,
+# with slack to spare, so no timing repair touched them.
 estimate_parasitics -placement
+repair_design -max_wire_length 500
 repair_timing_helper -setup -skip_last_gasp -setup_margin 0.1
 
 # The legalizer keeps cells out of regions they do not belong to, so a

@@ -3,14 +3,17 @@
 # ============================================================
 
 # Runs after the chains are stitched and before the resizer, the reset
-# tree and the clock tree, so that both trees count the spare flops among
-# their sinks. flow/spares_plan.py places the groups from what this
-# script reads of the database; this script then makes the cells, ties
-# every gate input and flop data input to a tie cell of its group, puts
-# each spare flop's clock pin on its domain's clock net and its reset pin
-# on its domain's reset net, and fixes the cells where they stand. Gates
-# and ties are held against repair; the flops are held by their fixed
-# placement alone, since the tree builder stops on a held sink.
+# tree and the clock tree, so that both trees count the spare flops and
+# clock gates among their sinks. flow/spares_plan.py places the groups
+# from what this script reads of the database; this script then makes the
+# cells, ties every logic input, flop data input and clock gate enable to
+# a tie cell of its group, puts each clock gate's clock pin on its
+# domain's clock net and the clock pin of the flop behind it on the gate's
+# output, puts every other spare flop's clock pin on its domain's clock
+# net and each reset pin on its domain's reset net, and fixes the cells
+# where they stand. Logic cells and ties are held against repair; flops
+# and clock gates are held by their fixed placement alone, since the tree
+# builder stops on a held sink.
 
 set ::spare_block [ord::get_db_block]
 set ::spare_dbu   [$::spare_block getDbUnitsPerMicron]
@@ -199,8 +202,9 @@ set held_cells {}
 set tie_nets {}
 set made 0
 set flop_count 0
+set gate_count 0
 foreach group $::spare_groups {
-    lassign $group name cells ties flops
+    lassign $group name cells ties flops gates
     foreach cell $cells {
         lassign $cell cell_name master_name x y orient
         if {[$::spare_block findInst $cell_name] ne "NULL"} {
@@ -228,16 +232,33 @@ foreach group $::spare_groups {
         }
         lappend tie_nets "${tie_name}_net"
     }
+    set gated {}
+    foreach gate $gates {
+        lassign $gate gate_name domain gate_flops
+        set inst [$::spare_block findInst $gate_name]
+        set net [odb::dbNet_create $::spare_block "${gate_name}_net"]
+        [$inst findITerm CLK] connect $clock_net($domain)
+        [$inst findITerm GCLK] connect $net
+        foreach flop_name $gate_flops {
+            dict set gated $flop_name $net
+        }
+        incr gate_count
+    }
     foreach flop $flops {
         lassign $flop flop_name domain
         set inst [$::spare_block findInst $flop_name]
-        [$inst findITerm CLK] connect $clock_net($domain)
+        if {[dict exists $gated $flop_name]} {
+            [$inst findITerm CLK] connect [dict get $gated $flop_name]
+        } else {
+            [$inst findITerm CLK] connect $clock_net($domain)
+        }
         [$inst findITerm RESET_B] connect $reset_net($domain)
         incr flop_count
     }
+    set sinks [concat [lmap flop $flops { lindex $flop 0 }] [lmap gate $gates { lindex $gate 0 }]]
     foreach cell $cells {
         set cell_name [lindex $cell 0]
-        if {[lsearch -exact [lmap flop $flops { lindex $flop 0 }] $cell_name] < 0} {
+        if {$cell_name ni $sinks} {
             lappend held_cells $cell_name
         }
     }
@@ -249,4 +270,5 @@ set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $tie_nets]
 
 utl::info FLW 977 "[llength $::spare_groups] spare groups: $made cells, $flop_count flops on their domains'\
-    clock and reset nets, [llength $tie_nets] tie nets; plan in [file tail $plan_json]."
+    clock and reset nets, $gate_count of them behind a clock gate, [llength $tie_nets] tie nets;\
+    plan in [file tail $plan_json]."

@@ -47,7 +47,8 @@ def group_cells(plan, lib_widths, ring):
 
 
 def tied_inputs(plan, master_pins, cells):
-    """(kind, index, pin) of every input to tie: gate inputs and flop data."""
+    """(kind, index, pin) of every input to tie: logic inputs, flop data and
+    clock gate enables."""
     flop_pins = plan["flop_pins"]
     loose = plan.get("unconnected_inputs", {})
     loads = []
@@ -118,25 +119,29 @@ def main():
     widths = geo["master_widths"]
     master_pins = geo["master_pins"]
 
-    # Group envelope: the clk group in two rows, a third for the ring flop.
-    clk_cells = group_cells(plan, widths, False)
-    ring_cells = group_cells(plan, widths, True)
+    # Group envelope: the logic in two rows, and a third for the clock
+    # gate, the ring flop and the tie that serves only them.
     tie_kind, tie_master = plan["tie_kind"]
     per_tie = plan["tie_loads"]
-    clk_loads = tied_inputs(plan, master_pins, clk_cells)
-    ring_loads = tied_inputs(plan, master_pins, ring_cells)
-    clk_ties = math.ceil(len(clk_loads) / per_tie)
-    ring_extra_ties = math.ceil((len(ring_loads) - clk_ties * per_tie) / per_tie) if len(ring_loads) > clk_ties * per_tie else 0
+    third = set(plan["third_row"])
 
-    clk_items = [(f"{kind}_{index}", widths[master], master) for kind, index, master in clk_cells]
-    clk_items += [(f"{tie_kind}_{index}", widths[tie_master], tie_master) for index in range(clk_ties)]
-    clk_rows, clk_widths = pack_rows(clk_items, 2)
-    ring_only = [(f"{kind}_{index}", widths[master], master)
-                 for kind, master, count in plan["ring_kinds"] for index in range(count)]
-    ring_only += [(f"{tie_kind}_{clk_ties + index}", widths[tie_master], tie_master)
-                  for index in range(ring_extra_ties)]
-    ring_rows = clk_rows + [sorted(ring_only, key=lambda item: (-item[1], item[0]))]
-    envelope_w = math.ceil(max(clk_widths + [sum(item[1] for item in ring_only)]) / site) * site
+    def arrange(cells):
+        loads = tied_inputs(plan, master_pins, cells)
+        ties = [loads[at:at + per_tie] for at in range(0, len(loads), per_tie)]
+        low, high = [], []
+        for kind, index, master in cells:
+            (high if kind in third else low).append((f"{kind}_{index}", widths[master], master))
+        for index, served in enumerate(ties):
+            row = high if all(kind in third for kind, _, _ in served) else low
+            row.append((f"{tie_kind}_{index}", widths[tie_master], tie_master))
+        rows, _ = pack_rows(low, 2)
+        return rows + [sorted(high, key=lambda item: (-item[1], item[0]))], loads
+
+    clk_cells = group_cells(plan, widths, False)
+    ring_cells = group_cells(plan, widths, True)
+    clk_rows, clk_loads = arrange(clk_cells)
+    ring_rows, ring_loads = arrange(ring_cells)
+    envelope_w = math.ceil(max(sum(item[1] for item in line) for line in clk_rows + ring_rows) / site) * site
     if envelope_w > plan["row_width_um"] + 1e-6:
         fail(f"group rows of {envelope_w:.2f} um exceed {plan['row_width_um']} um")
     envelope_rows = 3
@@ -347,12 +352,18 @@ def main():
         flops = {f"{base}_flop_0": "clk"}
         if is_ring:
             flops[f"{base}_ringflop_0"] = "ring_clk"
+        gate = plan["clock_gate"]
+        gates = {f"{base}_{gate['kind']}_0": {"domain": gate["domain"],
+                                               "flops": [f"{base}_{kind}_0" for kind in gate["flops"]]}}
         names = {cell["name"] for cell in cells}
         for tie, pins in ties.items():
             if tie not in names or any(inst not in names for inst, _ in pins):
                 fail(f"{base}: tie plan names a cell that the group lacks")
+        for name, entry in gates.items():
+            if name not in names or any(flop not in flops for flop in entry["flops"]):
+                fail(f"{base}: clock gate plan names a cell that the group lacks")
         groups.append({"name": base, "ring": is_ring, "centre": [round(gx, 3), round(gy, 3)],
-                       "cells": cells, "ties": ties, "flops": flops})
+                       "cells": cells, "ties": ties, "flops": flops, "gates": gates})
 
     # --------------------------------------------------------
     # Figures
@@ -394,7 +405,7 @@ def main():
         "ring_registers": len(ring),
     }
     record = {"plan": "flow/spares.json", "figures": figures, "envelope": [envelope_w, envelope_rows],
-              "groups": groups}
+              "clock_gate": plan["clock_gate"], "groups": groups}
     with open(args.json, "w") as out:
         json.dump(record, out, indent=1)
 
@@ -407,7 +418,10 @@ def main():
             ties = " ".join("{%s {%s}}" % (tie, " ".join("{%s %s}" % (i, p) for i, p in pins))
                             for tie, pins in group["ties"].items())
             flops = " ".join("{%s %s}" % (name, domain) for name, domain in group["flops"].items())
-            out.write("lappend ::spare_groups {%s {%s} {%s} {%s}}\n" % (group["name"], cells, ties, flops))
+            gates = " ".join("{%s %s {%s}}" % (name, entry["domain"], " ".join(entry["flops"]))
+                             for name, entry in group["gates"].items())
+            out.write("lappend ::spare_groups {%s {%s} {%s} {%s} {%s}}\n" % (group["name"], cells, ties, flops,
+                                                                             gates))
 
     with open(args.report, "w") as out:
         for key, value in figures.items():

@@ -63,10 +63,20 @@ proc limit {name} {
 
 proc arrival {pin} {
     set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value]} {
+    if {![string is double -strict $value] || $value > 1e6 || $value < -1e6} {
         error "no clock arrives at [get_full_name $pin]"
     }
     return $value
+}
+
+# The clk flop of a spare group sits behind its group's clock gate, which
+# a tie-low holds closed until a fix takes the flop, so no clock arrives
+# there. Such flops are counted apart; a flop that a fix has taken has an
+# arrival and counts with the rest. Any other sink without one fails.
+proc closed_spare {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && $value < 1e6 && $value > -1e6} { return 0 }
+    return [regexp {^spare_x\d+_y\d+_flop_\d+/} [get_full_name $pin]]
 }
 
 # ------------------------------------------------------------
@@ -75,7 +85,15 @@ proc arrival {pin} {
 
 # Register and SRAM clock pins alike; the clock gates' own clock pins
 # are inside the tree and are no sinks.
-set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+set sinks {}
+set closed 0
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[closed_spare $pin]} {
+        incr closed
+    } else {
+        lappend sinks $pin
+    }
+}
 if {[llength $sinks] == 0} { error "clock $clock reaches no register" }
 
 set latest   -1.0
@@ -88,7 +106,7 @@ foreach pin $sinks {
 set skew [expr {$latest - $earliest}]
 
 puts [format "%-5s %-5s parasitics %s" $mode $corner $parasitics]
-puts [format "  sinks             %d" [llength $sinks]]
+puts [format "  sinks             %d, and %d spare flops behind closed gates" [llength $sinks] $closed]
 puts [format "  insertion delay   %.3f to %.3f ns" $earliest $latest]
 puts [format "  latest            %s" $latest_pin]
 puts [format "  earliest          %s" $earliest_pin]

@@ -10,6 +10,7 @@ CLOCK_GATE_CELLS = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 FLOP_PATTERN = re.compile(r"^sg13g2_s?df\w+$")
 BUFFER_PATTERN = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[[^\]]*\])?)?\s*\)")
 
@@ -67,6 +68,19 @@ def main():
     behind = sum(1 for _, net in flops if net in gated_nets)
     share = 100.0 * behind / len(flops)
     print(f"flops {len(flops)}  behind gates {behind}  clock gates {gates}  share {share:.2f}%")
+
+    # Shares without the spare cells, for comparison only
+    design = [(name, net) for name, net in flops if not name.lstrip("\\").startswith(SPARE_PREFIX)]
+    if not design:
+        print("GATING FAIL every flip-flop is a spare")
+        return 1
+    design_gates = sum(1 for cell, name, _ in instances
+                       if cell in CLOCK_GATE_CELLS and not name.lstrip("\\").startswith(SPARE_PREFIX))
+    design_behind = sum(1 for _, net in design if net in gated_nets)
+    print(f"without spares: flops {len(design)}  behind gates {design_behind}  clock gates {design_gates}  "
+          f"share {100.0 * design_behind / len(design):.2f}%")
+    print(f"spares: flops {len(flops) - len(design)}  behind gates {behind - design_behind}  "
+          f"clock gates {gates - design_gates}")
     if share < args.min_pct:
         print(f"GATING FAIL {share:.2f}% of flops behind clock gates, below {args.min_pct}%")
         return 1

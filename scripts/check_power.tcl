@@ -97,6 +97,6 @@ foreach window $::env(POWER_WINDOWS) {
     lassign [read_activity $out/$window.saif $scope] seconds nets
     lassign [annotate $seconds $nets] annotated total
     puts [format "ACTIVITY %s %.1f ns %d of %d nets" $window [expr {$seconds * 1e9}] $annotated $total]
-    report_power -format json > $out/$window.json
+    report_power -format json -digits 6 > $out/$window.json
 }
 exit 0

@@ -436,16 +436,21 @@ def check_ties(netlist, plan, spares, report, taken=None):
 def check_outputs(netlist, plan, spares, report, taken=None):
     faults = []
     open_outputs = 0
+    gated_clock = plan["clock_gate"]["pins"]["gated_clock"]
     for inst in sorted(spares):
         master = netlist.master(inst)
         if master == plan["tie_kind"][1]:
             continue
         cell = netlist.cells[master]
-        if "CLK" in cell["inputs"] and any(pin in cell["inputs"] for pin in SCAN_PINS):
+        gate = bool(CLOCK_GATE.match(master))
+        if "CLK" in cell["inputs"] and not gate and any(pin in cell["inputs"] for pin in SCAN_PINS):
             faults.append(f"{inst} is a {master}, which has scan pins")
         if taken and inst in taken:
             continue
         for pin in cell["outputs"]:
+            # The gated clock is held by the gates rule.
+            if gate and pin == gated_clock:
+                continue
             net = netlist.pin_net.get((inst, pin))
             others = netlist.loads(net, (inst, pin)) if net else []
             if others:
@@ -454,8 +459,8 @@ def check_outputs(netlist, plan, spares, report, taken=None):
                               f"{inst_other} {pin_other} first{unrecorded(inst, taken)}")
             else:
                 open_outputs += 1
-    report.line("outputs", f"{open_outputs} spare outputs open, tie cells{' and taken spares' if taken else ''} "
-                "aside")
+    report.line("outputs", f"{open_outputs} spare outputs open, tie cells, gated clocks"
+                f"{' and taken spares' if taken else ''} aside")
     report.faults("outputs", faults)
     return not faults
 
@@ -465,11 +470,15 @@ def check_domains(netlist, record, plan, spares, memo, report):
     flop_pins = plan["flop_pins"]
     domains = plan["domains"]
     flops = {flop: domain for group in record["groups"] for flop, domain in group["flops"].items()}
+    gate_of = {flop: gate for group in record["groups"] for gate, entry in group.get("gates", {}).items()
+               for flop in entry["flops"]}
+    gated_clock = plan["clock_gate"]["pins"]["gated_clock"]
     clock_fanout = reset_fanout = (0, None)
     sources = {}
     judged = 0
     for inst in sorted(spares):
-        if "CLK" not in netlist.cells[netlist.master(inst)]["inputs"]:
+        master = netlist.master(inst)
+        if "CLK" not in netlist.cells[master]["inputs"] or CLOCK_GATE.match(master):
             continue
         domain = flops.get(inst)
         if domain not in domains:
@@ -487,9 +496,13 @@ def check_domains(netlist, record, plan, spares, memo, report):
                 faults.append(f"{inst} {flop_pins['clock']} net {net} traces to "
                               f"{'port ' + root if root else stop}, not to port {port}")
             source = netlist.driver(net)
-            if source is None or source[0] == "PIN" or not netlist.master(source[0]).startswith(CLOCK_REPEATERS):
-                shown = "no single driver" if source is None else \
-                    f"port {source[1]}" if source[0] == "PIN" else f"{source[0]} {source[1]}"
+            shown = "no single driver" if source is None else \
+                f"port {source[1]}" if source[0] == "PIN" else f"{source[0]} {source[1]}"
+            if inst in gate_of:
+                if source != (gate_of[inst], gated_clock):
+                    faults.append(f"{inst} {flop_pins['clock']} net {net} is driven by {shown}, not by its clock "
+                                  f"gate {gate_of[inst]}")
+            elif source is None or source[0] == "PIN" or not netlist.master(source[0]).startswith(CLOCK_REPEATERS):
                 faults.append(f"{inst} {flop_pins['clock']} net {net} is driven by {shown}, not by a buffer "
                               f"of the clock tree")
             fanout = len(netlist.nets[net]) - 1
@@ -513,9 +526,113 @@ def check_domains(netlist, record, plan, spares, memo, report):
             faults.append(f"spare flop {label} net {net} drives {fanout} pins, more than {FANOUT}")
     for domain in sorted(sources):
         report.line("reset source", f"{domain}: {', '.join(sorted(sources[domain]))}")
-    report.line("domains", f"{judged} spare flops, largest fanout {clock_fanout[0]} on a clock net "
-                f"({clock_fanout[1]}) and {reset_fanout[0]} on a reset net ({reset_fanout[1]}), limit {FANOUT}")
+    report.line("domains", f"{judged} spare flops, {sum(flop in spares for flop in gate_of)} of them behind a "
+                f"clock gate, largest fanout {clock_fanout[0]} on a clock net ({clock_fanout[1]}) and "
+                f"{reset_fanout[0]} on a reset net ({reset_fanout[1]}), limit {FANOUT}")
     report.faults("domains", faults)
+
+
+def check_gates(netlist, record, plan, spares, memo, report, taken=None):
+    """Each group's clock gate: its clock from its domain's tree, its
+    output on its flops alone, its enables tied low until a fix takes the
+    flop, and then the enable on a tie-high or a design net."""
+    faults = []
+    gate_plan = plan["clock_gate"]
+    pins = gate_plan["pins"]
+    tie_low = plan["tie_kind"][1]
+    tie_high = next(master for kind, master, _ in plan["group_kinds"] if kind == gate_plan["enable_tie"])
+    clock = plan["flop_pins"]["clock"]
+    recorded = taken is not None
+    taken = taken or {}
+
+    def shown(source):
+        return "no single driver" if source is None else \
+            f"port {source[1]}" if source[0] == "PIN" else f"{source[0]} {source[1]}"
+
+    def tied_low(net, group):
+        source = netlist.driver(net) if net else None
+        return bool(source) and source[0] != "PIN" and netlist.master(source[0]) == tie_low \
+            and spares.get(source[0]) == group
+
+    gates = closed = opened = 0
+    for group in record["groups"]:
+        name = group["name"]
+        entries = group.get("gates", {})
+        wanted = [f"{name}_{kind}_0" for kind in gate_plan["flops"]]
+        if len(entries) != 1:
+            faults.append(f"{name} has {len(entries)} clock gates in the record, not one")
+            continue
+        gate, entry = next(iter(entries.items()))
+        if entry.get("domain") != gate_plan["domain"] or sorted(entry.get("flops", [])) != sorted(wanted):
+            faults.append(f"{name} records gate {gate} on {entry.get('domain')} for {entry.get('flops')}, not on "
+                          f"{gate_plan['domain']} for {wanted}")
+            continue
+        if gate not in spares:
+            faults.append(f"{name} has no clock gate {gate} in the layout")
+            continue
+        gates += 1
+        port = plan["domains"][entry["domain"]]["port"]
+
+        # Clock from the tree of the gate's domain
+        net = netlist.pin_net.get((gate, pins["clock"]))
+        if net is None:
+            faults.append(f"{gate} {pins['clock']} is open")
+        else:
+            root, stop = trace_clock(netlist, net, memo)
+            if root != port:
+                faults.append(f"{gate} {pins['clock']} net {net} traces to {'port ' + root if root else stop}, "
+                              f"not to port {port}")
+            source = netlist.driver(net)
+            if source is None or source[0] == "PIN" or not netlist.master(source[0]).startswith(CLOCK_REPEATERS):
+                faults.append(f"{gate} {pins['clock']} net {net} is driven by {shown(source)}, not by a buffer "
+                              "of the clock tree")
+
+        # Gated clock on the group's flops alone
+        net = netlist.pin_net.get((gate, pins["gated_clock"]))
+        loads = sorted(netlist.loads(net, (gate, pins["gated_clock"]))) if net else []
+        if loads != sorted((flop, clock) for flop in wanted):
+            listed = ", ".join(" ".join(load) for load in loads[:3]) or "nothing"
+            faults.append(f"{gate} {pins['gated_clock']} reaches {listed}"
+                          f"{f' and {len(loads) - 3} more' if len(loads) > 3 else ''}, not {' and '.join(wanted)} "
+                          f"{clock} alone")
+
+        # Enables: tied low, or opened by the fix that takes a flop
+        flops_taken = [flop for flop in wanted if flop in taken]
+        enable = netlist.pin_net.get((gate, pins["enable"]))
+        test = netlist.pin_net.get((gate, pins["test_enable"]))
+        if not tied_low(test, name):
+            faults.append(f"{gate} {pins['test_enable']} is {'on net ' + test if test else 'open'} "
+                          f"({shown(netlist.driver(test)) if test else 'no driver'}), not on a tie-low of {name}, "
+                          "so shift mode could clock the spare flop")
+        source = netlist.driver(enable) if enable else None
+        if not flops_taken:
+            if gate in taken:
+                faults.append(f"{gate} is taken, but no flop behind it is")
+            if tied_low(enable, name):
+                closed += 1
+            else:
+                level = "tie-high " if source and source[0] != "PIN" and netlist.master(source[0]) == tie_high \
+                    else ""
+                faults.append(f"{gate} {pins['enable']} is {'on ' + level + 'net ' + enable if enable else 'open'} "
+                              f"({shown(source)}), which opens the clock of {' and '.join(wanted)}, but "
+                              f"{'the fix record takes none of them' if recorded else 'no fix record is given'}")
+        else:
+            if gate not in taken:
+                faults.append(f"{' and '.join(flops_taken)} is taken, but its clock gate {gate} is not in the fix "
+                              "record")
+            if enable is None or source is None:
+                faults.append(f"{gate} {pins['enable']} is {'on net ' + enable if enable else 'open'} with "
+                              f"{shown(source)}, so the clock of the taken {' and '.join(flops_taken)} stays off")
+            elif source[0] != "PIN" and netlist.master(source[0]) == tie_low:
+                faults.append(f"{gate} {pins['enable']} is still on tie-low net {enable}, so the clock of the "
+                              f"taken {' and '.join(flops_taken)} stays off")
+            else:
+                opened += 1
+
+    report.line("gates", f"{gates} clock gates, each on its domain's tree and driving its group's flop; "
+                f"{closed} closed by a tie-low{f', {opened} opened for a taken flop' if recorded else ''}, "
+                f"{pins['test_enable']} tied low on all")
+    report.faults("gates", faults)
 
 
 def check_taken(netlist, plan, spares, fix, taken, report):
@@ -666,7 +783,7 @@ def check_distances(netlist, record, plan, spares, memo, report, taken=None):
         kinds, ring_kinds = needed["radius_um"], needed["ring_radius_um"]
         report.line("groups left", f"a group counts while each of its kinds {', '.join(kinds)} keeps an untaken "
                     f"cell ({', '.join(kind for kind in ring_kinds if kind not in kinds)} in place of "
-                    f"{', '.join(kind for kind in kinds if kind not in ring_kinds)} for ring_radius_um): "
+                    f"{' and '.join(kind for kind in kinds if kind not in ring_kinds)} for ring_radius_um): "
                     f"{len(counted['radius_um'])} of {len(names)} groups, "
                     f"{len(counted['ring_radius_um'])} of {len(ring_index)} ring groups")
 
@@ -892,7 +1009,8 @@ def main():
                 check_revision(netlist, fix, report)
         tied = check_ties(netlist, plan, spares, report, taken)
         open_ = check_outputs(netlist, plan, spares, report, taken)
-        flops = [inst for inst in spares if "CLK" in cells[netlist.master(inst)]["inputs"]]
+        flops = [inst for inst in spares if "CLK" in cells[netlist.master(inst)]["inputs"]
+                 and not CLOCK_GATE.match(netlist.master(inst))]
         flop_masters = sorted({netlist.master(inst) for inst in flops})
         if not (tied and open_):
             report.line("scan", "not shown, because a spare input or output fails above")
@@ -904,6 +1022,7 @@ def main():
             report.line("scan", f"spare flops are {', '.join(flop_masters)} without scan pins, so none is a scan "
                         f"cell, and the {untaken} untaken ones have D tied and Q open")
         check_domains(netlist, record, plan, spares, memo, report)
+        check_gates(netlist, record, plan, spares, memo, report, taken)
         check_distances(netlist, record, plan, spares, memo, report, taken)
         figures(design, spares, areas, sites, report)
     except CannotRun as error:

@@ -24,6 +24,8 @@ READ_BACK_INPUTS = {"address": "u_ring_node.access_address[*]$_DFFE_PP_",
                     "clip": "u_clip_counter.clip_count[0]$_DFFE_PP0P_"}
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SITE_DBU = 480
+GROUP = "spare_x246_y1004"
+ID_SELECT = "u_regs._01243_"
 
 
 class CaseError(Exception):
@@ -54,6 +56,12 @@ def join_path(path):
 def group(name):
     def edit(change):
         change["group"]["name"] = name
+    return edit
+
+
+def enable(kind, value):
+    def edit(change):
+        next(cell for cell in change["cells"] if cell["kind"] == kind)["enable"] = value
     return edit
 
 
@@ -94,6 +102,15 @@ def rewire(old, new):
     return damage
 
 
+def gate_enable(inst, net):
+    """The enable of clock gate inst moved to net, in the Verilog netlist."""
+    def damage(text):
+        return once(rf"^(\s*sg13g2_\w*lgcp_\d+\s+{re.escape(inst)}\s*\(.*?\.GATE\()[^()]*(\))",
+                    lambda match: f"{match.group(1)}\\{net} {match.group(2)}", text.replace("\r", ""),
+                    f"move the enable of {inst}")
+    return damage
+
+
 def hash_of(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 
@@ -106,7 +123,15 @@ def hash_of(path):
 # netlist, verdict, and words of the planner's report (pass) or message
 # (fail)
 CASES = [
-    ("clean", SPARE_TRIAL, None, None, None, "pass", "group spare_x246_y1004 at"),
+    ("clean", SPARE_TRIAL, None, None, None, "pass", f"group {GROUP} at"),
+    ("gate_opened", SPARE_TRIAL, None, None, None, "pass",
+     f"gate {GROUP}_gate_0 opened for {GROUP}_flop_0: {GROUP}_gate_0_enable from {GROUP}_tiehi_0"),
+    ("gate_by_net", SPARE_TRIAL, enable("flop", "tap:id_select"), None, None, "pass",
+     f"gate {GROUP}_gate_0 opened for {GROUP}_flop_0: {ID_SELECT} from net {ID_SELECT}"),
+    ("gate_already_open", SPARE_TRIAL, None, None, gate_enable(f"{GROUP}_gate_0", ID_SELECT), "fail",
+     f"{GROUP}_gate_0 GATE is not on a tie-low, so {GROUP}_gate_0 is open already"),
+    ("enable_ungated", SPARE_TRIAL, enable("inv", "tap:id_select"), None, None, "fail",
+     f"{GROUP}_inv_0 is behind no clock gate, so its enable cannot be given"),
     ("merged_decode", SPARE_TRIAL, tap(READ_BACK, "~(address == 0x0000)"), None, None, "fail",
      "which its function does not name"),
     ("tie_constant", SPARE_TRIAL,

@@ -53,6 +53,12 @@ def add_pin(text, net, inst, pin):
                                f"put {inst} {pin} on {net}")
 
 
+def add_net(text, net, ends):
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    pins = " ".join(f"( {inst} {pin} )" for inst, pin in ends)
+    return once(r"^NETS \d+ ;\n", f"NETS {count + 1} ;\n    - {net} {pins} ;\n", text, f"add net {net}")
+
+
 def remove_cell(text, inst):
     text = once(rf"^    - {re.escape(inst)} .*\n", "", text, f"remove {inst}")
     count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
@@ -254,6 +260,25 @@ def main():
     tie_nets = {tie: netlist.pin_net[(tie, "L_LO")] for tie in group["ties"]}
     lightest = min(tie_nets, key=lambda tie: (len(design["nets"][tie_nets[tie]]), tie))
     flop = f"{base}_flop_0"
+
+    # The group's clock gate, the tree net that clocks it and the ring
+    # flop's tree net
+    gate_pins = plan["clock_gate"]["pins"]
+    gate = next(iter(group["gates"]))
+    gate_clock = netlist.pin_net[(gate, gate_pins["clock"])]
+    gated = netlist.pin_net[(gate, gate_pins["gated_clock"])]
+    ring_clock = netlist.pin_net[(f"{base}_ringflop_0", "CLK")]
+    tree_buffer = netlist.driver(gate_clock)[0]
+    tie_high = f"{base}_{plan['clock_gate']['enable_tie']}_0"
+    enable_net = f"{base}_damaged_enable"
+
+    def drop_gate(case_record):
+        for entry in case_record["groups"]:
+            if entry["name"] == base:
+                entry["cells"] = [cell for cell in entry["cells"] if cell["name"] != gate]
+                entry["ties"] = {tie: [load for load in loads if load[0] != gate]
+                                 for tie, loads in entry["ties"].items()}
+                entry["gates"] = {}
     untie_net, output_net = logic_nets(design, netlist)
     moved_group, dx, dy, orphans, worst = group_move(design, cells, record, plan, left)
     print(f"run_cases: {base} damaged; {moved_group} moved by ({dx:.2f}, {dy:.2f}) um leaves {orphans} cells "
@@ -274,6 +299,19 @@ def main():
          f"{flop} CLK net {tie_nets[lightest]} traces to", [f"{flop} CLK"]),
         ("resized", lambda t: set_master(t, f"{base}_nand2_1", "sg13g2_nand2_2"), "fail",
          f"{base}_nand2_1 is a sg13g2_nand2_2, recorded as sg13g2_nand2_1", []),
+        ("gate_opened", lambda t: add_net(drop_pin(t, gate, gate_pins["enable"]), enable_net,
+                                          [(tie_high, "L_HI"), (gate, gate_pins["enable"])]), "fail",
+         f"{gate} {gate_pins['enable']} is on tie-high net {enable_net}",
+         [f"{gate} {gate_pins['enable']} is on net {enable_net}", f"{tie_high} L_HI drives net {enable_net}"]),
+        ("gate_bypassed", lambda t: add_pin(drop_pin(t, flop, "CLK"), gate_clock, flop, "CLK"), "fail",
+         f"{flop} CLK net {gate_clock} is driven by {tree_buffer} X, not by its clock gate {gate}",
+         [f"{gate} {gate_pins['gated_clock']} reaches nothing", f"clock net {gate_clock} drives"]),
+        ("gate_missing", "drop_gate", "fail", f"{base} holds 0 gate cells, not 1",
+         [f"{base} has 0 clock gates in the record", f"{flop} CLK"]),
+        ("gate_domain", lambda t: add_pin(drop_pin(t, gate, gate_pins["clock"]), ring_clock, gate,
+                                          gate_pins["clock"]), "fail",
+         f"{gate} {gate_pins['clock']} net {ring_clock} traces to port ring_clk, not to port clk",
+         [f"{flop} CLK net {gated} traces to port ring_clk", f"clock net {ring_clock} drives"]),
         ("missing_def", "missing", "fail", "cannot run: no DEF", []),
         ("nets_cut", lambda t: t[:t.index("\nNETS ") + (t.index("\nEND NETS") - t.index("\nNETS ")) // 2], "fail",
          "cannot run:", []),
@@ -315,18 +353,37 @@ def main():
             entry = next(entry for entry in fix["taken"] if entry["cell"] == shared)
             entry["pins"][shared_pin] = output_net
 
+        # H's flop and clock gate stay untaken, so that its closed gate
+        # is no fault of the case.
+        kept = {f"{also}_{kind}_0" for kind in plan["clock_gate"]["flops"] + [plan["clock_gate"]["kind"]]}
+
         def take_group(fix):
             for entry in record["groups"]:
                 if entry["name"] != also:
                     continue
                 for cell in entry["cells"]:
                     inst, master = cell["name"], cell["master"]
+                    if inst in kept:
+                        continue
                     fix["taken"].append({
                         "cell": inst, "master": master, "role": "whole group taken",
                         "pins": {pin: netlist.pin_net.get((inst, pin))
                                  for pin in cells[master]["inputs"] + cells[master]["outputs"]}})
 
-        fix_edits = {"unrecorded": drop_entry, "output_shared": share_entry, "distance_taken": take_group}
+        # The gate opened for a taken flop, and its enable net
+        opened = next(entry for group_entry in record["groups"] for name, entry in group_entry["gates"].items()
+                      if any(flop_name in taken for flop_name in entry["flops"]))
+        opened_gate = next(name for group_entry in record["groups"] for name, entry in group_entry["gates"].items()
+                           if entry is opened)
+        opened_flop = next(flop_name for flop_name in opened["flops"] if flop_name in taken)
+        opened_enable = taken[opened_gate]["pins"][gate_pins["enable"]]
+        opened_tie = tie_net[tie_of[(opened_gate, gate_pins["test_enable"])]]
+
+        def drop_gate_entry(fix):
+            fix["taken"] = [entry for entry in fix["taken"] if entry["cell"] != opened_gate]
+
+        fix_edits = {"unrecorded": drop_entry, "output_shared": share_entry, "distance_taken": take_group,
+                     "gate_unrecorded": drop_gate_entry}
         cases += [
             ("unrecorded", None, "fail", f"{unrecorded} is taken but not in the fix record", []),
             ("left_on_ties", lambda t: add_pin(drop_pin(t, restored, pin), tie, restored, pin), "fail",
@@ -337,6 +394,13 @@ def main():
             ("output_shared", lambda t: add_pin(drop_pin(t, shared, shared_pin), output_net, shared, shared_pin),
              "fail", f"{shared} {shared_pin} shares net {output_net} with the driver", []),
             ("distance_taken", None, "fail", "(control_radius_um)", []),
+            ("gate_closed", lambda t: add_pin(drop_pin(t, opened_gate, gate_pins["enable"]), opened_tie,
+                                              opened_gate, gate_pins["enable"]), "fail",
+             f"{opened_gate} {gate_pins['enable']} is still on tie-low net {opened_tie}, so the clock of the "
+             f"taken {opened_flop} stays off", [f"{opened_gate} {gate_pins['enable']} is on tie net {opened_tie}"]),
+            ("gate_unrecorded", None, "fail",
+             f"{opened_flop} is taken, but its clock gate {opened_gate} is not in the fix record",
+             [f"{opened_gate} {gate_pins['enable']} is on net {opened_enable}"]),
         ]
 
     # A revision bit put back on the cell that drove it before the fix
@@ -373,6 +437,12 @@ def main():
                     cell["x"], cell["y"] = round(cell["x"] + dx, 3), round(cell["y"] + dy, 3)
             case_def.write_text(moved_text)
             case_record.write_text(json.dumps(moved_record, indent=1))
+        elif damage == "drop_gate":
+            case_def, case_record = out / f"{case}.def", out / f"{case}.json"
+            case_def.write_text(remove_cell(text, gate))
+            dropped = json.loads(record_file.read_text())
+            drop_gate(dropped)
+            case_record.write_text(json.dumps(dropped, indent=1))
         elif damage:
             case_def = out / f"{case}.def"
             case_def.write_text(damage(text))
