@@ -1223,3 +1223,144 @@ simulation, the mutant runs, the spare trial, the frozen check against
 release 1.4's floorplan, the hand-off views or the rebuild of 61678b7, nor
 the DRC, LVS or timing of the trial layouts. The sign-off runs of release
 1.7 and run ``rebuild-1.6`` cover the layout's part of these.
+
+10 Release 1.8 review: power with glitches
+==========================================
+
+10.1 Scope
+----------
+
+Release 1.8 measures the workloads' power with the layout's delays and
+recovers power where that shows it (specification, section 13). A
+reviewer with no part in the work read the requirements, the interface
+specification and the specification with its section 13 (the timed
+measurement, release 1.7's figures, the budget and the planned changes),
+its section 10 as revised for gated spare flops, and the tools notes on
+timed simulation, before any change was committed. The reviewer worked
+cases through them and read the RTL of the synchronizers, the ring node
+and the register block. The cases H-1 to H-5 were raised when the release
+was defined; R-1 to R-11 are the reviewer's.
+
+Cases that showed no fault:
+
+- The synchronizer list of the timed run is complete: the first stages of
+  the two reset synchronizers, ``u_request_sync``, ``u_acknowledge_sync``
+  and ``u_main_reset_sync``. No other flop samples another domain.
+- The ring node takes read data only on ``taking_answer``, two ring edges
+  or more after the acknowledge, behind a hold multiplexer, and the held
+  address and write data change only while request and the synchronized
+  acknowledge are both low, so no other crossing can flag a check.
+- Dropping the scan flops' scan data and scan enable checks is sound in
+  the functional windows, since the scan enable is constant low.
+- The SRAMs' BIST path is tied off, so its default delay never acts.
+- The budget's sums from its own inputs, the shares of section 13.2 and
+  the group totals add up.
+- The revised spare plan's area (a gate and a tie a group, 0.09 points of
+  utilization) and its gated shares with and without spares (96.95% and
+  97.11%) are consistent.
+- Summing each lane in one carry-save tree would take the frozen outline
+  to about 59% utilization, as the trial found.
+- The bench drives and samples correctly under delays: release 1.7's
+  timed run passed its workload checks.
+
+10.2 Findings
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Both usual ways of stopping the spare flops' clocks break a check: a tied clock pin is an unclocked register (review 7, S-2), and a gate in each group breaks the spare check's rule that a spare flop's clock comes from a tree buffer. The gating check counts every flop, spares included.
+     - high
+     - Each group's ``clk`` flop sits behind a ``sg13g2_slgcp_1`` of the group whose ``GATE`` and ``SCE`` a tie-low holds; a fix moves ``GATE`` to the tie-high or a function. The spare plan, the spare check and its cases, the planner and its cases and the spare trial changed with it. On placed trials ``constrained`` passed 19 of 19 for the gated plan, with a note that the 104 flops' inputs are timed in no mode; it also passed a flop with its clock pin on a tie, which the spare check refuses instead (case ``clock_on_tie``). The gating check gives the share with and without spares.
+     - ``signoff run --early`` on the placed trial; ``make check-spares-cases``; ``make spare-trial``; ``make check-gating``
+   * - H-2
+     - A moved register has no route to verification: the locked bench cannot look inside the block, and release 1.3's trial with moved operand registers did not close in 30 minutes of k-induction.
+     - high
+     - Release 1.8 keeps release 1.7's RTL byte for byte and moves no register. Trial A, which moved the lanes' operand registers, was checked by a side-by-side bench of its lane against release 1.7's (workload and 500,000 random cycles, four mutants caught) and dropped for its power; two read-back forms of ``dpd_regs`` were proved equal to release 1.7's module register by register in about 15 s, with two damaged copies refused, and dropped as well. Synthesis with a power weight changes no RTL, and the equivalence check proves the final netlist equal to it.
+     - ``make equivalence``; the sign-off command's ``rtl`` check; run ``glitch-trials-1.8``
+   * - H-3
+     - A rule that fails only on entries that do not annotate cannot fail when a cell is missing from the SDF, so a class of instances left out runs at zero delay without a message.
+     - medium
+     - The netlist's instances with Liberty arcs and its driver-to-load pairs are compared with the SDF's entries, and the simulator's own counts with both. An instance without an entry counts as not annotated.
+     - ``make check-power-timed-cases``: one cell removed, the SRAMs removed, typical values empty, reset arcs at zero
+   * - H-4
+     - Each window's run started from reset, 374 us for 14.1 us of windows, so a slow timed run could not finish in the power check's 900 s.
+     - medium
+     - One timed run from reset covers the three windows and ends with the bench's verdict; it took 111 to 120 s on release 1.7 with four threads, against a limit of 1,800 s, so no saved state is needed.
+     - Runs ``power-timed-1.7`` and ``layout-1.8``
+   * - H-5
+     - The requirements give a reviewer only the requirements and the plan.
+     - low
+     - The reviewer had the requirements, the specification with its section 13 and the interface specification, and these cases are the design's own.
+     - This section
+   * - R-1
+     - The budget counted 1.2 mW from the spare clocks in every window, but the spare trial measured 1.0 mW in idle and no change at full load, and the buffers that serve only spare flops stay, because each group's gate takes the flop's place as the tree's sink. The expected figures did not follow from measured savings.
+     - high
+     - The budget was restated from measured figures before the layout of the release was made (specification, section 13.3): the spare gates' saving is the spare flops' clock pins less the closed gates' own pins, and the synthesis weight's is the clock tree stage trial's, with its rise in idle.
+     - Specification, section 13.3; run ``layout-1.8``
+   * - R-2
+     - Between two layouts the full-load power moves by about 1 mW with no change that explains it (release 1.6 to 1.7: +1.13 mW), so a goal met on one layout may be met by chance.
+     - high
+     - Each change is measured apart from the layout's spread: the release's own netlist with its spare gates forced open against itself, and a layout of the same sources without the synthesis weight, group by group.
+     - Run ``layout-1.8``
+   * - R-3
+     - The synthesis step wrote its activity from the bench's RTL run each time, so any bench edit changed the netlist and the final DEF without a change of RTL, and ``check-final-hash`` would fail.
+     - medium
+     - The activity is kept as ``flow/activity.vcd.gz``, a generated file with its generator (``make activity``); synthesis reads only that file, and ``make check-activity`` fails when a new run would differ from it.
+     - ``make check-activity`` in ``make ci``; it failed on a copy with one time stamp moved
+   * - R-4
+     - A fix that opens a spare flop's gate adds a sink to the tree whose arrival is the gate's plus its delay; no check ran the clock tree on a fixed copy unless a clock wire moved, and the clock tree check stopped on the closed flops, which have no arrival.
+     - medium
+     - The clock tree check counts the flops behind closed spare gates apart and fails on any other sink without an arrival; the spare trial, which opens one gate, runs the clock tree check on its copy.
+     - ``make spare-trial-check``; ``make check-clock-tree``
+   * - R-5
+     - The violation report names the instance and the check, not the pin, so dropping scan-pin checks by the report would drop the scan flops' data-pin checks too, and exempting the synchronizers' first flops would hide their reset checks.
+     - medium
+     - The scan data and scan enable checks are dropped from a copy of the SDF before the run, and their count must be eight a scan flop. The synchronizer exemption takes setup and hold alone.
+     - ``make check-power-timed-cases``: a data-pin hold on a scan flop and a recovery on a synchronizer's first flop are refused, a setup there is accepted
+   * - R-6
+     - The annotation counts rows, not values: an arc written as zero, as the router writes arcs that its timer skips unless told otherwise, counts as applied, and wires to output ports are left out without the simulator's port-wire option.
+     - low
+     - The coverage check refuses any cell arc whose values are all zero, and the wire count must include the output ports' wires. The run's time is given for four threads.
+     - ``make check-power-timed-cases``: reset arcs at zero are refused
+   * - R-7
+     - The harness held the resets for 120 ns, below the specified minimum reset of 320 ns, and released them 41 ns before the bench's own reset.
+     - low
+     - The harness holds each reset pin low from time 0 until the bench first drives it low itself, and prints the handover time, from which the violation rule counts.
+     - Runs ``power-timed-1.7`` and ``layout-1.8``
+   * - R-8
+     - Three full-load figures of release 1.7 (108.88, 109.2 and 109.362 mW) were in the documents, and the 1% tolerance of the zero-delay comparison was over half the budget's margin.
+     - low
+     - 108.88 mW is the sign-off command's own record figure, 109.2 mW the power check's report rounded to three digits, and 109.362 mW the same report with six, which the check now writes. The tolerance is 0.1%; the runs agree to 0.00%.
+     - ``make check-power-timed``
+   * - R-9
+     - The inertial delay model drops every pulse shorter than its arc's delay, which in silicon still swings partly, so a structure that narrows pulses is credited in full.
+     - low
+     - Both releases are measured once more with every cell path passing all pulses (``--transport``), as a bound, and the gain must hold in both.
+     - Runs ``power-timed-1.7`` and ``layout-1.8``
+   * - R-10
+     - Trial A's rise was put down to operands arriving apart alone, although it also loses the operand hold of section 4.5.
+     - low
+     - Both causes are given, and the figures are said not to part them.
+     - Run ``glitch-trials-1.8``; specification, section 13.4
+   * - R-11
+     - The planner treats a group's tie-high as used once, so a fix that needs a constant 1 and an opened gate in one group is refused.
+     - low
+     - None in this release: no planned fix needs both. The tie-high drives six loads, and sharing it is left for the fix that needs it.
+     - Open; listed in the README
+
+10.3 Not checked by the review
+------------------------------
+
+The reviewer read the plan before the release's layout was made, and
+did not judge the final layouts, the sign-off command's checks, the spare
+trial's routed copy, the synthesis weight's netlist or the read-back's
+repeaters, which came after the review. Runs ``layout-1.8``,
+``signoff-full10`` and ``signoff-release8`` cover these.

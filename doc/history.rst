@@ -30,9 +30,11 @@ Release  Commit      Change                                      Sign-off runs
                      metal-only fix on release 1.5's spares
 1.7      174247a     Release 1.6 folded into the RTL, revision   ``signoff-full9``, ``signoff-release7``
                      field in tie cells, new full-layer layout
+1.8      9f679b4     Power with glitches counted and recovered,  ``signoff-full10``, ``signoff-release8``
+                     spare flops gated, new full-layer layout
 =======  ==========  ==========================================  =============================================
 
-Releases 1.0 to 1.6 stay signed off by their recorded runs, and their sign-off
+Releases 1.0 to 1.7 stay signed off by their recorded runs, and their sign-off
 is not run again at the head. Each commit holds its own RTL, bench, model,
 limits and sign-off configuration, and the head's bench and limits differ from
 those against which each earlier release was judged:
@@ -157,6 +159,22 @@ list, sign-off configuration and make targets are no longer in the head. Its
 sign-off runs are ``signoff-full9`` and ``signoff-release7``, and its fold and
 trials are described in the block specification, section 12.
 
+2.9 Release 1.8
+---------------
+
+Release 1.8 measures the workloads' power with the layout's delays, so that
+glitches are counted, and recovers power at their cause in the flow. It
+keeps release 1.7's RTL, bench, model, register map, ``ID``, outline, ports,
+pins and pin order, and is laid out again in every layer. Synthesis weighs
+power on the workload's activity at the ports, the spare flops on ``clk``
+sit behind clock gates held closed by tie cells, and placement puts
+repeaters on every wire over 500 um, which mends the read-back's slowest
+stage. The timed full load fell from 139.455 mW to 136.629 mW and the timed
+idle from 5.487 mW to 4.921 mW. Three RTL changes for the lanes' glitches
+and two for the read-back were tried and left out. Its sign-off runs are
+``signoff-full10`` and ``signoff-release8``, and the block specification,
+section 13, gives the measurement, the budget and the changes.
+
 
 3 Rebuilding a release
 ======================
@@ -185,6 +203,8 @@ Release  Commit      Commands                         Compared with             
 1.7      174247a     ``make final``                   ``signoff-full9``, 8a733bc83f15ceb05cee685c      ``signoff-full9``,
                                                                                                        ``ci-1.7``
                                                       9edbdff868b1c6b3e5ee6c5a1f6f016a4d61a389
+1.8      9f679b4     ``make final``                   ``signoff-full10``, 02445fc364b8958bd89239ed     ``signoff-full10``,
+                                                      72c091c66d3a144da698e9f6d039ad55209c8fea         ``ci-1.8``
 =======  ==========  ===============================  ===============================================  ====================
 
 The hashes are split over two lines of the table and are read as one. At
@@ -207,7 +227,8 @@ Release  Rows                            Commit
 1.4      ``elmvale_dpd``                 e6153ce
 1.5      ``elmvale_dpd``                 633a64b
 1.6      ``elmvale_dpd_eco2``            9c2eb0a
-1.7      ``elmvale_dpd``                 the commit that records ``signoff-full9``
+1.7      ``elmvale_dpd``                 58059a2
+1.8      ``elmvale_dpd``                 the commit that records ``signoff-full10``
 =======  ==============================  ==========
 
 

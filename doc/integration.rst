@@ -10,9 +10,24 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.7.
+views in the table below, which ``make views`` builds. This is release 1.8.
 
-Release 1.7 is the next full-layer base. It has release 1.6's function,
+Release 1.8 is a new full-layer base with release 1.7's function, RTL,
+register map and ``ID`` (0x44500403), and the same LEF outline, ports, pin
+shapes and places and pin order, those of release 1.4. A chip that placed
+release 1.7 takes release 1.8 in its place without moving anything, with a
+new mask set on every layer, and times the block again with release 1.8's
+Liberty views, SPEF and netlist; the clock tree, its insertion delays and
+the clock reference pins of the hand-off SDC are new. Synthesis weighed
+power on the workload's activity, so the gates differ while every register
+keeps its name. The spare flop on ``clk`` of each spare group now sits
+behind a clock gate of its group, held closed by a tie-low: a later
+metal-only fix that takes such a flop moves the gate's enable to the
+group's tie-high or to its own logic, and the flop then joins the clock
+tree's sinks. The power of section 2 is given both without and with the
+layout's delays.
+
+Release 1.7 is the previous full-layer base. It has release 1.6's function,
 register map and ``ID`` (0x44500403), with the function now in its own RTL,
 and it is laid out anew: every layer of the GDS changes against release
 1.6, while the LEF outline, the ports, the pin shapes and places and the
@@ -161,43 +176,44 @@ at 75.6 um for each net, with VDD 13.6 um above the block's lower edge and VSS
 half a pitch above, and must be joined to the block's straps at every
 crossing of the same net. The block's static drop was analysed with exactly
 these feed points, at the full-load power below, by the sign-off command:
-0.177% (2.13 mV) on VDD and 0.088% (1.06 mV) on VSS in release 1.7, against
-0.103% and 0.083% in releases 1.5 and 1.6. The worst VDD point lies at the east
-edge, among the converter registers, the worst VSS point among repeaters
-below the output row. The 3% limit per rail applies to the block
-alone, so the chip's own drop down to the feed points must be budgeted
-separately.
+0.157% (1.88 mV) on VDD and 0.075% (0.90 mV) on VSS in release 1.8, against 0.177% and
+0.088% in release 1.7. The 3% limit per rail applies to the block alone, so
+the chip's own drop down to the feed points must be budgeted separately.
 
-The table gives the block's power in its three workloads. The figures
-come from the project's power check in the sign-off run of release 1.7
-(run ``signoff-full9``), which simulates the workload on the final netlist
-and evaluates each window with the extracted parasitics at the typical
-corner (1.20 V, 25 C). The workload's frame runs on a trained gain table
-(the bench cases' notes give how it is made). The windows are those that
-the workload run prints, in ns from its start. Glitches are not counted,
-since the simulation has no cell delays. The check reads the total to three
-digits and subtracts the SRAMs, so a cell figure can differ by 0.5 mW from
-a sum of groups.
+The table gives the block's power in its three workloads, in release 1.8,
+both without and with the layout's delays. The zero-delay figures come
+from the project's power check, which simulates the workload on the final
+netlist without delays and evaluates each window with the extracted
+parasitics at the typical corner (1.20 V, 25 C). The timed figures come
+from one simulation of the same workload with the final layout's delays
+at that corner, which counts every transition of logic that settles
+through several values in a cycle (block specification, section 13). The
+workload's frame runs on a trained gain table. The windows are those that
+the workload run prints, in ns from its start. All are estimates, and the
+timed ones also rest on the simulator's inertial delay model, which drops a
+pulse shorter than the delay of the gate or wire that carries it.
 
-=========================  =====================  ==========  ==========  ==========
-Workload                   Window (ns)            Cells (mW)  SRAMs (mW)  Total (mW)
-=========================  =====================  ==========  ==========  ==========
-Idle, clock on, no frame   112,985 to 114,985     5.49        0.00        5.49
-Data part of a frame       119,343 to 127,451     25.10       0.00        25.10
-Full load, STS and         127,547 to 131,617     109.20      63.80       173.00
+=========================  =====================  ===========  ===========  ==========
+Workload                   Window (ns)            Cells, zero  Cells,       SRAMs (mW)
+                                                  delay (mW)   timed (mW)
+=========================  =====================  ===========  ===========  ==========
+Idle, clock on, no frame   112,985 to 114,985     4.924        4.921        0.003
+Data part of a frame       119,343 to 127,451     24.208       29.698       0.003
+Full load, STS and         127,547 to 131,617     107.536      136.629      63.809
 capture on
-=========================  =====================  ==========  ==========  ==========
+=========================  =====================  ===========  ===========  ==========
 
-Idle is 5.0% and the data part 23.0% of the full load. Release 1.5, which
-release 1.6 kept, drew 5.27, 24.70 and 172.0 mW on the same workload,
-108.2 mW of it in standard cells. The spare flops' clocks run in every workload, which raises idle by
-1.7 mW: 0.72 mW at the spare flops' clock pins and 0.50 mW in the 88 clock
-buffers that serve only them, with the rest in shared buffers. The spare
-gates and ties draw leakage alone.
+Timed, idle is 3.6% and the data part 21.7% of the full load (zero-delay:
+4.6% and 22.5%). Release 1.7 drew 5.487, 30.779 and 139.455 mW timed and
+5.490, 25.105 and 109.362 mW without delays, so a chip budget that took
+release 1.7's zero-delay figures should add about 30 mW at full load for
+glitches, and takes 2.8 mW less than release 1.7's timed figure from
+release 1.8. The spare flops on ``clk`` sit behind closed gates from
+release 1.8, which saves 0.96 mW in every workload.
 
 The sign-off command's own power check, over the same full-load window,
-gave 172.7 mW, of which 63.8 mW in the SRAMs and 108.88 mW in standard
-cells (releases 1.5 and 1.6: 171.6 and 107.75 mW).
+gave 170.8 mW, of which 63.8 mW in the SRAMs and 107.04 mW in standard
+cells (release 1.7: 172.7 and 108.88 mW).
 
 3 Clocks and resets
 ===================
@@ -210,20 +226,20 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full9`` of release 1.7. It is
-the same in both modes. The tree is built of ``sg13g2_buf_8`` above the
-leaves and ``sg13g2_buf_4`` at them, from a trunk of three
-``sg13g2_buf_16``, and reaches 9,993 sinks: 9,889 registers and clock
-gates of the design, ``count_ready`` among them, and the 104 spare ``clk``
-flops. Its window lies 0.05 to 0.06 ns later than release 1.6's (1.974 to
-2.335 ns at the slow corner, skew 0.360 ns; 0.792 to 0.925 ns at the fast
-corner, skew 0.133 ns).
+with extracted parasitics in run ``signoff-full10`` of release 1.8. It is
+the same in both modes. The tree is built from a trunk of three
+``sg13g2_buf_16``, with ``sg13g2_buf_4`` at the leaves, and reaches 9,889
+registers and clock gates of the design and the 105 spare groups' clock
+gates. The 105 spare flops behind those closed gates have no clock arrival
+and are left out of the window. Release 1.7's window was 2.027 to 2.393 ns
+at the slow corner, skew 0.366 ns, and 0.806 to 0.948 ns at the fast
+corner, skew 0.142 ns.
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     2.027                           2.393                            0.366
-Fast     0.806                           0.948                            0.142
+Slow     2.060                           2.348                            0.288
+Fast     0.815                           0.931                            0.116
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -292,31 +308,40 @@ Where the 62% core is narrower than the narrowest core of step 10, the
 script takes the narrowest core if it still reaches 61%, and otherwise
 stops with the utilization that it reaches.
 
-The routed layouts measure as follows, read from their DEF by
-``scripts/check_outline.py`` with fill cells left out: release 1.0 from run
-``signoff-full3``, release 1.1 from run ``signoff-eco1-full``, release 1.2
-from run ``signoff-full4``, release 1.3 from run ``signoff-full5``,
-release 1.4 from run ``signoff-full6`` and release 1.5, spares included,
-from run ``signoff-full8``.
+The routed layouts measure as in the table below, read from their final
+DEF by ``scripts/check_outline.py`` with fill cells left out. Each row
+names the sign-off run whose layout was measured. The standard cells
+include the taps, and from release 1.5 the spares. Every release has the
+seven SRAMs (1,050,717 um2) and a die aspect of 1.4000.
 
-==========================================  ==============  ==============  ==============  ==============  ==============  ==============
-Quantity                                    Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4     Release 1.5
-==========================================  ==============  ==============  ==============  ==============  ==============  ==============
-Die (um)                                    2603.66 x       2603.66 x       2577.20 x       2577.20 x       2481.95 x       2481.95 x
-                                            1859.76         1859.76         1840.86         1840.86         1772.82         1772.82
-Die area                                    4,842,183 um2   4,842,183 um2   4,744,264 um2   4,744,264 um2   4,400,051 um2   4,400,051 um2
-Standard cells, taps included               112,996         113,370         111,888         111,132         110,498         112,937
-Standard-cell area                          1,897,690 um2   1,905,327 um2   1,815,634 um2   1,614,479 um2   1,611,668 um2   1,637,529 um2
-SRAM area                                   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2   1,050,717 um2
-Utilization, cells and SRAMs over core      62.11%          62.28%          61.64%          57.32%          61.79%          62.39%
-Die aspect                                  1.4000          1.4000          1.4000          1.4000          1.4000          1.4000
-==========================================  ==============  ==============  ==============  ==============  ==============  ==============
+=======  =====================  ==================  ==============  ========  ==============  ===========
+Release  Run                    Die (um)            Die area (um2)  Standard  Cell area       Utilization
+                                                                    cells     (um2)
+=======  =====================  ==================  ==============  ========  ==============  ===========
+1.0      ``signoff-full3``      2603.66 x 1859.76   4,842,183       112,996   1,897,690       62.11%
+1.1      ``signoff-eco1-full``  2603.66 x 1859.76   4,842,183       113,370   1,905,327       62.28%
+1.2      ``signoff-full4``      2577.20 x 1840.86   4,744,264       111,888   1,815,634       61.64%
+1.3      ``signoff-full5``      2577.20 x 1840.86   4,744,264       111,132   1,614,479       57.32%
+1.4      ``signoff-full6``      2481.95 x 1772.82   4,400,051       110,498   1,611,668       61.79%
+1.5      ``signoff-full8``      2481.95 x 1772.82   4,400,051       112,937   1,637,529       62.39%
+1.6      ``signoff-eco2-full``  2481.95 x 1772.82   4,400,051       112,937   1,637,529       62.39%
+1.7      ``signoff-full9``      2481.95 x 1772.82   4,400,051       114,873   1,647,954       62.63%
+1.8      ``signoff-full10``     2481.95 x 1772.82   4,400,051       114,234   1,644,986       62.56%
+=======  =====================  ==================  ==============  ========  ==============  ===========
 
 Release 1.4 holds the netlist of release 1.3 in a die 7.3% smaller, and
 release 1.5 adds 2,046 spare cells (23,845 um2) in the same die; without
-them its utilization is 61.84%. The outline check holds utilization to 62%
-within one point and the die to 1.4:1, and the die area stays within its
-goal, which from release 1.5 is release 1.4's die, at most 4,400,100 um2.
+them its utilization is 61.84%. Release 1.6 changes metal and vias alone,
+so its cells and figures are release 1.5's. Release 1.7 is laid out again
+in the same die from the folded RTL, with 2,016 spare cells (23,653 um2) in
+104 groups, and places 1,936 more standard cells than release 1.5; without
+the spares its utilization is 62.08%. Release 1.8 keeps the die, with
+2,221 spare cells (27,514 um2) in 105 groups, the clock gates among them,
+and 1,258 repeaters on long wires; without the spares its utilization is
+61.93%. The outline check holds
+utilization to 62% within one point and the die to 1.4:1, and the die area
+stays within its goal, which from release 1.5 is release 1.4's die, at
+most 4,400,100 um2.
 
 
 8 Left to the chip
@@ -326,8 +351,10 @@ The following were not checked at the block and stay with the chip.
 
 * Metal density and fill. The block carries fill cells but no metal fill,
   and its DRC ran without the kit's density rules.
-* Glitch power. The power figures come from a simulation without cell
-  delays.
+* Glitch power beyond the simulator's inertial model. From release 1.8
+  the power is given with the layout's delays too (section 2), but a pulse
+  shorter than a gate's delay is dropped; with every cell passing all
+  pulses the full load would be at most about 239 mW.
 * Power on other gain tables. The workload's table is the one that the
   block's update reaches on the bench's power-amplifier model; a chip's own
   amplifier trains another table, whose gains switch the lanes' products
@@ -336,9 +363,42 @@ The following were not checked at the block and stay with the chip.
   TopMetal2 straps.
 * Hold and setup of the ports against the chip's own logic, which the
   hand-off SDC budgets from the block's side alone.
-* A metal-only fix on the spare cells. Release 1.5 makes it possible and
-  states how it is made (section 9); the fix itself, its sign-off and the
-  chip's own checks of the changed metal layers are a later release.
+* The chip's own checks of the metal and via layers that a metal-only fix
+  changes. Release 1.6 was the first such fix, on release 1.5's spares
+  (runs ``signoff-eco2-full`` and ``signoff-eco2-release``).
+
+Release 1.7 carries the metal-only fix procedure itself (block
+specification, sections 10 and 12.3). ``make metal-fix`` takes a change
+list and the sha256 of the start layout's final DEF, stops on any other
+start, wires spare cells or moves revision bits on a copy of the routed
+database, and stops on any cell added, removed, resized or moved. The
+committed hash of release 1.7's final DEF is its start. The procedure was
+run on copies of release 1.7's layout in run ``signoff-full9`` as in the
+table below.
+
+=============================  ==============================  =================================  ==================
+Trial                          Change                          Result                             Runs
+=============================  ==============================  =================================  ==================
+``make revision-trial``        ``ID[7:0]`` from 0x03 to 0x04,  Frozen check passed, no cell       ``revision-trial``,
+                               bits 0, 1 and 2, no spare       changed, 3 nets routed again,      ``signoff-full9``
+                                                               ``ID`` read 0x44500404
+``make revision-trial-all``    ``ID[7:0]`` from 0x03 to 0xFC,  Frozen check passed, no cell       ``revision-trial``,
+                               all eight bits, no spare        changed, 10 nets routed again      ``signoff-full9``
+                                                               (one a clock leaf), ``ID`` read
+                                                               0x445004FC, clock tree unchanged
+``make spare-trial``           A change on the spares of one   Spare check with the fix record    ``signoff-full9``,
+                               group that leaves the function  and its cases passed               ``ci-1.7``
+                               unchanged
+=============================  ==============================  =================================  ==================
+
+The revision trials' layouts were held to the frozen, pair, spare, clock
+tree and ``ID`` checks and the spare trial's to the spare check, none to
+DRC, LVS or sign-off timing. A fix made with the
+procedure is therefore a release of its own, with its own sign-off, which
+also times the ``ID`` read path of any revision bit that it sets to 1
+(block specification, section 12.3). The chip then takes the fix's
+netlist, Liberty, SPEF and GDS together, with new metal and via masks
+alone.
 
 
 9 Spare cells and metal-only fixes
@@ -364,19 +424,28 @@ standard cell lies within 200 um of a group, and every control register
 (ring node, register block, mapper, update sequencer, capture control)
 within 100 um.
 
-The picture below shows the groups over release 1.7's final layout, with the
+From release 1.8 each group also holds a clock gate (``sg13g2_slgcp_1``) and a
+fifth tie-low, and the group's ``clk`` flop takes its clock from that gate,
+whose enable the tie-low holds closed, so the flop's clock pin is still in
+idle and in shift. The ring flops stay on the ring tree. Release 1.8's
+placement gives 105 groups, 16 of them near the ring node.
+
+The picture below shows the groups over release 1.8's final layout, with the
 groups in blue, the ring groups in red, the control registers in yellow and
 each group's 100 um reach in green.
 
 .. image:: images/elmvale_dpd_spares.png
    :width: 480
 
-A fix is a later release, made as follows (flow notes, "Metal-only fix"):
+A fix is a release of its own, made as follows (flow notes, "Metal-only fix"):
 
 * The fix's logic is mapped onto spares of the groups nearest the changed
   registers. Their inputs are taken off the ties and joined to the fix's
   nets, their outputs to the loads; a spare flop's clock and reset pins stay
-  on the trees where they are.
+  on the trees where they are. From release 1.8 a fix that takes a ``clk``
+  flop also moves its group's gate enable from the tie-low to the group's
+  tie-high, or to a net of its own logic, and the flop then joins the clock
+  tree's sinks, so the fix's sign-off checks the tree again.
 * The fix's own hold misses are closed with the groups' delay cells and
   buffers, and its antenna misses with the groups' diodes or by jumpers. No
   cell is added, removed, resized or moved, and the fill cells stay.

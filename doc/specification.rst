@@ -506,8 +506,9 @@ a reset of 320 ns.
 ---------
 
 In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift`` both are
-high, every clock gate passes its clock (the gate's test enable is
-``scan_en``), the reset synchronizers are bypassed by the reset pins, and 16
+high, every clock gate of the design passes its clock (the gate's test
+enable is ``scan_en``; the spare groups' gates stay closed, section 10), the
+reset synchronizers are bypassed by the reset pins, and 16
 scan chains shift at 25 MHz. Each chain holds one clock domain, and the ring
 node has a chain of its own. The chains are stitched in the layout, and the
 scan ports are declared in the RTL with the outputs tied low.
@@ -606,14 +607,17 @@ and end times as figures.
 From release 1.5 the base layers carry spare cells, so that a functional fix
 found after the base masks are made can be wired in metal alone. Release 1.5 is
 the netlist of release 1.4 with the spares added in the layout: the RTL, the
-outline, the rows, the ports and the pin places are release 1.4's.
+outline, the rows, the ports and the pin places are release 1.4's. From
+release 1.8 the ``clk`` flop of each group sits behind a clock gate of its
+group, which is closed until a fix takes the flop.
 
 Groups
 ------
 
-A spare group holds the cells below, in two rows of at most 30 um. A group
-near the ring node holds a third row with a second flop and its tie cell, on
-the ring clock.
+A spare group holds the cells below in three rows of at most 30 um. The logic
+takes two rows, and the third holds the clock gate and its tie cell. A group
+near the ring node also holds a second flop, on the ring clock, in its third
+row.
 
 ==========================  =====  =================================================
 Cell                        Count  Use in a fix
@@ -629,13 +633,16 @@ Cell                        Count  Use in a fix
 ``sg13g2_dlygate4sd3_1``    1      Hold of a fix's flop input, without a new cell
 ``sg13g2_antennanp``        1      Antenna diode of a fix's long net
 ``sg13g2_dfrbp_1``          1      State on ``clk``, with reset
-``sg13g2_tiehi``            1      A constant 1 for a fix; output open
-``sg13g2_tielo``            4      Ties of the group's inputs, six loads each
-``sg13g2_dfrbp_1`` (ring)   1      State on ``ring_clk``, with reset (ring groups)
-``sg13g2_tielo`` (ring)     1      Tie of the ring flop's data input (ring groups)
+``sg13g2_slgcp_1``          1      Clock gate of the ``clk`` flop, opened by a fix
+``sg13g2_tiehi``            1      A constant 1 for a fix, or the enable of the
+                                   clock gate; output open
+``sg13g2_tielo``            5      Ties of the group's inputs, six loads each; the
+                                   fifth holds the clock gate's ``GATE`` and ``SCE``
+``sg13g2_dfrbp_1`` (ring)   1      State on ``ring_clk``, with reset (ring groups),
+                                   data input on the fifth tie
 ==========================  =====  =================================================
 
-A group takes 57.12 um of row (215.9 um2); a ring group 72.96 um (275.8 um2).
+A group takes 67.20 um of row (254.0 um2); a ring group 81.12 um (306.6 um2).
 A group is a ring group where a ``ring_clk`` register lies within 75 um of it
 when the groups are placed (100 um less the plan's margin).
 The mix follows the fixes that the control logic would need: a next-state term
@@ -650,25 +657,77 @@ name: for example ``spare_x543_y592_nand2_1``.
 Ties, clocks and resets
 -----------------------
 
-- Every gate input and every flop's data input is tied low through a
-  ``sg13g2_tielo`` of its group, at most six loads a tie cell. No input floats,
-  but the diode's, which has no gate. Every output is open, the tie cells'
-  aside.
-- Each spare flop's clock pin is on its domain's clock tree and its reset pin on
-  its domain's reset tree from insertion: a ``clk`` flop is a free-running sink
-  of the main tree, a ring flop a sink of the ``ring_clk`` tree. A ``clk`` flop's
-  reset pin is a load of the main reset tree one level above the leaves, among
-  the leaf buffers around it, so that it shares no leaf with the design's
-  registers and a strong buffer drives it; a ring flop's is a load of the ring
-  reset net. The spares are made after the scan chains are stitched and before
-  the resizer, the reset tree and the clock tree are built, so both trees count
-  them within the fanout limit of 8. Reset clears a spare flop, and with its
-  data tied low it stays 0.
+- Every logic input, every flop's data input and the clock gate's ``GATE``
+  and ``SCE`` are tied low through a ``sg13g2_tielo`` of the group, at most six
+  loads a tie cell. No input floats, but the diode's, which has no gate. Every
+  output is open, the tie cells' and the clock gate's aside.
+- The clock gate's clock pin is a sink of the main ``clk`` tree, and its gated
+  clock drives the clock pin of the group's ``clk`` flop and nothing else. A
+  ring flop's clock pin is a free-running sink of the ``ring_clk`` tree.
+- Each spare flop's reset pin is on its domain's reset tree from insertion. A
+  ``clk`` flop's reset pin is a load of the main reset tree one level above
+  the leaves, among the leaf buffers around it, so that it shares no leaf with
+  the design's registers and a strong buffer drives it; a ring flop's is a load
+  of the ring reset net. Reset clears a spare flop, and with its data tied low
+  it stays 0.
+- The spares are made after the scan chains are stitched and before the
+  resizer, the reset tree and the clock tree are built, so both trees count
+  them within the fanout limit of 8, and the tree builder takes the spare clock
+  gates as clock gates like the design's own.
 - The spare flops are plain ``sg13g2_dfrbp_1``, in no scan chain, and nothing
-  reads their state.
-- Every spare is placed fixed. The gates, the ties and the tie nets are also
-  held against repair; the flops are held by their placement alone, since the
-  tree builder stops on a held sink.
+  reads their state. The clock gate's ``SCE`` is tied low rather than on
+  ``scan_en`` as the design's gates are (section 7.4), so the spare clock stays
+  off in shift mode too.
+- Every spare is placed fixed. The logic cells, the ties and the tie nets are
+  also held against repair. The flops and the clock gates are held by their
+  placement alone, since the tree builder stops on a held sink.
+
+Clock gates
+-----------
+
+The gate is the kit's integrated clock gate, the cell of the RTL's clock-gate
+wrapper. Its pins are connected as listed below.
+
+=========  ======================================  =====================================
+Pin        Untaken                                 After a fix takes the flop
+=========  ======================================  =====================================
+``CLK``    A leaf of the ``clk`` tree              Unchanged
+``GATE``   The group's fifth tie-low               The group's tie-high, or the enable
+                                                   net that the fix names
+``SCE``    The group's fifth tie-low               Unchanged
+``GCLK``   Clock pin of the group's ``clk`` flop   Unchanged
+=========  ======================================  =====================================
+
+Each group has a gate of its own, placed in the group, for these reasons:
+
+- Area. On release 1.7's placement, 104 gates and the 84 ties added with
+  them took 3,817 um2, 0.09 points of utilization. They fill the third row that the plan already keeps
+  for every group, so the groups keep their places. The centre of a group
+  without a ring flop moves up by half a row, and its name with it.
+- Clock tree. The gate takes the flop's place as a sink of the main tree, and
+  drives the flop at most 19 um away with no buffer between them, so the tree
+  is built as before. The gate adds one clock level to its flop alone, as
+  every RTL gate does to its registers, and the insertion delay and skew of
+  the main clock stay within 2.7 ns and 0.6 ns (release 1.8's figures below).
+- A gate shared by several groups would reach flops up to 350 um apart and
+  need a tree of its own behind it, whose delay and skew the builder would
+  have to balance. Opening it would clock the flops of every group behind it,
+  and a fix would have to reach a gate outside its own group.
+- The enable is within the group. A fix moves ``GATE`` to the tie-high of the
+  same group, or to a net of its own logic, which lies within the group's
+  reach.
+
+The timer carries the tie's 0 through a closed gate, so the flop behind it
+has a constant clock: it has no clock arrival and is timed in no mode. The
+sign-off command's constrained check passes on this and lists the flops'
+reset pins as timed in no mode. Clock latency and skew are taken over the
+registers that the clock reaches, which leaves these flops out. Once a fix
+opens the gate, the flop is a clocked register like any other, and a gate
+opened by a net of the fix's logic is timed by its clock gating check.
+
+The ring flops stay ungated. A spare flop's clock pin costs about 6.9 uW at
+124.8 MHz, so 20 ring flops at 19.2 MHz cost about 0.02 mW. Gates would
+save little of that and add a cell and a clock level a ring flop to the ring tree.
 
 Places
 ------
@@ -730,6 +789,34 @@ Release 1.7's placement gives the plan 104 groups, 20 of them ring groups:
 ``ring_clk``). The utilization is 62.63% with the spares and 62.08%
 without, and 95.9% of the flops are behind clock gates (section 12.5).
 
+Release 1.8's placement gives the plan 105 groups, 16 of them ring
+groups: 2,221 cells and 27,514 um2 with the gates, and 121 spare flops (105
+on ``clk``, each behind its gate, and 16 on ``ring_clk``). The table below
+gives the figures that the gates change, with release 1.7's.
+
+=====================================  ==============  ============  ============
+Figure                                 Limit           Release 1.7   Release 1.8
+=====================================  ==============  ============  ============
+Flops behind clock gates, all          90% at least    95.9%         96.98%
+Flops behind clock gates, no spares    --              97.1%         97.11%
+Utilization with the spares            62% +/- 1       62.63%        62.56%
+Utilization without the spares         --              62.08%        61.93%
+``clk`` insertion, slow corner         2.7 ns at most  2.027 to      2.060 to
+                                                       2.393 ns      2.348 ns
+``clk`` skew, slow and fast corner     0.6 ns at most  0.366,        0.288,
+                                                       0.142 ns      0.116 ns
+=====================================  ==============  ============  ============
+
+On the release's own netlist with the 105 gates forced open, the
+zero-delay power rose by 0.962 mW in idle and 0.963 mW at full load: that
+is the gates' saving on one clock tree (section 13.7). The gated share
+counts every flop, the 121 spares among them, and the 90% rule applies to
+it; the share without the spares is given for comparison with the design's
+own gating (section 4.5). The clock figures leave out the 105 flops behind
+closed gates, which no clock reaches. On a trial of release 1.7's netlist
+with the gates, idle fell from 5.487 mW to 4.477 mW and full load stayed at
+109.2 mW, while the rebuilt tree's own part rose by 0.2 mW.
+
 Metal-only fix
 --------------
 
@@ -743,6 +830,18 @@ release 1.7 the procedure is ``make metal-fix``, which takes the fix's
 change list and the hash of the start layout as arguments and also moves
 revision bits between the cells of their pairs (section 12.3). The
 integration notes (section 9) and the flow notes give the steps.
+
+From release 1.8 a fix that takes a ``clk`` spare flop also opens its gate.
+The planner moves the gate's ``GATE`` from the tie-low to the output of the
+group's ``sg13g2_tiehi``, on a new net named ``<gate>_enable``, or to the net
+that the change list gives as the flop's ``enable``, and keeps ``SCE`` on its
+tie. It stops where the gate is not closed by a tie-low, where the group has
+no tie-high left, or where an enable is given for a cell behind no gate. The
+fix record lists the gate, and the tie-high where it is used, as taken
+spares. The spare check then holds ``GATE`` of the taken flop's gate off the
+tie-low and every other gate closed. A gate opened by a net is clocked only
+while that net is high, so the fix's own logic must hold it high wherever the
+flop has to load.
 
 11 Release 1.6 on the spares
 ============================
@@ -1142,3 +1241,296 @@ checkout of commit 61678b7 rebuilds it with ``make final`` and
 ``make eco2`` to its committed DEF hash (43666959...), byte for byte (run
 ``rebuild-1.6``). Releases 1.0 to 1.5 are kept the same way, each by its own
 commit (release history).
+
+13 Release 1.8, power with glitches
+===================================
+
+Release 1.8 measures the standard-cell power of the three workloads with
+cell and wire delays, so that every extra transition of logic that settles
+through several values in a cycle is counted, and recovers power where that
+measurement and the spare clocks show it. Its function, ports, register map
+and ``ID`` are release 1.7's, and its layout is a new base that drops in for
+release 1.7.
+
+13.1 Timed power
+----------------
+
+The power figures of section 9 come from a netlist simulation without
+delays, in which every net changes at most once a cycle. ``make
+check-power-timed`` runs the workload on the final netlist with the layout's
+delays instead. The router writes the SDF of the final DEF and its SPEF at
+the power corner (typical, 1.20 V, 25 C), and the simulator annotates the
+kit's cell and SRAM models with its typical values: cell arcs, conditional
+arcs, wire delays to every load pin and output port, and timing checks.
+Delays are inertial, so a pulse shorter than the delay of the arc that
+drives it is not counted (tools notes, "Timed simulation").
+
+The run is refused unless every instance whose Liberty cell has timing arcs
+has its SDF entry and is fully annotated, and every driver-to-load wire of
+the netlist has its delay. The only exceptions are each SRAM's BIST clock
+path to its read data, which no Liberty arc matches and which never fires,
+and the wires to the five antenna diodes that the routed DEF holds and the
+netlist leaves out. The checks compare three counts: the netlist and the
+Liberty, the SDF, and the simulator's own annotation summary, so that an
+instance missing from the SDF fails as well as one that the simulator
+cannot match. The damaged cases of ``tests/power/timed_cases.py`` (one
+cell removed, the SRAMs removed, the typical values left empty) must each
+be refused.
+
+One run from reset covers the three windows and ends with the bench's
+verdict, which must be a pass, as in the zero-delay run. Every flop starts
+from a random value. The nets of a timed netlist take their first values
+only after their drivers' delays, so a reset pin that is unknown at time 0
+turns flops unknown, and loops through clock-gate enables hold that until
+the bench's first reset. The harness therefore holds both resets from time
+0 to 120 ns, ahead of the bench's own first reset at 160.9 ns. Timing checks
+report violations without changing values. A violation after 120 ns fails
+the run, except on the first flop of each of the five synchronizers, which
+samples another clock or a reset pin by design. The scan flops' checks on
+their scan data and scan enable pins are left out of the run, because these
+pins select nothing while ``scan_en`` is low, and static timing covers them
+in the shift mode.
+
+The same netlist and windows run without delays in a second simulation
+beside the timed one, and their power must lie within 1% of the power
+check's, so that the two figures differ in the delays alone. Both runs dump
+the block's own nets over the windows, and ``scripts/vcd_activity.py`` cuts
+each window's toggle counts into the SAIF form that the power analysis
+reads; on release 1.7 it gave the simulator's own SAIF of each window net
+for net. The breakdown by group follows the power breakdown's units, with
+the clock tree and the clock gates apart.
+
+All these figures are estimates at the typical corner under the
+simulator's inertial delay model, with the SRAMs left out as in section 9.
+
+13.2 Release 1.7 with glitches counted
+--------------------------------------
+
+The table below gives release 1.7's final layout, rebuilt from commit
+174247a to its committed DEF hash, measured both ways (run
+``power-timed-1.7``). The glitch share is the part of the timed figure that
+the zero-delay run does not see.
+
+=========  ==========  ==========  ============  ============  ============
+Window     Zero-delay  Timed       Glitch share  Zero share    Timed share
+=========  ==========  ==========  ============  ============  ============
+Idle       5.490 mW    5.487 mW    0.0%          5.0%          3.9%
+Data       25.105 mW   30.779 mW   18.4%         23.0%         22.1%
+Full load  109.362 mW  139.455 mW  21.6%         100%          100%
+=========  ==========  ==========  ============  ============  ============
+
+The breakdown of full load by group follows. The lanes' products and sums
+hold 22.6 mW of the 30.1 mW of glitch power, and the cells that timing
+repair remapped or added inside the lanes another 3.7 mW. The shaper's tap
+sums and the gain table's row reads follow.
+
+===============================  ==========  ==========  ==========
+Group, full load                 Zero-delay  Timed       Glitches
+===============================  ==========  ==========  ==========
+Lanes                            46.511 mW   69.079 mW   22.568 mW
+Gain table                       10.833 mW   11.947 mW   1.114 mW
+Shaper                           4.978 mW    7.554 mW    2.576 mW
+Mapper                           1.061 mW    1.101 mW    0.040 mW
+Update engine                    0.084 mW    0.081 mW    0
+Capture                          11.253 mW   11.259 mW   0.006 mW
+Registers                        0.431 mW    0.431 mW    0
+Clock tree and gates             20.301 mW   20.301 mW   0
+Spares                           0.706 mW    0.706 mW    0
+Flow buffers and remapped cells  13.206 mW   16.997 mW   3.791 mW
+Total                            109.363 mW  139.456 mW  30.093 mW
+===============================  ==========  ==========  ==========
+
+Idle has no glitches: only the clock tree, the clock gates and the flops
+that the free clock reaches move. Of its 5.49 mW, the 104 spare flops on
+``clk`` take 1.7 mW: 0.72 mW at their clock pins, 0.50 mW in the 88 tree
+buffers that serve only them and 0.48 mW in buffers shared with the design.
+
+13.3 Budget
+-----------
+
+Release 1.8 must reach the figures below, measured as in section 13.1 on
+its own final layout, against release 1.7's.
+
+==============================  ==============  ==============  ===========
+Figure                          Release 1.7     Expected 1.8    Budget 1.8
+==============================  ==============  ==============  ===========
+Timed power, full load          139.455 mW      136.4 mW        137.5 mW
+Timed power, idle               5.487 mW        5.1 mW          5.4 mW
+Zero-delay power, full load     109.362 mW      107.8 mW        110.0 mW
+Idle and data share, timed      3.9%, 22.1%                     15%, 45%
+==============================  ==============  ==============  ===========
+
+The expected figures add measured savings to release 1.7's. The synthesis
+weight of section 13.4 took 2.6 mW off the timed full load and 1.0 mW off
+the zero-delay one on a clock tree stage trial, and added 0.6 mW to idle
+through a larger clock tree above the leaves, seen on the trial and on a
+final layout alike. The spare gates took 1.0 mW off idle on release 1.7's
+netlist. At full load they save the 104 spare flops' clock pins, 0.72 mW,
+less the closed gates' own clock pins, 0.19 mW; the tree buffers that
+serve the spares stay, since each gate takes its flop's place as a sink.
+The budget leaves 1.1 mW at full load and 0.3 mW in idle for the spread of
+a new placement, and both stay below release 1.7's figures.
+
+13.4 Changes
+------------
+
+Two changes recover power, and both keep every register, port and cycle
+of release 1.7. The RTL is release 1.7's.
+
+Synthesis weighs power. The lanes' multipliers and sums are the largest
+source of glitches, and their structure is synthesis's choice. Synthesis
+now gives power the weight of area and judges it on the workload's own
+activity at the block's ports, which ``make activity`` writes from the RTL
+run of the bench's workload into ``flow/activity.vcd.gz`` (tools notes,
+"Synthesis"). It runs the design on that activity, estimates glitches and
+picks gates and structures by what switches. On a trial of release 1.7's
+RTL at the clock tree stage, the timed full load fell from 141.283 mW to
+138.713 mW, 3.0 mW of it in the lanes, with 0.004% more area, so the
+outline and its 62% utilization stand (run ``glitch-trials-1.8``). The
+kept file makes the layout depend on the RTL and that file alone, and
+``make check-activity`` fails when a new run of the bench would differ
+from it.
+
+The spare flops on ``clk`` sit behind clock gates whose enable a tie-low
+cell holds off (section 10). A fix that takes a spare flop moves its gate's
+enable to a tie-high cell or to a function, and the flop then joins the
+tree's sinks behind its gate.
+
+Three RTL changes were tried first and left out (run
+``glitch-trials-1.8``):
+
+- Registering each tap's products at C+5, in place of its sample and gain,
+  raised the timed full load at the clock tree stage from 141.283 mW to
+  146.329 mW, with 28.7 mW of glitches in the lanes against 21.7 mW. The
+  multipliers then take the gain from the gain table's row registers
+  across the die and the sample from the lane's own delay line, so the
+  operands arrive at different times, and the row registers change with
+  any lane's bin, so a multiplier whose sample is zero no longer holds its
+  gain still. The figures do not part the two causes.
+- Summing the four taps' masked products in one carry-save tree took 11%
+  of the synthesized cells away. The frozen outline would then hold the
+  design at about 59% utilization, below the target's 61%, so the
+  floorplan step refused it and it was not measured further.
+- Two forms of the read-back's choice of a gain-table entry (section 13.5)
+  moved the synthesized area by 3.3% and by nothing, and neither mended
+  the read-back's slowest stage.
+
+13.5 Worst paths and the read-back
+----------------------------------
+
+Release 1.7's worst ``func`` path ran from a gain-table entry to
+``u_regs.access_read_data[12]``, and the next two ended in the same
+read-back. Its largest stage was a ``sg13g2_nor4_1`` of the read-back's
+choice of an entry, driving 56.8 fF in 1.855 ns. On the new base without a
+change for it, the read-back was again the worst path (0.301 ns), with an
+``sg13g2_o21ai_1`` driving 102 fF in 1.629 ns and a ``sg13g2_nor2_1``
+driving 114 fF in 1.598 ns. The choice gathers 64 entries of 24 bits from
+four taps spread over a millimetre, and its last gates drive wires across
+the die to the register. They are minimum gates because the path kept
+slack, so no timing repair touched them.
+
+Placement repair now puts repeaters on every wire over 500 um ahead of its
+timing repair (``flow/place_repair.tcl``). On the release's layout no
+stage of the read-back takes more than 0.80 ns, its slack rose to 0.564 ns,
+and the eight worst paths are the lanes' rounded sums, from 0.300 ns. The
+repeaters cost 1,258 cells and 1.4 mW of timed full load against the same
+sources without them (run ``layout-1.8``). Two RTL forms of the choice
+were proved equal to release 1.7's module and left out: one ORed the
+sources under their own selects in place of the priority chain, which
+moved the synthesized area by 3.3% and the outline with it; the other
+chose within each tap first, which kept the area and left the slowest
+stage at 1.6 ns.
+
+13.6 Verification
+-----------------
+
+The RTL, bench and model are release 1.7's byte for byte, so the bench, the
+mutants and the fold proof stand unchanged. Synthesis with the power
+weight keeps every register by name and polarity, and the equivalence
+check proves the final netlist equal to the RTL. The spare gates are
+checked by the spare check and its damaged cases, by the spare trial on a
+copy of the routed database, which opens one gate and passes the spare,
+clock tree and frozen checks, and by the sign-off command's
+``constrained`` check. The timed power check and its damaged SDF copies
+run in ``make signoff``.
+
+13.7 Power of release 1.8
+-------------------------
+
+The release's final layout was measured as in section 13.1 (run
+``layout-1.8``). The table below gives both methods against release 1.7
+and the budget.
+
+==========================  ==============  ==============  ==========
+Figure                      Release 1.7     Release 1.8     Budget 1.8
+==========================  ==============  ==============  ==========
+Timed, full load            139.455 mW      136.629 mW      137.5 mW
+Timed, data                 30.779 mW       29.698 mW
+Timed, idle                 5.487 mW        4.921 mW        5.4 mW
+Zero-delay, full load       109.362 mW      107.536 mW      110.0 mW
+Zero-delay, data            25.105 mW       24.208 mW
+Zero-delay, idle            5.490 mW        4.924 mW
+Glitch share, full load     21.6%           21.3%
+Shares, timed               3.9%, 22.1%     3.6%, 21.7%     15%, 45%
+Shares, zero-delay          5.0%, 23.0%     4.6%, 22.5%     15%, 45%
+==========================  ==============  ==============  ==========
+
+Each change was also measured apart from the spread between layouts. On
+the release's own netlist with its 105 spare gates forced open, the
+zero-delay power rose by 0.962 mW in idle and 0.963 mW at full load, which
+is the gates' saving on one tree. Two layouts that differ in the synthesis
+weight alone gave 136.074 mW and 138.456 mW of timed full load (2.4 mW) and
+4.687 mW and 4.473 mW of idle. The repeaters of section 13.5 cost 1.4 mW at
+full load. The breakdown by group follows.
+
+===============================  ==========  ==========  ==========  ==========
+Group, full load                 1.7 zero    1.7 timed   1.8 zero    1.8 timed
+===============================  ==========  ==========  ==========  ==========
+Lanes                            46.511 mW   69.079 mW   46.456 mW   68.751 mW
+Gain table                       10.833 mW   11.947 mW   9.382 mW    10.733 mW
+Shaper                           4.978 mW    7.554 mW    4.946 mW    7.481 mW
+Mapper                           1.061 mW    1.101 mW    1.070 mW    1.116 mW
+Update engine                    0.084 mW    0.081 mW    0.038 mW    0.035 mW
+Capture                          11.253 mW   11.259 mW   10.396 mW   10.401 mW
+Registers                        0.431 mW    0.431 mW    0.435 mW    0.435 mW
+Clock tree and gates             20.301 mW   20.301 mW   20.390 mW   20.390 mW
+Spares                           0.706 mW    0.706 mW    0.209 mW    0.209 mW
+Flow buffers and remapped cells  13.206 mW   16.997 mW   14.215 mW   17.078 mW
+Total                            109.363 mW  139.456 mW  107.538 mW  136.629 mW
+===============================  ==========  ==========  ==========  ==========
+
+With every cell path passing all pulses, as a bound on what the inertial
+model leaves out, release 1.7 gave 245.060 mW at full load and release 1.8
+239.187 mW, so the release's gain holds under both models. All these
+figures are estimates at the typical corner.
+
+13.8 Sign-off
+-------------
+
+Release 1.8 is commit 9f679b4. Run ``signoff-full10``, ``make signoff``
+from a clean checkout of that commit, ended in SIGNOFF PASS with every
+project check passing, the timed power check and its damaged copies, the
+activity check, the revision trials and the spare trial among them, and
+run ``signoff-release8`` ran ``--release`` on the same checkout. The final
+DEF's sha256 is committed as ``signoff/elmvale_dpd_final_def.sha256``
+(02445fc3...8fea), the start of a later metal-only fix, and ``make
+check-final-hash`` holds every rebuild to it. The table below gives the
+sign-off's figures against release 1.7's.
+
+=================================  ==============  ===============  ===============
+Figure                             Limit           Release 1.7      Release 1.8
+=================================  ==============  ===============  ===============
+Setup slack, func and shift, slow  0 at least      0.168, 2.266 ns  0.404, 3.418 ns
+Hold slack, fast                   0 at least      0.082 ns         0.091 ns
+``clk`` insertion, slow            2.7 ns at most  2.393 ns         2.348 ns
+``clk`` skew, slow and fast        0.6 ns at most  0.366, 0.142 ns  0.288, 0.116 ns
+Static drop, VDD and VSS           3% each         0.177, 0.088%    0.157, 0.075%
+Utilization                        62% +/- 1       62.63%           62.56%
+Placed standard cells              --              114,873          114,234
+Synthesized cells                  --              98,789           99,012
+=================================  ==============  ===============  ===============
+
+The ten worst setup paths of the ``func`` mode all end in the lanes'
+rounded sums, from 0.404 ns, and their largest stage takes 0.485 ns; the
+read-back is not among them. 396 of the ``rtl`` check's 32,584 compare
+points rest on random cycles (402 of 32,581 in release 1.7).

@@ -80,3 +80,13 @@ signoff-full9,signoff,0.168,0.000,0.082,-,0,1647954,114873
 signoff-prerun-1.7,signoff,0.168,0.000,0.082,-,0,1647954,114873
 signoff-release7,signoff,0.168,0.000,0.082,-,0,1647954,114873
 ci-1.7,ci,0.286,0.000,0.096,5,0,1647950,114873
+power-timed-1.7,final,0.286,0.000,0.096,5,0,1647950,114873
+glitch-trials-1.8-base,cts,0.326,0.000,0.094,-,-,-,112495
+glitch-trials-1.8-a,cts,0.475,0.000,0.098,-,-,-,106523
+glitch-trials-1.8-b,floorplan,-,-,-,-,-,-,-
+glitch-trials-1.8-c,cts,0.416,0.000,0.100,-,-,-,110794
+layout-1.8-v1,final,0.301,0.000,0.089,-,0,-,-
+layout-1.8-v2,final,0.229,0.000,0.096,-,0,-,-
+layout-1.8-v3,final,0.305,0.000,0.086,-,0,-,112983
+layout-1.8-v4,final,0.300,0.000,0.093,-,0,-,114241
+signoff-full10,signoff,0.404,0.000,0.091,-,0,1644986,114234
