@@ -794,12 +794,25 @@ $(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.key
 	@touch $@
 
 # The trial opens the gate of the flop that it takes, which then joins
-# the tree's sinks, so the clock tree check runs on the copy too.
+# the tree's sinks, so the clock tree check runs on the copy too, and the
+# sign-off command's frozen check must pass on its base layers, ports,
+# pins, pin order and outline. Its figures are printed, not held to the
+# revision trials' goals: on release 1.8 it counted one added cell where
+# the DEF and the netlist of the copy hold the same cells as the start
+# (run signoff-full10), a count that no other check explains.
+SPARE_OUT := build/signoff/spare_trial
+
 spare-trial-check: $(SPARE_STAMPS)/layout.done
 	python3 scripts/check_spares.py --def $(SPARE_RESULTS)/6_final.def --record $(SPARE_RESULTS)/spares_plan.json \
 	    --plan flow/spares.json --fix $(SPARE_RESULTS)/metal_fix_record.json $(LEFS)
 	CLOCK_TREE_OUT=$(FIX_CHECKS)/spare_clock_tree scripts/check_clock_tree.sh $(SPARE_RESULTS)/6_final.def \
 	    $(SPARE_RESULTS)/6_final_slow.spef $(SPARE_RESULTS)/6_final_fast.spef
+	@mkdir -p $(FIX_CHECKS)/spare_frozen
+	signoff run $(TRIAL_SIGNOFF) -D trial=$(SPARE_RESULTS) --only frozen -j 4 --out $(SPARE_OUT) \
+	    > $(FIX_CHECKS)/spare_frozen/signoff.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $(FIX_CHECKS)/spare_frozen/signoff.log; test $$status -eq 0
+	python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['checks']['frozen']['figures'])" \
+	    $(SPARE_OUT)/report.json
 
 spare-trial-cases: $(SPARE_STAMPS)/layout.done
 	python3 tests/cases/spares/run_cases.py $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/spares_plan.json $(KIT) \

@@ -368,32 +368,35 @@ The following were not checked at the block and stay with the chip.
   (runs ``signoff-eco2-full`` and ``signoff-eco2-release``).
 
 Release 1.7 carries the metal-only fix procedure itself (block
-specification, sections 10 and 12.3). ``make metal-fix`` takes a change
-list and the sha256 of the start layout's final DEF, stops on any other
-start, wires spare cells or moves revision bits on a copy of the routed
-database, and stops on any cell added, removed, resized or moved. The
-committed hash of release 1.7's final DEF is its start. The procedure was
-run on copies of release 1.7's layout in run ``signoff-full9`` as in the
-table below.
+specification, sections 10 and 12.3), and release 1.8 keeps it, with the
+spare flops' gates. ``make metal-fix`` takes a change list and the sha256 of
+the start layout's final DEF, stops on any other start, wires spare cells
+or moves revision bits on a copy of the routed database, and stops on any
+cell added, removed, resized or moved. The committed hash of release 1.8's
+final DEF is its start. The procedure was run on copies of release 1.8's
+layout in run ``signoff-full10`` as in the table below.
 
 =============================  ==============================  =================================  ==================
 Trial                          Change                          Result                             Runs
 =============================  ==============================  =================================  ==================
-``make revision-trial``        ``ID[7:0]`` from 0x03 to 0x04,  Frozen check passed, no cell       ``revision-trial``,
-                               bits 0, 1 and 2, no spare       changed, 3 nets routed again,      ``signoff-full9``
+``make revision-trial``        ``ID[7:0]`` from 0x03 to 0x04,  Frozen check passed, no cell       ``signoff-full10``
+                               bits 0, 1 and 2, no spare       changed, 5 nets routed again,
                                                                ``ID`` read 0x44500404
-``make revision-trial-all``    ``ID[7:0]`` from 0x03 to 0xFC,  Frozen check passed, no cell       ``revision-trial``,
-                               all eight bits, no spare        changed, 10 nets routed again      ``signoff-full9``
-                                                               (one a clock leaf), ``ID`` read
-                                                               0x445004FC, clock tree unchanged
-``make spare-trial``           A change on the spares of one   Spare check with the fix record    ``signoff-full9``,
-                               group that leaves the function  and its cases passed               ``ci-1.7``
-                               unchanged
+``make revision-trial-all``    ``ID[7:0]`` from 0x03 to 0xFC,  Frozen check passed, no cell       ``signoff-full10``
+                               all eight bits, no spare        changed, 11 nets routed again, no
+                                                               clock wire moved, ``ID`` read
+                                                               0x445004FC
+``make spare-trial``           Four spares, the clock gate     Spare check with the fix record,   ``signoff-full10``
+                               and the tie-high of one group,  its cases and the clock tree
+                               with the function unchanged     check on the copy passed
 =============================  ==============================  =================================  ==================
 
+Release 1.7's trials, on release 1.7's layout, are recorded in run
+``signoff-full9``.
+
 The revision trials' layouts were held to the frozen, pair, spare, clock
-tree and ``ID`` checks and the spare trial's to the spare check, none to
-DRC, LVS or sign-off timing. A fix made with the
+tree and ``ID`` checks and the spare trial's to the spare and clock tree
+checks, none to DRC, LVS or sign-off timing. A fix made with the
 procedure is therefore a release of its own, with its own sign-off, which
 also times the ``ID`` read path of any revision bit that it sets to 1
 (block specification, section 12.3). The chip then takes the fix's

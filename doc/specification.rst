@@ -1192,8 +1192,11 @@ Two trials change the revision on copies of the routed database with the
 metal-only fix procedure alone (``make revision-trial`` and
 ``revision-trial-all``, flow notes "Metal-only fix", run
 ``revision-trial``). Each starts only from a layout whose final DEF has the
-committed hash of release 1.7 (``signoff/elmvale_dpd_final_def.sha256``),
-and both run in ``make signoff``. The table below gives their results.
+committed hash (``signoff/elmvale_dpd_final_def.sha256``), release 1.7's at
+its commit, and both run in ``make signoff``. The table below gives their
+results on release 1.7; on release 1.8 they moved the same bits with 5 and
+11 nets routed again and read ``ID`` 0x44500404 and 0x445004FC (run
+``signoff-full10``).
 
 ==================================  ==================  ==================
 Figure                              0x03 to 0x04        0x03 to 0xFC
@@ -1451,7 +1454,9 @@ check proves the final netlist equal to the RTL. The spare gates are
 checked by the spare check and its damaged cases, by the spare trial on a
 copy of the routed database, which opens one gate and passes the spare,
 clock tree and frozen checks, and by the sign-off command's
-``constrained`` check. The timed power check and its damaged SDF copies
+``constrained`` check. The frozen check of the spare trial counts one
+added cell, although the trial's DEF and netlist hold the same cells as
+its start, and that count is left open (run ``signoff-full10``). The timed power check and its damaged SDF copies
 run in ``make signoff``.
 
 13.7 Power of release 1.8

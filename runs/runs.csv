@@ -90,3 +90,4 @@ layout-1.8-v2,final,0.229,0.000,0.096,-,0,-,-
 layout-1.8-v3,final,0.305,0.000,0.086,-,0,-,112983
 layout-1.8-v4,final,0.300,0.000,0.093,-,0,-,114241
 signoff-full10,signoff,0.404,0.000,0.091,-,0,1644986,114234
+signoff-release8,signoff,0.404,0.000,0.091,-,0,1644986,114234

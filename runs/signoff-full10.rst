@@ -90,3 +90,18 @@ trial took four spares of ``spare_x375_y1174`` with its gate and tie-high
 and passed the spare check, its cases and the clock tree check on its copy
 (2.060 to 2.348 ns, skew 0.288 ns at the slow corner). The ``rtl`` check
 noted 396 of 32,584 compare points resting on random cycles.
+
+After the run, the sign-off command's frozen check ran on the spare
+trial's copy in the same checkout, which the run's spare trial had not
+held to it::
+
+    PASS  frozen       5 of 5 items passed, 138 s
+    cells_added 1, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 11
+
+The base layers, ports, pins, pin order and outline are unchanged. The
+added cell that the command counts was not found: the trial's DEF holds the
+same 255,863 components as its start, and its netlist the same 114,134
+instances, and the fix stage's own comparison read no cell added. From the
+next commit ``make spare-trial-check`` runs the frozen check, which must
+pass, and prints these figures without holding them to the revision
+trials' goal of no added cell.

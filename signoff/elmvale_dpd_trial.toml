@@ -1,11 +1,12 @@
 # ============================================================
-# elmvale_dpd_trial.toml  Frozen check of the revision trial
+# elmvale_dpd_trial.toml  Frozen check of the metal-only trials
 # ============================================================
 
-# The revision trials of make revision-trial and revision-trial-all:
-# release 1.7's routed database copied into a variant of its own, with
-# ID[7:0] moved to 0x04 or 0xFC at the revision pairs by the metal-only
-# fix alone. Only the frozen check
+# The revision trials of make revision-trial and revision-trial-all, and
+# the spare trial of make spare-trial-check: the release's routed
+# database copied into a variant of its own, with ID[7:0] moved to 0x04
+# or 0xFC at the revision pairs, or four spares and a spare gate wired,
+# by the metal-only fix alone. Only the frozen check
 # is run on it; the rest of the file follows elmvale_dpd.toml so that
 # the same layout reads the same way.
 include = ["signoff/elmvale_dpd.limits.toml", "signoff/elmvale_dpd.sources.toml"]
@@ -97,7 +98,7 @@ text   = ["test_mode ?"]
 reason = "the reset bypass is used only in scan test, which the functional bench does not enter; the scan shift simulation runs it"
 
 # ------------------------------------------------------------
-# Metal-only change on release 1.7
+# Metal-only change on the release
 # ------------------------------------------------------------
 
 # The start is the copy of the routed database that the trial was made
@@ -106,7 +107,7 @@ reason = "the reset bypass is used only in scan test, which the functional bench
 [frozen]
 start  = "$start/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a revision trial moves bit nets between the cells of their tie pairs in metal alone"
+reason = "a trial moves revision bit nets between the cells of their tie pairs, or wires spare cells and opens a spare gate, in metal alone"
 
 [[goal]]
 figure = "cells_added"
