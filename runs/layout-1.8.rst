@@ -59,7 +59,11 @@ On V4's netlist with its 105 spare gates forced open
     full       127547.0   131617.1    108.499     20.849     63.809   100.0%
 
 against 4.924 mW and 107.536 mW with them closed, so the gates save
-0.96 mW in every window on one tree.
+0.96 mW in every window on one tree. The gates and the repeaters were
+measured on final layouts alone, not at the clock tree stage: the gates'
+saving is the clock pins', which the clock tree stage's estimate would give
+the same, and the repeaters are a placement repair whose cost the final
+layouts V3 and V4 part.
 
 V4's timed check read::
 

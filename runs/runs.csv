@@ -91,3 +91,4 @@ layout-1.8-v3,final,0.305,0.000,0.086,-,0,-,112983
 layout-1.8-v4,final,0.300,0.000,0.093,-,0,-,114241
 signoff-full10,signoff,0.404,0.000,0.091,-,0,1644986,114234
 signoff-release8,signoff,0.404,0.000,0.091,-,0,1644986,114234
+ci-1.8,ci,0.300,0.000,0.093,-,0,1644986,114234
