@@ -49,3 +49,9 @@ The flow ran at eight threads in 509 s and rebuilt the final DEF to the
 committed hash, byte for byte (``6_final.def: OK``). The mutants took the
 longest side job, 933 s. The CI does not run the timed power check, which
 ``make signoff`` runs.
+
+A second ``.ci/run``, in a fresh clone of 99848eb, whose spare trial also
+runs the sign-off command's frozen check, passed its 27 jobs in 19 minutes
+and rebuilt the final DEF to the committed hash again. Its spare trial
+passed the frozen check and printed one added cell, as in run
+``signoff-full10``.
