@@ -108,13 +108,19 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Register access crossing
 # ------------------------------------------------------------
 
-# clk and ring_clk are asynchronous. Request and acknowledge cross by
-# two-flop synchronizers. The command, address, write data and read data
-# are held from at least one cycle of their own clock before the request
-# or acknowledge rises until the access ends, and the other side reads
-# them only after two edges of its synchronizer. Two clk periods bound
-# these paths well inside that window, and hold between unrelated clocks
-# is dropped.
+# clk and ring_clk are asynchronous, and ring accesses need clk running.
+# Request and acknowledge cross by two-flop synchronizers. The ring node
+# loads the command, address and write data one ring_clk cycle before it
+# raises the request, and dpd_regs uses them two clk edges after its
+# synchronizer first samples the request, at least 68 ns after their
+# launch. dpd_regs loads the read
+# data at the edge that raises the acknowledge, and the ring node takes
+# it two ring_clk edges after its synchronizer first samples the
+# acknowledge, at least 104 ns after its launch. Both hold until the
+# access ends. A bound of 16 ns leaves at least 52 ns of each window,
+# which covers the clock insertion delays without counting on the
+# request's or acknowledge's own path delay. Hold between unrelated
+# clocks is dropped.
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

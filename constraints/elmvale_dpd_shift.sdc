@@ -98,8 +98,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ------------------------------------------------------------
 
 # The two clocks stay unrelated in shift. The handshake and its held
-# data keep the functional bound of two clk periods, and hold between
-# the clocks is dropped as in function.
+# data keep the functional bound of 16 ns, which the held data's windows
+# exceed by more in shift, one ring_clk period and two clk periods (120
+# ns) for the command, address and write data and two ring_clk periods
+# (80 ns) for the read data. Hold between the clocks is dropped as in
+# function.
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

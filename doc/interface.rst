@@ -114,9 +114,10 @@ done       The access was performed exactly once. A request that the
            shows in ``STATUS.refused``.
 =========  ===================================================================
 
-With ``clk`` running, an access completes in at most four ring cycles after
-the packet's last byte, so the answer is always ready when byte 1 leaves. An
-answer other than done leaves bytes 4 to 7 unchanged.
+With ``clk`` running, an access completes in at most five ring cycles after
+the packet's last byte, six for a ``CAP_DATA`` or ``STORE_DATA_LO`` read, so
+the answer is always ready when byte 1 leaves. An answer other than done
+leaves bytes 4 to 7 unchanged.
 
 2.3 Host rules
 --------------
@@ -305,7 +306,9 @@ or writing, or none is valid
 Commit, load or save while ``W`` is    Refused. ``W`` is held from acceptance
 held (pass, load, save, commit)        to the end of the operation.
 Ring write to ``W`` while held         Refused
-Ring read of ``W`` or ``G``            Always performed, returns the current value
+Ring read of ``W`` or ``G``            Always performed, returns the current value.
+                                       During a load an entry of ``W`` reads
+                                       whole, old until its store word arrives.
 Capture arm during a pass, or while    Refused
 another capture is armed or writing
 ``CAP_DATA`` read during a pass or     Refused, returns 0

@@ -341,12 +341,12 @@ sample takes ``P = 2*TAPS + 8`` cycles. Before the first sample, ``TAPS + 2``
 steps of the same length fill the history of ``y``. With
 ``N = 4096 - d - n0`` samples, a pass lasts
 
-``PASS_CYCLES = (N + TAPS + 2) * (2*TAPS + 8) + 6*TAPS + 2 + Wc``
+``PASS_CYCLES = (N + TAPS + 2) * (2*TAPS + 8) + 6*TAPS + 1 + Wc``
 
-cycles, counted while ``STATUS.pass_running`` is high, where ``6*TAPS + 2``
-covers the save and ``Wc`` is the number of cycles that the commit waits for
-the pipeline to empty. At TAPS = 4 and d = 0 that is 65,610 cycles
-(0.53 ms) with no wait. The pass copies ``k``, ``d``, ``c`` and the set at
+cycles, counted while ``STATUS.pass_running`` is high, where ``6*TAPS + 1``
+covers the save and the commit and ``Wc`` is the number of cycles that the
+commit waits for the pipeline to empty. At TAPS = 4 and d = 0 that is 65,609
+cycles (0.53 ms) with no wait. The pass copies ``k``, ``d``, ``c`` and the set at
 its start, so register writes during a pass apply to the next one.
 
 6.2 Save and commit
@@ -354,12 +354,22 @@ its start, so register writes during a pass apply to the next one.
 
 When the last sample is done, the engine writes ``W`` into the store set that
 ``UPDATE_CFG.set`` selects and then commits it. A commit is a one-cycle copy
-of ``W`` into the active tables. It waits until the transmit pipeline is
-empty, which is the case from 10 cycles after ``modem_busy`` falls until the
-next start is accepted. A commit made at the edge that accepts a start
-applies to the whole frame, since the frame's first row read comes later.
-Frames may run during a pass, because a pass never touches the active tables
+of ``W`` into the active tables, made at the first edge at which the
+transmit pipeline is empty. Edges are counted as in section 3.5. The
+pipeline is empty from edge ``F+10``, 10 cycles after ``modem_busy`` falls,
+to edge ``S+1`` of the next frame, except that a start sampled at
+``S = F+9`` keeps it full. A commit made at edge ``S+1`` of a frame or before
+applies to the whole frame, since the frame's first row read comes later. A pass's commit
+is made at the edge after the save's last word, and a commit by ``COMMAND``
+at the second edge after the write is performed, if the pipeline is empty
+there. Otherwise the commit waits with ``STATUS.commit_waiting`` set. Frames
+may run during a pass, because a pass never touches the active tables
 before its commit.
+
+A save or load moves ``W`` by blocks of eight entries, three store words
+each, and writes every entry whole. A ring read of ``W`` therefore returns
+an entry's whole value at every edge, and during a load the old value until
+the store word that completes the entry arrives.
 
 6.3 Store
 ---------
@@ -423,10 +433,11 @@ Clock port    Mode func               Mode shift   Domain
 ----------------------------
 
 A register access crosses from the ring node to ``dpd_regs`` by a four-phase
-handshake. The ring node loads the held command, address and write data, then
-raises ``request``. ``dpd_regs`` sees ``request`` through a two-flop
-synchronizer, performs the access once, loads the held read data and raises
-``acknowledge``. The ring node sees ``acknowledge`` through its own
+handshake. The ring node loads the held command, address and write data, and
+raises ``request`` one ``ring_clk`` cycle later. ``dpd_regs`` sees ``request``
+through a two-flop synchronizer, performs the access once, loads the held
+read data and raises ``acknowledge``, at the same edge or, for a ``CAP_DATA``
+or ``STORE_DATA_LO`` read, when the SRAM returns its word. The ring node sees ``acknowledge`` through its own
 synchronizer, takes the read data and drops ``request``, and ``dpd_regs``
 drops ``acknowledge`` in turn. The ring node issues a request only while its
 synchronized ``acknowledge`` is low.
@@ -486,12 +497,12 @@ From release 1.6 the first ``STATUS`` read after a main reset returns
 internal reset releases at the second clk edge after ``rst_n`` rises,
 ``modem_busy`` falls at the third and ``CLIP_COUNT`` loads 11 edges later, at
 most 14 clk cycles (112.2 ns) after the rise. The ring node raises its first
-request at its third ring edge after the rise or later, at least 104.2 ns
+request at its fourth ring edge after the rise or later, at least 156.2 ns
 after it. ``dpd_regs`` performs the request at the third clk edge after it
-rises, behind its two-flop synchronizer, so at least 120.2 ns after the rise.
-The load therefore leads the first access by at least one clk cycle. The
-margin holds while ``clk`` runs and the ring clock period exceeds six clk
-periods, that is with ``ring_clk`` below 20.8 MHz. A read performed while
+rises, behind its two-flop synchronizer, so at least 172.3 ns after the rise.
+The load therefore leads the first access by at least seven clk cycles. The
+margin holds while ``clk`` runs and the ring clock period exceeds four clk
+periods, that is with ``ring_clk`` below 31.2 MHz. A read performed while
 ``clk`` is held after the release, before the load, returns the reset
 value 0; the bench reads it so.
 
@@ -739,7 +750,8 @@ centre of the box of its cells).
 - Every control register lies within 100 um of a group: the registers and clock
   gates of the ring node, the reset synchronizers, the register block, the chip
   mapper, the update engine's sequencer (``state``, ``cycle``, ``warmup``,
-  ``sample``, ``word``, ``returned``, ``commit``, the pass configuration and
+  ``sample``, ``word``, ``returned``, ``word_phase``, ``moved``, the pass
+  configuration and
   counters, ``capture_read_*``, ``table_address``, ``expect_obs`` and the
   engine's gates) and the capture control (``counting``, ``delay``,
   ``trigger``, ``waiting``, ``row``, the read and write handshake flags and the

@@ -532,7 +532,7 @@ def pass_samples(delay, taps=TAPS):
 def pass_cycles(delay, taps=TAPS, commit_wait=0):
     """STATUS.pass_running cycles: samples and warm-up steps, save, commit wait."""
     step = 2 * taps + 8
-    return (pass_samples(delay, taps) + taps + 2) * step + 6 * taps + 2 + commit_wait
+    return (pass_samples(delay, taps) + taps + 2) * step + 6 * taps + 1 + commit_wait
 
 
 # ------------------------------------------------------------

@@ -243,10 +243,10 @@ class UpdatePass(unittest.TestCase):
         self.assertEqual(m.pass_samples(1), 4093)
         self.assertEqual(m.pass_samples(3), 4093)
         self.assertEqual(m.pass_samples(255), 3841)
-        self.assertEqual(m.pass_cycles(0), 65610)
-        self.assertEqual(m.pass_cycles(3), 65610)
-        self.assertEqual(m.pass_cycles(255), 61578)
-        self.assertEqual(m.pass_cycles(0, commit_wait=7), 65617)
+        self.assertEqual(m.pass_cycles(0), 65609)
+        self.assertEqual(m.pass_cycles(3), 65609)
+        self.assertEqual(m.pass_cycles(255), 61577)
+        self.assertEqual(m.pass_cycles(0, commit_wait=7), 65616)
 
 
 class Store(unittest.TestCase):

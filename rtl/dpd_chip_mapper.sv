@@ -54,18 +54,19 @@ module dpd_chip_mapper (
   logic       start_accepted;
   logic       busy_next;
   logic [3:0] drain;
+  logic       drained;
 
   assign accept = start_strobe & ~modem_busy;
 
   // Drain counts the cycles since modem_busy fell. The shaper may
   // hold a non-zero sample for four of them, and the pipeline counts
-  // as empty after ten.
+  // as empty from the tenth edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_strobe   <= 1'b0;
       drain          <= '0;
       chip_active    <= 1'b1;
-      pipeline_empty <= 1'b0;
+      drained        <= 1'b0;
     end else begin
       start_strobe <= modem_start;
       if (accept) begin
@@ -77,12 +78,16 @@ module dpd_chip_mapper (
       end
       chip_active <= busy_next | modem_busy | (drain != 4'd0 && drain < 4'd4);
       if (accept) begin
-        pipeline_empty <= 1'b0;
+        drained <= 1'b0;
       end else if (drain == 4'd10) begin
-        pipeline_empty <= 1'b1;
+        drained <= 1'b1;
       end
     end
   end
+
+  // Empty at the coming edge. A start accepted at the tenth edge keeps
+  // the pipeline full, and one accepted later finds it already empty.
+  assign pipeline_empty = drain == 4'd10 & (drained | ~accept);
 
   // ------------------------------------------------------------
   // Frame configuration, copied at the start

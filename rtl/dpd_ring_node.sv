@@ -98,19 +98,22 @@ module dpd_ring_node #(
   logic       wants_access;
   logic       node_busy;
   logic       issue;
+  logic       issued;
 
   assign packet_op       = stage_data[7][1:0];
   assign packet_answered = stage_data[7][2];
   assign packet_to_node  = stage_data[8] == RING_NODE;
   assign wants_access    = last_byte & packet_to_node & ~packet_answered & (packet_op == OP_WRITE | packet_op == OP_READ);
-  assign node_busy       = access_request | acknowledge_synced;
+  assign node_busy       = issued | access_request | acknowledge_synced;
   assign issue           = wants_access & ~main_in_reset & ~node_busy;
 
   // ------------------------------------------------------------
   // Held access
   // ------------------------------------------------------------
 
-  // No reset: these change only while no access is in flight.
+  // No reset: these change only while no access is in flight, and a
+  // whole cycle before the request rises, which the crossing's bound
+  // relies on.
   always_ff @(posedge ring_clk) begin
     if (issue) begin
       access_write      <= packet_op == OP_WRITE;
@@ -168,15 +171,19 @@ module dpd_ring_node #(
   // the shortest main reset, so the access is never performed later.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      issued            <= 1'b0;
       access_request    <= 1'b0;
       access_done       <= 1'b0;
       access_reset_seen <= 1'b0;
     end else if (issue) begin
-      access_request    <= 1'b1;
+      issued            <= 1'b1;
       access_done       <= 1'b0;
       access_reset_seen <= 1'b0;
     end else begin
-      if (taking_answer | main_in_reset | answer_due) begin
+      issued <= 1'b0;
+      if (issued & ~main_in_reset) begin
+        access_request <= 1'b1;
+      end else if (taking_answer | main_in_reset | answer_due) begin
         access_request <= 1'b0;
       end
       if (taking_answer) begin
@@ -187,6 +194,11 @@ module dpd_ring_node #(
       end
     end
   end
+
+  held_before_request: assert property (
+    @(posedge ring_clk) disable iff (!ring_rst_n)
+    $rose(access_request) |-> $stable({access_write, access_address, access_write_data})
+  );
 
   logic [31:0] read_data;
 

@@ -50,13 +50,17 @@ module dpd_update #(
 );
 
   localparam int ENTRIES    = TAPS * 16;
-  localparam int TABLE_BITS = ENTRIES * 24;
   localparam int WORDS      = 6 * TAPS;
   localparam int STEP       = 2 * TAPS + 8;
   localparam int WARMUP     = TAPS + 2;
 
   localparam int ADDRESS_BITS = $clog2(ENTRIES);
   localparam int TAP_BITS     = $clog2(TAPS);
+
+  // Eight entries fill three store words, so transfers move the table
+  // by whole blocks of eight.
+  localparam int BLOCKS     = ENTRIES / 8;
+  localparam int BLOCK_BITS = ADDRESS_BITS - 3;
 
   // Cycles of a step, by the register that the cycle loads
   localparam int CYCLE_SQUARE       = TAPS;
@@ -87,7 +91,7 @@ module dpd_update #(
   logic engine_enable;
   logic pass_flag;
 
-  assign engine_enable = state != STATE_IDLE | commit | pass_start | commit_request | load_request | save_request;
+  assign engine_enable = state != STATE_IDLE | pass_start | commit_request | load_request | save_request;
 
   dpd_clock_gate u_engine_gate (
     .clk         (clk),
@@ -141,8 +145,12 @@ module dpd_update #(
   logic        pass_end;
   logic        save_end;
   logic        load_issuing;
+  logic        load_valid;
   logic        load_end;
-  logic        commit_now;
+  logic        move_word;
+  logic        rotate;
+  logic [1:0]  word_phase;
+  logic [BLOCK_BITS-1:0] moved;
   logic [11:0] first_step;
 
   // Warm-up steps fill the sample history ahead of the first sample
@@ -153,21 +161,33 @@ module dpd_update #(
   assign pass_end      = state == STATE_PASS & step_end & sample_active & sample == {4'hF, ~pass_d};
   assign save_end      = state == STATE_SAVE & word == 5'(WORDS - 1);
   assign load_issuing  = state == STATE_LOAD & word != 5'(WORDS);
-  assign load_end      = state == STATE_LOAD & store_read_valid & returned == 5'(WORDS - 1);
-  assign commit_now    = state == STATE_COMMIT & pipeline_empty;
+  assign load_valid    = state == STATE_LOAD & store_read_valid;
+  assign load_end      = load_valid & returned == 5'(WORDS - 1);
+  assign move_word     = state == STATE_SAVE | load_valid;
+  assign rotate        = move_word & word_phase == 2'd2;
+
+  // The commit is the one cycle in which the engine finds the pipeline
+  // empty, so the active tables load at the edge that ends the wait.
+  assign commit        = state == STATE_COMMIT & pipeline_empty;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= STATE_IDLE;
-      pass_flag <= 1'b0;
-      commit    <= 1'b0;
-      cycle     <= '0;
-      warmup    <= '0;
-      sample    <= '0;
-      word      <= '0;
-      returned  <= '0;
+      state      <= STATE_IDLE;
+      pass_flag  <= 1'b0;
+      cycle      <= '0;
+      warmup     <= '0;
+      sample     <= '0;
+      word       <= '0;
+      returned   <= '0;
+      word_phase <= '0;
+      moved      <= '0;
     end else begin
-      commit <= commit_now;
+      if (move_word) begin
+        word_phase <= rotate ? 2'd0 : word_phase + 2'd1;
+      end
+      if (rotate) begin
+        moved <= moved == BLOCK_BITS'(BLOCKS - 1) ? '0 : moved + 1'b1;
+      end
       if (commit) begin
         pass_flag <= 1'b0;
       end
@@ -221,7 +241,7 @@ module dpd_update #(
           end
         end
         STATE_COMMIT: begin
-          if (commit_now) begin
+          if (commit) begin
             state <= STATE_IDLE;
           end
         end
@@ -230,9 +250,9 @@ module dpd_update #(
   end
 
   assign pass_running     = pass_flag;
-  assign commit_waiting   = state == STATE_COMMIT;
-  assign transfer_running = state == STATE_SAVE | state == STATE_LOAD | state == STATE_COMMIT | commit;
-  assign w_held           = state != STATE_IDLE | commit;
+  assign commit_waiting   = state == STATE_COMMIT & ~commit;
+  assign transfer_running = state == STATE_SAVE | state == STATE_LOAD | state == STATE_COMMIT;
+  assign w_held           = state != STATE_IDLE;
   assign pass_done        = commit & pass_flag;
 
   // ------------------------------------------------------------
@@ -265,7 +285,14 @@ module dpd_update #(
   assign store_request    = state == STATE_SAVE | load_issuing;
   assign store_write      = state == STATE_SAVE;
   assign store_address    = {transfer_set, word};
-  assign store_write_data = w_table[63:0];
+
+  always_comb begin
+    case (word_phase)
+      2'd1:    store_write_data = w_table[127:64];
+      2'd2:    store_write_data = w_table[191:128];
+      default: store_write_data = w_table[63:0];
+    endcase
+  end
 
   // ------------------------------------------------------------
   // Capture reads
@@ -386,9 +413,12 @@ module dpd_update #(
   logic [6:0]              write_address;
   logic [23:0]             write_value;
   logic [23:0]             updated_entry;
-  logic                    shift_enable;
-  logic [63:0]             shift_in;
-  logic [TABLE_BITS-1:0]   shifted_table;
+  logic [BLOCK_BITS:0]     read_sum;
+  logic [BLOCK_BITS-1:0]   read_block;
+  logic [ADDRESS_BITS-1:0] read_slot;
+  logic                    placing;
+  logic [15:0]             load_carry;
+  logic [79:0]             load_window;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : u_w_flat
     assign w_table[24*entry+23:24*entry] = entries[entry];
@@ -396,20 +426,37 @@ module dpd_update #(
 
   assign table_entry = entries[table_address];
 
+  // A save or load moves the table down a block at every third word,
+  // whole entries at a time, so entry a sits in slot a - 8 * moved until
+  // the transfer ends and moved is 0 again.
+  assign read_sum   = {1'b0, w_address[ADDRESS_BITS-1:3]} + (BLOCK_BITS+1)'(BLOCKS) - {1'b0, moved};
+  assign read_block = read_sum >= (BLOCK_BITS+1)'(BLOCKS) ? BLOCK_BITS'(read_sum - (BLOCK_BITS+1)'(BLOCKS)) : BLOCK_BITS'(read_sum);
+  assign read_slot  = {read_block, w_address[2:0]};
+
   always_comb begin
     w_read_data = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (w_address == 7'(entry)) begin
-        w_read_data = entries[entry];
+    if (w_address < 7'(ENTRIES)) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (read_slot == ADDRESS_BITS'(entry)) begin
+          w_read_data = entries[entry];
+        end
       end
     end
   end
 
-  // Save rotates the table through its low word and load shifts the
-  // store words in at the top, so the first word ends at the bottom.
-  assign shift_enable  = state == STATE_SAVE | (state == STATE_LOAD & store_read_valid);
-  assign shift_in      = state == STATE_LOAD ? store_read_data : w_table[63:0];
-  assign shifted_table = {shift_in, w_table[TABLE_BITS-1:64]};
+  // Save turns the bottom block round to the top. Load writes each
+  // entry of the bottom block whole, with the word that completes it,
+  // and the third word's entries go straight to the top as the block
+  // turns. An entry that starts in the word before takes its low bits
+  // from that word's top 16 bits, held here.
+  assign placing     = load_valid & word_phase != 2'd2;
+  assign load_window = {store_read_data, load_carry};
+
+  always_ff @(posedge engine_clk) begin
+    if (load_valid) begin
+      load_carry <= store_read_data[63:48];
+    end
+  end
 
   assign write_back    = state == STATE_PASS & sample_active & cycle >= 5'(CYCLE_WRITE_FIRST);
   assign write_enable  = write_back | w_write;
@@ -417,15 +464,35 @@ module dpd_update #(
   assign write_value   = w_write ? w_write_data : updated_entry;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : u_w_entry
+    localparam int SLOT      = entry % 8;
+    localparam int LAST_WORD = (24 * SLOT + 23) / 64;
+    localparam int OFFSET    = 24 * SLOT - 64 * LAST_WORD + 16;
+
     logic        entry_clk;
     logic        entry_written;
+    logic        entry_placed;
+    logic [23:0] moved_in;
     logic [23:0] value;
 
     assign entry_written = write_enable & write_address == 7'(entry);
 
+    if (entry < 8 && LAST_WORD < 2) begin : u_placed
+      assign entry_placed = placing & word_phase == 2'(LAST_WORD);
+      assign moved_in     = placing ? load_window[OFFSET +: 24] : entries[entry+8];
+    end else if (entry < ENTRIES - 8) begin : u_below
+      assign entry_placed = 1'b0;
+      assign moved_in     = entries[entry+8];
+    end else if (LAST_WORD == 2) begin : u_top_loaded
+      assign entry_placed = 1'b0;
+      assign moved_in     = state == STATE_LOAD ? load_window[OFFSET +: 24] : entries[SLOT];
+    end else begin : u_top
+      assign entry_placed = 1'b0;
+      assign moved_in     = entries[SLOT];
+    end
+
     dpd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pass_start | shift_enable | entry_written),
+      .enable      (pass_start | rotate | entry_placed | entry_written),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -438,7 +505,7 @@ module dpd_update #(
       end else if (pass_start) begin
         value <= g_table[24*entry+23:24*entry];
       end else begin
-        value <= shifted_table[24*entry+23:24*entry];
+        value <= moved_in;
       end
     end
 

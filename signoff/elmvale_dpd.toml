@@ -78,13 +78,13 @@ reason = "the four-phase handshake crosses each way through a two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
-reason = "command, address and write data are held from before the request until the access ends, and read after the synchronized request"
+reason = "command, address and write data are loaded one ring_clk cycle before the request rises and held until the access ends, and read two clk edges after the synchronizer first samples the request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.access_read_data"]
 to     = ["u_ring_node.read_data"]
-reason = "read data is held from before the acknowledge until the request drops, and taken after the synchronized acknowledge"
+reason = "read data is loaded at the edge that raises the acknowledge and held until the request drops, and taken two ring_clk edges after the synchronizer first samples the acknowledge"
 
 # ------------------------------------------------------------
 # Coverage
