@@ -85,7 +85,7 @@ $(STAMPS)/synth.key: FORCE
 	$(call key, sha256sum $(SYNTH_INPUTS); echo TAPS=$(TAPS); $(SYNTHESIS_STAMP))
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
-	$(call key, sha256sum $(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v; $(PNR_STAMP))
+	$(call key, sha256sum $(FLOORPLAN_INPUTS) $(RESULTS)/1_2_yosys.v; echo $(KEPT_DIE); $(PNR_STAMP))
 
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
 	$(call key, cat $(STAMPS)/floorplan.key; sha256sum $(PLACE_INPUTS))
@@ -152,10 +152,15 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 
 floorplan: $(STAMPS)/floorplan.done
 
+# Releases from 1.5 on keep release 1.4's outline at TAPS = 4, so the plan
+# takes that die rather than sizing one from the synthesized area.
+KEPT_DIE_4 := 2481.95 1772.82
+KEPT_DIE   := $(KEPT_DIE_$(TAPS))
+
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
 	python3 flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
 	    --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --sram-lef $(KIT)/lef/$(SRAM).lef --out $(PLAN)
+	    --sram-lef $(KIT)/lef/$(SRAM).lef --out $(PLAN) $(if $(KEPT_DIE),--die $(KEPT_DIE))
 	$(FLOW) do-floorplan
 	DEF_FROM=$(RESULTS)/2_floorplan.odb DEF_TO=$(RESULTS)/2_floorplan.def $(PNR) flow/write_def.tcl
 	@touch $@

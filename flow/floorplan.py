@@ -9,7 +9,9 @@ The die is a 1.4:1 rectangle whose core holds the standard cells and the
 seven SRAMs at 62% utilization once the design is routed. Routing adds cells
 that synthesis does not know of, so the synthesized area is first grown by
 the scan swap (counted flop by flop) and by the clock tree, repair and hold
-buffers (a fixed share, see GROWTH).
+buffers (a fixed share, see GROWTH). A release that keeps an earlier
+outline gives its die with --die, and the plan then stops unless the grown
+area meets the target's tolerance in it.
 """
 
 import argparse
@@ -142,6 +144,18 @@ def netlist_ports(path, top):
 # Outline
 # ------------------------------------------------------------
 
+def frame(die_width, die_height):
+    # The core is the widest whole number of sites that keeps the margin,
+    # starting on a site so that cell pins meet the Metal2 tracks.
+    core_height = round(die_height - 2 * MARGIN_Y, 3)
+    core_width = math.floor((die_width - 2 * MARGIN_X) / SITE_WIDTH + 1e-9) * SITE_WIDTH
+    core_x = snap_up((die_width - core_width) / 2, SITE_WIDTH)
+    if core_x + core_width > die_width - MARGIN_X + 1e-9:
+        core_width -= SITE_WIDTH
+    core = [core_x, MARGIN_Y, round(core_x + core_width, 3), round(MARGIN_Y + core_height, 3)]
+    return [0.0, 0.0, die_width, die_height], core
+
+
 def outline(cell_area, sram_area, least_width=0.0):
     core_area = (cell_area + sram_area) / UTILIZATION
 
@@ -154,30 +168,29 @@ def outline(cell_area, sram_area, least_width=0.0):
         width = least_width
         height = (width + 2 * MARGIN_X) / ASPECT - 2 * MARGIN_Y
 
-    # Rows fix the core height. The die then takes the exact aspect, and
-    # the core is the widest whole number of sites that keeps the margin,
-    # starting on a site so that cell pins meet the Metal2 tracks.
+    # Rows fix the core height, and the die then takes the exact aspect.
     core_height = snap_up(height, ROW_HEIGHT)
     die_height = round(core_height + 2 * MARGIN_Y, 3)
-    die_width = snap(ASPECT * die_height, 2 * GRID)
-    core_width = math.floor((die_width - 2 * MARGIN_X) / SITE_WIDTH + 1e-9) * SITE_WIDTH
-    core_x = snap_up((die_width - core_width) / 2, SITE_WIDTH)
-    if core_x + core_width > die_width - MARGIN_X + 1e-9:
-        core_width -= SITE_WIDTH
-    core = [core_x, MARGIN_Y, round(core_x + core_width, 3), round(MARGIN_Y + core_height, 3)]
-    return [0.0, 0.0, die_width, die_height], core
+    return frame(snap(ASPECT * die_height, 2 * GRID), die_height)
 
 
 def on_rows(y, core):
     return round(core[1] + round((y - core[1]) / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
 
-def plan(cell_area, sram_size, north_ports):
+def plan(cell_area, sram_size, north_ports, kept_die=None):
     sram_width, sram_height = sram_size
     sram_area = SRAM_COUNT * sram_width * sram_height
     row_width = 3 * sram_width + 2 * ROW_GAP
     floor = round(row_width + SIDE_HALO + north_ports * NORTH_PITCH, 3)
-    die, core = outline(cell_area, sram_area)
+    if kept_die:
+        die, core = frame(*kept_die)
+        planned = (cell_area + sram_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+        if abs(planned - UTILIZATION) > TOLERANCE or core[2] - core[0] < floor:
+            raise SystemExit(f"floorplan: the kept die {kept_die[0]} x {kept_die[1]} um gives {planned:.2%} "
+                             f"against {UTILIZATION:.0%} +/- {TOLERANCE:.0%}, or a core below {floor:.2f} um")
+    else:
+        die, core = outline(cell_area, sram_area)
     if core[2] - core[0] < floor:
         target = core[2] - core[0]
         die, core = outline(cell_area, sram_area, floor)
@@ -282,6 +295,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--out", required=True, help="folder for floorplan.tcl, .mk and .json")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this die outline in um rather than size one")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -305,7 +320,7 @@ def main():
                     for cell, count in counts.items() if cell in SCAN_TWIN)
     cell_area = (synth_area + scan_area) * GROWTH
 
-    floorplan = plan(cell_area, sram_size, north_ports)
+    floorplan = plan(cell_area, sram_size, north_ports, args.die)
     die, core = floorplan["die"], floorplan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     sram_area = SRAM_COUNT * sram_size[0] * sram_size[1]
