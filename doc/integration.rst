@@ -260,7 +260,8 @@ failed.
 
 The block is one node of the daisy-chained ring with the node address 0x10.
 Every byte passes it with a delay of 16 ring cycles. A host follows the retry
-rules of the interface specification (section 2.3).
+rules of the interface specification (section 2.3). Ring accesses to this
+node need ``clk`` running.
 
 6 Test
 ======

@@ -107,8 +107,9 @@ busy       The previous access had not finished its handshake. Nothing is
 failed     A main reset was seen between the request and the status byte, or
            the access had not completed by then (``clk`` stopped). Nothing is
            performed, or what was performed has been cleared by that
-           reset. The request is withdrawn, so a failed access is never
-           performed later.
+           reset. An access that failed because ``clk`` stopped can still be
+           performed once ``clk`` runs again, and another packet sent to this
+           node while ``clk`` stays stopped can be performed in its place.
 done       The access was performed exactly once. A request that the
            register rules refuse counts as performed, and its refusal
            shows in ``STATUS.refused``.
@@ -127,7 +128,7 @@ this node that start at least 24 ring cycles apart never come back busy. After
 a refused answer the host waits at least 1 us before the retry. A packet that
 does not come back at all was lost in a ring reset, and the host resends it.
 Registers must be set up again after a main reset, because the reset returns
-them to their reset values.
+them to their reset values. Ring accesses to this node need ``clk`` running.
 
 3 Registers
 ===========
@@ -164,7 +165,8 @@ Address     Name                Type  Reset        Fields
                                                    [11:8] set for load and save
 0x0034      ``STATUS``          RO,   see 3.2      see 3.2
                                 W1C
-0x0035      ``PASS_CYCLES``     RO    0            [31:0] clk cycles of the last pass
+0x0035      ``PASS_CYCLES``     RO    0            [31:0] clk cycles of the last pass,
+                                                   counted from 0 while a pass runs
 0x0036      ``CLIP_COUNT``      RO    0            [23:0] clipped DAC samples of a frame, see 3.3 (1.1)
 0x0038      ``CAP_ADDR``        RW    0            [11:0] sample index, [12] bank, 0 output, 1 feedback
 0x0039      ``CAP_DATA``        RO    0            [23:0] captured sample, I in [11:0]
@@ -211,7 +213,8 @@ Bit   Name                  Kind    Meaning
 3     ``capture_valid``     state   A completed capture is in the banks
 4     ``pass_running``      state   Pass in progress, up to its commit
 5     ``transfer_running``  state   Load, save or commit in progress, a pass's
-                                    own save and commit included
+                                    own save and commit and a commit's wait
+                                    included
 6     ``commit_waiting``    state   Commit waiting for the pipeline to empty
 8     ``refused``           sticky  A command, write or read was refused
 9     ``modem_underrun``    sticky  A frame was cut off for a missing modem word
@@ -221,7 +224,8 @@ Bit   Name                  Kind    Meaning
 ====  ====================  ======  ===========================================
 
 ``capture_valid`` is cleared by reset and when a capture is armed, and set when
-one completes.
+one completes. A load, save or commit that does not wait ends before the next
+access is performed.
 
 ``count_ready`` tells firmware that polls ``STATUS`` that a frame has left the
 block and that ``CLIP_COUNT`` holds its count. It shows a frame that started
@@ -320,6 +324,12 @@ Commit against frame start             A commit made at the edge that accepts a
                                        start, or before, applies to the whole
                                        frame. A commit waiting when a start is
                                        accepted waits for the end of that frame.
+                                       With no frame running or draining, a
+                                       commit by ``COMMAND`` applies to a frame
+                                       whose start is sampled after the edge at
+                                       which the command is performed; a start
+                                       sampled at that edge or before makes it
+                                       wait for the end of that frame.
 Store load against commit              Serialized by the holding rule. The second
                                        request is refused.
 Frame start during a pass              Allowed. The pass never touches the active

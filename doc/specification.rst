@@ -142,10 +142,10 @@ edge ``S+2``, so the time from the strobe to the first chip is fixed. A strobe
 while ``modem_busy`` is high is ignored. The frame configuration registers are
 copied at edge ``S+1`` and a frame uses those copies to its end.
 
-The mapper holds two modem words and four STS words. It requests words with
-``modem_ready`` and ``sec_ready`` from ``S+1`` on, whenever it has room and
-the frame still needs that many words, so a source may fill both buffers
-during the preamble. Both ready outputs and both valid inputs are
+The mapper holds the modem word being sent and one more, and four STS words.
+It requests words with ``modem_ready`` and ``sec_ready`` from ``S+1`` on,
+whenever it has room and the frame still needs that many words, so during
+the preamble it takes one modem word and up to four STS words. Both ready outputs and both valid inputs are
 registered, so a ready raised at one edge can still bring a word two edges
 later, and room is counted with that word in flight. With one free place
 and no word offered, ``modem_ready`` is therefore high every other cycle. A word is needed in the cycle in which its first chip
@@ -292,8 +292,9 @@ at edge ``K + r``, where ``K`` is the capture's start edge.
 
 A write to ``CAPTURE`` arms a capture with a trigger and an offset. The
 trigger is the first chip of the frame, of the SFD, of the data or of the STS
-entering the chip register at edge ``C_t``, at the first such part after the
-arming. That part may belong to the frame in progress. The capture then starts at ``K = C_t + 8 + CAPTURE.offset``, which
+entering the chip register at edge ``C_t``, at the first such part whose
+first chip enters the chip register at least one edge after the ``CAPTURE``
+write is performed. That part may belong to the frame in progress. The capture then starts at ``K = C_t + 8 + CAPTURE.offset``, which
 places row 0 on the DAC word computed from the trigger chip when the offset
 is 0. A capture that runs past the end of a frame records zeros.
 
@@ -485,7 +486,8 @@ Reset           Effect
 ==============  ===============================================================
 
 ``modem_busy`` falls at the first edge after the main reset releases, and a
-start is accepted from the cycle after. The DAC ports are 0 from the second
+strobe sampled at that edge or later starts a frame, as at the edge ``F`` of
+a frame's end. The DAC ports are 0 from the second
 edge after ``rst_n`` falls until the first frame. After a main reset, a packet
 whose last byte arrives at the third ring edge after ``rst_n`` rises or later
 is performed, since the ring node's indicator needs two ring edges. After a
