@@ -19,13 +19,13 @@ ROOT = HERE.parents[2]
 PLANNER = ROOT / "flow" / "metal_fix_plan.py"
 SPARE_TRIAL = HERE / "spare_trial.json"
 REVISION_TRIAL = HERE / "revision_0x04.json"
-READ_BACK = "u_regs._04914_/Y"
+READ_BACK = "u_regs._05862_/Y"
 READ_BACK_INPUTS = {"address": "u_ring_node.access_address[*]$_DFFE_PP_",
                     "clip": "u_clip_counter.clip_count[0]$_DFFE_PP0P_"}
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SITE_DBU = 480
-GROUP = "spare_x375_y1174"
-ID_SELECT = "u_regs._00827_"
+GROUP = "spare_x375_y1057"
+ID_SELECT = "u_regs._01834_"
 
 
 class CaseError(Exception):
@@ -141,7 +141,7 @@ CASES = [
      "fail", "differs from ~((address == 0x0036) & clip) at 2 of 131072 values"),
     ("wrong_function", SPARE_TRIAL, tap(function="address == 0x0001"), None, None, "fail",
      "differs from address == 0x0001"),
-    ("not_driver", SPARE_TRIAL, tap("u_regs._04913_/A"), None, None, "fail", "does not drive"),
+    ("not_driver", SPARE_TRIAL, tap("u_regs._05780_/A"), None, None, "fail", "does not drive"),
     ("memory_join", SPARE_TRIAL, join_path(["D", "B1"]), None, None, "fail", "return-path registers"),
     ("no_group", SPARE_TRIAL, group("spare_x1_y1"), None, None, "fail", "is not a spare group"),
     ("wrong_base", SPARE_TRIAL, None, None, None, "fail", "which does not match"),
@@ -155,11 +155,11 @@ CASES = [
     ("already_driving", REVISION_TRIAL, revision(revision={"bit": 0, "to": "high"}), None, None, "fail",
      "revision bit 0: u_regs.u_revision.u_bit0_high drives the bit already"),
     ("not_abutted", REVISION_TRIAL, None, shift_cell("u_regs.u_revision.u_bit2_low", SITE_DBU), None, "fail",
-     "revision bit 2: u_regs.u_revision.u_bit2_high at (387.84, 1069.74) N and u_regs.u_revision.u_bit2_low at "
-     "(390.24, 1069.74) N are not abutted"),
+     "revision bit 2: u_regs.u_revision.u_bit2_high at (419.52, 1050.84) FS and u_regs.u_revision.u_bit2_low at "
+     "(421.92, 1050.84) FS are not abutted"),
     ("not_fixed", REVISION_TRIAL, None, set_status("u_regs.u_revision.u_bit2_high", "PLACED"), None, "fail",
      "revision bit 2: u_regs.u_revision.u_bit2_high is PLACED, not FIXED"),
-    ("target_busy", REVISION_TRIAL, revision(revision={"bit": 2, "to": "high"}), None, rewire("u_regs._00243_", "u_regs.u_revision._06_"), "fail",
+    ("target_busy", REVISION_TRIAL, revision(revision={"bit": 2, "to": "high"}), None, rewire("u_regs._00195_", "u_regs.u_revision._06_"), "fail",
      "revision bit 2: 2 cells of the pair drive a load, not one"),
 ]
 

@@ -201,6 +201,26 @@ def group_taken(design, cells, record, plan, left, taken):
     return min(found)[1:]
 
 
+class Tally(check_spares.Report):
+    def __init__(self):
+        super().__init__(0)
+
+    def line(self, label, text):
+        pass
+
+    def faults(self, rule, found):
+        self.total += len(found)
+
+
+def distance_faults(netlist, record, plan, taken, memo, dropped=None):
+    """Faults of the check's distance rules with one cell left out of the record."""
+    spares = {cell["name"]: group["name"] for group in record["groups"] for cell in group["cells"]
+              if cell["name"] != dropped}
+    tally = Tally()
+    check_spares.check_distances(netlist, record, plan, spares, memo, tally, taken)
+    return tally.total
+
+
 # ------------------------------------------------------------
 # Running the check
 # ------------------------------------------------------------
@@ -254,8 +274,18 @@ def main():
               f"{', '.join(sorted({spares[inst] for inst in taken})) or 'no group'}, {len(left)} groups left, "
               f"and moves {len(fix.get('revision', {}).get('moves', []))} revision bits")
 
-    group = next(group for group in record["groups"]
-                 if group["ring"] and not any(cell["name"] in taken for cell in group["cells"]))
+    # The damaged ring group is the first untaken one whose clock gate can
+    # be lost without a distance fault, since gate_missing drops it and a
+    # fix record then stops counting the group.
+    memo = {}
+    counted = taken if fix_file else None
+    baseline_distances = distance_faults(netlist, record, plan, counted, memo)
+    group = next((group for group in record["groups"]
+                  if group["ring"] and not any(cell["name"] in taken for cell in group["cells"])
+                  and distance_faults(netlist, record, plan, counted, memo, next(iter(group["gates"])))
+                  <= baseline_distances), None)
+    if group is None:
+        raise CaseError("no untaken ring group whose clock gate can be lost without a distance fault")
     base = group["name"]
     tie_nets = {tie: netlist.pin_net[(tie, "L_LO")] for tie in group["ties"]}
     lightest = min(tie_nets, key=lambda tie: (len(design["nets"][tie_nets[tie]]), tie))
