@@ -465,9 +465,18 @@ check-model-cases:
 	for case in $(MODEL_CASES); do diff -r -q tests/cases/$$case $(CHECKS)/model_cases/cases/$$case || exit 1; done
 	@echo "check-model-cases: the model writes the $(words $(MODEL_CASES)) bench case entries byte for byte"
 
+# The bench's W-read run on a copy of the RTL with TAPS = 2, since the
+# sign-off runs the bench at the top's own TAPS alone. It is built without
+# optimization, which takes minutes where the optimized build takes a
+# quarter of an hour.
+.PHONY: bench-taps2
+bench-taps2:
+	BENCH_QUICK=1 BENCH_TAPS=2 BENCH_BUILD=$(abspath build/bench) tests/run_bench.sh
+
 # The folded RTL against release 1.6's patched RTL, rebuilt from git:
 # dpd_regs register by register, every other RTL file byte for byte,
-# in about 20 s.
+# in about 20 s. These three hold for the RTL of releases 1.7 and 1.8
+# alone and run at their commits, outside CI and make signoff.
 .PHONY: prove-fold prove-fold-cases mutants-count-ready-revision
 prove-fold:
 	tests/fold/prove.sh -t $(TAPS) -b $(abspath build/checks/fold)
@@ -837,8 +846,7 @@ SIGNOFF_JOBS   ?= 8
 PROJECT_CHECKS := check-antenna check-power check-power-timed check-power-timed-cases check-activity check-scan check-clock-tree equivalence check-views \
                   check-reset-x check-outline check-tm2 check-gating check-floorplan check-slack \
                   check-unit-cells check-outline-cases check-floorplan-cases check-spares check-spares-cases \
-                  check-revision check-revision-cases prove-fold-cases mutants-count-ready-revision \
-                  check-final-hash revision-trial revision-trial-all metal-fix-cases spare-trial-check \
+                  check-revision check-revision-cases check-final-hash revision-trial revision-trial-all metal-fix-cases spare-trial-check \
                   spare-trial-cases
 
 .PHONY: signoff signoff-record
@@ -882,17 +890,16 @@ CI_LOGS       := $(abspath build/ci)
 # Three lanes share the machine's 15 threads, and each runs its jobs in
 # order. The flow lane keeps 8 threads, as the final DEF's hash needs, for
 # the flow and the layout checks after it. The RTL lane has 4 for the
-# sign-off command's RTL checks, the fold cases, the scan shift and the
-# spare trial, and the mutant lane 3 for the mutants. The one-thread
-# checks are shared between the two, so that all three lanes end at about
-# the same time. The layout checks of the side lanes wait for the flow.
+# sign-off command's RTL checks, its mutants among them, the scan shift and
+# the spare trial, and the side lane 3 for the bench at TAPS = 2 and the
+# one-thread checks. The layout checks of the side lanes wait for the flow.
 CI_FLOW_LANE     := final check-final-hash early equivalence frozen-start ci-layout
-CI_RTL_LANE      := ci-rtl check-model-cases prove-fold-cases check-activity
+CI_RTL_LANE      := ci-rtl check-activity
 CI_RTL_LAYOUT    := check-scan spare-trial spare-trial-check spare-trial-cases metal-fix-cases check-revision-cases
-CI_MUTANT_LANE   := mutants-count-ready-revision
-CI_MUTANT_LAYOUT := check-unit-cells check-unit-cells-cases check-floorplan check-floorplan-cases check-outline \
+CI_SIDE_LANE     := check-model-cases bench-taps2
+CI_SIDE_LAYOUT   := check-unit-cells check-unit-cells-cases check-floorplan check-floorplan-cases check-outline \
                     check-outline-cases check-spares check-spares-cases check-revision check-slack
-CI_JOBS := $(CI_FLOW_LANE) $(CI_RTL_LANE) $(CI_RTL_LAYOUT) $(CI_MUTANT_LANE) $(CI_MUTANT_LAYOUT)
+CI_JOBS := $(CI_FLOW_LANE) $(CI_RTL_LANE) $(CI_RTL_LAYOUT) $(CI_SIDE_LANE) $(CI_SIDE_LAYOUT)
 
 .PHONY: ci-rtl ci-layout
 ci-rtl:
@@ -905,8 +912,8 @@ ci-layout: $(STAMPS)/final.done $(FROZEN_START)
 ci_lane = $(if $(word 2,$(1)),$(eval ci-job-$(word 2,$(1)): | ci-job-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
 $(call ci_lane,$(CI_FLOW_LANE))
 $(call ci_lane,$(CI_RTL_LANE) $(CI_RTL_LAYOUT))
-$(call ci_lane,$(CI_MUTANT_LANE) $(CI_MUTANT_LAYOUT))
-$(addprefix ci-job-,$(firstword $(CI_RTL_LAYOUT)) $(firstword $(CI_MUTANT_LAYOUT))): | ci-job-$(firstword $(CI_FLOW_LANE))
+$(call ci_lane,$(CI_SIDE_LANE) $(CI_SIDE_LAYOUT))
+$(addprefix ci-job-,$(firstword $(CI_RTL_LAYOUT)) $(firstword $(CI_SIDE_LAYOUT))): | ci-job-$(firstword $(CI_FLOW_LANE))
 
 # Each job runs in a make of its own without the lanes' job slots, so
 # that the flow's make and those that the checks start keep their steps

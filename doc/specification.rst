@@ -1090,7 +1090,8 @@ RTL at TAPS = 4, which it rebuilds from commit 61678b7: every RTL file but
 ``dpd_regs`` is proved register by register, ``count_ready`` included, in
 about 20 s. The revision is read as its value, 0x03, with each bit taken
 from one cell of its pair. The proof fails on a copy with revision 0x04 and
-on one whose clear wins over the set (``make prove-fold-cases``).
+on one whose clear wins over the set (``make prove-fold-cases``). It holds
+for the RTL of releases 1.7 and 1.8 and runs at commit 9f679b4.
 
 12.2 Revision field
 -------------------

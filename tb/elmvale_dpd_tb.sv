@@ -27,7 +27,9 @@ module elmvale_dpd_tb;
 
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_PRE_LEN       = 16'h0010;
+  localparam logic [15:0] REG_DATA_LEN      = 16'h0014;
   localparam logic [15:0] REG_SEED          = 16'h0015;
+  localparam logic [15:0] REG_STS_CFG       = 16'h0016;
   localparam logic [15:0] REG_TAP0          = 16'h0020;
   localparam logic [15:0] REG_CAPTURE       = 16'h0030;
   localparam logic [15:0] REG_UPDATE_CFG    = 16'h0031;
@@ -1012,18 +1014,20 @@ module elmvale_dpd_tb;
     return 4096 - delay - n0;
   endfunction
 
-  // Samples and warm-up steps, then the save. No pass of the bench
-  // ends while a frame runs, so its commit never waits.
+  // Samples and warm-up steps, then the save and the commit. No pass
+  // of the bench ends while a frame runs, so its commit never waits.
   function automatic longint pass_cycles(input int delay);
-    return longint'(pass_samples(delay) + taps + 2) * (2 * taps + 8) + 6 * taps + 2;
+    return longint'(pass_samples(delay) + taps + 2) * (2 * taps + 8) + 6 * taps + 1;
   endfunction
 
-  task automatic wait_pass(input int delay, input string what);
+  // start_edge is the edge at which the pass command was performed, if
+  // known, and otherwise the pass is taken to start now.
+  task automatic wait_pass(input int delay, input string what, input longint start_edge = -1);
     longint      started;
     longint      exact;
     logic [31:0] cycles;
     exact   = pass_cycles(delay);
-    started = cycle;
+    started = start_edge < 0 ? cycle : start_edge;
     while (cycle < started + exact - 400) @(negedge clk);
     wait_status(ST_PASS_DONE, 1'b1, real'(exact) * clk_period / 1000.0 * 0.2 + 20.0, what);
     expect_status((32'h1 << ST_PASS_RUNNING) | (32'h1 << ST_TRANSFER_RUNNING), 32'h0, what);
@@ -1034,10 +1038,34 @@ module elmvale_dpd_tb;
     check_sticky(32'h1 << ST_PASS_DONE, what);
   endtask
 
-  task automatic run_pass(input int delay, input string what);
-    command(COMMAND_PASS, 0);
+  // The pass is started with clk held, so that its end X is known, and
+  // STATUS is read at X + read_offset. The runs read it from X-2 to X+2,
+  // where pass_running and transfer_running fall together after X and a
+  // commit that finds the pipeline empty never shows as waiting.
+  task automatic run_pass(input int delay, input int read_offset, input string what);
+    logic [31:0] data;
+    longint      performed;
+    longint      first;
+    int          id;
+    int          status;
+    bit          running;
+    step_clk(0);
+    held_access(2'd1, REG_COMMAND, COMMAND_PASS, performed, id, first);
+    step_clk(3);
+    clk_paused = 1'b0;
+    ring_collect(id, first, 8'h01, COMMAND_PASS, status, data);
+    if (status != DONE) fail($sformatf("%s: pass command status %0d", what, status));
     expect_status(32'h1 << ST_PASS_RUNNING, 32'h1 << ST_PASS_RUNNING, {what, " started"});
-    wait_pass(delay, what);
+
+    held_edge[0]    = performed + 1 + pass_cycles(delay) + read_offset;
+    held_address[0] = REG_STATUS;
+    held_reads(1, what);
+    running = read_offset <= 0;
+    if (held_data[0][ST_COMMIT_WAITING] !== 1'b0 || held_data[0][ST_PASS_RUNNING] !== running
+        || held_data[0][ST_TRANSFER_RUNNING] !== running)
+      fail($sformatf("%s: STATUS %h at %s, expected pass_running and transfer_running %b and no commit waiting",
+                     what, held_data[0], end_offset(read_offset), running));
+    wait_pass(delay, what, performed);
   endtask
 
   task automatic capture_frame(input int index, input logic [31:0] capture, input string what);
@@ -1148,7 +1176,7 @@ module elmvale_dpd_tb;
       capture_frame(index, 32'h0004_0003, $sformatf("pass frame %0d", index));
       check_capture($sformatf("capture%0d.hex", index), 6, $sformatf("capture %0d", index));
       unsettle_working_table();
-      run_pass(3, $sformatf("pass %0d", index + 1));
+      run_pass(3, index - 2, $sformatf("pass %0d", index + 1));
       check_table(REG_W, $sformatf("table%0d.hex", index + 1), $sformatf("W after pass %0d", index + 1));
       check_table(REG_G, $sformatf("table%0d.hex", index + 1), $sformatf("G after pass %0d", index + 1));
     end
@@ -1162,13 +1190,13 @@ module elmvale_dpd_tb;
   task automatic run_delay();
     apply_registers("setup.hex");
     capture_frame(0, 32'h0028_0001, "delay frame 0");
-    run_pass(0, "pass at d = 0");
+    run_pass(0, 0, "pass at d = 0");
     check_table(REG_W, "table1.hex", "W after the pass at d = 0");
     check_table(REG_G, "table1.hex", "G after the pass at d = 0");
 
     apply_registers("regs1.hex");
     capture_frame(1, 32'h0000_0002, "delay frame 1");
-    run_pass(255, "pass at d = 255");
+    run_pass(255, 1, "pass at d = 255");
     check_table(REG_W, "table2.hex", "W after the pass at d = 255");
     check_table(REG_G, "table2.hex", "G after the pass at d = 255");
   endtask
@@ -1328,6 +1356,203 @@ module elmvale_dpd_tb;
     if (counts[0] == 0 || counts[1] == 0) fail("commit sweep did not cross the start edge");
     check_table(REG_W, "table_final.hex", "W after the collisions");
     check_table(REG_G, "table_final.hex", "G after the collisions");
+
+    check_commit_timing(sweep);
+  endtask
+
+  // ------------------------------------------------------------
+  // Commit timing
+  // ------------------------------------------------------------
+
+  // The sweep entry of W and G and its two values, for which frame 3
+  // gives the x and the y DAC words.
+  int          sweep_entry;
+  logic [31:0] sweep_x;
+  logic [31:0] sweep_y;
+  logic [31:0] active_value;
+
+  // Writes the other value into W for a commit to copy, and loads frame 3
+  // with the DAC words of the active table first.
+  task automatic prepare_commit(output logic [31:0] next);
+    next = active_value == sweep_x ? sweep_y : sweep_x;
+    reg_write(REG_W + 16'(sweep_entry), next);
+    if (active_value == sweep_x) load_alternatives(3, "x", "y");
+    else load_alternatives(3, "y", "x");
+  endtask
+
+  task automatic commit_made(input logic [31:0] next, input string what);
+    wait_status(ST_COMMIT_WAITING, 1'b0, 5.0, what);
+    expect_status((32'h1 << ST_TRANSFER_RUNNING) | (32'h1 << ST_REFUSED), 32'h0, what);
+    expect_read(REG_G + 16'(sweep_entry), next, what);
+    active_value = next;
+  endtask
+
+  // A commit by COMMAND performed at edge P with no frame running, and a
+  // start sampled at P + offset. A start at P or before runs on the old
+  // table and keeps the commit waiting to the end of its frame.
+  task automatic commit_against_start(input int offset);
+    logic [31:0] next;
+    logic [31:0] data;
+    longint      first;
+    longint      performed;
+    longint      strobe;
+    int          id;
+    int          status;
+    int          outcome;
+    bit          waits;
+    string       what;
+    if (offset < 0) what = $sformatf("start sampled at P-%0d of a commit by COMMAND", -offset);
+    else what = $sformatf("start sampled at P+%0d of a commit by COMMAND", offset);
+    waits = offset <= 0;
+    prepare_commit(next);
+    wait_clear_pulse(0.0);
+    first = next_packet_edge() + 20;
+    if (edge_distance(request_time(first), clk_edge_ns, clk_period) < 1.0) first++;
+    performed = perform_edge(first);
+    strobe    = performed + offset;
+    if (strobe < cycle + 4) fail($sformatf("%s: packet too early for its frame", what));
+    ring_schedule(NODE, 8'h01, REG_COMMAND, COMMAND_COMMIT, first, 8, id);
+    while (cycle < strobe - 2) @(negedge clk);
+    start_frame();
+    if (frame_start != strobe) fail($sformatf("%s: frame started at %0d, not %0d", what, frame_start, strobe));
+    ring_collect(id, first, 8'h01, COMMAND_COMMIT, status, data);
+    if (status != DONE) fail($sformatf("%s: commit status %0d", what, status));
+    reg_read(REG_STATUS, data);
+    if (cycle >= frame_start + info[INFO_BUSY_FALL]) fail($sformatf("%s: STATUS read after the frame", what));
+    if (data[ST_COMMIT_WAITING] !== waits || data[ST_TRANSFER_RUNNING] !== waits)
+      fail($sformatf("%s: STATUS %h during the frame, commit_waiting and transfer_running should be %b", what, data, waits));
+    finish_frame(what, outcome);
+    if (outcome >= 0 && outcome != !waits)
+      fail($sformatf("%s: frame ran on the %s table", what, outcome == 0 ? "old" : "new"));
+    commit_made(next, what);
+  endtask
+
+  // A commit by COMMAND made during a frame waits for the pipeline to
+  // empty and is made at F+10. G or STATUS is read at F + offset. The
+  // read at F+10 sees the cycle in which the commit is made, which no
+  // longer counts as waiting but still as a transfer.
+  task automatic read_after_waiting_commit(input int offset, input bit read_status);
+    logic [31:0] next;
+    logic [31:0] data;
+    logic [15:0] address;
+    longint      commit_first;
+    longint      read_first;
+    longint      commit_edge;
+    longint      read_edge;
+    longint      strobe;
+    int          commit_id;
+    int          read_id;
+    int          status;
+    int          outcome;
+    bit          waits;
+    bit          made;
+    string       what;
+    if (read_status) what = $sformatf("STATUS read at F+%0d after a commit during the frame", offset);
+    else what = $sformatf("G read at F+%0d after a commit during the frame", offset);
+    address = read_status ? REG_STATUS : REG_G + 16'(sweep_entry);
+    waits   = offset <= 9;
+    made    = offset >= 11;
+    prepare_commit(next);
+    wait_clear_pulse(0.0);
+    commit_first = next_packet_edge() + 20;
+    read_first   = commit_first + PACKET_SPACING;
+    if (edge_distance(request_time(read_first), clk_edge_ns, clk_period) < 1.0) read_first++;
+    read_edge   = perform_edge(read_first);
+    commit_edge = perform_edge(commit_first);
+    strobe      = read_edge - offset - info[INFO_BUSY_FALL];
+    if (strobe < cycle + 4) fail($sformatf("%s: packets too early for their frame", what));
+    if (commit_edge < strobe + 4 || commit_edge > strobe + info[INFO_BUSY_FALL] - 4)
+      fail($sformatf("%s: commit not performed during the frame", what));
+    ring_schedule(NODE, 8'h01, REG_COMMAND, COMMAND_COMMIT, commit_first, 8, commit_id);
+    ring_schedule(NODE, 8'h02, address, 32'hFFFF_FFFF, read_first, 8, read_id);
+    while (cycle < strobe - 2) @(negedge clk);
+    start_frame();
+    if (frame_start != strobe) fail($sformatf("%s: frame started at %0d, not %0d", what, frame_start, strobe));
+    ring_collect(commit_id, commit_first, 8'h01, COMMAND_COMMIT, status, data);
+    if (status != DONE) fail($sformatf("%s: commit status %0d", what, status));
+    ring_collect(read_id, read_first, 8'h02, 32'hFFFF_FFFF, status, data);
+    if (status != DONE) fail($sformatf("%s: read status %0d", what, status));
+    finish_frame(what, outcome);
+    if (outcome == 1) fail($sformatf("%s: the frame ran on the table of a commit made during it", what));
+    if (read_status) begin
+      if (data[ST_COMMIT_WAITING] !== waits || data[ST_TRANSFER_RUNNING] !== !made)
+        fail($sformatf("%s: STATUS %h, expected commit_waiting %b and transfer_running %b", what, data, waits, !made));
+    end else if (data !== (made ? next : active_value)) begin
+      fail($sformatf("%s: G entry %0d reads %h, expected the %s value %h",
+                     what, sweep_entry, data, made ? "new" : "old", made ? next : active_value));
+    end
+    commit_made(next, what);
+  endtask
+
+  // A commit by COMMAND waits during one frame, and a second frame starts
+  // at F + offset of the first. Both frames are judged as one, with the
+  // second on the old table (outcome 0) or on the new (outcome 1).
+  task automatic commit_across_next_start(input int offset);
+    logic [31:0] next;
+    logic [31:0] data;
+    longint      first;
+    longint      strobe;
+    int          words;
+    int          fall;
+    int          gap;
+    int          id;
+    int          status;
+    int          outcome;
+    string       what;
+    what = $sformatf("start sampled at F+%0d behind a waiting commit", offset);
+    prepare_commit(next);
+    words = info[INFO_DAC_WORDS];
+    fall  = info[INFO_BUSY_FALL];
+    gap   = fall + offset;
+    if (gap <= words || gap + words > MAX_CYCLES) fail($sformatf("%s: frames do not fit one after the other", what));
+    for (int i = 0; i < words; i++) begin
+      expected_a[gap + i] = expected_a[i];
+      expected_b[gap + i] = expected_b[i];
+      expected_b[i]       = expected_a[i];
+    end
+    info[INFO_DAC_WORDS] = gap + words;
+    info[INFO_BUSY_FALL] = gap + fall;
+    chain_frames   = 2;
+    chain_start[0] = 0;
+    chain_fall[0]  = fall;
+    chain_start[1] = gap;
+    chain_fall[1]  = gap + fall;
+
+    wait_clear_pulse(0.0);
+    first  = next_packet_edge() + 30;
+    strobe = perform_edge(first) - fall / 2;
+    if (strobe < cycle + 4) fail($sformatf("%s: packet too early for its frame", what));
+    ring_schedule(NODE, 8'h01, REG_COMMAND, COMMAND_COMMIT, first, 8, id);
+    while (cycle < strobe - 2) @(negedge clk);
+    start_frame();
+    if (frame_start != strobe) fail($sformatf("%s: frame started at %0d, not %0d", what, frame_start, strobe));
+    while (cycle < frame_start + gap - 1) @(negedge clk);
+    modem_start = 1'b1;
+    @(negedge clk);
+    modem_start = 1'b0;
+    ring_collect(id, first, 8'h01, COMMAND_COMMIT, status, data);
+    if (status != DONE) fail($sformatf("%s: commit status %0d", what, status));
+    finish_frame(what, outcome);
+    chain_frames = 0;
+    if (outcome >= 0 && outcome != (offset >= 10))
+      fail($sformatf("%s: second frame ran on the %s table", what, outcome == 0 ? "old" : "new"));
+    commit_made(next, what);
+  endtask
+
+  task automatic check_commit_timing(input logic [31:0] sweep [0:2]);
+    sweep_entry = sweep[0];
+    sweep_x     = sweep[1];
+    sweep_y     = sweep[2];
+    reg_read(REG_G + 16'(sweep_entry), active_value);
+    if (active_value !== sweep_x && active_value !== sweep_y)
+      fail($sformatf("G entry %0d reads %h, neither sweep value", sweep_entry, active_value));
+
+    for (int offset = -1; offset <= 2; offset++) commit_against_start(offset);
+    for (int offset = 7; offset <= 14; offset++) begin
+      read_after_waiting_commit(offset, 1'b0);
+      read_after_waiting_commit(offset, 1'b1);
+    end
+    for (int offset = 8; offset <= 11; offset++) commit_across_next_start(offset);
   endtask
 
   // ------------------------------------------------------------
@@ -1430,16 +1655,16 @@ module elmvale_dpd_tb;
     apply_registers("setup.hex");
 
     // STATUS read performed before the drain's load. clk is held low
-    // from the edge after the busy fall until the packet's last byte is
-    // in, so the read is performed before F+11 and must see the reset
-    // value of count_ready.
+    // from the edge after the busy fall until the ring edge before the
+    // request rises, so the read is performed before F+11 and must see
+    // the reset value of count_ready.
     main_reset_pulse(400.0);
     while (cycle < main_release_edge + 2) @(negedge clk);
     clk_paused = 1'b1;
     first = next_packet_edge();
     if (edge_distance(request_time(first), clk_edge_ns, clk_period) < 1.0) first++;
     ring_schedule(NODE, 8'h02, REG_STATUS, 32'hFFFF_FFFF, first, 8, id);
-    while (ring_cycle < first + 7) @(negedge ring_clk);
+    while (ring_cycle < first + 8) @(negedge ring_clk);
     clk_paused = 1'b0;
     @(negedge clk);
     read_edge = perform_edge(first);
@@ -1908,7 +2133,7 @@ module elmvale_dpd_tb;
     command(COMMAND_COMMIT, 0);
     wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of extreme gains");
     capture_frame(1, 32'h3, "lane saturation");
-    run_pass(0, "saturating pass");
+    run_pass(0, 2, "saturating pass");
     check_table(REG_W, "table1.hex", "W after a saturating pass");
     check_table(REG_G, "table1.hex", "G after a saturating pass");
 
@@ -1983,17 +2208,325 @@ module elmvale_dpd_tb;
       if (data !== set6[2][63:32]) fail("a second STORE_DATA_HI read changed");
     end
     expect_not_refused("store reads");
+
+    check_w_reads();
+  endtask
+
+  // ------------------------------------------------------------
+  // Accesses with clk held
+  // ------------------------------------------------------------
+
+  // Gives clk a number of edges and holds it low after the last.
+  task automatic step_clk(input longint edges);
+    longint target;
+    target     = cycle + edges;
+    clk_paused = 1'b0;
+    while (cycle < target) @(negedge clk);
+    clk_paused = 1'b1;
+  endtask
+
+  // With clk held low, sends an access and gives clk three edges once
+  // its request is up, so that the access is performed at the third. The
+  // request is down again on return, and the acknowledge drops within the
+  // next three edges of clk.
+  task automatic held_access(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                             output longint performed, output int id, output longint first);
+    first = next_packet_edge();
+    ring_schedule(NODE, {6'b0, op}, address, data, first, 8, id);
+    while (ring_cycle < first + 11) @(negedge ring_clk);
+    step_clk(3);
+    performed = cycle;
+    while (ring_cycle < first + 14) @(negedge ring_clk);
+  endtask
+
+  localparam int HELD_READS = 16;
+
+  longint      held_edge    [0:HELD_READS-1];
+  logic [15:0] held_address [0:HELD_READS-1];
+  logic [31:0] held_data    [0:HELD_READS-1];
+
+  // Reads held_address[i] at edge held_edge[i], with clk held between the
+  // reads, and lets clk run again. Reads must be six edges apart, which
+  // is the shortest handshake.
+  task automatic held_reads(input int count, input string what);
+    int     ids    [0:HELD_READS-1];
+    longint firsts [0:HELD_READS-1];
+    longint performed;
+    int     status;
+    for (int i = 0; i < count; i++) begin
+      if (held_edge[i] < cycle + 6)
+        fail($sformatf("%s: read %0d at edge %0d comes within six edges of the access before it", what, i, held_edge[i]));
+      step_clk(held_edge[i] - 3 - cycle);
+      held_access(2'd2, held_address[i], 32'hFFFF_FFFF, performed, ids[i], firsts[i]);
+      if (performed != held_edge[i])
+        fail($sformatf("%s: read %0d performed at edge %0d, not %0d", what, i, performed, held_edge[i]));
+    end
+    step_clk(3);
+    clk_paused = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      ring_collect(ids[i], firsts[i], 8'h02, 32'hFFFF_FFFF, status, held_data[i]);
+      if (status != DONE) fail($sformatf("%s: read %0d status %0d", what, i, status));
+    end
+  endtask
+
+  // A command performed at edge P with clk held, then the reads of
+  // held_reads at P + held_edge[i].
+  task automatic command_then_reads(input logic [31:0] code, input int count, input string what);
+    logic [31:0] data;
+    longint      performed;
+    longint      first;
+    int          id;
+    int          status;
+    step_clk(0);
+    held_access(2'd1, REG_COMMAND, code, performed, id, first);
+    for (int i = 0; i < count; i++) held_edge[i] += performed;
+    held_reads(count, what);
+    ring_collect(id, first, 8'h01, code, status, data);
+    if (status != DONE) fail($sformatf("%s: command status %0d", what, status));
+  endtask
+
+  // ------------------------------------------------------------
+  // W reads during transfers
+  // ------------------------------------------------------------
+
+  localparam int SET_A    = 11;
+  localparam int SET_B    = 12;
+  localparam int SET_PASS = 13;
+
+  // Every entry of both tables differs from every other in its low byte.
+  function automatic logic [23:0] w_value(input int entry, input int variant);
+    logic [31:0] mixed;
+    mixed = 32'(entry + 1) * 32'h9E37_79B1 + 32'(variant) * 32'h7F4A_7C15;
+    return {mixed[31:16], variant[0], entry[6:0]};
+  endfunction
+
+  function automatic logic [63:0] stream_word(input int variant, input int word);
+    logic [63:0] value;
+    logic [23:0] entry_value;
+    int          position;
+    for (int b = 0; b < 64; b++) begin
+      position    = 64 * word + b;
+      entry_value = w_value(position / 24, variant);
+      value[b]    = entry_value[position % 24];
+    end
+    return value;
+  endfunction
+
+  task automatic write_w_table(input int variant);
+    for (int a = 0; a < 16 * taps; a++) reg_write(REG_W + 16'(a), {8'h0, w_value(a, variant)});
+  endtask
+
+  task automatic check_w_table(input int variant, input string what);
+    int wrong;
+    logic [31:0] data;
+    wrong = 0;
+    for (int a = 0; a < 16 * taps; a++) begin
+      reg_read(REG_W + 16'(a), data);
+      if (data !== {8'h0, w_value(a, variant)}) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("%s: W entry %0d reads %h, expected %h", what, a, data, w_value(a, variant)));
+      end
+    end
+    if (wrong > 4) fail($sformatf("%s: %0d entries differ", what, wrong));
+  endtask
+
+  task automatic check_stream(input int store_set, input int variant, input string what);
+    logic [63:0] word;
+    int          wrong;
+    wrong = 0;
+    for (int w = 0; w < 6 * taps; w++) begin
+      read_store_word(32 * store_set + w, word);
+      if (word !== stream_word(variant, w)) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: store word %0d of set %0d reads %h, expected %h", what, w, store_set, word, stream_word(variant, w)));
+      end
+    end
+  endtask
+
+  // The SFD and eight STS units with every shaper tap 0, so that the
+  // DAC words are 0 whatever the tables hold and no case file is needed.
+  task automatic run_silent_frame(input string what);
+    int outcome;
+    for (int t = 0; t < 16; t++) reg_write(REG_TAP0 + 16'(t), 32'h0);
+    reg_write(REG_PRE_LEN, 32'h0);
+    reg_write(REG_DATA_LEN, 32'h0);
+    reg_write(REG_STS_CFG, 32'h8);
+    for (int i = 0; i < 32; i++) info[i] = '0;
+    for (int i = 0; i < MAX_CYCLES; i++) begin
+      expected_a[i]  = '0;
+      expected_b[i]  = '0;
+      observation[i] = '0;
+      modem_words[i] = '0;
+      sts_words[i]   = '0;
+      symbols[i]     = '0;
+    end
+    info[INFO_BUSY_FALL]  = 31 * 8 + 128 * 8 + 2;
+    info[INFO_ERROR_RISE] = NONE;
+    info[INFO_STS_GIVEN]  = 128 * 8;
+    frame_alternate       = 1'b0;
+    start_frame();
+    finish_frame(what, outcome);
+  endtask
+
+  function automatic string end_offset(input longint offset);
+    if (offset < 0) return $sformatf("X-%0d", -offset);
+    return $sformatf("X+%0d", offset);
+  endfunction
+
+  // Reads of one kind of transfer, and those that were wrong.
+  int w_reads_done;
+  int w_reads_wrong;
+
+  task automatic w_read_wrong(input string message);
+    w_reads_wrong++;
+    if (w_reads_wrong <= 4) fail(message);
+  endtask
+
+  task automatic w_reads_summary(input string what);
+    $display("NOTE %s: %0d reads, %0d wrong", what, w_reads_done, w_reads_wrong);
+    if (w_reads_wrong > 4) fail($sformatf("%s: %0d of %0d reads wrong", what, w_reads_wrong, w_reads_done));
+    w_reads_done  = 0;
+    w_reads_wrong = 0;
+  endtask
+
+  // The reads after a command start six edges after it, the shortest
+  // handshake, and each command is repeated with the reads one edge later.
+  task automatic w_reads_in_saves();
+    string what;
+    int    count;
+    int    entry;
+    for (int offset = 0; offset < 6; offset++) begin
+      what  = $sformatf("save by COMMAND, reads from edge P+%0d", 6 + offset);
+      count = 0;
+      for (int e = 6 + offset; e <= 6 * taps + 6; e += 6) begin
+        held_edge[count]    = e;
+        held_address[count] = REG_W + 16'((e * 29 + 11) % (16 * taps));
+        count++;
+      end
+      command_then_reads(COMMAND_SAVE | (SET_A << 8), count, what);
+      for (int i = 0; i < count; i++) begin
+        entry = held_address[i] - REG_W;
+        w_reads_done++;
+        if (held_data[i] !== {8'h0, w_value(entry, 0)})
+          w_read_wrong($sformatf("%s: W entry %0d reads %h at edge P+%0d, expected %h",
+                                 what, entry, held_data[i], 6 + offset + 6 * i, w_value(entry, 0)));
+      end
+    end
+    w_reads_summary("W reads during saves by COMMAND");
+    check_stream(SET_A, 0, "set saved by COMMAND with W reads");
+  endtask
+
+  // Loads alternate between two sets. A read returns the old or the new
+  // value of the entry.
+  task automatic w_reads_in_loads();
+    string what;
+    int    count;
+    int    entry;
+    int    variant;
+    int    target;
+    write_w_table(1);
+    command(COMMAND_SAVE, SET_B);
+    variant = 1;
+    for (int offset = 0; offset < 6; offset++) begin
+      what   = $sformatf("load by COMMAND, reads from edge P+%0d", 6 + offset);
+      target = variant == 1 ? SET_A : SET_B;
+      count  = 0;
+      for (int e = 6 + offset; e <= 6 * taps + 8; e += 6) begin
+        held_edge[count]    = e;
+        held_address[count] = REG_W + 16'((e * 37 + 5) % (16 * taps));
+        count++;
+      end
+      command_then_reads(COMMAND_LOAD | (target << 8), count, what);
+      for (int i = 0; i < count; i++) begin
+        entry = held_address[i] - REG_W;
+        w_reads_done++;
+        if (held_data[i] !== {8'h0, w_value(entry, variant)} && held_data[i] !== {8'h0, w_value(entry, 1 - variant)})
+          w_read_wrong($sformatf("%s: W entry %0d reads %h at edge P+%0d, neither the old %h nor the new %h",
+                                 what, entry, held_data[i], 6 + offset + 6 * i,
+                                 w_value(entry, variant), w_value(entry, 1 - variant)));
+      end
+      variant = 1 - variant;
+    end
+    w_reads_summary("W reads during loads by COMMAND");
+    check_w_table(variant, "W after the loads with reads");
+  endtask
+
+  // W reads from 6*TAPS+6 edges before the pass's end X to X, one pass
+  // for each edge of six. The capture is of a silent frame, so the error
+  // and every increment are 0 and W keeps the active table, table A,
+  // through every pass.
+  task automatic w_reads_in_passes();
+    int          count;
+    int          entry;
+    int          delay;
+    longint      pass_end;
+    longint      edge_offset;
+    logic [31:0] cycles;
+    string       what;
+
+    reg_write(REG_CAPTURE, 3);
+    run_silent_frame("silent frame with a capture");
+    wait_status(ST_CAPTURE_VALID, 1'b1, 10.0, "capture of the silent frame");
+
+    for (int p = 0; p < 6; p++) begin
+      delay    = taps - 1 + p;
+      what     = $sformatf("pass at d = %0d with W reads", delay);
+      pass_end = 1 + pass_cycles(delay);
+      count    = 0;
+      for (int e = p - (6 * taps + 6); e <= 0; e += 6) begin
+        held_edge[count]    = pass_end + e;
+        held_address[count] = REG_W + 16'(((e + 1024) * 29 + p) % (16 * taps));
+        count++;
+      end
+      reg_write(REG_UPDATE_CFG, 2 | (delay << 8) | (SET_PASS << 16));
+      command_then_reads(COMMAND_PASS, count, what);
+      for (int i = 0; i < count; i++) begin
+        edge_offset = p - (6 * taps + 6) + 6 * i;
+        entry       = held_address[i] - REG_W;
+        w_reads_done++;
+        if (held_data[i] !== {8'h0, w_value(entry, 0)})
+          w_read_wrong($sformatf("%s: W entry %0d reads %h at %s, expected %h",
+                                 what, entry, held_data[i], end_offset(edge_offset), w_value(entry, 0)));
+      end
+      expect_status((32'h1 << ST_PASS_RUNNING) | (32'h1 << ST_TRANSFER_RUNNING) | (32'h1 << ST_COMMIT_WAITING)
+                    | (32'h1 << ST_PASS_DONE), 32'h1 << ST_PASS_DONE, what);
+      reg_read(REG_PASS_CYCLES, cycles);
+      if (cycles != pass_cycles(delay))
+        fail($sformatf("%s: PASS_CYCLES %0d, the specification gives %0d", what, cycles, pass_cycles(delay)));
+      reg_write(REG_STATUS, 32'h1 << ST_PASS_DONE);
+    end
+    w_reads_summary("W reads during the saves of passes");
+    check_w_table(0, "W after the passes with reads");
+  endtask
+
+  // A read of W returns the entry's whole value at every edge of a save
+  // or load by COMMAND and of a pass's save.
+  task automatic check_w_reads();
+    $display("NOTE W reads at TAPS = %0d", taps);
+    write_w_table(0);
+    command(COMMAND_COMMIT, 0);
+    wait_status(ST_TRANSFER_RUNNING, 1'b0, 5.0, "commit of table A");
+    w_reads_in_saves();
+    w_reads_in_loads();
+    w_reads_in_passes();
+  endtask
+
+  // Runs at any TAPS, since it needs no case files.
+  task automatic run_w_reads();
+    check_w_reads();
   endtask
 
   // ------------------------------------------------------------
   // Run: clip count
   // ------------------------------------------------------------
 
-  // The node raises the request of a packet at ring edge first + 8.
-  // The regs synchronize it in two clk edges and perform the access at
-  // the third, where a read loads the read-data register.
+  // The node loads the held access of a packet at ring edge first + 8
+  // and raises its request at first + 9. The regs synchronize it in two
+  // clk edges and perform the access at the third, where a read loads
+  // the read-data register.
   function automatic real request_time(input longint first);
-    return ring_edge_ns + real'(first + 8 - ring_cycle) * ring_period;
+    return ring_edge_ns + real'(first + 9 - ring_cycle) * ring_period;
   endfunction
 
   function automatic longint perform_edge(input longint first);
@@ -2235,11 +2768,13 @@ module elmvale_dpd_tb;
   task automatic check_id();
     logic [31:0] id_value;
     logic [31:0] case_taps [0:0];
-    $readmemh({cases_root, "/params.hex"}, case_taps);
     reg_read(REG_ID, id_value);
     taps = id_value[11:8];
     if (id_value !== (32'h4450_0003 | (taps << 8)))
       fail($sformatf("ID reads %h", id_value));
+    // The w_reads run needs no case files, so it runs at any TAPS.
+    if (run == "w_reads") return;
+    $readmemh({cases_root, "/params.hex"}, case_taps);
     if (taps != case_taps[0]) begin
       $display("ERROR the design has TAPS = %0d but tests/cases were made for TAPS = %0d;", taps, case_taps[0]);
       $display("ERROR regenerate them with model/make_cases.py for this value");
@@ -2256,7 +2791,8 @@ module elmvale_dpd_tb;
       "collisions": return 4000.0;
       "reset_main": return 5000.0;
       "saturation": return 2500.0;
-      "store":      return 2000.0;
+      "store":      return 8000.0;
+      "w_reads":    return 8000.0;
       default:      return 1500.0;
     endcase
   endfunction
@@ -2308,6 +2844,7 @@ module elmvale_dpd_tb;
       "store":      run_store();
       "clip_count":    run_clip_count();
       "clip_sequence": run_clip_sequence();
+      "w_reads":       run_w_reads();
       default:      fail({"unknown run ", run});
     endcase
 

@@ -29,6 +29,7 @@ order="workload pass delay collisions reset_main reset_ring reset_both underrun 
 
 usage() {
   echo "usage: tests/run_bench.sh [--build-only] [run ...]"
+  echo "       BENCH_TAPS=N tests/run_bench.sh [--build-only]"
   echo "runs: $order"
 }
 
@@ -42,6 +43,24 @@ for arg in "$@"; do
   esac
 done
 [[ ${#runs[@]} -gt 0 ]] || read -r -a runs <<< "$order"
+
+# BENCH_TAPS=N builds a copy of the RTL whose top has TAPS = N by
+# default, in the build folder, and runs w_reads alone, since the case
+# files are made for one TAPS and w_reads needs none.
+files=rtl/files.f
+if [[ -n ${BENCH_TAPS:-} ]]; then
+  [[ $BENCH_TAPS =~ ^[0-9]+$ ]] || { echo "BENCH_TAPS must be a number"; exit 2; }
+  build=$build/taps$BENCH_TAPS
+  mkdir -p "$build/rtl"
+  cp rtl/*.sv "$build/rtl/"
+  sed -i -E "s/^(\s*parameter int\s+TAPS\s*=\s*)[0-9]+/\1$BENCH_TAPS/" "$build/rtl/elmvale_dpd.sv"
+  grep -Eq "^\s*parameter int\s+TAPS\s*=\s*$BENCH_TAPS," "$build/rtl/elmvale_dpd.sv" \
+    || { echo "no TAPS default found in rtl/elmvale_dpd.sv"; exit 1; }
+  sed "s|^rtl/|$build/rtl/|" rtl/files.f > "$build/rtl/files.f"
+  files=$build/rtl/files.f
+  plusargs[w_reads]="+test=w_reads"
+  runs=(w_reads)
+fi
 
 # ------------------------------------------------------------
 # Build
@@ -57,7 +76,7 @@ verilator --binary --timing -j 4 "${optimize[@]}" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -DFUNCTIONAL --timescale 1ns/1ps \
   --top-module elmvale_dpd_tb --Mdir "$build/obj" -o elmvale_dpd_tb \
-  -f rtl/files.f \
+  -f "$files" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.sv \
