@@ -1364,3 +1364,98 @@ did not judge the final layouts, the sign-off command's checks, the spare
 trial's routed copy, the synthesis weight's netlist or the read-back's
 repeaters, which came after the review. Runs ``layout-1.8``,
 ``signoff-full10`` and ``signoff-release8`` cover these.
+
+11 Release 1.9 review: the repairs
+==================================
+
+11.1 Scope
+----------
+
+Release 1.9 repairs three faults of release 1.8: a ring read of ``W``
+during a save or load returned bits of the store stream, a commit reached
+the active tables two edges after the pipeline emptied and showed as
+waiting in between, and the held access values of the register-access
+crossing were loaded at the edge that raised the request. A reviewer with
+no part in the repairs read the three faults as reported, the repaired RTL
+of ``dpd_update``, ``dpd_chip_mapper`` and ``dpd_ring_node``, and the
+changed specification, interface specification, constraints and sign-off
+reasons, and worked cases through them in simulations of the update
+engine beside release 1.8's, and of the whole block.
+
+Cases that showed no fault:
+
+- Every ``W`` address read at every edge of every save, load and commit,
+  at TAPS = 2, 3, 4 and 5, returned an entry's whole value, during a load
+  the old value until the word that completes the entry. The store write
+  stream, the stored sets and ``W`` after each save, load and pass matched
+  release 1.8's, and a main reset after 1 to 28 words of a transfer left
+  the next transfers correct. The same checker reported 39 errors on
+  release 1.8's engine.
+- ``PASS_CYCLES`` is one cycle below release 1.8's at every TAPS and
+  equals section 6.1's formula, with and without a commit wait.
+- A waiting commit is made at ``F+10`` for commands performed from
+  ``F-3`` to ``F+8``; ``STATUS`` read at ``F+10`` shows the transfer but
+  no wait, and from ``F+11`` neither. Starts sampled up to ``F+9`` keep the
+  commit waiting and later ones run wholly on the new table, and with the
+  pipeline empty a commit by ``COMMAND`` is made at the second edge after
+  the write. No frame ran on a mix of tables. The ending frame's last row
+  read is at ``F+5`` and its last non-zero DAC word at ``F+9``.
+- The request rises two ring edges after the packet's last byte in all
+  300 phases tried; packets 9 to 24 ring cycles apart never came back
+  busy; 300 main reset offsets across the issue and request edges never
+  left an access performed after the release. The first request after a
+  main reset comes at the fourth ring edge, and the first ``STATUS`` read
+  showed ``count_ready`` in all 400 runs at a ring period just over four
+  clk periods and failed at shorter ones, as section 7.3 states.
+- The crossing windows of the constraint comments (68 ns and 104 ns in
+  function, 120 ns and 80 ns in shift) and the assertion in the ring node,
+  which holds on the repaired node and fails on release 1.8's.
+
+11.2 Findings
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Section 6.2 said that a start accepted at ``F+10`` keeps the pipeline full, while the interface specification (section 3.3) counts a start as accepted at the edge ``S`` that samples it; read so, a start sampled at ``F+10`` ran wholly on the new table and the one that keeps the commit waiting is sampled at ``F+9``.
+     - medium
+     - Section 6.2 gives the rule in ``S``: the pipeline is empty from ``F+10`` to edge ``S+1`` of the next frame, except that a start sampled at ``S = F+9`` keeps it full.
+     - Specification, section 6.2; the bench's commit timing test
+   * - V-2
+     - The interface specification gave four ring cycles from a packet's last byte to the access's completion. Register accesses completed at five, and ``CAP_DATA`` and ``STORE_DATA_LO`` reads, whose acknowledge follows the SRAM read, at six; release 1.8 was already a cycle over the text.
+     - low
+     - Five ring cycles, six for those two reads. The answer is still ready when byte 1 leaves, eight cycles after the last byte.
+     - Interface specification, section 2.2; review simulation of 100 accesses of each kind
+   * - V-3
+     - Section 7.2 said that the register block loads the read data and raises ``acknowledge`` at the edge that performs the access, which is not so for ``CAP_DATA`` and ``STORE_DATA_LO`` reads.
+     - low
+     - Those two load and acknowledge when the SRAM returns its word. The crossing's reason, loaded at the edge that raises the acknowledge, holds for both.
+     - Specification, section 7.2
+   * - V-4
+     - The spare plan's control registers named the update engine's ``commit`` register, which is now the engine's decode, and not the new sequencer registers ``word_phase`` and ``moved``, which fell under the 200 um rule alone.
+     - low
+     - ``flow/spares.json`` and section 10 name ``word_phase`` and ``moved`` in its place; the layout was placed again with them.
+     - ``make check-spares``
+   * - V-5
+     - With ``clk`` stopped, a request already in the register block's synchronizer is performed as soon as ``clk`` runs again, possibly nanoseconds after a second packet loaded new held values, outside the 68 ns window that the crossing's bound relies on.
+     - low
+     - Ring accesses need ``clk`` running (interface specification, sections 2.2 and 2.3, and the constraint comment); a stopped clock is outside the rated clocks.
+     - Documents only
+
+11.3 Not checked by the review
+------------------------------
+
+The reviewer did not time the layout. The new read of ``W`` at slot
+``a - 8 * moved`` puts a small subtraction ahead of the read multiplexer,
+about 0.5 ns more logic on the register block's read-back than the
+address alone, which the sign-off's timing of the final layout covers. A
+ring reset at the edge that raises the request, the synthesis and
+equivalence tools' handling of the assertion, and a pass's own commit
+with frames running were not simulated by the reviewer.
