@@ -1038,6 +1038,13 @@ module elmvale_dpd_tb;
     check_sticky(32'h1 << ST_PASS_DONE, what);
   endtask
 
+  // Reads held between clk edges, see held_reads
+  localparam int HELD_READS = 16;
+
+  longint      held_edge    [0:HELD_READS-1];
+  logic [15:0] held_address [0:HELD_READS-1];
+  logic [31:0] held_data    [0:HELD_READS-1];
+
   // The pass is started with clk held, so that its end X is known, and
   // STATUS is read at X + read_offset. The runs read it from X-2 to X+2,
   // where pass_running and transfer_running fall together after X and a
@@ -2238,12 +2245,6 @@ module elmvale_dpd_tb;
     performed = cycle;
     while (ring_cycle < first + 14) @(negedge ring_clk);
   endtask
-
-  localparam int HELD_READS = 16;
-
-  longint      held_edge    [0:HELD_READS-1];
-  logic [15:0] held_address [0:HELD_READS-1];
-  logic [31:0] held_data    [0:HELD_READS-1];
 
   // Reads held_address[i] at edge held_edge[i], with clk held between the
   // reads, and lets clk run again. Reads must be six edges apart, which
