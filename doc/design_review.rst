@@ -1441,8 +1441,8 @@ Cases that showed no fault:
    * - V-4
      - The spare plan's control registers named the update engine's ``commit`` register, which is now the engine's decode, and not the new sequencer registers ``word_phase`` and ``moved``, which fell under the 200 um rule alone.
      - low
-     - ``flow/spares.json`` and section 10 name ``word_phase`` and ``moved`` in its place; the layout was placed again with them.
-     - ``make check-spares``
+     - The name ``commit`` is gone from ``flow/spares.json`` and section 10. A layout placed with ``word_phase`` and ``moved`` among the control registers grew the main clock tree from 205 to 571 buffers at about the same wire length (383 mm and 390 mm) and the idle power without delays by 1.1 mW to 5.685 mW, over the idle budget of section 13.3, so the two registers stay under the 200 um rule.
+     - Open; listed in the README. Run ``repairs-1.9``
    * - V-5
      - With ``clk`` stopped, a request already in the register block's synchronizer is performed as soon as ``clk`` runs again, possibly nanoseconds after a second packet loaded new held values, outside the 68 ns window that the crossing's bound relies on.
      - low

@@ -752,10 +752,9 @@ centre of the box of its cells).
 - Every control register lies within 100 um of a group: the registers and clock
   gates of the ring node, the reset synchronizers, the register block, the chip
   mapper, the update engine's sequencer (``state``, ``cycle``, ``warmup``,
-  ``sample``, ``word``, ``returned``, ``word_phase``, ``moved``, the pass
-  configuration and
-  counters, ``capture_read_*``, ``table_address``, ``expect_obs`` and the
-  engine's gates) and the capture control (``counting``, ``delay``,
+  ``sample``, ``word``, ``returned``, the pass configuration and counters,
+  ``capture_read_*``, ``table_address``, ``expect_obs`` and the engine's
+  gates) and the capture control (``counting``, ``delay``,
   ``trigger``, ``waiting``, ``row``, the read and write handshake flags and the
   control gate). A fix is likeliest there. The combinational cells of these
   units carry no name of their own and are held to the 200 um rule.
