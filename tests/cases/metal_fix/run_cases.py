@@ -24,7 +24,7 @@ READ_BACK_INPUTS = {"address": "u_ring_node.access_address[*]$_DFFE_PP_",
                     "clip": "u_clip_counter.clip_count[0]$_DFFE_PP0P_"}
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SITE_DBU = 480
-GROUP = "spare_x375_y1057"
+GROUP = "spare_x414_y1004"
 ID_SELECT = "u_regs._01834_"
 
 
