@@ -1,5 +1,5 @@
 .. ============================================================
-.. history.rst  Elmvale-DPD releases 1.0 to 1.7
+.. history.rst  Elmvale-DPD releases 1.0 to 1.9
 .. ============================================================
 
 ===========================
@@ -32,9 +32,12 @@ Release  Commit      Change                                      Sign-off runs
                      field in tie cells, new full-layer layout
 1.8      9f679b4     Power with glitches counted and recovered,  ``signoff-full10``, ``signoff-release8``
                      spare flops gated, new full-layer layout
+1.9      3bbd7e4     ``W`` reads in transfers, commit timing     ``signoff-full11``, ``signoff-release9``
+                     and the access crossing repaired, new
+                     full-layer layout
 =======  ==========  ==========================================  =============================================
 
-Releases 1.0 to 1.7 stay signed off by their recorded runs, and their sign-off
+Releases 1.0 to 1.8 stay signed off by their recorded runs, and their sign-off
 is not run again at the head. Each commit holds its own RTL, bench, model,
 limits and sign-off configuration, and the head's bench and limits differ from
 those against which each earlier release was judged:
@@ -175,6 +178,23 @@ and two for the read-back were tried and left out. Its sign-off runs are
 ``signoff-full10`` and ``signoff-release8``, and the block specification,
 section 13, gives the measurement, the budget and the changes.
 
+2.10 Release 1.9
+----------------
+
+Release 1.9 repairs three faults of release 1.8 and is laid out again in
+every layer, with release 1.8's register map, ``ID``, outline, ports, pins
+and pin order. A save or load now moves the working table by blocks of
+eight entries, so that a ring read of ``W`` returns an entry's whole value
+at every edge; a commit loads the active tables at the edge at which the
+pipeline empties, ``F+10``, and ``STATUS`` no longer shows it as waiting
+there, so a pass lasts one cycle less; and the ring node raises its
+request one ``ring_clk`` cycle after the held command, address and write
+data. The bench tests each fault, the floorplan keeps release 1.4's die
+instead of sizing one, and the fold proof against release 1.6 runs at
+release 1.8's commit alone. Its sign-off runs are ``signoff-full11`` and
+``signoff-release9``, and the design review, section 11, gives the
+repairs' review.
+
 
 3 Rebuilding a release
 ======================
@@ -205,6 +225,8 @@ Release  Commit      Commands                         Compared with             
                                                       9edbdff868b1c6b3e5ee6c5a1f6f016a4d61a389
 1.8      9f679b4     ``make final``                   ``signoff-full10``, 02445fc364b8958bd89239ed     ``signoff-full10``,
                                                       72c091c66d3a144da698e9f6d039ad55209c8fea         ``ci-1.8``
+1.9      3bbd7e4     ``make final``                   ``signoff-full11``, 3b797b97a9a4d063c33ddc86     ``signoff-full11``,
+                                                      1e91e782e84ccd00ef73b82a3bdb2cf7e86dad77         ``ci-1.9``
 =======  ==========  ===============================  ===============================================  ====================
 
 The hashes are split over two lines of the table and are read as one. At
@@ -228,7 +250,8 @@ Release  Rows                            Commit
 1.5      ``elmvale_dpd``                 633a64b
 1.6      ``elmvale_dpd_eco2``            9c2eb0a
 1.7      ``elmvale_dpd``                 58059a2
-1.8      ``elmvale_dpd``                 the commit that records ``signoff-full10``
+1.8      ``elmvale_dpd``                 c056e07
+1.9      ``elmvale_dpd``                 the commit that records ``signoff-full11``
 =======  ==============================  ==========
 
 

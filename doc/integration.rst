@@ -10,9 +10,22 @@ Elmvale-DPD integration notes
 =======
 
 ``elmvale_dpd`` is delivered as one hardened block for IHP SG13G2 with the
-views in the table below, which ``make views`` builds. This is release 1.8.
+views in the table below, which ``make views`` builds. This is release 1.9.
 
-Release 1.8 is a new full-layer base with release 1.7's function, RTL,
+Release 1.9 is a new full-layer base with release 1.8's register map and
+``ID`` (0x44500403), and the same LEF outline, ports, pin shapes and places
+and pin order, those of release 1.4. It repairs three faults of release
+1.8: a ring read of ``W`` during a save or load returns the entry's whole
+value, a commit loads the active tables at ``F+10`` and does not show as
+waiting there, and the ring node raises its request a ring cycle after the
+held access values (specification, sections 6 and 7.2). A chip that placed
+release 1.8 takes release 1.9 in its place without moving anything, with a
+new mask set on every layer, and times the block again with release 1.9's
+Liberty views, SPEF and netlist. Firmware that reads ``PASS_CYCLES`` sees
+one cycle less a pass, and a ring access completes a ring cycle later,
+well before its answer leaves the node.
+
+Release 1.8 is the previous full-layer base with release 1.7's function, RTL,
 register map and ``ID`` (0x44500403), and the same LEF outline, ports, pin
 shapes and places and pin order, those of release 1.4. A chip that placed
 release 1.7 takes release 1.8 in its place without moving anything, with a
@@ -27,7 +40,7 @@ group's tie-high or to its own logic, and the flop then joins the clock
 tree's sinks. The power of section 2 is given both without and with the
 layout's delays.
 
-Release 1.7 is the previous full-layer base. It has release 1.6's function,
+Release 1.7 is an earlier full-layer base. It has release 1.6's function,
 register map and ``ID`` (0x44500403), with the function now in its own RTL,
 and it is laid out anew: every layer of the GDS changes against release
 1.6, while the LEF outline, the ports, the pin shapes and places and the
@@ -180,7 +193,7 @@ these feed points, at the full-load power below, by the sign-off command:
 0.088% in release 1.7. The 3% limit per rail applies to the block alone, so
 the chip's own drop down to the feed points must be budgeted separately.
 
-The table gives the block's power in its three workloads, in release 1.8,
+The table gives the block's power in its three workloads, in release 1.9,
 both without and with the layout's delays. The zero-delay figures come
 from the project's power check, which simulates the workload on the final
 netlist without delays and evaluates each window with the extracted
@@ -197,19 +210,19 @@ pulse shorter than the delay of the gate or wire that carries it.
 Workload                   Window (ns)            Cells, zero  Cells,       SRAMs (mW)
                                                   delay (mW)   timed (mW)
 =========================  =====================  ===========  ===========  ==========
-Idle, clock on, no frame   112,985 to 114,985     4.924        4.921        0.003
-Data part of a frame       119,343 to 127,451     24.208       29.698       0.003
-Full load, STS and         127,547 to 131,617     107.536      136.629      63.809
+Idle, clock on, no frame   112,985 to 114,985     4.544        4.541        0.003
+Data part of a frame       119,343 to 127,451     23.833       29.550       0.003
+Full load, STS and         127,547 to 131,617     106.650      136.802      63.809
 capture on
 =========================  =====================  ===========  ===========  ==========
 
-Timed, idle is 3.6% and the data part 21.7% of the full load (zero-delay:
-4.6% and 22.5%). Release 1.7 drew 5.487, 30.779 and 139.455 mW timed and
-5.490, 25.105 and 109.362 mW without delays, so a chip budget that took
-release 1.7's zero-delay figures should add about 30 mW at full load for
-glitches, and takes 2.8 mW less than release 1.7's timed figure from
-release 1.8. The spare flops on ``clk`` sit behind closed gates from
-release 1.8, which saves 0.96 mW in every workload.
+Timed, idle is 3.3% and the data part 21.6% of the full load (zero-delay:
+4.3% and 22.3%). Release 1.8 drew 4.921, 29.698 and 136.629 mW timed and
+4.924, 24.208 and 107.536 mW without delays, and release 1.7 5.487, 30.779
+and 139.455 mW timed and 5.490, 25.105 and 109.362 mW without, so a chip
+budget that took release 1.7's zero-delay figures should add about 30 mW
+at full load for glitches. The spare flops on ``clk`` sit behind closed
+gates from release 1.8, which saves 0.96 mW in every workload.
 
 The sign-off command's own power check, over the same full-load window,
 gave 170.8 mW, of which 63.8 mW in the SRAMs and 107.04 mW in standard
@@ -226,20 +239,20 @@ asynchronous to ``clk``.
 
 The chip balances ``clk`` against the DAC interface and the receive
 baseband with the insertion delay window below, from the clock-tree check
-with extracted parasitics in run ``signoff-full10`` of release 1.8. It is
+with extracted parasitics in run ``signoff-full11`` of release 1.9. It is
 the same in both modes. The tree is built from a trunk of three
-``sg13g2_buf_16``, with ``sg13g2_buf_4`` at the leaves, and reaches 9,889
-registers and clock gates of the design and the 105 spare groups' clock
-gates. The 105 spare flops behind those closed gates have no clock arrival
-and are left out of the window. Release 1.7's window was 2.027 to 2.393 ns
-at the slow corner, skew 0.366 ns, and 0.806 to 0.948 ns at the fast
-corner, skew 0.142 ns.
+``sg13g2_buf_16``, with ``sg13g2_buf_4`` at the leaves, and reaches 9,909
+sinks, the registers and clock gates of the design and the 109 spare
+groups' clock gates. The 109 spare flops behind those closed gates have no
+clock arrival and are left out of the window. Release 1.8's window was
+2.060 to 2.348 ns at the slow corner, skew 0.288 ns, and 0.815 to 0.931 ns
+at the fast corner, skew 0.116 ns.
 
 =======  ==============================  ===============================  ==========
 Corner   Least insertion delay (ns)      Greatest insertion delay (ns)    Skew (ns)
 =======  ==============================  ===============================  ==========
-Slow     2.060                           2.348                            0.288
-Fast     0.815                           0.931                            0.116
+Slow     1.923                           2.231                            0.308
+Fast     0.774                           0.887                            0.114
 =======  ==============================  ===============================  ==========
 
 ``rst_n`` and ``ring_rst_n`` are independent, asynchronous and active low.
@@ -328,6 +341,7 @@ Release  Run                    Die (um)            Die area (um2)  Standard  Ce
 1.6      ``signoff-eco2-full``  2481.95 x 1772.82   4,400,051       112,937   1,637,529       62.39%
 1.7      ``signoff-full9``      2481.95 x 1772.82   4,400,051       114,873   1,647,954       62.63%
 1.8      ``signoff-full10``     2481.95 x 1772.82   4,400,051       114,234   1,644,986       62.56%
+1.9      ``signoff-full11``     2481.95 x 1772.82   4,400,051       114,890   1,652,320       62.73%
 =======  =====================  ==================  ==============  ========  ==============  ===========
 
 Release 1.4 holds the netlist of release 1.3 in a die 7.3% smaller, and
@@ -339,7 +353,9 @@ in the same die from the folded RTL, with 2,016 spare cells (23,653 um2) in
 the spares its utilization is 62.08%. Release 1.8 keeps the die, with
 2,221 spare cells (27,514 um2) in 105 groups, the clock gates among them,
 and 1,258 repeaters on long wires; without the spares its utilization is
-61.93%. The outline check holds
+61.93%. Release 1.9 keeps the die from its floorplan on, with 2,309 spare
+cells (28,740 um2) in 109 groups; without the spares its utilization is
+62.07%. The outline check holds
 utilization to 62% within one point and the die to 1.4:1, and the die area
 stays within its goal, which from release 1.5 is release 1.4's die, at
 most 4,400,100 um2.

@@ -92,3 +92,8 @@ layout-1.8-v4,final,0.300,0.000,0.093,-,0,-,114241
 signoff-full10,signoff,0.404,0.000,0.091,-,0,1644986,114234
 signoff-release8,signoff,0.404,0.000,0.091,-,0,1644986,114234
 ci-1.8,ci,0.300,0.000,0.093,-,0,1644986,114234
+repairs-1.9-inplace,final,0.304,0.000,0.090,-,0,1662310,115582
+repairs-1.9-blocks,final,0.306,0.000,0.080,-,0,1652320,114890
+repairs-1.9-spare-plan,final,0.300,0.000,0.088,-,0,-,115079
+ci-1.9,ci,0.306,0.000,0.080,-,0,1652320,114890
+signoff-full11,signoff,0.393,0.000,0.078,-,0,1652320,114890

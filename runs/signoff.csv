@@ -9,20 +9,20 @@ elmvale_dpd,bench_idle_start_ns,112985
 elmvale_dpd,bench_samples_per_cycle,8
 elmvale_dpd,bench_symbol_latency_cycles,8
 elmvale_dpd,bench_symbol_latency_spread_cycles,0
-elmvale_dpd,cell_area_um2,1.64499e+06
-elmvale_dpd,cell_power_mw,107.038
+elmvale_dpd,cell_area_um2,1.65232e+06
+elmvale_dpd,cell_power_mw,106.152
 elmvale_dpd,core_area_um2,4.3087e+06
 elmvale_dpd,die_area_um2,4.40005e+06
-elmvale_dpd,excepted_endpoints,25936
+elmvale_dpd,excepted_endpoints,25954
 elmvale_dpd,exceptions,16
-elmvale_dpd,hold_slack_ns,0.09067
+elmvale_dpd,hold_slack_ns,0.078486
 elmvale_dpd,max_delays_ns,24
 elmvale_dpd,period_ns,8.0128
-elmvale_dpd,power_mw,170.847
-elmvale_dpd,setup_slack_ns,0.40449
-elmvale_dpd,synth_cells,99012
-elmvale_dpd,timed_endpoints,60190
-elmvale_dpd,wire_length_um,7.18952e+06
+elmvale_dpd,power_mw,169.96
+elmvale_dpd,setup_slack_ns,0.39258
+elmvale_dpd,synth_cells,98830
+elmvale_dpd,timed_endpoints,60292
+elmvale_dpd,wire_length_um,7.19043e+06
 elmvale_dpd_eco1,bench_cycles,10505
 elmvale_dpd_eco1,bench_data_end_ns,46201.2
 elmvale_dpd_eco1,bench_data_start_ns,38093.1
