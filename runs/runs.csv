@@ -97,3 +97,4 @@ repairs-1.9-blocks,final,0.306,0.000,0.080,-,0,1652320,114890
 repairs-1.9-spare-plan,final,0.300,0.000,0.088,-,0,-,115079
 ci-1.9,ci,0.306,0.000,0.080,-,0,1652320,114890
 signoff-full11,signoff,0.393,0.000,0.078,-,0,1652320,114890
+signoff-release9,signoff,0.393,0.000,0.078,-,0,1652320,114890
