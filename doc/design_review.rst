@@ -1402,8 +1402,8 @@ Cases that showed no fault:
   read is at ``F+5`` and its last non-zero DAC word at ``F+9``.
 - The request rises two ring edges after the packet's last byte in all
   300 phases tried; packets 9 to 24 ring cycles apart never came back
-  busy; 300 main reset offsets across the issue and request edges never
-  left an access performed after the release. The first request after a
+  busy; 300 main reset offsets across the edges that issue and raise the
+  request never left an access performed after the release. The first request after a
   main reset comes at the fourth ring edge, and the first ``STATUS`` read
   showed ``count_ready`` in all 400 runs at a ring period just over four
   clk periods and failed at shorter ones, as section 7.3 states.
