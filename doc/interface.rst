@@ -225,7 +225,8 @@ Bit   Name                  Kind    Meaning
 
 ``capture_valid`` is cleared by reset and when a capture is armed, and set when
 one completes. A load, save or commit that does not wait ends before the next
-access is performed.
+access is performed. A read performed at the edge at which a commit is made
+returns ``transfer_running`` 1 and ``commit_waiting`` 0.
 
 ``count_ready`` tells firmware that polls ``STATUS`` that a frame has left the
 block and that ``CLIP_COUNT`` holds its count. It shows a frame that started
